@@ -1,0 +1,109 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it, recomputing its budgets, and reporting only faults that could be
+shown. Each row gives the failing case, its severity, the fix now in the plan
+or the reason for none, and the test or run that covers it. Tests are runs of
+the top-level testbench (``+test=NAME``), and runs are flow stages or the
+project's own check scripts.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Both rounds of a dwell searched the same bins, since one offset
+       register was latched at every round and both rounds send the same
+       spectra.
+     - high
+     - Two offset registers per partition, selected by ``bcast_round``, which
+       replaces a kind bit in the broadcast word.
+     - ``test=workload``: the eight records of every dwell carry eight
+       distinct partition and round pairs, and the case's signal lies in a
+       second-round bin.
+   * - R2
+     - A ring reset or a loss of lock stopped the core clocks mid-round, and
+       the engine later finished a dwell with a gap in its window.
+     - high
+     - A low ``pll_lock`` asserts the core and sample resets, and a ring reset
+       clears ``pll_en``, so all three domains stay in reset until relock.
+     - ``test=lock``: a ring reset and a loss of lock in mid-round, with no
+       record of the interrupted round and a correct dwell after relock.
+   * - R3
+     - A one-way toggle replayed the last ring write after a core reset, and
+       invented a write after a ring reset.
+     - high
+     - Request and acknowledge toggles, crossing logic reset at both ends,
+       ``BUSY`` and ``DROPPED``, twiddle writes only while idle, and a sample
+       reset that discards the capture in progress.
+     - ``test=resets`` (each reset in each cycle of a ring-to-core transfer),
+       ``test=ring`` (twiddle writes before lock and during a transform) and
+       ``test=lock`` (a sample reset during a capture).
+   * - R4
+     - After a core reset alone the core's copies of the settings returned to
+       defaults while the ring still showed the old values.
+     - medium
+     - ``CORE_RESET`` in every node, set by the core reset, refuses a start
+       until software has cleared it.
+     - ``test=resets``: a start refused after a core reset alone.
+   * - R5
+     - Scan shift toggled ``pll_en`` and the SRAM enables.
+     - medium
+     - The SRAM wrappers hold ``MEN`` low and the top's node holds ``pll_en``
+       low while ``scan_mode_i`` is high.
+     - ``test=scan``, with assertions in the SRAM wrappers, and the scan shift
+       simulation of the final netlists.
+   * - R6
+     - The throughput figure measured latency, not rate.
+     - medium
+     - ``round_cycles`` is the sustained interval between round starts over
+       three dwells, and ``round_latency_cycles`` is reported beside it.
+     - ``test=workload``, the locked goal ``bench_round_cycles``.
+   * - R7
+     - The ring's register count per node was ambiguous.
+     - low
+     - Two stages per node, eleven in all, stated once in the interface
+       specification.
+     - ``test=ring``: read data returns exactly 11 ring cycles after the
+       request.
+   * - R8
+     - The 1P 512x32 has its pins on its long edge, so rotated it faced east or
+       west, and unrotated the SRAM row was longer than the core.
+     - high
+     - Each spectrum pair is stacked in one column, the lower RAM mirrored.
+     - The floorplan check of macro orientations and pin edges on the placed
+       top.
+   * - R9
+     - Metal5 straps cannot cross the Metal4 supply pins of a rotated SRAM.
+     - medium
+     - No SRAM is rotated at the top. In a partition TopMetal1 straps reach the
+       rotated banks through via stacks.
+     - The power grid check at both levels.
+   * - R10
+     - The sign-off tool counts partitions as macros, which puts the top at
+       about 83% for any layout.
+     - medium
+     - The top's utilization is its own cells, SRAMs and macro over the core
+       outside the partitions and channels.
+     - The utilization figure of the floorplan check.
+   * - R11
+     - An SRAM and its 32 output registers cannot share one leaf buffer under
+       the fanout limit of 8.
+     - low
+     - The buffer above the leaves is the common point, with 0.1 ns of leaf
+       skew budgeted.
+     - The worst SRAM read paths in the first clock tree run.
+   * - R12
+     - SRAM inputs need up to 1.03 ns of hold at the slow corner.
+     - medium
+     - Each SRAM is clocked up to 0.4 ns early, and delay cells take the rest.
+     - SRAM input hold at both corners in the first clock tree run.

@@ -1,0 +1,371 @@
+Implementation plan
+===================
+
+The engine searches code phase and Doppler for the GPS P-code by FFT
+correlation. A window of 1,024 averaged samples and a 256-chip P-code
+reference, zero-padded to 1,024 points, are transformed once at the top. Both
+spectra are then sent twice to four correlator partitions. In each of these two
+rounds a partition takes one 20 kHz Doppler bin, multiplies the signal
+spectrum by the shifted conjugate reference, transforms back, and reports the
+two strongest of 512 lags with the power sum. One dwell therefore searches
+eight bins over 256 chips of code phase at two samples per chip. Five bins
+already cover the orbital Doppler of +/-50 kHz, so software can centre the
+other three on a predicted Doppler.
+
+The implementation is in IHP SG13G2 with the kit's standard cells and SRAMs.
+Synthesis uses OpenROAD-flow-scripts, and every later stage is the project's
+own Tcl. Ports, registers, arithmetic and records are specified in the
+interface specification (``doc/interface.rst``).
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - SRAMs
+     - Estimate
+   * - Top
+     - ``acq_engine``
+     - one
+     - 7
+     - 15,000 cells and the RF macro
+   * - Correlator partition
+     - ``acq_corr``
+     - ``u_corr0`` to ``u_corr3``
+     - 3 each
+     - 14,000 cells
+   * - RF front-end
+     - ``rf_frontend``
+     - ``u_rf``
+     -
+     - black box, 420 x 420 um
+
+The partition is hardened once and placed four times. Its ring address and
+record number come from the strap ``part_id_i``, so the four copies share one
+netlist and one layout.
+
+The sizing parameter ``DATA_WIDTH`` is the butterfly data width. It is
+accepted from 14 to 16 bits and set in ``acq_pkg``. The value is chosen after
+the first synthesis as the one whose cell count lies nearest the estimates.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Contents
+   * - ``core_clk``
+     - ``u_rf/core_clk`` through the test clock mux
+     - 8.145 ns
+     - everything but the rows below
+   * - ``sample_clk``
+     - ``u_rf/sample_clk`` through the test clock mux
+     - 24.437 ns
+     - sample registers, averaging, source side of the sample crossing
+   * - ``ring_clk``
+     - port ``ring_clk_i``
+     - 40 ns
+     - ring nodes at the top and in each partition
+   * - ``ref_clk``
+     - port ``ref_clk_i``
+     - 97.75 ns
+     - the macro's PLL input only
+
+Constraint periods are rounded down, so 8.145 ns stands for 8.14598 ns. The
+three register clocks are asynchronous to each other for timing. The PLL
+derives the core and sample clocks from the reference, so their phase is fixed
+while it stays locked, which keeps the averaged samples at exactly one every
+six core cycles.
+
+In the functional mode ``func`` both test inputs are 0. In the shift mode
+``shift`` both are 1, the two test clock muxes beside the macro select
+``ring_clk_i``, and ``ring_clk`` is the only clock at the top. A partition in
+``shift`` sees ``core_clk`` and ``ring_clk`` at 40 ns.
+
+Processing
+----------
+
+Dwell schedule
+~~~~~~~~~~~~~~
+
+The top runs one dwell per slot of 16,608 core cycles. The phases follow one
+another without idle cycles, because they share the two FFT banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Cycles
+     - Derivation
+   * - Capture
+     - 6,144
+     - 1,024 averaged samples at one every six cycles
+   * - Signal transform
+     - 5,180
+     - 10 stages of 512 butterflies and a 6-cycle drain
+   * - Reference transform
+     - 5,174
+     - a 512-cycle load of stage 0, then 9 stages of 518
+   * - Pipeline ends
+     - about 20
+     - crossing, capture write and engine start latencies
+   * - Total
+     - about 16,520
+     - within the slot
+
+The slot is the smallest whole number of chips (12 core cycles) that holds the
+dwell with a margin of about 0.5%, which gives 1,384 chips. The rounds
+therefore start every 8,304 cycles on average, against the limit of 8,400.
+Fixing the slot, rather than starting each capture when the last transform
+ends, ties every capture to a known code phase, so the reference of slot
+``d`` is simply the code 1,384 ``d`` chips after the seed.
+
+A round takes about 7,250 cycles in a partition: 1,024 reference words and
+1,024 signal words, a product pipeline of a few cycles, 5,180 cycles of
+correlation transform, and the record a few cycles after the last stage.
+Round 1 of a dwell starts when its spectra are complete, and round 2 when the
+partitions are ready again, about 7,260 cycles later. The second round has read
+the signal spectrum about 9,310 cycles after the first round's start, while the
+next dwell's signal transform writes that pair no earlier than 10,806 cycles
+after its capture started, which is the same moment. The reference pair is
+rewritten about 16,000 cycles later. The top still checks both conditions
+before its last stage, so a stall of the tracking link can only delay a dwell,
+never corrupt one.
+
+Butterfly pipeline
+~~~~~~~~~~~~~~~~~~
+
+Both levels use one engine, with point ``n`` in bank ``parity(n)`` at address
+``n >> 1``. The two points of any radix-2 butterfly differ in one bit, so they
+always lie in different banks. Port A of each bank reads and port B writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Butterfly stage
+   * - 0
+     - read addresses into both banks and the twiddle RAM
+   * - 1
+     - bank and twiddle words registered at the RAM pins
+   * - 2
+     - operand swap by bank parity, quarter-wave twiddle fold
+   * - 3
+     - 16 x 16 multiply, partial products to carry-save form
+   * - 4
+     - multiply sums and rounding
+   * - 5
+     - sum and difference, scaling, saturation, write swap at the RAM pins
+   * - 6
+     - write through port B
+
+Read to write is six cycles, and each stage drains for six cycles before the
+next stage reads, so no word is read while it is still in the pipeline. Within
+a stage every position is read once and written six cycles later, so a read and
+a write never meet on one address, which the 2P macro would not resolve. An
+assertion in the bank wrapper checks this in every simulation.
+
+The arithmetic, the scaling of each transform and the product shift are
+specified in the interface specification. They were derived for noise-limited
+input. The signal spectrum of 4-bit samples cannot exceed 23,170 at 16 bits, and
+the reference spectrum of +/-32 chips cannot exceed 16,384, so neither
+forward transform scales. The correlation transform halves in every second
+stage, which holds noise at about 2,600 LSB in each part from the product to
+the last stage.
+
+Broadcast
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Broadcast stage
+   * - 0
+     - spectrum RAM read
+   * - 1
+     - word registered at the RAM pins
+   * - 2
+     - spectrum select and fan-out register at the middle of the top strip
+   * - 3
+     - one branch register per partition, at that partition's pins
+   * - 4
+     - partition input register
+
+The read-to-input latency is four cycles, the limit. The 44-bit word goes from
+the fan-out register to four branch registers, one below each partition, which
+carry it the last 0.5 to 1.4 mm. Each of these segments has a full cycle.
+
+Clocks and resets
+-----------------
+
+Clock trees
+~~~~~~~~~~~
+
+The core clock leaves the macro's east face, passes the test clock mux beside
+the pin, and runs on a buffered Metal5 trunk with a double-width rule to the
+middle of the strip. There it branches symmetrically to the four partition
+clock pins and to the top's leaf trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Estimate at the slow corner
+   * - macro pin to the middle of the strip
+     - 1.6 ns
+   * - along a branch to a partition pin
+     - 1.1 ns
+   * - inside a partition
+     - 1.5 ns
+   * - total, against the limit of 5.1 ns
+     - 4.2 ns
+
+Each partition pin is clocked earlier than the top's flops by the partition's
+own insertion delay from its routed run. The skew limit of 0.8 ns includes the
+SRAMs' early clocks, so the registers' own spread must stay within about
+0.3 ns.
+
+The slow-corner clock-to-output of the SRAMs is 6.56 ns for the 2P 512x32,
+6.38 ns for the 1P 512x32 and 5.13 ns for the 1P 256x32. With the 5% derate,
+250 ps of uncertainty and a scan flop's setup of 0.34 ns, a 2P read leaves about
+0.6 ns, so every SRAM output is registered at its pins with no logic in front.
+Those registers and their SRAM share one clock buffer above the leaves, which
+is the common point for pessimism removal. The SRAM inputs need up to 1.03 ns
+of hold at the slow corner (``DIN``) against a register's 0.34 ns
+clock-to-output. Each SRAM is clocked up to 0.4 ns before the registers around
+it, and delay cells take the rest, about 300 in a partition and 600 at the top.
+
+Resets
+~~~~~~
+
+Each domain has an asynchronous active-low reset port. A reset is asserted at
+once and released through a two-stage synchronizer on the domain's clock, in
+each level separately, so recovery paths stay inside one level. The top passes
+its raw core reset (the port and the PLL lock) and its raw ring reset to the
+partitions, which synchronize them again. In ``shift`` each domain's reset
+comes straight from its port. The effects and minimum lengths are in the
+interface specification.
+
+The minimum length of each reset is three cycles of the slowest clock among
+the domains that it clears. A core reset also clears the ring end of every
+ring-to-core crossing, so its minimum is counted in ring cycles.
+
+Floorplan
+---------
+
+The outline is 2:1 with the long side east to west. The four partitions
+stand in one row along the north edge, separated by plain channels of at most
+30 um that carry no cells and no signals. Below them a strip about 0.55 mm
+tall holds all of the top's own logic and SRAMs, so each partition faces the
+top with its south edge, where all of its pins sit near the middle.
+
+The RF macro holds the southwest corner with a 20 um halo, its pins on the north
+and east faces. The ring and test ports sit on the west edge between the
+macro's halo and the partition row, and the tracking link sits on the east edge
+of the strip with the record forwarding behind it.
+
+Along the strip's south edge, from the macro eastward, stand the reference
+spectrum pair, FFT bank 0, the FFT twiddle RAM, FFT bank 1 and the signal
+spectrum pair. Every SRAM has its pin edge facing north into the logic, and no
+SRAM is rotated at the top. Each spectrum pair is stacked in one 417 um column,
+the lower RAM mirrored so that both pin edges face a register channel of about
+50 um between them.
+
+.. list-table:: SRAM row at the top
+   :header-rows: 1
+
+   * - Group
+     - Width (um)
+     - Height (um)
+   * - reference spectrum pair, stacked
+     - 417
+     - 433 with the channel
+   * - FFT bank 0 (2P 512x32)
+     - 685
+     - 220
+   * - FFT twiddle (1P 256x32)
+     - 417
+     - 119
+   * - FFT bank 1
+     - 685
+     - 220
+   * - signal spectrum pair, stacked
+     - 417
+     - 433
+   * - row with four 40 um gaps
+     - 2,781
+     -
+
+Inside a partition the two banks stand rotated along the west and east edges
+with their pins facing the datapath in the middle, the twiddle RAM sits at the
+north edge, and the port registers at the south edge.
+
+The first estimate, at 54% in the partitions and 52% at the top, is a core of
+about 3.81 x 1.905 mm with partitions of about 0.92 x 1.33 mm. Utilization in
+a partition is its cells and SRAMs over its core. At the top it is the top's
+own cells, SRAMs and macro over the core outside the partitions and their
+channels, which differs from the sign-off tool's figure because that counts the
+partitions as macros. The outline is recomputed from the first synthesis.
+
+Power
+-----
+
+Partitions route signals on Metal1 to Metal5, with their grid on Metal5 and
+TopMetal1 and their supply pins on TopMetal1. The rotated banks' Metal4 supply
+pins run east to west, so the partition's TopMetal1 straps reach them through
+via stacks. The top routes signals up to TopMetal1 and carries power on
+TopMetal2, which reaches each partition's TopMetal1 pins and crosses the top's
+SRAM pins through Metal5 straps. VDD and VSS enter at the west and east ends of
+the TopMetal2 straps, which are the sources of the drop analysis.
+
+The macro's VDD and VSS pins join digital TopMetal2 straps along its north and
+east edges. Its VDDA and VSSA pins are fed by their own TopMetal2 straps from
+feed points on the south and west edges at the macro, so analog and digital
+straps never meet. Nothing routes over the macro below TopMetal2.
+
+.. list-table:: Drop budget
+   :header-rows: 1
+
+   * - Rail
+     - Share
+     - Reason
+   * - VDD, VSS in a partition
+     - 1.0%
+     - the partition's grid adds to the top's
+   * - VDD, VSS at the top
+     - 2.0%
+     - the remainder of 3%
+   * - VDDA, VSSA
+     - 2.0%
+     - held to the top's share
+
+The VDDA straps carry 15 mA. TopMetal2 allows 16 mA per um of width and a
+TopVia2 cut 10 mA, so a strap of 10 um and arrays of at least four cuts leave a
+margin of ten on width and more than two on vias.
+
+Port budgets
+------------
+
+The partition's ports are budgeted at 4.0 ns on each side of the boundary,
+since both sides are registered. At the top the ring and scan ports have 18 ns
+and the tracking link 4.0 ns, counted from the mean clock arrival at the port
+registers. Flat timing across both levels with extracted parasitics is a
+script of the project's own, in both modes at the slow and fast corners.
+
+Background
+----------
+
+The P-code generator follows the GPS Interface Specification IS-GPS-200,
+Section 3.3.2.2. The report *Logic Synthesis for Ambipolar FETs*, Section III
+(optimization of XOR-dominated circuits), describes delay-oriented rewriting of
+XOR trees such as those of multipliers and code generators. The flow relies on
+ABC's own mapping, and no such rewriting was tried here.
