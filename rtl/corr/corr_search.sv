@@ -1,0 +1,134 @@
+module corr_search
+  import acq_pkg::*;
+(
+  input  logic        clk_i,
+  input  logic        rst_ni,
+  input  logic        clear_i,
+  input  logic        valid_i,
+  input  logic [8:0]  index_i,
+  input  logic [31:0] data_i,
+  output logic        done_o,
+  output logic [55:0] fields_o
+);
+
+  localparam int W = DATA_WIDTH;
+
+  logic [2:0]  valid_q;
+  logic [4:0]  last_q;
+  logic [8:0]  lag_q [3];
+  logic [31:0] lag_word_q;
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      valid_q <= 3'd0;
+      last_q  <= 5'd0;
+    end else begin
+      valid_q <= {valid_q[1:0], valid_i};
+      last_q  <= {last_q[3:0], valid_i && index_i == 9'd511};
+    end
+  end
+
+  always_ff @(posedge clk_i) begin
+    lag_word_q <= data_i;
+    lag_q[0]   <= index_i;
+    lag_q[1]   <= lag_q[0];
+    lag_q[2]   <= lag_q[1];
+  end
+
+  // squares in carry-save form
+  logic [32:0] square_sum;
+  logic [32:0] square_carry;
+  logic [32:0] square_sum_q;
+  logic [32:0] square_carry_q;
+
+  fft_product_sum #(
+    .DATA_WIDTH (W),
+    .SUBTRACT   (1'b0),
+    .ROUNDING   (33'h0)
+  ) u_square (
+    .x1_i    (lag_word_q[16 +: W]),
+    .y1_i    (16'(signed'(lag_word_q[16 +: W]))),
+    .x2_i    (lag_word_q[0 +: W]),
+    .y2_i    (16'(signed'(lag_word_q[0 +: W]))),
+    .sum_o   (square_sum),
+    .carry_o (square_carry)
+  );
+
+  always_ff @(posedge clk_i) begin
+    square_sum_q   <= square_sum;
+    square_carry_q <= square_carry;
+  end
+
+  // power, which fits 31 bits because saturation never gives the most negative code
+  logic [30:0] power_q;
+
+  always_ff @(posedge clk_i) begin
+    power_q <= 31'(square_sum_q + square_carry_q);
+  end
+
+  // two-peak search
+  logic [30:0] peak1_q;
+  logic [30:0] peak2_q;
+  logic [8:0]  lag1_q;
+  logic [8:0]  lag2_q;
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      peak1_q <= 31'd0;
+      peak2_q <= 31'd0;
+      lag1_q  <= 9'd0;
+      lag2_q  <= 9'd0;
+    end else if (clear_i) begin
+      peak1_q <= 31'd0;
+      peak2_q <= 31'd0;
+      lag1_q  <= 9'd0;
+      lag2_q  <= 9'd0;
+    end else if (valid_q[2]) begin
+      if (power_q > peak1_q) begin
+        peak1_q <= power_q;
+        lag1_q  <= lag_q[2];
+        peak2_q <= peak1_q;
+        lag2_q  <= lag1_q;
+      end else if (power_q > peak2_q) begin
+        peak2_q <= power_q;
+        lag2_q  <= lag_q[2];
+      end
+    end
+  end
+
+  // the power sum is added in two halves on consecutive cycles to keep its carry chain short
+  logic [19:0] sum_low_q;
+  logic        sum_carry_q;
+  logic [10:0] power_high_q;
+  logic [19:0] sum_high_q;
+  logic        sum_valid_q;
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      sum_low_q    <= 20'd0;
+      sum_carry_q  <= 1'b0;
+      power_high_q <= 11'd0;
+      sum_high_q   <= 20'd0;
+      sum_valid_q  <= 1'b0;
+    end else if (clear_i) begin
+      sum_low_q    <= 20'd0;
+      sum_carry_q  <= 1'b0;
+      power_high_q <= 11'd0;
+      sum_high_q   <= 20'd0;
+      sum_valid_q  <= 1'b0;
+    end else begin
+      if (valid_q[2]) begin
+        {sum_carry_q, sum_low_q} <= {1'b0, sum_low_q} + {1'b0, power_q[19:0]};
+        power_high_q             <= power_q[30:20];
+      end
+      sum_valid_q <= valid_q[2];
+      if (sum_valid_q) begin
+        sum_high_q <= sum_high_q + 20'(power_high_q) + 20'(sum_carry_q);
+      end
+    end
+  end
+
+  assign done_o   = last_q[4];
+  assign fields_o = {lag1_q, lag2_q, peak1_q[30:18], peak2_q[30:18], sum_high_q[19] ? 12'hfff : sum_high_q[18:7]};
+
+endmodule

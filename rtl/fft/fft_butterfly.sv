@@ -1,0 +1,127 @@
+module fft_butterfly
+  import acq_pkg::*;
+(
+  input  logic        clk_i,
+  input  logic [31:0] bank0_i,
+  input  logic [31:0] bank1_i,
+  input  logic [31:0] twiddle_i,
+  input  logic        swap_i,
+  input  logic        fold_i,
+  input  logic        halve_i,
+  output logic [31:0] wr_data0_o,
+  output logic [31:0] wr_data1_o,
+  output logic        wr_swap_o
+);
+
+  localparam int W = DATA_WIDTH;
+  localparam logic signed [18:0] MAXIMUM = 19'((1 << (W - 1)) - 1);
+  localparam logic signed [18:0] MINIMUM = -MAXIMUM;
+
+  logic [31:0]        a_q [3];
+  logic [31:0]        b_q;
+  logic signed [15:0] wr_q;
+  logic signed [15:0] wi_q;
+  logic [3:0]         swap_q;
+
+  logic [32:0]        real_sum_q;
+  logic [32:0]        real_carry_q;
+  logic [32:0]        imag_sum_q;
+  logic [32:0]        imag_carry_q;
+  logic [32:0]        real_sum;
+  logic [32:0]        real_carry;
+  logic [32:0]        imag_sum;
+  logic [32:0]        imag_carry;
+
+  logic signed [17:0] tr_q;
+  logic signed [17:0] ti_q;
+
+  logic [31:0]        bank0_q;
+  logic [31:0]        bank1_q;
+
+  // operand swap and quarter-wave twiddle fold
+  always_ff @(posedge clk_i) begin
+    a_q[0]    <= swap_i ? bank1_i : bank0_i;
+    b_q       <= swap_i ? bank0_i : bank1_i;
+    wr_q      <= fold_i ? twiddle_i[15:0] : twiddle_i[31:16];
+    wi_q      <= fold_i ? -twiddle_i[31:16] : twiddle_i[15:0];
+    swap_q[0] <= swap_i;
+  end
+
+  // partial products to carry-save form
+  fft_product_sum #(
+    .DATA_WIDTH (W),
+    .SUBTRACT   (1'b1)
+  ) u_real (
+    .x1_i    (b_q[16 +: W]),
+    .y1_i    (wr_q),
+    .x2_i    (b_q[0 +: W]),
+    .y2_i    (wi_q),
+    .sum_o   (real_sum),
+    .carry_o (real_carry)
+  );
+
+  fft_product_sum #(
+    .DATA_WIDTH (W),
+    .SUBTRACT   (1'b0)
+  ) u_imag (
+    .x1_i    (b_q[16 +: W]),
+    .y1_i    (wi_q),
+    .x2_i    (b_q[0 +: W]),
+    .y2_i    (wr_q),
+    .sum_o   (imag_sum),
+    .carry_o (imag_carry)
+  );
+
+  always_ff @(posedge clk_i) begin
+    real_sum_q   <= real_sum;
+    real_carry_q <= real_carry;
+    imag_sum_q   <= imag_sum;
+    imag_carry_q <= imag_carry;
+    a_q[1]       <= a_q[0];
+    swap_q[1]    <= swap_q[0];
+  end
+
+  // multiply sums and rounding
+  always_ff @(posedge clk_i) begin
+    tr_q      <= 18'((real_sum_q + real_carry_q) >> 15);
+    ti_q      <= 18'((imag_sum_q + imag_carry_q) >> 15);
+    a_q[2]    <= a_q[1];
+    swap_q[2] <= swap_q[1];
+  end
+
+  // sum and difference, scaling, saturation, write swap
+  function automatic logic [15:0] scale(input logic signed [18:0] value, input logic halve);
+    logic signed [18:0] shifted;
+    shifted = halve ? value >>> 1 : value;
+    if (shifted > MAXIMUM) begin
+      return MAXIMUM[15:0];
+    end else if (shifted < MINIMUM) begin
+      return MINIMUM[15:0];
+    end
+    return shifted[15:0];
+  endfunction
+
+  logic signed [18:0] a_real;
+  logic signed [18:0] a_imag;
+  logic signed [18:0] rounding;
+  logic [31:0]        sum;
+  logic [31:0]        difference;
+
+  // the rounding bit joins the sum, so each result takes one adder
+  assign a_real     = 19'(signed'(a_q[2][16 +: W]));
+  assign a_imag     = 19'(signed'(a_q[2][0 +: W]));
+  assign rounding   = 19'(halve_i);
+  assign sum        = {scale(a_real + 19'(tr_q) + rounding, halve_i), scale(a_imag + 19'(ti_q) + rounding, halve_i)};
+  assign difference = {scale(a_real - 19'(tr_q) + rounding, halve_i), scale(a_imag - 19'(ti_q) + rounding, halve_i)};
+
+  always_ff @(posedge clk_i) begin
+    bank0_q   <= swap_q[2] ? difference : sum;
+    bank1_q   <= swap_q[2] ? sum : difference;
+    swap_q[3] <= swap_q[2];
+  end
+
+  assign wr_data0_o = bank0_q;
+  assign wr_data1_o = bank1_q;
+  assign wr_swap_o  = swap_q[3];
+
+endmodule
