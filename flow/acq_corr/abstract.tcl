@@ -1,0 +1,22 @@
+source flow/acq_corr/settings.tcl
+
+# one corner a session, since a view written with several corners loaded takes the slow corner's clock-to-output
+set corner $::env(ABSTRACT_CORNER)
+set timing_corners [list $corner]
+source flow/common/views.tcl
+
+read_db $build_dir/3_3_detail_place.odb
+
+# functional constraints without drivers
+# write_timing_model counts the clock port's driving cell into every arc, so set_driving_cell does nothing here
+proc set_driving_cell {args} {}
+set ::env(SDC_MODE) func
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+file mkdir $build_dir/abstract
+write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/abstract/${design}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/abstract/$design.lef
+}

@@ -1,0 +1,125 @@
+source /opt/signoff/sdc.tcl
+
+# the flow times func clocks with scan_en_i free, sign-off names its mode
+if {[info exists ::env(SDC_MODE)]} {
+  set mode $::env(SDC_MODE)
+} else {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift flow}} {
+  error "no constraints for mode $mode"
+}
+
+# core and sample clocks
+# both leave the front-end macro, and in shift the test clock muxes beside it select ring_clk_i in their place
+if {$mode ne "shift"} {
+  create_clock -name core_clk -period 8.145 [get_pins u_rf/core_clk]
+  set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
+  set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+  create_clock -name sample_clk -period 24.437 [get_pins u_rf/sample_clk]
+  set_clock_uncertainty -setup 0.25 [get_clocks sample_clk]
+  set_clock_uncertainty -hold 0.05 [get_clocks sample_clk]
+}
+
+# ring clock
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk_i]
+set_clock_uncertainty -setup 0.25 [get_clocks ring_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
+
+# reference clock
+# it reaches only the macro's PLL input, in every mode
+create_clock -name ref_clk -period 97.75 [get_ports ref_clk_i]
+
+# forwarded core clock
+# the port carries whatever the core clock mux selects, the ring clock in shift
+if {$mode eq "shift"} {
+  create_generated_clock -name core_clk_o -source [get_ports ring_clk_i] -master_clock ring_clk -divide_by 1 \
+    [get_ports core_clk_o]
+} else {
+  create_generated_clock -name core_clk_o -source [get_pins u_rf/core_clk] -master_clock core_clk -divide_by 1 \
+    [get_ports core_clk_o]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# test controls
+# scan_en_i stays free in the flow so that the shift paths between scan flops get hold repair at the core period
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_mode_i]
+  set_case_analysis 1 [get_ports scan_en_i]
+  # the top holds pll_en low in shift, and the unlocked macro holds both of its clocks low
+  set_case_analysis 0 [get_pins {u_rf/core_clk u_rf/sample_clk}]
+} elseif {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_mode_i]
+  set_case_analysis 0 [get_ports scan_en_i]
+} else {
+  set_case_analysis 0 [get_ports scan_mode_i]
+}
+
+# drivers and loads
+set digital_inputs [get_ports {ref_clk_i core_rst_ni sample_rst_ni ring_rst_ni ring_clk_i ring_data_i[*] ring_frame_i
+  scan_mode_i scan_en_i scan_in_i[*] trk_ready_i}]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X $digital_inputs
+set_load 0.020 [all_outputs]
+
+# tracking link
+# in shift the core registers run on the ring clock, which then times the link as well
+if {$mode eq "shift"} {
+  set link_outside [at_mean_arrival ring_clk]
+} else {
+  set link_outside [at_mean_arrival core_clk]
+}
+set_input_delay {*}$link_outside -max 4.0 [get_ports trk_ready_i]
+set_input_delay {*}$link_outside -min 0.0 [get_ports trk_ready_i]
+set_output_delay {*}$link_outside -max 4.0 [get_ports {trk_valid_o trk_data_o[*]}]
+set_output_delay {*}$link_outside -min 0.0 [get_ports {trk_valid_o trk_data_o[*]}]
+
+# ring
+set ring_outside [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_data_i[*] ring_frame_i}]
+set ring_outputs [get_ports {ring_data_o[*] ring_frame_o}]
+set_input_delay {*}$ring_outside -max 18.0 $ring_inputs
+set_input_delay {*}$ring_outside -min 0.0 $ring_inputs
+set_output_delay {*}$ring_outside -max 18.0 $ring_outputs
+set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
+
+# scan chains
+# scan flops time their scan input whatever scan_en_i holds, so the chain ends are live in every mode and take the
+# tracking budget where the shift budget does not fit the core period
+set scan_budget [expr {$mode eq "shift" ? 18.0 : 4.0}]
+set scan_inputs [get_ports {scan_in_i[*]}]
+set scan_outputs [get_ports {scan_out_o[*]}]
+set_input_delay {*}$link_outside -max $scan_budget $scan_inputs
+set_input_delay {*}$link_outside -min 0.0 $scan_inputs
+set_output_delay {*}$link_outside -max $scan_budget $scan_outputs
+set_output_delay {*}$link_outside -min 0.0 $scan_outputs
+if {$mode eq "flow"} {
+  set_input_delay {*}$link_outside -max 4.0 [get_ports scan_en_i]
+  set_input_delay {*}$link_outside -min 0.0 [get_ports scan_en_i]
+}
+
+# resets and lock
+# the three resets and the macro's lock assert asynchronously and are released through synchronizers, so only their
+# spread is bounded
+set reset_ports [get_ports {core_rst_ni sample_rst_ni ring_rst_ni}]
+set_max_delay 8.0 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
+set_max_delay 8.0 -ignore_clock_latency -from [get_pins u_rf/pll_lock]
+set_false_path -hold -from [get_pins u_rf/pll_lock]
+
+# clock crossings
+if {$mode ne "shift"} {
+  # every path between two clocks starts at a held word, a toggle or a status bit and ends at a synchronizer or at a
+  # register that a synchronized toggle enables, so only the skew between the bits is bounded
+  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks sample_clk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks sample_clk] -to [get_clocks core_clk]
+}
