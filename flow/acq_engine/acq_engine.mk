@@ -1,0 +1,81 @@
+TOP := build/acq_engine
+top_rtl = rtl/acq_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/fft/*.sv rtl/top/*.sv)) views/rf_frontend/rf_frontend.sv
+top_sdc := flow/constraints/acq_engine.sdc
+top_common := flow/acq_engine/settings.tcl flow/acq_engine/views.tcl flow/common/views.tcl
+top_views := views/rf_frontend/rf_frontend.lef $(foreach corner,slow typ fast,views/rf_frontend/rf_frontend_$(corner).lib) \
+  $(corr_views)
+
+.PHONY: top-synth top-floorplan top-place top-image ci-top top-early top-check-floorplan \
+  top-check-floorplan-negative
+
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_5_pdn.odb
+top-place: $(TOP)/3_3_detail_place.odb $(TOP)/reports/3_place_timing.rpt
+top-image: $(TOP)/acq_engine_placed.png
+
+# synthesis
+# the partitions are black boxes, so the top's netlist waits for their abstract
+orfs_top = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/acq_engine/config.mk) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+  WORK_HOME=$(abspath $(TOP)/orfs) RESULTS_DIR=$(abspath $(TOP)/orfs/results) \
+  LOG_DIR=$(abspath $(TOP)/orfs/logs) REPORTS_DIR=$(abspath $(TOP)/orfs/reports) \
+  OBJECTS_DIR=$(abspath $(TOP)/orfs/objects)
+
+$(TOP)/stamps/1_synth: $(top_rtl) $(top_sdc) flow/acq_engine/config.mk $(top_views) FORCE
+	$(stamp)
+
+$(TOP)/1_synth.v: $(TOP)/stamps/1_synth
+	rm -rf $(TOP)/orfs
+	$(orfs_top) $(abspath $(TOP)/orfs/results/1_2_yosys.v)
+	cp $(TOP)/orfs/results/1_2_yosys.v $@
+
+# own stages
+# top_stage: database, script, input
+define top_stage
+$(TOP)/stamps/$(1): $(3) flow/acq_engine/$(2).tcl $(top_common) $(top_views) $(top_sdc) FORCE
+	$$(stamp)
+
+$(TOP)/$(1).odb: $(TOP)/stamps/$(1)
+	@mkdir -p $(TOP)/logs
+	$(OPENROAD) flow/acq_engine/$(2).tcl 2>&1 | tee $(TOP)/logs/$(1).log
+endef
+
+$(eval $(call top_stage,2_1_floorplan,floorplan,$(TOP)/1_synth.v))
+$(eval $(call top_stage,2_2_macros,macros,$(TOP)/2_1_floorplan.odb))
+$(eval $(call top_stage,2_3_pins,pins,$(TOP)/2_2_macros.odb))
+$(eval $(call top_stage,2_4_scan,scan,$(TOP)/2_3_pins.odb))
+$(eval $(call top_stage,2_5_pdn,pdn,$(TOP)/2_4_scan.odb))
+$(eval $(call top_stage,3_1_global_place,global_place,$(TOP)/2_5_pdn.odb))
+$(eval $(call top_stage,3_2_resize,resize,$(TOP)/3_1_global_place.odb))
+$(eval $(call top_stage,3_3_detail_place,detail_place,$(TOP)/3_2_resize.odb))
+
+# placement timing
+$(TOP)/stamps/3_4_report: $(TOP)/3_3_detail_place.odb flow/acq_engine/report_place.tcl $(top_common) $(top_views) \
+  $(top_sdc) FORCE
+	$(stamp)
+
+$(TOP)/reports/3_place_timing.rpt: $(TOP)/stamps/3_4_report
+	$(OPENROAD) flow/acq_engine/report_place.tcl 2>&1 | tee $(TOP)/logs/3_4_report.log
+
+# picture for the documents
+$(TOP)/acq_engine_placed.png: $(TOP)/3_3_detail_place.odb flow/acq_engine/image.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/acq_engine/image.tcl 2>&1 | tee $(TOP)/logs/image.log
+
+# checks
+ci-top: $(TOP)/3_1_global_place.odb
+	for mode in flow func shift; do \
+	  CHECK_DB=$< CHECK_MODE=$$mode $(OPENROAD) scripts/check_top_flow.tcl 2>&1 | tee $(TOP)/logs/ci_$$mode.log || exit 1; \
+	done
+
+top-early: $(TOP)/3_1_global_place.odb
+	signoff run signoff/acq_engine.toml --early $<
+
+top-check-floorplan: $(TOP)/3_3_detail_place.odb
+	CHECK_DB=$< $(OPENROAD) scripts/check_top_floorplan.tcl 2>&1 | tee $(TOP)/logs/check_floorplan.log
+
+# the floorplan check must refuse a lower spectrum RAM that is not mirrored
+top-check-floorplan-negative: $(TOP)/3_3_detail_place.odb
+	$(OPENROAD) scripts/top_unmirror_ram.tcl
+	! CHECK_DB=$(TOP)/negative/3_3_unmirrored_ram.odb $(OPENROAD) scripts/check_top_floorplan.tcl 2>&1 \
+	  | tee $(TOP)/logs/check_floorplan_negative.log
+	grep -q "^FAIL  orientation .* faces south, wanted north" $(TOP)/logs/check_floorplan_negative.log

@@ -1,0 +1,35 @@
+set design acq_engine
+set sram_macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set partition_master acq_corr
+set rf_master rf_frontend
+set build_dir build/acq_engine
+set corr_abstract_dir build/acq_corr/abstract
+set rf_view_dir views/rf_frontend
+set sdc_file flow/constraints/acq_engine.sdc
+set ::env(SDC_MODE) flow
+set timing_corners {slow fast}
+
+# floorplan
+set top_utilization 52.0
+set aspect_ratio 0.5
+set site_width 0.48
+set row_height 3.78
+set core_margin_x 4.80
+set core_margin_y 3.78
+set channel_width 20.0
+set row_end_gap 12.0
+
+# macros
+set rf_halo 20.0
+set capture_width 40.0
+set sram_gap 40.0
+set spectrum_channel 50.0
+set sram_halo_x 20.0
+set sram_halo_y 5.0
+
+# routing
+set min_signal_layer Metal2
+set max_signal_layer TopMetal1
+
+# power grid
+set supply_layer TopMetal2
