@@ -49,8 +49,12 @@ record number come from the strap ``part_id_i``, so the four copies share one
 netlist and one layout.
 
 The sizing parameter ``DATA_WIDTH`` is the butterfly data width. It is
-accepted from 14 to 16 bits and set in ``acq_pkg``. The value is chosen after
-the first synthesis as the one whose cell count lies nearest the estimates.
+accepted from 14 to 16 bits and set in ``acq_pkg``. The first syntheses gave the
+partition 17,921, 17,427 and 16,556 cells without buffers at 16, 15 and 14
+bits, against an estimate of 14,000, while the top stayed near 12,000 against
+15,000 at every width. The width is therefore 14, which brings the four
+partitions and the top nearest the estimates together. The counts are
+recorded in ``runs/sizing.rst``.
 
 Clocks and modes
 ----------------
@@ -175,11 +179,12 @@ assertion in the bank wrapper checks this in every simulation.
 
 The arithmetic, the scaling of each transform and the product shift are
 specified in the interface specification. They were derived for noise-limited
-input. The signal spectrum of 4-bit samples cannot exceed 23,170 at 16 bits, and
-the reference spectrum of +/-32 chips cannot exceed 16,384, so neither
-forward transform scales. The correlation transform halves in every second
-stage, which holds noise at about 2,600 LSB in each part from the product to
-the last stage.
+input at the chosen width of 14 bits. The signal spectrum of 5-bit averaged
+samples cannot exceed 23,170 before scaling, so the signal transform halves in
+its last two stages and stays below 5,793. The reference spectrum of +/-8 chips
+cannot exceed 4,096 and does not scale. The correlation transform halves in
+every second stage, which holds noise at about 620 LSB in each part from the
+product to the last stage, twelve standard deviations below saturation.
 
 Broadcast
 ~~~~~~~~~

@@ -8,9 +8,13 @@ CAPTURE = 1024
 SLOT_SAMPLES = 2768
 SLOT_CHIPS = 1384
 WINDOW_CHIPS = 256
-REFERENCE_LEVEL = 32
-PRODUCT_SHIFT = 5
+REFERENCE_LEVEL = 1 << (fixed_fft.DATA_WIDTH - 11)
+SIGNAL_HALVING = tuple(range(fixed_fft.STAGES - (16 - fixed_fft.DATA_WIDTH), fixed_fft.STAGES))
+PRODUCT_SHIFT = fixed_fft.DATA_WIDTH - 11
 CORRELATION_HALVING = (1, 3, 5, 7, 9)
+POWER_BITS = 2 * fixed_fft.DATA_WIDTH - 1
+PEAK_SHIFT = POWER_BITS - 13
+SUM_SHIFT = 2 * fixed_fft.DATA_WIDTH - 5
 LAGS = 512
 PARTITIONS = 4
 ROUNDS = 2
@@ -52,7 +56,7 @@ def reference_spectrum(window_chips):
 
 
 def signal_spectrum(real, imag):
-    return fixed_fft.forward(real, imag)
+    return fixed_fft.forward(real, imag, SIGNAL_HALVING)
 
 
 def correlation_input(signal, reference, offset, width=fixed_fft.DATA_WIDTH):
@@ -86,8 +90,8 @@ def powers(real, imag):
     real = real[..., :LAGS]
     imag = imag[..., :LAGS]
     power = real * real + imag * imag
-    if np.any(power >= 1 << 31):
-        raise OverflowError("lag power does not fit 31 bits")
+    if np.any(power >= 1 << POWER_BITS):
+        raise OverflowError(f"lag power does not fit {POWER_BITS} bits")
     return power
 
 
@@ -111,9 +115,9 @@ def record(partition, round_number, slot, power):
             | (slot % 32) << 56
             | first_lag << 47
             | second_lag << 38
-            | (first_power >> 18) << 25
-            | (second_power >> 18) << 12
-            | min(power_sum >> 27, 4095))
+            | (first_power >> PEAK_SHIFT) << 25
+            | (second_power >> PEAK_SHIFT) << 12
+            | min(power_sum >> SUM_SHIFT, 4095))
 
 
 FIELDS = (

@@ -1,6 +1,6 @@
 import numpy as np
 
-DATA_WIDTH = 16
+DATA_WIDTH = 14
 POINTS = 1024
 STAGES = 10
 TWIDDLE_SCALE = 32767

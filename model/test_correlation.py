@@ -27,14 +27,14 @@ def float_power(real, imag, window, offset):
     return np.abs(lags) ** 2
 
 
-def fixed_power(real, imag, spectrum, offset, signal_halving=()):
+def fixed_power(real, imag, spectrum, offset, signal_halving=engine.SIGNAL_HALVING):
     signal = fixed_fft.forward(real, imag, signal_halving)
     return engine.powers(*engine.correlation(signal, spectrum, np.array([offset])))[0]
 
 
 def test_reference_points():
     real, imag = engine.reference_points(np.array([0, 1] * 128))
-    assert list(real[:6]) == [32, 32, -32, -32, 32, 32]
+    assert list(real[:6]) == [8, 8, -8, -8, 8, 8]
     assert not real[512:].any() and not imag.any()
 
 
@@ -88,12 +88,12 @@ def test_two_peak_rule():
 
 def test_record_fields():
     power = np.zeros(512, dtype=np.int64)
-    power[10] = (1 << 31) - 1
-    power[500] = 3 << 18
+    power[10] = (1 << 27) - 1
+    power[500] = 3 << 14
     word = engine.record(3, 1, 33, power)
     fields = engine.decode(word)
     assert fields == dict(partition=3, round=1, slot=1, lag1=10, lag2=500, peak1=8191, peak2=3, sum=16)
-    power[:] = (1 << 31) - 1
+    power[:] = (1 << 27) - 1
     assert engine.decode(engine.record(0, 0, 0, power))["sum"] == 4095
 
 

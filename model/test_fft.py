@@ -1,5 +1,6 @@
 import numpy as np
 
+import engine
 import fixed_fft
 
 
@@ -40,8 +41,8 @@ def test_unscaled_against_numpy():
 def test_halving_against_numpy():
     rng = np.random.default_rng(4)
     for _ in range(8):
-        real = rng.integers(-3000, 3000, 1024)
-        imag = rng.integers(-3000, 3000, 1024)
+        real = rng.integers(-750, 750, 1024)
+        imag = rng.integers(-750, 750, 1024)
         error = error_against_numpy(real, imag, (1, 3, 5, 7, 9))
         assert np.sqrt(np.mean(np.abs(error) ** 2)) < 4
 
@@ -53,26 +54,29 @@ def test_impulse_and_tone():
     assert np.all(out_real == 100) and np.all(out_imag == 0)
 
     tone = np.exp(2j * np.pi * 37 * np.arange(1024) / 1024) * 15
-    out_real, out_imag = fixed_fft.forward(np.round(tone.real), np.round(tone.imag))
+    out_real, out_imag = fixed_fft.forward(np.round(tone.real), np.round(tone.imag), (8, 9))
     power = out_real.astype(float) ** 2 + out_imag.astype(float) ** 2
-    assert np.argmax(power) == 37 and abs(out_real[37] - 15360) < 200
+    assert np.argmax(power) == 37 and abs(out_real[37] - 3840) < 50
 
 
 def test_full_scale_inputs_do_not_saturate():
+    gain = 1024 >> len(engine.SIGNAL_HALVING)
     for level in (-16, 14):
         real = np.full(1024, level, dtype=np.int64)
-        assert fixed_fft.forward(real, real)[0][0] == 1024 * level
+        assert engine.signal_spectrum(real, real)[0][0] == gain * level
     rng = np.random.default_rng(5)
     real = rng.choice([-16, 14], 1024)
     imag = rng.choice([-16, 14], 1024)
-    narrow = fixed_fft.forward(real, imag)
-    wide = fixed_fft.forward(real, imag, width=40)
+    narrow = engine.signal_spectrum(real, imag)
+    wide = fixed_fft.forward(real, imag, engine.SIGNAL_HALVING, width=40)
     assert np.array_equal(narrow[0], wide[0]) and np.array_equal(narrow[1], wide[1])
+    assert engine.reference_spectrum(np.zeros(256, dtype=np.int64))[0][0] == 512 * engine.REFERENCE_LEVEL
 
 
 def test_saturation():
-    real = np.full(1024, 20000, dtype=np.int64)
+    maximum = (1 << (fixed_fft.DATA_WIDTH - 1)) - 1
+    real = np.full(1024, maximum // 2, dtype=np.int64)
     out_real, _ = fixed_fft.forward(real, np.zeros(1024, dtype=np.int64))
-    assert out_real[0] == 32767
+    assert out_real[0] == maximum
     out_real, _ = fixed_fft.forward(-real, np.zeros(1024, dtype=np.int64))
-    assert out_real[0] == -32767
+    assert out_real[0] == -maximum

@@ -1,6 +1,6 @@
 package acq_pkg;
 
-  localparam int DATA_WIDTH = 16;
+  localparam int DATA_WIDTH = 14;
 
   function automatic logic [9:0] bitrev10(input logic [9:0] value);
     for (int i = 0; i < 10; i++) begin

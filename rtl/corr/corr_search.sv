@@ -11,12 +11,23 @@ module corr_search
   output logic [55:0] fields_o
 );
 
-  localparam int W = DATA_WIDTH;
+  localparam int W       = DATA_WIDTH;
+  localparam int PRODUCT = 2 * W + 1;
+  localparam int POWER   = 2 * W - 1;
+  localparam int SUM     = 2 * W + 8;
+  localparam int LOW     = SUM / 2;
+  localparam int HIGH    = SUM - LOW;
 
-  logic [2:0]  valid_q;
-  logic [4:0]  last_q;
-  logic [8:0]  lag_q [3];
-  logic [31:0] lag_word_q;
+  logic [2:0]     valid_q;
+  logic [4:0]     last_q;
+  logic [8:0]     lag_q [3];
+  logic [2*W-1:0] lag_word_q;
+
+  // the bits above each part repeat its sign
+  if (W < 16) begin : g_sign
+    logic [2*(16-W)-1:0] sign_unused;
+    assign sign_unused = {data_i[31:16+W], data_i[15:W]};
+  end
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
@@ -29,27 +40,28 @@ module corr_search
   end
 
   always_ff @(posedge clk_i) begin
-    lag_word_q <= data_i;
+    lag_word_q <= {data_i[16 +: W], data_i[0 +: W]};
     lag_q[0]   <= index_i;
     lag_q[1]   <= lag_q[0];
     lag_q[2]   <= lag_q[1];
   end
 
   // squares in carry-save form
-  logic [32:0] square_sum;
-  logic [32:0] square_carry;
-  logic [32:0] square_sum_q;
-  logic [32:0] square_carry_q;
+  logic [PRODUCT-1:0] square_sum;
+  logic [PRODUCT-1:0] square_carry;
+  logic [PRODUCT-1:0] square_sum_q;
+  logic [PRODUCT-1:0] square_carry_q;
 
   fft_product_sum #(
-    .DATA_WIDTH (W),
-    .SUBTRACT   (1'b0),
-    .ROUNDING   (33'h0)
+    .DATA_WIDTH  (W),
+    .COEFF_WIDTH (W),
+    .SUBTRACT    (1'b0),
+    .ROUNDING    (0)
   ) u_square (
-    .x1_i    (lag_word_q[16 +: W]),
-    .y1_i    (16'(signed'(lag_word_q[16 +: W]))),
+    .x1_i    (lag_word_q[W +: W]),
+    .y1_i    (lag_word_q[W +: W]),
     .x2_i    (lag_word_q[0 +: W]),
-    .y2_i    (16'(signed'(lag_word_q[0 +: W]))),
+    .y2_i    (lag_word_q[0 +: W]),
     .sum_o   (square_sum),
     .carry_o (square_carry)
   );
@@ -59,28 +71,28 @@ module corr_search
     square_carry_q <= square_carry;
   end
 
-  // power, which fits 31 bits because saturation never gives the most negative code
-  logic [30:0] power_q;
+  // power, which fits 2W - 1 bits because saturation never gives the most negative code
+  logic [POWER-1:0] power_q;
 
   always_ff @(posedge clk_i) begin
-    power_q <= 31'(square_sum_q + square_carry_q);
+    power_q <= POWER'(square_sum_q + square_carry_q);
   end
 
   // two-peak search
-  logic [30:0] peak1_q;
-  logic [30:0] peak2_q;
-  logic [8:0]  lag1_q;
-  logic [8:0]  lag2_q;
+  logic [POWER-1:0] peak1_q;
+  logic [POWER-1:0] peak2_q;
+  logic [8:0]       lag1_q;
+  logic [8:0]       lag2_q;
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
-      peak1_q <= 31'd0;
-      peak2_q <= 31'd0;
+      peak1_q <= '0;
+      peak2_q <= '0;
       lag1_q  <= 9'd0;
       lag2_q  <= 9'd0;
     end else if (clear_i) begin
-      peak1_q <= 31'd0;
-      peak2_q <= 31'd0;
+      peak1_q <= '0;
+      peak2_q <= '0;
       lag1_q  <= 9'd0;
       lag2_q  <= 9'd0;
     end else if (valid_q[2]) begin
@@ -97,38 +109,39 @@ module corr_search
   end
 
   // the power sum is added in two halves on consecutive cycles to keep its carry chain short
-  logic [19:0] sum_low_q;
-  logic        sum_carry_q;
-  logic [10:0] power_high_q;
-  logic [19:0] sum_high_q;
-  logic        sum_valid_q;
+  logic [LOW-1:0]       sum_low_q;
+  logic                 sum_carry_q;
+  logic [POWER-LOW-1:0] power_high_q;
+  logic [HIGH-1:0]      sum_high_q;
+  logic                 sum_valid_q;
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
-      sum_low_q    <= 20'd0;
+      sum_low_q    <= '0;
       sum_carry_q  <= 1'b0;
-      power_high_q <= 11'd0;
-      sum_high_q   <= 20'd0;
+      power_high_q <= '0;
+      sum_high_q   <= '0;
       sum_valid_q  <= 1'b0;
     end else if (clear_i) begin
-      sum_low_q    <= 20'd0;
+      sum_low_q    <= '0;
       sum_carry_q  <= 1'b0;
-      power_high_q <= 11'd0;
-      sum_high_q   <= 20'd0;
+      power_high_q <= '0;
+      sum_high_q   <= '0;
       sum_valid_q  <= 1'b0;
     end else begin
       if (valid_q[2]) begin
-        {sum_carry_q, sum_low_q} <= {1'b0, sum_low_q} + {1'b0, power_q[19:0]};
-        power_high_q             <= power_q[30:20];
+        {sum_carry_q, sum_low_q} <= {1'b0, sum_low_q} + {1'b0, power_q[LOW-1:0]};
+        power_high_q             <= power_q[POWER-1:LOW];
       end
       sum_valid_q <= valid_q[2];
       if (sum_valid_q) begin
-        sum_high_q <= sum_high_q + 20'(power_high_q) + 20'(sum_carry_q);
+        sum_high_q <= sum_high_q + HIGH'(power_high_q) + HIGH'(sum_carry_q);
       end
     end
   end
 
+  // record fields
   assign done_o   = last_q[4];
-  assign fields_o = {lag1_q, lag2_q, peak1_q[30:18], peak2_q[30:18], sum_high_q[19] ? 12'hfff : sum_high_q[18:7]};
+  assign fields_o = {lag1_q, lag2_q, peak1_q[POWER-1 -: 13], peak2_q[POWER-1 -: 13], sum_high_q[HIGH-1] ? 12'hfff : sum_high_q[HIGH-2 -: 12]};
 
 endmodule

@@ -193,6 +193,7 @@ module acq_engine (
   logic [31:0] load_data;
   logic        fft_start;
   logic [3:0]  fft_first_stage;
+  logic [9:0]  fft_halve;
   logic        fft_busy;
   logic        fft_out_valid;
   logic [8:0]  fft_out_index;
@@ -238,6 +239,7 @@ module acq_engine (
     .load_data_o       (load_data),
     .fft_start_o       (fft_start),
     .fft_first_stage_o (fft_first_stage),
+    .fft_halve_o       (fft_halve),
     .fft_busy_i        (fft_busy),
     .fft_out_valid_i   (fft_out_valid),
     .sig_we_o          (sig_we),
@@ -280,7 +282,7 @@ module acq_engine (
     .rst_ni        (core_rst_n),
     .start_i       (fft_start),
     .first_stage_i (fft_first_stage),
-    .halve_i       (10'd0),
+    .halve_i       (fft_halve),
     .busy_o        (fft_busy),
     .rd_en_o       (bank_rd_en),
     .rd_addr0_o    (bank0_rd_addr),

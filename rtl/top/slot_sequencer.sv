@@ -1,4 +1,6 @@
-module slot_sequencer (
+module slot_sequencer
+  import acq_pkg::*;
+(
   input  logic        clk_i,
   input  logic        rst_ni,
   input  logic        start_i,
@@ -17,6 +19,7 @@ module slot_sequencer (
   output logic [31:0] load_data_o,
   output logic        fft_start_o,
   output logic [3:0]  fft_first_stage_o,
+  output logic [9:0]  fft_halve_o,
   input  logic        fft_busy_i,
   input  logic        fft_out_valid_i,
   output logic        sig_we_o,
@@ -32,8 +35,11 @@ module slot_sequencer (
   localparam logic [14:0] SLOT_CYCLES = 15'd16608;
   localparam logic [11:0] SLOT_CHIPS = 12'd1384;
   localparam logic [11:0] SKIP_AFTER_WINDOW = 12'd1128;
-  localparam logic [15:0] REFERENCE_PLUS = 16'h0020;
-  localparam logic [15:0] REFERENCE_MINUS = 16'hffe0;
+  localparam logic [15:0] REFERENCE_PLUS = 16'(1 << (DATA_WIDTH - 11));
+  localparam logic [15:0] REFERENCE_MINUS = -REFERENCE_PLUS;
+
+  // the signal transform halves in its last 16 - DATA_WIDTH stages, which keeps its full-scale output in range
+  localparam logic [9:0] SIGNAL_HALVING = 10'h3ff << (DATA_WIDTH - 6);
 
   typedef enum logic [2:0] {
     CHAIN_IDLE,
@@ -203,6 +209,7 @@ module slot_sequencer (
 
   assign fft_start_o       = fft_start_q;
   assign fft_first_stage_o = chain_q == CHAIN_REFERENCE ? 4'd1 : 4'd0;
+  assign fft_halve_o       = chain_q == CHAIN_SIGNAL ? SIGNAL_HALVING : 10'd0;
 
   // spectrum writes, decided at the first output of the signal transform
   assign claim_o      = chain_q == CHAIN_SIGNAL && first_output && claim;
