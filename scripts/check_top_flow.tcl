@@ -44,6 +44,11 @@ foreach finding [sta::check_timing_cmd 0 0 0 0 1 0 0] {
       incr unstitched
       continue
     }
+    # a forwarded clock's port carries a clock, not data
+    set pin [sta::find_pin $name]
+    if {$pin ne "" && [sta::is_clock_src $pin]} {
+      continue
+    }
     lappend failures "unconstrained endpoint $name"
   }
 }

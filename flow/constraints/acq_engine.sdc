@@ -109,8 +109,10 @@ if {$mode eq "flow"} {
 set reset_ports [get_ports {core_rst_ni sample_rst_ni ring_rst_ni}]
 set_max_delay 8.0 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
-set_max_delay 8.0 -ignore_clock_latency -from [get_pins u_rf/pll_lock]
-set_false_path -hold -from [get_pins u_rf/pll_lock]
+# the lock detector runs on the reference clock, and its only paths end at the lock synchronizer and at the reset
+# synchronizers' asynchronous inputs
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ref_clk]
+set_false_path -hold -from [get_clocks ref_clk]
 
 # clock crossings
 if {$mode ne "shift"} {

@@ -170,14 +170,15 @@ def output_pin(name):
     return [f"    pin ({name}) {{", "      direction : output;", f"      max_capacitance : {OUTPUT_MAX_CAP};", "    }"]
 
 
-def sample_bus(name, delay):
-    lines = [
-        f"    bus ({name}) {{",
-        "      bus_type : sample_bus;",
+def clocked_output(kind, name, clock, delay, bus_type=None):
+    lines = [f"    {kind} ({name}) {{"]
+    if bus_type:
+        lines.append(f"      bus_type : {bus_type};")
+    lines += [
         "      direction : output;",
         f"      max_capacitance : {OUTPUT_MAX_CAP};",
         "      timing () {",
-        '        related_pin : "sample_clk";',
+        f'        related_pin : "{clock}";',
         "        timing_type : rising_edge;",
     ]
     for group in ("cell_rise", "cell_fall"):
@@ -252,11 +253,12 @@ def write_liberty(corner, suffix, process, voltage, temperature, delay):
         f"      capacitance : {INPUT_CAP};",
         "    }",
     ]
-    lines += output_pin("pll_lock")
+    # the lock detector runs on the reference clock, which gives the lock synchronizer a bounded path
+    lines += clocked_output("pin", "pll_lock", "ref_clk", delay)
     lines += output_pin("core_clk")
     lines += output_pin("sample_clk")
-    lines += sample_bus("sample_i", delay)
-    lines += sample_bus("sample_q", delay)
+    lines += clocked_output("bus", "sample_i", "sample_clk", delay, "sample_bus")
+    lines += clocked_output("bus", "sample_q", "sample_clk", delay, "sample_bus")
     lines += ["  }", "}", ""]
     (HERE / f"rf_frontend_{corner}.lib").write_text("\n".join(lines))
 
