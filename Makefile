@@ -12,7 +12,7 @@ corr_common := flow/acq_corr/settings.tcl flow/common/views.tcl
 
 corr_views := $(CORR)/abstract/acq_corr.lef $(foreach corner,slow typ fast,$(CORR)/abstract/acq_corr_$(corner).lib)
 
-.PHONY: ci corr-synth corr-floorplan corr-place corr-abstract ci-corr corr-early corr-check-floorplan \
+.PHONY: corr-image ci corr-synth corr-floorplan corr-place corr-abstract ci-corr corr-early corr-check-floorplan \
   corr-check-floorplan-negative FORCE
 
 # continuous integration
@@ -75,6 +75,12 @@ $(CORR)/stamps/3_4_report: $(CORR)/3_3_detail_place.odb flow/acq_corr/report_pla
 
 $(CORR)/reports/3_place_timing.rpt: $(CORR)/stamps/3_4_report
 	$(OPENROAD) flow/acq_corr/report_place.tcl 2>&1 | tee $(CORR)/logs/3_4_report.log
+
+# layout picture
+corr-image: $(CORR)/acq_corr_placed.png
+
+$(CORR)/acq_corr_placed.png: $(CORR)/3_3_detail_place.odb flow/acq_corr/image.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/acq_corr/image.tcl 2>&1 | tee $(CORR)/logs/image.log
 
 # abstract for the top
 $(CORR)/stamps/abstract: $(CORR)/3_3_detail_place.odb flow/acq_corr/abstract.tcl $(corr_common) $(corr_sdc) FORCE

@@ -1,0 +1,91 @@
+Runs
+====
+
+Each row is one run of a level's flow. Slack is the worst setup slack at the
+slow corner with the functional sign-off constraints (5% derates, 250 ps of
+setup uncertainty), ideal clocks and placement parasitics, read from
+``reports/3_place_timing.rpt``. Hold, detailed routing and DRC belong to the
+clock tree and routing stages, which no run has reached yet, so their columns
+say "not run". Area is the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Die (um)
+     - Record
+   * - ``acq_corr`` first placement, 16 bits
+     - before ``34bf935``
+     - detailed placement
+     - +0.059
+     - 0
+     - not run
+     - not routed
+     - not run
+     - 900.0 x 1296.5
+     - ``acq_corr_macro_orientation.rst``
+   * - ``acq_corr`` banks in the south corners, 16 bits
+     - before ``34bf935``
+     - detailed placement, trial global route
+     - +0.330
+     - 0
+     - not run
+     - 0
+     - not run
+     - 883.2 x 1273.9
+     - ``acq_corr_banks_south.rst``
+   * - ``acq_corr`` read registers at the SRAM pins, 16 bits
+     - ``34bf935``
+     - detailed placement, trial global route
+     - +0.655
+     - 0
+     - not run
+     - 0
+     - not run
+     - 883.2 x 1273.9
+     - ``acq_corr_placement_timing.rst``
+   * - ``acq_corr`` at 14 bits
+     - ``ad168ff``
+     - detailed placement
+     - +0.655
+     - 0
+     - not run
+     - not routed
+     - not run
+     - 861.6 x 1239.8
+     - ``sizing.rst``
+   * - ``acq_engine`` first placement, 16 bits
+     - ``a5f7bf9``
+     - detailed placement
+     - +0.547
+     - 0
+     - not run
+     - not routed
+     - not run
+     - 3634.6 x 1822.0
+     - ``acq_engine_placement_timing.rst``
+   * - ``acq_engine`` at 14 bits
+     - ``ad168ff``
+     - detailed placement
+     - +0.646
+     - 0
+     - not run
+     - not routed
+     - not run
+     - 3570.2 x 1787.9
+     - ``sizing.rst``
+
+The worst setup path of the partition at 14 bits is a read of a 2P bank into
+its output register (6.9 ns of clock-to-output), and of the top a register-to-register
+path of the core clock. Both meet the target for this stage, a worst slack no
+worse than -0.41 ns.
+
+The placed layouts are ``acq_engine_placed.png`` and ``acq_corr_placed.png``,
+made by ``make top-image`` and ``make corr-image``.
