@@ -8,30 +8,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk_i", "period_ns": 8.145, "target_ns": 8.145},
-    {"port": "ring_clk_i", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "ring_clk_i",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    },
+    {
+      "port": "core_clk_i",
+      "period_ns": 8.145,
+      "target_ns": 8.145
+    }
   ],
-  "reset": {"port": "core_rst_ni", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_ni",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_ni", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_ni",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "acq_tb",
     "instance": "dut.u_corr0",
-    "files": ["rtl/top/*.sv", "views/rf_frontend/rf_frontend.sv", "tb/*.sv"],
+    "files": [
+      "rtl/top/*.sv",
+      "views/rf_frontend/rf_frontend.sv",
+      "tb/*.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +case=tests/cases/acq_weak",
+      "+test=ring +case=tests/cases/acq_strong",
+      "+test=reset_core +case=tests/cases/acq_strong",
+      "+test=reset_ring +case=tests/cases/acq_weak",
+      "+test=reset_sample +case=tests/cases/acq_weak +seed=1",
+      "+test=stall +case=tests/cases/acq_strong +extremes=tests/cases/extremes"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/engine.py",
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/acq_corr/config.mk", "sdc": ["flow/constraints/acq_corr.sdc"]},
-  "goal": {"figure": "round_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/acq_corr/config.mk",
+    "sdc": [
+      "flow/constraints/acq_corr.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "round_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -36,8 +36,8 @@ Findings of the first review
      - high
      - A low ``pll_lock`` asserts the core and sample resets, and a ring reset
        clears ``pll_en``, so all three domains stay in reset until relock.
-     - ``test=lock``: a ring reset and a loss of lock in mid-round, with no
-       record of the interrupted round and a correct dwell after relock.
+     - ``test=reset_ring``: a ring reset and a loss of lock in mid-round, with
+       no record of the interrupted round and a correct dwell after relock.
    * - R3
      - A one-way toggle replayed the last ring write after a core reset, and
        invented a write after a ring reset.
@@ -45,23 +45,24 @@ Findings of the first review
      - Request and acknowledge toggles, crossing logic reset at both ends,
        ``BUSY`` and ``DROPPED``, twiddle writes only while idle, and a sample
        reset that discards the capture in progress.
-     - ``test=resets`` (each reset in each cycle of a ring-to-core transfer),
-       ``test=ring`` (twiddle writes before lock and during a transform) and
-       ``test=lock`` (a sample reset during a capture).
+     - ``test=reset_core`` and ``test=reset_ring`` (each reset at its minimum
+       length in each cycle of a ring-to-core transfer), ``test=ring``
+       (twiddle writes before lock and during a transform) and
+       ``test=reset_sample`` (a sample reset in each phase of a capture).
    * - R4
      - After a core reset alone the core's copies of the settings returned to
        defaults while the ring still showed the old values.
      - medium
      - ``CORE_RESET`` in every node, set by the core reset, refuses a start
        until software has cleared it.
-     - ``test=resets``: a start refused after a core reset alone.
+     - ``test=reset_core``: a start refused after a core reset alone.
    * - R5
      - Scan shift toggled ``pll_en`` and the SRAM enables.
      - medium
      - The SRAM wrappers hold ``MEN`` low and the top's node holds ``pll_en``
        low while ``scan_mode_i`` is high.
-     - ``test=scan``, with assertions in the SRAM wrappers, and the scan shift
-       simulation of the final netlists.
+     - ``test=ring``, which enters and leaves scan mode first, the assertions in
+       the SRAM wrappers, and the scan shift simulation of the final netlists.
    * - R6
      - The throughput figure measured latency, not rate.
      - medium
@@ -107,3 +108,56 @@ Findings of the first review
      - medium
      - Each SRAM is clocked up to 0.4 ns early, and delay cells take the rest.
      - SRAM input hold at both corners in the first clock tree run.
+
+Findings of the second review
+-----------------------------
+
+These cases were found by reading the plan and the requirements. Each was
+entered in the specification before the RTL was written, or as soon as it was
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The tracking link had no clock at the boundary, so a receiver with its
+       own 122.76 MHz clock could capture a mixed record.
+     - high
+     - The output ``core_clk_o`` on the east edge, taken from the core tree
+       next to the tracking registers, and the interface specification tells
+       the receiver to use it.
+     - The testbench counts core cycles and samples the link with
+       ``core_clk_o``. Balancing it to the tracking registers belongs to the
+       clock tree stage, which has not run yet.
+   * - S2
+     - Halving in every butterfly reduced a weak correlation to a few LSB,
+       lost in rounding.
+     - high
+     - The scaling schedule and the product shift are specified per
+       transform and derived for noise-limited input, with symmetric
+       saturation.
+     - ``model/test_correlation.py``: weak signals in noise against a
+       floating-point model, and halving in every stage shown to lose them.
+   * - S3
+     - The reference code was not tied to the capture time, so later dwells
+       searched the wrong code phase.
+     - high
+     - Captures start on a fixed slot grid, the seed is the code at slot 0,
+       the generator advances 1,384 chips a slot, and each record carries its
+       slot number.
+     - ``test=workload``: three dwells checked record by record against the
+       model, whose true lag is the same in every slot, and ``test=stall``,
+       where a skipped slot shows in the slot field.
+   * - S4
+     - After a reset in mid-round, records counted by order were assigned to
+       the wrong bins.
+     - medium
+     - Every record carries its partition number and round bit.
+     - The reset runs of the testbench check the partition and round fields
+       of every record after a reset.

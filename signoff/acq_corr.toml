@@ -91,6 +91,10 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# the top's spectrum RAMs, which the partition's bench instantiates around it
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
 [[macro]]
 name = "rf_frontend"
 lef = "views/rf_frontend/rf_frontend.lef"

@@ -37,11 +37,12 @@ module record_forward (
 
   // records of a round are taken in partition order, each with one ready pulse, and a partition gets no
   // second pulse until its valid has been seen low
-  assign room   = !out_valid_q || trk_ready_i;
+  // a record is taken only into an empty output register, so the link never carries records on consecutive cycles
+  assign room   = !out_valid_q;
   assign take   = pending_q && room;
   assign record = rec_data_i[64*next_q +: 64];
 
-  // the candidate is registered so that the link's ready only meets one gate, at the cost of a cycle per record
+  // the candidate is registered so that the link's ready meets only the output register's enable
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       pending_q <= 1'b0;

@@ -1,0 +1,1031 @@
+`timescale 1ns/1ps
+
+module acq_tb;
+
+  import acq_tb_pkg::*;
+
+  localparam logic [7:0] PllConfig = 8'h2d;
+  localparam real CorePeriod = 8.146;
+
+  // round 0 of dwell 0 runs from about 16,500 to 23,800 core cycles after a start
+  localparam longint unsigned MidRound = 20000;
+  localparam longint unsigned RoundEnd = 26000;
+  localparam longint unsigned StallCycles = 14000;
+  localparam int AllAlignments = 32;
+  localparam int CoreWriteSettle = 16;
+
+  real ref_period = 97.75;
+  real ring_period = 40.0;
+  real ring_phase;
+  int unsigned seed = 1;
+  string test_name = "workload";
+  string case_dir = "";
+
+  logic ref_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic sample_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic scan_mode = 1'b0;
+  logic scan_enable = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic trk_ready = 1'b1;
+
+  logic [7:0] ring_data_in;
+  logic ring_frame_in;
+  logic [7:0] ring_data_out;
+  logic ring_frame_out;
+  logic [7:0] scan_out;
+  logic trk_valid;
+  logic [63:0] trk_data;
+  logic core_clk;
+
+  acq_engine dut (
+    .ref_clk_i    (ref_clk),
+    .rf_in_p      (1'b0),
+    .rf_in_n      (1'b0),
+    .core_rst_ni  (core_rst_n),
+    .sample_rst_ni(sample_rst_n),
+    .ring_rst_ni  (ring_rst_n),
+    .ring_clk_i   (ring_clk),
+    .ring_data_i  (ring_data_in),
+    .ring_frame_i (ring_frame_in),
+    .ring_data_o  (ring_data_out),
+    .ring_frame_o (ring_frame_out),
+    .scan_mode_i  (scan_mode),
+    .scan_en_i    (scan_enable),
+    .scan_in_i    (scan_in),
+    .scan_out_o   (scan_out),
+    .trk_valid_o  (trk_valid),
+    .trk_data_o   (trk_data),
+    .trk_ready_i  (trk_ready),
+    .core_clk_o   (core_clk)
+  );
+
+  ring_master ring (
+    .clk_i         (ring_clk),
+    .rst_ni        (ring_rst_n),
+    .send_data_o   (ring_data_in),
+    .send_frame_o  (ring_frame_in),
+    .return_data_i (ring_data_out),
+    .return_frame_i(ring_frame_out)
+  );
+
+  track_monitor track (
+    .clk_i      (core_clk),
+    .core_rst_ni(core_rst_n),
+    .valid_i    (trk_valid),
+    .data_i     (trk_data),
+    .ready_i    (trk_ready)
+  );
+
+  // clocks, with +period_ns for the ring clock, the first clock that the design lists
+  initial begin
+    void'($value$plusargs("period_ns=%f", ring_period));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    ring_phase = real'($urandom_range(399)) / 10.0;
+    fork
+      forever #(ref_period / 2.0) ref_clk = ~ref_clk;
+      begin
+        #(ring_phase);
+        forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+      end
+    join_none
+  end
+
+  // tracking link ready
+  localparam int ReadyHigh = 0;
+  localparam int ReadyLow = 1;
+  localparam int ReadyRandom = 2;
+
+  int ready_mode = ReadyHigh;
+
+  always @(posedge core_clk)
+    case (ready_mode)
+      ReadyLow: trk_ready <= 1'b0;
+      ReadyRandom: trk_ready <= 1'($urandom_range(1));
+      default: trk_ready <= 1'b1;
+    endcase
+
+  // case files
+  logic [31:0] twiddle [256];
+  logic [31:0] seed_words [5];
+  logic [9:0] offsets [8];
+  logic [63:0] expected [AllAlignments * 24];
+
+  task automatic load_case(input string argument);
+    if (!$value$plusargs({argument, "=%s"}, case_dir))
+      fail($sformatf("no case given with +%s=", argument));
+    twiddle[255] = '1;
+    seed_words[4] = '1;
+    expected[AllAlignments * 24 - 1] = '1;
+    $readmemh({case_dir, "/twiddle.hex"}, twiddle);
+    $readmemh({case_dir, "/seed.hex"}, seed_words);
+    $readmemh({case_dir, "/offsets.hex"}, offsets);
+    $readmemh({case_dir, "/expected.hex"}, expected);
+    if (twiddle[255] == '1 || seed_words[4] == '1 || expected[AllAlignments * 24 - 1] == '1)
+      fail($sformatf("the case %s is missing or short", case_dir));
+    rf_stim_pkg::sample_file = {case_dir, "/samples.hex"};
+    $display("case %s", case_dir);
+  endtask
+
+  // record checks
+  bit [AllAlignments-1:0] candidates;
+  int search_records;
+  int last_partition;
+  int last_round;
+  int last_slot;
+  int slots = 64;
+  bit [7:0] dwell_pairs [64];
+  longint unsigned round_first [64][2];
+  longint unsigned round_last [64][2];
+  longint unsigned search_start;
+
+  function automatic int first_alignment(bit [AllAlignments-1:0] mask);
+    for (int a = 0; a < AllAlignments; a++)
+      if (mask[a])
+        return a;
+    return -1;
+  endfunction
+
+  function automatic void check_record(logic [63:0] record, longint unsigned at_cycle);
+    int partition = int'(record[63:62]);
+    int round = int'(record[61]);
+    int slot;
+    bit [AllAlignments-1:0] matching = '0;
+
+    if (search_records == 0) begin
+      slot = int'(record[60:56]);
+      if (partition != 0 || round != 0)
+        fail($sformatf("first record of the search is not partition 0 of round 0: %s", record_text(record)));
+    end else if (last_partition != 3) begin
+      slot = last_slot;
+      if (partition != last_partition + 1 || round != last_round || int'(record[60:56]) != last_slot % 32)
+        fail($sformatf("record out of order after p%0d r%0d slot %0d: %s", last_partition, last_round,
+                       last_slot % 32, record_text(record)));
+    end else if (last_round == 0) begin
+      slot = last_slot;
+      if (partition != 0 || round != 1 || int'(record[60:56]) != last_slot % 32)
+        fail($sformatf("round 1 of slot %0d does not follow its round 0: %s", last_slot % 32, record_text(record)));
+    end else begin
+      slot = last_slot + ((int'(record[60:56]) - last_slot) & 31);
+      if (partition != 0 || round != 0 || slot == last_slot)
+        fail($sformatf("a new dwell does not begin after slot %0d: %s", last_slot % 32, record_text(record)));
+    end
+
+    search_records++;
+    last_partition = partition;
+    last_round = round;
+    last_slot = slot;
+    if (slot < 64) begin
+      if (dwell_pairs[slot][round * 4 + partition])
+        fail($sformatf("record repeated: %s", record_text(record)));
+      dwell_pairs[slot][round * 4 + partition] = 1'b1;
+      if (partition == 0)
+        round_first[slot][round] = at_cycle;
+      if (partition == 3)
+        round_last[slot][round] = at_cycle;
+    end
+
+    if (slot > 2)
+      return;
+    check_count++;
+    for (int a = 0; a < AllAlignments; a++)
+      if (candidates[a] && expected[a * 24 + slot * 8 + round * 4 + partition] == record)
+        matching[a] = 1'b1;
+    if (matching != 0) begin
+      candidates = matching;
+    end else begin
+      int best = 0;
+      int best_distance = 65;
+      for (int a = 0; a < AllAlignments; a++)
+        if (candidates[a] && $countones(expected[a * 24 + slot * 8 + round * 4 + partition] ^ record) < best_distance) begin
+          best = a;
+          best_distance = $countones(expected[a * 24 + slot * 8 + round * 4 + partition] ^ record);
+        end
+      fail($sformatf("record at core cycle %0d is %s, the nearest expected (alignment %0d) is %s", at_cycle,
+                     record_text(record), best, record_text(expected[best * 24 + slot * 8 + round * 4 + partition])));
+    end
+  endfunction
+
+  function automatic void new_search();
+    candidates = '1;
+    search_records = 0;
+    last_partition = 3;
+    last_round = 1;
+    last_slot = -1;
+    for (int slot = 0; slot < slots; slot++)
+      dwell_pairs[slot] = '0;
+  endfunction
+
+  always @(track.taken) begin
+    logic [63:0] record;
+    longint unsigned at_cycle;
+    while (track.pending() > 0) begin
+      track.take(record, at_cycle);
+      check_record(record, at_cycle);
+    end
+  end
+
+  task automatic wait_records(input int count, input real limit_ns);
+    realtime deadline = $realtime + limit_ns;
+    while (search_records < count && $realtime < deadline)
+      #(200);
+    if (search_records < count)
+      fail($sformatf("%0d records arrived within %0.0f ns, expected %0d", search_records, limit_ns, count));
+  endtask
+
+  task automatic expect_no_record(input string reason);
+    if (search_records != 0)
+      fail($sformatf("%0d records left %s", search_records, reason));
+  endtask
+
+  // ring requests
+  task automatic ring_request(input int kind, input int target, input logic [7:0] address, input logic [31:0] value,
+                              input logic [31:0] mask);
+    longint unsigned ticket = ring.post(kind, target, address, value, mask);
+    wait (ring.served >= ticket);
+  endtask
+
+  task automatic write(input int target, input logic [7:0] address, input logic [31:0] value);
+    ring_request(OpWrite, target, address, value, '1);
+  endtask
+
+  task automatic write_now(input int target, input logic [7:0] address, input logic [31:0] value);
+    ring_request(OpWriteNow, target, address, value, '1);
+  endtask
+
+  task automatic read(input int target, input logic [7:0] address, output logic [31:0] value);
+    ring_request(OpRead, target, address, 32'h0, '1);
+    value = ring.read_value;
+  endtask
+
+  task automatic expect_register(input int target, input logic [7:0] address, input logic [31:0] mask,
+                                 input logic [31:0] value);
+    ring_request(OpExpect, target, address, value, mask);
+  endtask
+
+  task automatic send_burst(input logic [7:0] bytes []);
+    foreach (bytes[k])
+      ring.add_burst_byte(bytes[k]);
+    ring_request(OpBurst, 0, 8'h0, 32'h0, '1);
+  endtask
+
+  task automatic wait_ring_idle();
+    ring.idle(CoreWriteSettle);
+  endtask
+
+  task automatic wait_core(input longint unsigned cycles);
+    longint unsigned end_cycle = track.cycle + cycles;
+    while (track.cycle < end_cycle)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_from_start(input longint unsigned cycles);
+    while (track.cycle < search_start + cycles)
+      @(posedge core_clk);
+  endtask
+
+  // resets
+  task automatic reset_design();
+    ring_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    sample_rst_n = 1'b0;
+    #(400);
+    ring_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    sample_rst_n = 1'b1;
+    ring.idle(8);
+    ring.check_enable = 1'b1;
+    track.judge = 1'b1;
+  endtask
+
+  task automatic wait_lock();
+    logic [31:0] status;
+    realtime deadline = $realtime + 30000.0;
+    do begin
+      ring.idle(20);
+      read(TargetTop, AddrTopStatus, status);
+    end while (!status[0] && $realtime < deadline);
+    if (!status[0])
+      fail("the PLL did not lock within 30 us");
+  endtask
+
+  task automatic enable_pll(input logic [7:0] config_value);
+    write(TargetTop, AddrPll, {23'h0, 1'b1, config_value});
+    wait_lock();
+  endtask
+
+  task automatic expect_clock_stopped(input string reason);
+    longint unsigned prior = track.cycle;
+    #(400);
+    if (track.cycle != prior)
+      fail($sformatf("core_clk_o still runs %s", reason));
+  endtask
+
+  task automatic expect_ring_reset_values();
+    expect_register(TargetTop, AddrPll, 32'h0000_01ff, 32'h0);
+    expect_register(TargetTop, AddrTopStatus, 32'h0000_ff1f, CoreReset);
+    for (int i = 0; i < 5; i++)
+      expect_register(TargetTop, AddrSeed + 8'(i), SeedMask[i], 32'h0);
+    expect_register(TargetTop, AddrTwiddleAddr, 32'hff, 32'h0);
+    for (int p = 0; p < 4; p++) begin
+      expect_register(p, AddrOffset0, 32'h3ff, 32'h0);
+      expect_register(p, AddrOffset1, 32'h3ff, 32'h0);
+      expect_register(p, AddrPartStatus, 32'h0000_ff06, CoreReset);
+      expect_register(p, AddrTwiddleAddr, 32'hff, 32'h0);
+    end
+  endtask
+
+  // configuration
+  task automatic load_twiddles();
+    write(TargetTop, AddrTwiddleAddr, 32'h0);
+    write(TargetAll, AddrTwiddleAddr, 32'h0);
+    for (int e = 0; e < 256; e++) begin
+      write(TargetTop, AddrTwiddleData, twiddle[e]);
+      write(TargetAll, AddrTwiddleData, twiddle[e]);
+    end
+    wait_ring_idle();
+    expect_register(TargetTop, AddrTwiddleAddr, 32'hff, 32'h0);
+    expect_register(TargetTop, AddrTopStatus, 32'h0000_ff02, 32'h0);
+    for (int p = 0; p < 4; p++) begin
+      expect_register(p, AddrTwiddleAddr, 32'hff, 32'h0);
+      expect_register(p, AddrPartStatus, 32'h0000_ff02, 32'h0);
+    end
+  endtask
+
+  task automatic write_settings();
+    for (int i = 0; i < 5; i++) begin
+      write(TargetTop, AddrSeed + 8'(i), seed_words[i]);
+      if (i < 4) begin
+        write(i, AddrOffset0, 32'(offsets[i]));
+        write(i, AddrOffset1, 32'(offsets[4 + i]));
+      end
+    end
+    wait_ring_idle();
+  endtask
+
+  task automatic configure();
+    write_settings();
+    write(TargetTop, AddrTopStatus, CoreReset | Refused);
+    write(TargetAll, AddrPartStatus, CoreReset);
+    for (int i = 0; i < 5; i++)
+      expect_register(TargetTop, AddrSeed + 8'(i), SeedMask[i], seed_words[i]);
+    expect_register(TargetTop, AddrTopStatus, 32'h0000_ff1f, Locked);
+    for (int p = 0; p < 4; p++) begin
+      expect_register(p, AddrOffset0, 32'h3ff, 32'(offsets[p]));
+      expect_register(p, AddrOffset1, 32'h3ff, 32'(offsets[4 + p]));
+      expect_register(p, AddrPartStatus, 32'h0000_ff06, 32'h0);
+    end
+  endtask
+
+  task automatic boot();
+    reset_design();
+    expect_register(TargetTop, AddrTopStatus, 32'h0000_ff1f, CoreReset);
+    enable_pll(PllConfig);
+    load_twiddles();
+    configure();
+  endtask
+
+  // searches
+  task automatic start(input int dwells);
+    write(TargetTop, AddrCommand, {16'h0, 8'(dwells), 8'h01});
+  endtask
+
+  task automatic start_search(input int dwells);
+    if (track.pending() != 0 || search_records != 0)
+      fail("records left before a search");
+    new_search();
+    start(dwells);
+    rf_stim_pkg::restart++;
+    search_start = track.cycle;
+  endtask
+
+  task automatic expect_refused(input string reason, input bit running);
+    logic [31:0] status;
+    ring.idle(CoreWriteSettle);
+    read(TargetTop, AddrTopStatus, status);
+    if (!status[4] || status[3] != running)
+      fail($sformatf("a start %s was not refused, STATUS 0x%08h", reason, status));
+    write(TargetTop, AddrTopStatus, Refused);
+  endtask
+
+  task automatic wait_idle(input real limit_ns);
+    logic [31:0] status;
+    realtime deadline = $realtime + limit_ns;
+    do begin
+      ring.idle(50);
+      read(TargetTop, AddrTopStatus, status);
+    end while (status[3] && $realtime < deadline);
+    if (status[3])
+      fail("the search still runs");
+  endtask
+
+  task automatic expect_dwells(input int first_slot, input int dwells, input string what);
+    for (int slot = 0; slot < slots; slot++) begin
+      bit wanted = slot >= first_slot && slot < first_slot + dwells;
+      if (wanted && dwell_pairs[slot] != 8'hff)
+        fail($sformatf("slot %0d gave the records 0b%08b, not all eight", slot, dwell_pairs[slot]));
+      if (!wanted && dwell_pairs[slot] != 0)
+        fail($sformatf("slot %0d gave records, none expected", slot));
+    end
+    $display("%s: %0d records checked, alignment %0d", what, search_records, first_alignment(candidates));
+    search_records = 0;
+  endtask
+
+  task automatic search(input int dwells, input string what);
+    start_search(dwells);
+    wait_records(dwells * 8, 200000.0 + real'(dwells) * 140000.0);
+    wait_idle(20000.0);
+    wait_core(2000);
+    expect_dwells(0, dwells, what);
+  endtask
+
+  // tests
+  task automatic test_workload();
+    bit [1023:0] searched_bins = '0;
+    longint unsigned round_cycles;
+    longint unsigned latency = 0;
+
+    load_case("case");
+    boot();
+    for (int i = 0; i < 8; i++) begin
+      if (searched_bins[offsets[i]])
+        fail($sformatf("offset %0d is searched twice in a dwell", offsets[i]));
+      searched_bins[offsets[i]] = 1'b1;
+    end
+    $display("eight distinct bins written and read back");
+
+    start_search(3);
+    wait_records(24, 700000.0);
+    wait_idle(20000.0);
+    wait_core(2000);
+    for (int slot = 0; slot < 3; slot++)
+      if (dwell_pairs[slot] == 8'hff && round_last[slot][1] - round_last[slot][0] > latency)
+        latency = round_last[slot][1] - round_last[slot][0];
+    expect_dwells(0, 3, "workload");
+
+    // a round's records leave at a fixed latency after its start while the link is ready, so the
+    // first records of the first and last dwells are as far apart as the starts of those rounds
+    round_cycles = (round_first[2][0] - round_first[0][0] + 2) / 4;
+    $display("FIGURE round_cycles %0d", round_cycles);
+
+    // the second round of a dwell starts once the partitions have handed over the first round's
+    // records, so from one round's last record to the next one's is its latency plus that handshake
+    $display("FIGURE round_latency_cycles %0d", latency);
+  endtask
+
+  task automatic check_drop(input int target, input logic [7:0] address, input logic [31:0] value,
+                            input logic [31:0] mask, input bit expect_drop, input string what);
+    int node = target == TargetAll ? 0 : target;
+    logic [7:0] status_address = node == TargetTop ? AddrTopStatus : AddrPartStatus;
+    logic [31:0] prior;
+    logic [31:0] status;
+    logic [31:0] after;
+    read(node, address, prior);
+    read(node, status_address, status);
+    write(target, address, value);
+    ring.idle(CoreWriteSettle);
+    read(node, status_address, after);
+    expect_equal($sformatf("DROPPED after %s", what), after[15:8], status[15:8] + 8'(expect_drop));
+    if (expect_drop)
+      expect_register(node, address, mask, prior);
+    else
+      expect_register(node, address, mask, value);
+  endtask
+
+  // the clock muxes may take a few edges to change over, so the first four are not judged
+  task automatic scan_shift_and_leave();
+    logic [15:0] pattern = 16'hace1;
+    int mismatches = 0;
+
+    ring.check_enable = 1'b0;
+    track.judge = 1'b0;
+    scan_mode = 1'b1;
+    scan_enable = 1'b1;
+    for (int k = 0; k < 400; k++) begin
+      @(ring_clk);
+      #(2);
+      if (k >= 4 && core_clk !== ring_clk)
+        mismatches++;
+      if (ring_clk) begin
+        pattern = {pattern[14:0], pattern[15] ^ pattern[13] ^ pattern[12] ^ pattern[10]};
+        scan_in = pattern[7:0];
+      end
+    end
+    if (mismatches != 0)
+      fail($sformatf("core_clk_o differed from ring_clk_i at %0d of 396 edges in scan mode", mismatches));
+
+    ring_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    sample_rst_n = 1'b0;
+    #(100);
+    scan_enable = 1'b0;
+    scan_in = '0;
+    #(100);
+    scan_mode = 1'b0;
+    expect_clock_stopped("after scan mode");
+    #(200);
+    ring_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    sample_rst_n = 1'b1;
+    ring.idle(8);
+    ring.check_enable = 1'b1;
+    track.judge = 1'b1;
+    expect_clock_stopped("after leaving scan mode");
+    $display("scan: core_clk_o followed ring_clk_i, the PLL was off after leaving");
+  endtask
+
+  task automatic test_ring();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [7:0] burst [];
+
+    load_case("case");
+    reset_design();
+    enable_pll(PllConfig);
+    scan_shift_and_leave();
+
+    // identity and reset values
+    expect_register(TargetTop, AddrId, '1, TopId);
+    for (int p = 0; p < 4; p++)
+      expect_register(p, AddrId, '1, PartId + 32'(p));
+    expect_ring_reset_values();
+    for (int target = 6; target < 8; target++) begin
+      read(target, AddrId, value);
+      expect_equal($sformatf("bytes 2 to 5 of a read of target %0d", target), value, 32'h5aa5_3cc3);
+    end
+    expect_register(TargetTop, 8'h04, '1, 32'h0);
+    expect_register(TargetTop, 8'h0f, '1, 32'h0);
+    expect_register(TargetTop, 8'hff, '1, 32'h0);
+    expect_register(1, 8'h04, '1, 32'h0);
+    expect_register(2, 8'h12, '1, 32'h0);
+    expect_register(TargetTop, AddrTwiddleData, '1, 32'h0);
+    expect_register(1, AddrTwiddleData, '1, 32'h0);
+    $display("identities, reset values, write-only and undefined addresses read over the ring");
+
+    // writes before lock
+    check_drop(TargetTop, AddrSeed, 32'h0012_3456, SeedMask[0], 1'b1, "a seed write before lock");
+    check_drop(TargetTop, AddrTwiddleData, twiddle[0], 32'h0, 1'b1, "a twiddle write before lock");
+    check_drop(TargetAll, AddrTwiddleData, twiddle[0], 32'h0, 1'b1, "a partition twiddle write before lock");
+    check_drop(3, AddrOffset1, 32'h155, 32'h3ff, 1'b1, "an offset write before lock");
+    expect_register(TargetTop, AddrTwiddleAddr, 32'hff, 32'h0);
+    for (int p = 0; p < 4; p++) begin
+      expect_register(p, AddrTwiddleAddr, 32'hff, 32'h0);
+      expect_register(p, AddrPartStatus, 32'h0000_ff06, CoreReset | (p == 3 ? 32'h200 : 32'h100));
+    end
+    expect_register(TargetTop, AddrTopStatus, 32'h0000_ff1f, CoreReset | 32'h200);
+    write(TargetTop, AddrTopStatus, DroppedClear);
+    write(TargetAll, AddrPartStatus, DroppedClear);
+    expect_register(TargetTop, AddrTopStatus, 32'h0000_ff1f, CoreReset);
+    for (int p = 0; p < 4; p++)
+      expect_register(p, AddrPartStatus, 32'h0000_ff06, CoreReset);
+    $display("core writes before lock dropped and counted, DROPPED cleared");
+
+    // plain registers
+    write(TargetTop, AddrTwiddleAddr, 32'h0000_00a5);
+    for (int p = 0; p < 4; p++)
+      write(p, AddrTwiddleAddr, 32'(8'h30 + p));
+    expect_register(TargetTop, AddrTwiddleAddr, 32'hff, 32'ha5);
+    for (int p = 0; p < 4; p++)
+      expect_register(p, AddrTwiddleAddr, 32'hff, 32'(8'h30 + p));
+    write(TargetAll, AddrTwiddleAddr, 32'h0000_005c);
+    for (int p = 0; p < 4; p++)
+      expect_register(p, AddrTwiddleAddr, 32'hff, 32'h5c);
+    write(TargetTop, AddrPll, {23'h0, 1'b0, PllConfig});
+    expect_register(TargetTop, AddrPll, 32'h1ff, {23'h0, 1'b0, PllConfig});
+
+    // read-only and undefined places
+    write(TargetTop, AddrId, 32'h1234_5678);
+    write(2, AddrId, 32'h1234_5678);
+    write(TargetTop, AddrTopStatus, 32'hffff_7feb);
+    write(1, AddrPartStatus, 32'hffff_7ffb);
+    write(TargetTop, 8'h04, 32'hffff_ffff);
+    write(0, 8'h05, 32'hffff_ffff);
+    write(6, AddrTwiddleAddr, 32'h11);
+    write(7, AddrTwiddleAddr, 32'h12);
+    expect_register(TargetTop, AddrId, '1, TopId);
+    expect_register(2, AddrId, '1, PartId + 2);
+    expect_register(TargetTop, AddrTopStatus, 32'h0000_ff1f, CoreReset);
+    expect_register(1, AddrPartStatus, 32'h0000_ff06, CoreReset);
+    expect_register(TargetTop, 8'h04, '1, 32'h0);
+    expect_register(0, 8'h05, '1, 32'h0);
+    expect_register(TargetTop, AddrTwiddleAddr, 32'hff, 32'ha5);
+    $display("writes to read-only and undefined addresses and targets ignored");
+
+    // bursts of other lengths
+    burst = '{8'h84, AddrTwiddleAddr, 8'h00, 8'h00, 8'h77};
+    send_burst(burst);
+    burst = '{8'h84, AddrTwiddleAddr, 8'h00, 8'h00, 8'h00, 8'h78, 8'h00};
+    send_burst(burst);
+    burst = '{8'h84, AddrTwiddleAddr, 8'h00, 8'h00, 8'h00, 8'h79, 8'h84, AddrTwiddleAddr, 8'h00, 8'h00, 8'h00, 8'h7a};
+    send_burst(burst);
+    burst = '{8'h04, AddrId, 8'h11, 8'h22, 8'h33, 8'h44, 8'h55};
+    send_burst(burst);
+    burst = '{8'h84};
+    send_burst(burst);
+    expect_register(TargetTop, AddrTwiddleAddr, 32'hff, 32'ha5);
+    $display("bursts of 1, 5, 7 and 12 bytes passed unchanged and ignored");
+
+    // lock, then core registers
+    enable_pll(PllConfig);
+    expect_register(TargetTop, AddrPll, 32'h1ff, {23'h0, 1'b1, PllConfig});
+    expect_register(TargetTop, AddrTopStatus, 32'h0000_ff1f, Locked | CoreReset);
+    write(TargetTop, AddrTopStatus, CoreReset);
+    expect_register(TargetTop, AddrTopStatus, 32'h0000_ff1f, Locked);
+    write(2, AddrPartStatus, CoreReset);
+    expect_register(2, AddrPartStatus, 32'h0000_ff06, 32'h0);
+    expect_register(1, AddrPartStatus, 32'h0000_ff06, CoreReset);
+    for (int i = 0; i < 5; i++)
+      check_drop(TargetTop, AddrSeed + 8'(i), 32'hffff_ffff ^ (32'h1 << (3 * i)), SeedMask[i], 1'b0, "a seed write");
+    check_drop(1, AddrOffset0, 32'hffff_fd55, 32'h3ff, 1'b0, "an offset write");
+    check_drop(1, AddrOffset1, 32'h0000_02aa, 32'h3ff, 1'b0, "an offset write");
+    check_drop(TargetAll, AddrOffset1, 32'h0000_0123, 32'h3ff, 1'b0, "an offset write to all");
+    for (int p = 0; p < 4; p++)
+      expect_register(p, AddrOffset1, 32'h3ff, 32'h123);
+    $display("RW registers read back after lock");
+
+    // busy and too fast
+    write(TargetTop, AddrSeed + 1, 32'h0000_0aaa);
+    read(TargetTop, AddrTopStatus, status);
+    if (!status[1])
+      fail($sformatf("BUSY is not set 4 ring cycles after a seed write, STATUS 0x%08h", status));
+    ring.idle(CoreWriteSettle);
+    expect_register(TargetTop, AddrTopStatus, 32'h0000_ff1f, Locked);
+    for (int gap = 0; gap < 3; gap++) begin
+      logic [31:0] previous;
+      logic [31:0] second;
+      logic [31:0] status_before;
+      read(TargetTop, AddrSeed + 3, previous);
+      read(TargetTop, AddrTopStatus, status_before);
+      write_now(TargetTop, AddrSeed + 2, 32'h0000_0101 << gap);
+      ring.idle(gap);
+      write_now(TargetTop, AddrSeed + 3, 32'h0000_0202 << gap);
+      ring.idle(CoreWriteSettle);
+      read(TargetTop, AddrSeed + 3, second);
+      read(TargetTop, AddrTopStatus, status);
+      expect_register(TargetTop, AddrSeed + 2, SeedMask[2], 32'h0000_0101 << gap);
+      if (status[15:8] == status_before[15:8] + 8'h1)
+        expect_equal("SEED_X2B after a dropped write", second & SeedMask[3], previous & SeedMask[3]);
+      else if (status[15:8] == status_before[15:8])
+        expect_equal("SEED_X2B after an accepted write", second & SeedMask[3], 32'h0000_0202 << gap);
+      else
+        fail($sformatf("DROPPED went from %0d to %0d over two writes", status_before[15:8], status[15:8]));
+      $display("two core writes %0d cycles apart: the second %s", 7 + gap,
+               status[15:8] == status_before[15:8] ? "accepted" : "dropped");
+    end
+    write(TargetTop, AddrTopStatus, DroppedClear);
+
+    // search with twiddle writes and a second start during it, after a command with both start and stop
+    load_twiddles();
+    configure();
+    write(TargetTop, AddrCommand, 32'h0000_0103);
+    ring.idle(CoreWriteSettle);
+    expect_register(TargetTop, AddrTopStatus, 32'h0000_ff1f, Locked);
+    expect_register(TargetTop, AddrCommand, '1, 32'h0);
+    start_search(1);
+    wait_core(100);
+    start(1);
+    expect_refused("while running", 1'b1);
+    read(TargetTop, AddrTopStatus, status);
+    if (!status[3])
+      fail("the search stopped after a refused start");
+    write(TargetTop, AddrTwiddleAddr, 32'h7);
+    check_drop(TargetTop, AddrTwiddleData, 32'h0, 32'h0, 1'b1, "a top twiddle write while running");
+    expect_register(TargetTop, AddrTwiddleAddr, 32'hff, 32'h8);
+    wait_from_start(MidRound);
+    write(TargetAll, AddrTwiddleAddr, 32'h9);
+    write(TargetAll, AddrTwiddleData, 32'h0);
+    ring.idle(CoreWriteSettle);
+    for (int p = 0; p < 4; p++) begin
+      expect_register(p, AddrTwiddleAddr, 32'hff, 32'ha);
+      expect_register(p, AddrPartStatus, 32'h0000_ff06, 32'h100);
+    end
+    expect_register(TargetTop, AddrTopStatus, 32'h0000_ff1f, Locked | Running | 32'h100);
+    $display("a start while running refused, twiddle writes during transforms dropped and counted");
+    wait_records(8, 200000.0);
+    wait_idle(20000.0);
+    expect_dwells(0, 1, "search past the dropped twiddle writes");
+  endtask
+
+  task automatic refuse_with_partition_flags();
+    write_settings();
+    write(TargetTop, AddrTopStatus, CoreReset | Refused);
+    write(3, AddrPartStatus, CoreReset);
+    start(1);
+    expect_refused("with CORE_RESET still set in u_corr0 to u_corr2", 1'b0);
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] prior;
+    logic [31:0] status;
+    logic [31:0] value;
+
+    load_case("case");
+    boot();
+
+    // minimum length at each core cycle of a twiddle transfer, which leaves the twiddles as they were
+    for (int k = 0; k < 24; k++) begin
+      int target = k % 2 == 0 ? TargetTop : TargetAll;
+      int node = target == TargetTop ? TargetTop : (k / 2) % 4;
+      logic [7:0] status_address = node == TargetTop ? AddrTopStatus : AddrPartStatus;
+      logic [31:0] address;
+      write(target, AddrTwiddleAddr, 32'(k));
+      write_now(target, AddrTwiddleData, twiddle[k]);
+      #(real'(k) * CorePeriod);
+      core_rst_n = 1'b0;
+      #(120);
+      core_rst_n = 1'b1;
+      ring.idle(20);
+      read(node, status_address, status);
+      read(node, AddrTwiddleAddr, address);
+      if (status[1] || !status[2])
+        fail($sformatf("STATUS of %s is 0x%08h after a core reset %0d core cycles into a transfer",
+                       target_name(node), status, k));
+      if (!(address[7:0] == 8'(k + 1) && status[15:8] == 0) && !(address[7:0] == 8'(k) && status[15:8] == 1))
+        fail($sformatf("TWIDDLE_ADDR %0d with DROPPED %0d after a core reset %0d core cycles into a transfer",
+                       address[7:0], status[15:8], k));
+      write(target, status_address, DroppedClear);
+    end
+    $display("core reset of minimum length swept over 24 core cycles of twiddle transfers");
+
+    // mid-round, then a write in the first ring cycle after
+    configure();
+    start_search(3);
+    wait_from_start(MidRound);
+    read(TargetTop, AddrTopStatus, prior);
+    core_rst_n = 1'b0;
+    #(1);
+    if (trk_valid)
+      fail("trk_valid_o is high right after core_rst_ni fell");
+    #(1000);
+    @(posedge ring_clk);
+    #(1);
+    core_rst_n = 1'b1;
+    write_now(TargetTop, AddrSeed, 32'h0000_0f0f);
+    ring.idle(CoreWriteSettle);
+    read(TargetTop, AddrSeed, value);
+    read(TargetTop, AddrTopStatus, status);
+    if ((value & SeedMask[0]) == 32'h0000_0f0f) begin
+      expect_equal("DROPPED after a write accepted right after a core reset", status[15:8], prior[15:8]);
+    end else begin
+      expect_equal("SEED_X1A after a write dropped right after a core reset", value & SeedMask[0],
+                   seed_words[0] & SeedMask[0]);
+      expect_equal("DROPPED after a write dropped right after a core reset", status[15:8], prior[15:8] + 8'h1);
+    end
+    $display("a seed write in the first ring cycle after a core reset was %s",
+             (value & SeedMask[0]) == 32'h0000_0f0f ? "accepted" : "dropped");
+    write(TargetTop, AddrTopStatus, DroppedClear);
+    wait_from_start(RoundEnd);
+    expect_no_record("after a core reset in mid-round");
+    expect_register(TargetTop, AddrTopStatus, 32'h0000_001c, CoreReset);
+    for (int p = 0; p < 4; p++)
+      expect_register(p, AddrPartStatus, 32'h0000_0006, CoreReset);
+    start(1);
+    expect_refused("after a core reset", 1'b0);
+    refuse_with_partition_flags();
+    $display("core reset in mid-round: no record, flags set, start refused until all are cleared");
+    new_search();
+    configure();
+    search(1, "search after the core resets");
+  endtask
+
+  task automatic test_reset_ring();
+    load_case("case");
+    boot();
+
+    // minimum length at each half ring cycle of a twiddle transfer
+    for (int k = 0; k < 16; k++) begin
+      int target = k % 2 == 0 ? TargetTop : TargetAll;
+      write(target, AddrTwiddleAddr, 32'(k + 64));
+      write_now(target, AddrTwiddleData, twiddle[k + 64]);
+      #(real'(k) * ring_period / 2.0);
+      ring_rst_n = 1'b0;
+      #(120);
+      ring_rst_n = 1'b1;
+      ring.idle(4);
+      expect_register(TargetTop, AddrPll, 32'h1ff, 32'h0);
+      expect_register(TargetTop, AddrTopStatus, 32'h0000_ff1f, CoreReset);
+      expect_register(k / 2 % 4, AddrPartStatus, 32'h0000_ff06, CoreReset);
+      expect_register(target == TargetTop ? TargetTop : k / 2 % 4, AddrTwiddleAddr, 32'hff, 32'h0);
+      enable_pll(PllConfig);
+    end
+    $display("ring reset of minimum length swept over 8 ring cycles of twiddle transfers");
+
+    // mid-round, then a read in the first cycle after the release has passed the synchronizer
+    configure();
+    start_search(3);
+    wait_from_start(MidRound);
+    ring_rst_n = 1'b0;
+    #(5);
+    if (trk_valid)
+      fail("trk_valid_o is high right after ring_rst_ni fell");
+    expect_clock_stopped("after a ring reset");
+    #(600);
+    @(posedge ring_clk);
+    #(1);
+    ring_rst_n = 1'b1;
+    ring.idle(2);
+    expect_register(3, AddrId, '1, PartId + 3);
+    expect_register(TargetTop, AddrId, '1, TopId);
+    expect_ring_reset_values();
+    expect_no_record("while the PLL is off");
+    enable_pll(PllConfig);
+    wait_core(4000);
+    expect_no_record("after a ring reset in mid-round");
+    expect_register(TargetTop, AddrTopStatus, 32'h0000_ff1f, Locked | CoreReset);
+    start(1);
+    expect_refused("after a ring reset", 1'b0);
+    $display("ring reset in mid-round: no record, reset values, relock, start refused");
+
+    // the first dwell after relock, then pll_cfg changed in the first round of the second
+    new_search();
+    configure();
+    start_search(3);
+    wait_records(8, 300000.0);
+    wait_from_start(SlotCycles + MidRound);
+    write(TargetTop, AddrPll, {23'h0, 1'b1, PllConfig ^ 8'h01});
+    ring.idle(4);
+    if (trk_valid)
+      fail("trk_valid_o is high after the PLL lost lock");
+    expect_clock_stopped("after a change of pll_cfg");
+    wait_lock();
+    wait_core(4000);
+    expect_dwells(0, 1, "search after the ring resets");
+    expect_register(TargetTop, AddrTopStatus, 32'h0000_ff1f, Locked | CoreReset);
+    for (int p = 0; p < 4; p++)
+      expect_register(p, AddrPartStatus, 32'h0000_ff06, CoreReset);
+    start(1);
+    expect_refused("after a loss of lock", 1'b0);
+    $display("loss of lock in mid-round: no record of the round, flags set, start refused");
+    new_search();
+    configure();
+    search(1, "search after a loss of lock");
+  endtask
+
+  task automatic test_reset_sample();
+    int delay;
+
+    load_case("case");
+    boot();
+
+    // minimum length at each core cycle of two sample transfers in the capture of slot 0, then a
+    // longer one that ends just before slot 1 begins
+    start_search(0);
+    for (int k = 0; k < 12; k++) begin
+      wait_from_start(longint'(600 + k * 301));
+      sample_rst_n = 1'b0;
+      #(75);
+      sample_rst_n = 1'b1;
+    end
+    wait_from_start(SlotCycles - 600);
+    sample_rst_n = 1'b0;
+    wait_from_start(SlotCycles - 300);
+    sample_rst_n = 1'b1;
+    wait_records(8, 500000.0);
+    if (dwell_pairs[0] != 0 || dwell_pairs[1] != 8'hff)
+      fail($sformatf("slots 0 and 1 gave 0b%08b and 0b%08b after sample resets in slot 0", dwell_pairs[0],
+                     dwell_pairs[1]));
+    $display("sample resets in the capture of slot 0: slot 0 gave no records, slot 1 checked, alignment %0d",
+             first_alignment(candidates));
+
+    // all three together at their minimum lengths, at a random time of the next dwell
+    delay = int'($urandom_range(12000));
+    wait_core(longint'(delay));
+    #(real'($urandom_range(80)) / 10.0);
+    ring_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    sample_rst_n = 1'b0;
+    #(75);
+    sample_rst_n = 1'b1;
+    #(45);
+    ring_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    ring.idle(4);
+    expect_ring_reset_values();
+    enable_pll(PllConfig);
+    wait_core(2000);
+    new_search();
+    configure();
+    search(1, $sformatf("all resets of minimum length together, %0d cycles after slot 1 was checked", delay));
+  endtask
+
+  task automatic test_stall();
+    load_case("case");
+    boot();
+    start_search(0);
+    while (search_records < 2)
+      @(posedge core_clk);
+    ready_mode = ReadyLow;
+    wait_core(StallCycles);
+    ready_mode = ReadyRandom;
+    wait_core(3000);
+    ready_mode = ReadyHigh;
+    while (search_records < 17)
+      wait_core(100);
+    write(TargetTop, AddrCommand, 32'h2);
+    wait_idle(200000.0);
+    wait_core(2000);
+    if (search_records % 8 != 0)
+      fail($sformatf("%0d records after a stop, not whole dwells", search_records));
+    for (int slot = 0; slot < slots; slot++)
+      if (dwell_pairs[slot] != 0 && dwell_pairs[slot] != 8'hff)
+        fail($sformatf("slot %0d is incomplete: 0b%08b", slot, dwell_pairs[slot]));
+    if (last_slot < search_records / 8)
+      fail($sformatf("no slot was skipped over a stall of %0d cycles, last slot %0d", StallCycles, last_slot));
+    $display("stall: %0d records in slots up to %0d, %0d stalled cycles held, skipped slots numbered, stopped",
+             search_records, last_slot, track.stalled_cycles);
+    search_records = 0;
+
+    write(TargetTop, AddrCommand, 32'h2);
+    ring.idle(CoreWriteSettle);
+    expect_register(TargetTop, AddrTopStatus, 32'h0000_ff1f, Locked);
+    $display("a stop while idle changes nothing");
+
+    load_case("extremes");
+    configure();
+    search(1, "extremes");
+  endtask
+
+  // watchdog
+  initial begin
+    #(4ms);
+    fail("watchdog: the run did not end within 4 ms");
+    $finish;
+  end
+
+  // each test in a process of its own, which keeps the simulator's code for one process small
+  initial begin
+    $timeformat(-9, 1, " ns", 10);
+    void'($value$plusargs("test=%s", test_name));
+    error_count = 0;
+    check_count = 0;
+    new_search();
+    $display("test %s", test_name);
+    if (!(test_name inside {"workload", "ring", "reset_core", "reset_ring", "reset_sample", "stall"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+  end
+
+  task automatic finish_run();
+    if (search_records != 0)
+      fail($sformatf("%0d records left outside a search", search_records));
+    $display("%0d checks, %0d ring bytes compared", check_count, ring.bytes_checked);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  endtask
+
+  initial begin
+    #(1);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(1);
+    if (test_name == "ring") begin
+      test_ring();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(1);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(1);
+    if (test_name == "reset_ring") begin
+      test_reset_ring();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(1);
+    if (test_name == "reset_sample") begin
+      test_reset_sample();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(1);
+    if (test_name == "stall") begin
+      test_stall();
+      finish_run();
+    end
+  end
+
+endmodule
