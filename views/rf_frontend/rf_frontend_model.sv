@@ -14,9 +14,9 @@ module rf_frontend (
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam realtime HALF_PERIOD = 4.073ns;
-  localparam realtime LOCK_TIME = 10us;
-  localparam realtime SAMPLE_DELAY = 1.5ns;
+  localparam realtime HALF_PERIOD = 4.073;
+  localparam realtime LOCK_TIME = 10000.0;
+  localparam realtime SAMPLE_DELAY = 1.5;
 
   logic [7:0]  stimulus [$];
   string       loaded_file = "";
