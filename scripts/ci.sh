@@ -23,6 +23,8 @@ step() {
 jobs=${CI_JOBS:-8}
 
 step model python3 model/run_checks.py
+step reset-x bash scripts/reset_x.sh
+step reset-x-negative bash scripts/reset_x_negative.sh
 step bench-acq_corr signoff run signoff/acq_corr.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci_acq_corr
 step bench-acq_engine signoff run signoff/acq_engine.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci_acq_engine
 step flow-acq_corr make ci-corr
