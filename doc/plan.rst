@@ -319,7 +319,18 @@ about 3.81 x 1.905 mm with partitions of about 0.92 x 1.33 mm. Utilization in
 a partition is its cells and SRAMs over its core. At the top it is the top's
 own cells, SRAMs and macro over the core outside the partitions and their
 channels, which differs from the sign-off tool's figure because that counts the
-partitions as macros. The outline is recomputed from the first synthesis.
+partitions as macros.
+
+The outline was recomputed from the synthesis at 14 bits. The partition's
+cells (215,451 um2 without the mapper's buffers) and SRAMs (350,789 um2) at
+54% give a core of 852.0 x 1232.3 um and a die of 861.6 x 1239.8 um. Four
+partitions with three channels of 19.68 um and the end gaps that carry the
+supply straps form a row of 3,505.4 um. The top's own area of 1,036,290 um2 at
+52% then sets the strip below the row, for a core of 3,560.6 x 1,780.4 um and a
+die of 3,570.2 x 1,787.9 um, 2.0:1. Scan replacement, tie cells and repair
+buffers raise utilization by about three points at placement, to 56.9% in the
+partition and 55.2% at the top. The channels are narrower than the 30 um limit
+because wider ones left the top below its utilization target.
 
 Power
 -----
