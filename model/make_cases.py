@@ -24,7 +24,7 @@ CASES = {
         offsets=(-4, -3, -2, -1, 0, 1, 2, 3),
     ),
     "extremes": dict(
-        prn=5, time=604_800_000, delay=130, doppler_bin=0, amplitude=None,
+        prn=5, time=pcode.WEEK - 100, week_end=100, delay=130, doppler_bin=0, amplitude=None,
         offsets=(0, 1, 1023, 512, 0, 2, 3, 4),
     ),
 }
@@ -90,6 +90,20 @@ def check_detection(name, case, offsets, records):
                                  f"{fields['lag1']} instead of {expected}")
 
 
+# the week must begin at the stated chip of the slot-0 window, from the seed's last X1 epoch
+def check_week_end(name, case, seed_state):
+    if "week_end" not in case:
+        return
+    state = seed_state
+    for chip in range(engine.WINDOW_CHIPS):
+        if state == pcode.week_start(case["prn"]):
+            break
+        state = pcode.step(state)
+    if seed_state["epoch"] != pcode.EPOCHS_PER_WEEK - 1 or chip != case["week_end"]:
+        raise SystemExit(f"{name}: the week begins at chip {chip} of the slot-0 window, "
+                         f"not at chip {case['week_end']}")
+
+
 def text(lines):
     return "".join(line + "\n" for line in lines)
 
@@ -97,6 +111,7 @@ def text(lines):
 def case_files(name, case):
     raw, seed_state, offsets, records = build(case)
     check_detection(name, case, offsets, records)
+    check_week_end(name, case, seed_state)
     return {
         "samples.hex": text(f"{int(value):02x}" for value in raw),
         "twiddle.hex": text(f"{word:08x}" for word in fixed_fft.twiddle_words()),

@@ -7,9 +7,11 @@ module acq_tb;
   localparam logic [7:0] PllConfig = 8'h2d;
   localparam real CorePeriod = 8.146;
 
-  // round 0 of dwell 0 runs from about 16,500 to 23,800 core cycles after a start
+  // round 0 of dwell 0 runs from about 16,500 to 23,800 core cycles after a start, and round 1 to
+  // about 31,100
   localparam longint unsigned MidRound = 20000;
   localparam longint unsigned RoundEnd = 26000;
+  localparam longint unsigned DwellEnd = 34000;
   localparam longint unsigned StallCycles = 14000;
   localparam int AllAlignments = 32;
   localparam int CoreWriteSettle = 16;
@@ -142,6 +144,16 @@ module acq_tb;
   longint unsigned round_last [64][2];
   longint unsigned search_start;
 
+  // with same_bin at 0 or more, every partition and round is expected to give the record of that
+  // position of the case, under its own partition and round fields
+  int same_bin = -1;
+
+  function automatic logic [63:0] expected_record(int alignment, int slot, int round, int partition);
+    if (same_bin < 0)
+      return expected[alignment * 24 + slot * 8 + round * 4 + partition];
+    return {2'(partition), 1'(round), expected[alignment * 24 + slot * 8 + same_bin][60:0]};
+  endfunction
+
   function automatic int first_alignment(bit [AllAlignments-1:0] mask);
     for (int a = 0; a < AllAlignments; a++)
       if (mask[a])
@@ -192,7 +204,7 @@ module acq_tb;
       return;
     check_count++;
     for (int a = 0; a < AllAlignments; a++)
-      if (candidates[a] && expected[a * 24 + slot * 8 + round * 4 + partition] == record)
+      if (candidates[a] && expected_record(a, slot, round, partition) == record)
         matching[a] = 1'b1;
     if (matching != 0) begin
       candidates = matching;
@@ -200,12 +212,12 @@ module acq_tb;
       int best = 0;
       int best_distance = 65;
       for (int a = 0; a < AllAlignments; a++)
-        if (candidates[a] && $countones(expected[a * 24 + slot * 8 + round * 4 + partition] ^ record) < best_distance) begin
+        if (candidates[a] && $countones(expected_record(a, slot, round, partition) ^ record) < best_distance) begin
           best = a;
-          best_distance = $countones(expected[a * 24 + slot * 8 + round * 4 + partition] ^ record);
+          best_distance = $countones(expected_record(a, slot, round, partition) ^ record);
         end
       fail($sformatf("record at core cycle %0d is %s, the nearest expected (alignment %0d) is %s", at_cycle,
-                     record_text(record), best, record_text(expected[best * 24 + slot * 8 + round * 4 + partition])));
+                     record_text(record), best, record_text(expected_record(best, slot, round, partition))));
     end
   endfunction
 
@@ -495,6 +507,60 @@ module acq_tb;
       expect_register(node, address, mask, value);
   endtask
 
+  // two core writes 7 + gap ring cycles apart, to the two registers of one kind: the second is
+  // accepted, or dropped and counted without changing its ring copy
+  task automatic write_pair(input int target, input int gap, output int drops);
+    int first_node = target == TargetAll ? 0 : target;
+    int last_node = target == TargetAll ? 3 : target;
+    logic [7:0] first = target == TargetTop ? AddrSeed + 2 : AddrOffset0;
+    logic [7:0] second = target == TargetTop ? AddrSeed + 3 : AddrOffset1;
+    logic [31:0] mask = target == TargetTop ? SeedMask[3] : 32'h3ff;
+    logic [31:0] first_value = 32'h0000_0101 << gap;
+    logic [31:0] second_value = 32'h0000_0202 << gap;
+    logic [31:0] previous [5];
+    logic [31:0] status_before [5];
+    logic [31:0] status;
+    logic [31:0] value;
+
+    drops = 0;
+    for (int node = first_node; node <= last_node; node++) begin
+      read(node, second, previous[node]);
+      read(node, node == TargetTop ? AddrTopStatus : AddrPartStatus, status_before[node]);
+    end
+    write_now(target, first, first_value);
+    ring.idle(gap);
+    write_now(target, second, second_value);
+    ring.idle(CoreWriteSettle);
+
+    for (int node = first_node; node <= last_node; node++) begin
+      read(node, second, value);
+      read(node, node == TargetTop ? AddrTopStatus : AddrPartStatus, status);
+      expect_register(node, first, mask, first_value);
+      if (status[15:8] == status_before[node][15:8] + 8'h1) begin
+        drops++;
+        expect_equal($sformatf("%s register 0x%02h after a dropped write", target_name(node), second), value & mask,
+                     previous[node] & mask);
+      end else if (status[15:8] == status_before[node][15:8]) begin
+        expect_equal($sformatf("%s register 0x%02h after an accepted write", target_name(node), second),
+                     value & mask, second_value & mask);
+      end else begin
+        fail($sformatf("DROPPED of %s went from %0d to %0d over two writes", target_name(node),
+                       status_before[node][15:8], status[15:8]));
+      end
+    end
+  endtask
+
+  task automatic close_write_pairs(input string mode);
+    int top_drops;
+    int partition_drops;
+    for (int gap = 0; gap < 3; gap++) begin
+      write_pair(TargetTop, gap, top_drops);
+      write_pair(TargetAll, gap, partition_drops);
+      $display("two core writes %0d cycles apart%s: the second dropped in %0d of 1 top and %0d of 4 partition nodes",
+               7 + gap, mode, top_drops, partition_drops);
+    end
+  endtask
+
   // the clock muxes may take a few edges to change over, so the first four are not judged
   task automatic scan_shift_and_leave();
     logic [15:0] pattern = 16'hace1;
@@ -517,13 +583,26 @@ module acq_tb;
     if (mismatches != 0)
       fail($sformatf("core_clk_o differed from ring_clk_i at %0d of 396 edges in scan mode", mismatches));
 
+    // in capture the core runs on ring_clk, and a crossing can then outlast the seven ring cycles
+    // from one packet to the next, which it does not on the PLL's core clock
+    scan_enable = 1'b0;
+    scan_in = '0;
     ring_rst_n = 1'b0;
     core_rst_n = 1'b0;
     sample_rst_n = 1'b0;
-    #(100);
-    scan_enable = 1'b0;
-    scan_in = '0;
-    #(100);
+    #(200);
+    ring_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    sample_rst_n = 1'b1;
+    ring.idle(8);
+    ring.check_enable = 1'b1;
+    close_write_pairs(" in scan capture");
+    ring.check_enable = 1'b0;
+
+    ring_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    sample_rst_n = 1'b0;
+    #(200);
     scan_mode = 1'b0;
     expect_clock_stopped("after scan mode");
     #(200);
@@ -576,12 +655,25 @@ module acq_tb;
       expect_register(p, AddrPartStatus, 32'h0000_ff06, CoreReset | (p == 3 ? 32'h200 : 32'h100));
     end
     expect_register(TargetTop, AddrTopStatus, 32'h0000_ff1f, CoreReset | 32'h200);
+
+    // DROPPED saturates
+    for (int k = 0; k < 256; k++) begin
+      write_now(TargetTop, AddrSeed, 32'(k + 1));
+      write_now(TargetAll, AddrOffset0, 32'(k + 1));
+    end
+    ring.idle(CoreWriteSettle);
+    expect_register(TargetTop, AddrTopStatus, 32'h0000_ff1f, CoreReset | 32'hff00);
+    expect_register(TargetTop, AddrSeed, SeedMask[0], 32'h0);
+    for (int p = 0; p < 4; p++) begin
+      expect_register(p, AddrPartStatus, 32'h0000_ff06, CoreReset | 32'hff00);
+      expect_register(p, AddrOffset0, 32'h3ff, 32'h0);
+    end
     write(TargetTop, AddrTopStatus, DroppedClear);
     write(TargetAll, AddrPartStatus, DroppedClear);
     expect_register(TargetTop, AddrTopStatus, 32'h0000_ff1f, CoreReset);
     for (int p = 0; p < 4; p++)
       expect_register(p, AddrPartStatus, 32'h0000_ff06, CoreReset);
-    $display("core writes before lock dropped and counted, DROPPED cleared");
+    $display("core writes before lock dropped and counted, DROPPED held at 255 and cleared");
 
     // plain registers
     write(TargetTop, AddrTwiddleAddr, 32'h0000_00a5);
@@ -653,29 +745,9 @@ module acq_tb;
       fail($sformatf("BUSY is not set 4 ring cycles after a seed write, STATUS 0x%08h", status));
     ring.idle(CoreWriteSettle);
     expect_register(TargetTop, AddrTopStatus, 32'h0000_ff1f, Locked);
-    for (int gap = 0; gap < 3; gap++) begin
-      logic [31:0] previous;
-      logic [31:0] second;
-      logic [31:0] status_before;
-      read(TargetTop, AddrSeed + 3, previous);
-      read(TargetTop, AddrTopStatus, status_before);
-      write_now(TargetTop, AddrSeed + 2, 32'h0000_0101 << gap);
-      ring.idle(gap);
-      write_now(TargetTop, AddrSeed + 3, 32'h0000_0202 << gap);
-      ring.idle(CoreWriteSettle);
-      read(TargetTop, AddrSeed + 3, second);
-      read(TargetTop, AddrTopStatus, status);
-      expect_register(TargetTop, AddrSeed + 2, SeedMask[2], 32'h0000_0101 << gap);
-      if (status[15:8] == status_before[15:8] + 8'h1)
-        expect_equal("SEED_X2B after a dropped write", second & SeedMask[3], previous & SeedMask[3]);
-      else if (status[15:8] == status_before[15:8])
-        expect_equal("SEED_X2B after an accepted write", second & SeedMask[3], 32'h0000_0202 << gap);
-      else
-        fail($sformatf("DROPPED went from %0d to %0d over two writes", status_before[15:8], status[15:8]));
-      $display("two core writes %0d cycles apart: the second %s", 7 + gap,
-               status[15:8] == status_before[15:8] ? "accepted" : "dropped");
-    end
+    close_write_pairs("");
     write(TargetTop, AddrTopStatus, DroppedClear);
+    write(TargetAll, AddrPartStatus, DroppedClear);
 
     // search with twiddle writes and a second start during it, after a command with both start and stop
     load_twiddles();
@@ -789,6 +861,30 @@ module acq_tb;
     new_search();
     configure();
     search(1, "search after the core resets");
+
+    // offsets of 1 to 8 in the core, then a core reset and only the seed written again, so that
+    // every partition searches bin 0 in both rounds and the ring keeps its copies
+    for (int i = 0; i < 8; i++)
+      if (offsets[i] == 0 && same_bin < 0)
+        same_bin = i;
+    if (same_bin < 0)
+      fail("the case searches no bin 0");
+    for (int i = 0; i < 8; i++)
+      write(i % 4, i < 4 ? AddrOffset0 : AddrOffset1, 32'(i + 1));
+    wait_ring_idle();
+    core_rst_n = 1'b0;
+    #(120);
+    core_rst_n = 1'b1;
+    ring.idle(20);
+    for (int i = 0; i < 8; i++)
+      expect_register(i % 4, i < 4 ? AddrOffset0 : AddrOffset1, 32'h3ff, 32'(i + 1));
+    write(TargetTop, AddrTopStatus, CoreReset | Refused);
+    write(TargetAll, AddrPartStatus, CoreReset);
+    for (int i = 0; i < 5; i++)
+      write(TargetTop, AddrSeed + 8'(i), seed_words[i]);
+    wait_ring_idle();
+    search(1, "offsets left at their core reset value of 0, every record that of bin 0");
+    same_bin = -1;
   endtask
 
   task automatic test_reset_ring();
@@ -883,11 +979,18 @@ module acq_tb;
     sample_rst_n = 1'b0;
     wait_from_start(SlotCycles - 300);
     sample_rst_n = 1'b1;
-    wait_records(8, 500000.0);
-    if (dwell_pairs[0] != 0 || dwell_pairs[1] != 8'hff)
-      fail($sformatf("slots 0 and 1 gave 0b%08b and 0b%08b after sample resets in slot 0", dwell_pairs[0],
-                     dwell_pairs[1]));
-    $display("sample resets in the capture of slot 0: slot 0 gave no records, slot 1 checked, alignment %0d",
+
+    // one across the start of slot 2, while the rounds of slot 1 run, and slot 2 would have given its
+    // last record before slot 4 begins
+    wait_from_start(2 * SlotCycles - 300);
+    sample_rst_n = 1'b0;
+    wait_from_start(2 * SlotCycles + 300);
+    sample_rst_n = 1'b1;
+    wait_from_start(4 * SlotCycles);
+    if (dwell_pairs[0] != 0 || dwell_pairs[1] != 8'hff || dwell_pairs[2] != 0)
+      fail($sformatf("slots 0 to 2 gave 0b%08b, 0b%08b and 0b%08b after sample resets in slot 0 and at slot 2",
+                     dwell_pairs[0], dwell_pairs[1], dwell_pairs[2]));
+    $display("sample resets in slot 0 and across the start of slot 2: only slot 1 gave records, alignment %0d",
              first_alignment(candidates));
 
     // all three together at their minimum lengths, at a random time of the next dwell
@@ -908,10 +1011,12 @@ module acq_tb;
     wait_core(2000);
     new_search();
     configure();
-    search(1, $sformatf("all resets of minimum length together, %0d cycles after slot 1 was checked", delay));
+    search(1, $sformatf("all resets of minimum length together, %0d cycles after slot 4 began", delay));
   endtask
 
   task automatic test_stall();
+    logic [31:0] status;
+
     load_case("case");
     boot();
     start_search(0);
@@ -943,9 +1048,23 @@ module acq_tb;
     expect_register(TargetTop, AddrTopStatus, 32'h0000_ff1f, Locked);
     $display("a stop while idle changes nothing");
 
+    // one dwell of extremes, with its second round held back on the link past the end of the round
     load_case("extremes");
     configure();
-    search(1, "extremes");
+    start_search(1);
+    while (search_records < 4)
+      @(posedge core_clk);
+    ready_mode = ReadyLow;
+    wait_from_start(DwellEnd);
+    read(TargetTop, AddrTopStatus, status);
+    if (!status[3] || search_records != 4)
+      fail($sformatf("STATUS is 0x%08h with %0d records out while the last round is held back", status,
+                     search_records));
+    ready_mode = ReadyHigh;
+    wait_records(8, 100000.0);
+    wait_idle(20000.0);
+    wait_core(2000);
+    expect_dwells(0, 1, "extremes, with a reference window across the week end and its last round held back");
   endtask
 
   // watchdog
