@@ -13,17 +13,20 @@ corr_common := flow/acq_corr/settings.tcl flow/common/views.tcl
 corr_views := $(CORR)/abstract/acq_corr.lef $(foreach corner,slow typ fast,$(CORR)/abstract/acq_corr_$(corner).lib)
 
 .PHONY: corr-image ci corr-synth corr-floorplan corr-place corr-abstract ci-corr corr-early corr-check-floorplan \
-  corr-check-floorplan-negative FORCE
+  corr-check-floorplan-negative corr-cts corr-route corr-final corr-gds corr-scan-sim corr-scan-sim-negative FORCE
 
 # continuous integration
-ci: ci-corr corr-early corr-check-floorplan
-	signoff run signoff/acq_corr.toml --only lock,design,bench
-	signoff run signoff/acq_engine.toml --only lock,design,bench
+ci:
+	bash scripts/ci.sh
 
 corr-synth: $(CORR)/1_synth.v
 corr-floorplan: $(CORR)/2_5_pdn.odb
 corr-place: $(CORR)/3_3_detail_place.odb $(CORR)/reports/3_place_timing.rpt
 corr-abstract: $(corr_views)
+corr-cts: $(CORR)/4_1_cts.odb
+corr-route: $(CORR)/5_2_detail_route.odb
+corr-final: $(CORR)/6_final.odb $(CORR)/reports/6_final_timing.rpt
+corr-gds: $(CORR)/6_final.gds
 
 # content stamps
 # a stamp is rewritten only when the hashes of its inputs change, so a fresh checkout or a touched file
@@ -65,9 +68,31 @@ $(eval $(call corr_stage,2_2_macros,macros,$(CORR)/2_1_floorplan.odb))
 $(eval $(call corr_stage,2_3_pins,pins,$(CORR)/2_2_macros.odb))
 $(eval $(call corr_stage,2_4_scan,scan,$(CORR)/2_3_pins.odb))
 $(eval $(call corr_stage,2_5_pdn,pdn,$(CORR)/2_4_scan.odb))
-$(eval $(call corr_stage,3_1_global_place,global_place,$(CORR)/2_5_pdn.odb))
+$(eval $(call corr_stage,3_1_global_place,global_place,$(CORR)/2_5_pdn.odb scripts/scan_stitch.tcl))
 $(eval $(call corr_stage,3_2_resize,resize,$(CORR)/3_1_global_place.odb))
 $(eval $(call corr_stage,3_3_detail_place,detail_place,$(CORR)/3_2_resize.odb))
+$(eval $(call corr_stage,4_1_cts,cts,$(CORR)/3_3_detail_place.odb))
+$(eval $(call corr_stage,5_1_global_route,global_route,$(CORR)/4_1_cts.odb))
+$(eval $(call corr_stage,5_2_detail_route,detail_route,$(CORR)/5_1_global_route.odb))
+$(eval $(call corr_stage,6_final,final,$(CORR)/5_2_detail_route.odb))
+
+# routed timing
+$(CORR)/reports/6_final_timing.rpt: $(CORR)/6_final.odb flow/acq_corr/report_final.tcl flow/acq_corr/extract.tcl
+	$(OPENROAD) flow/acq_corr/report_final.tcl 2>&1 | tee $(CORR)/logs/6_report.log
+
+# scan shift through every chain of the routed netlist
+corr-scan-sim: $(CORR)/6_final.odb
+	python3 scripts/scan_shift_sim.py $(CORR)/6_final.v $(CORR)/scan_chains.txt $(CORR)/scan_sim 2>&1 | tee $(CORR)/logs/scan_sim.log
+
+# the shift must fail on a chain that is one flop short
+corr-scan-sim-negative: $(CORR)/6_final.odb
+	! python3 scripts/scan_shift_sim.py $(CORR)/6_final.v $(CORR)/scan_chains.txt $(CORR)/scan_sim_negative --bypass 2 2>&1 \
+	  | tee $(CORR)/logs/scan_sim_negative.log
+	grep -q "^FAIL chain 2: " $(CORR)/logs/scan_sim_negative.log
+
+# layout stream
+$(CORR)/6_final.gds: $(CORR)/6_final.odb flow/acq_corr/stream.py
+	klayout -zz -rd design=acq_corr -rd in_def=$(CORR)/6_final.def -rd out_gds=$@ -r flow/acq_corr/stream.py 2>&1 | tee $(CORR)/logs/6_stream.log
 
 # placement timing
 $(CORR)/stamps/3_4_report: $(CORR)/3_3_detail_place.odb flow/acq_corr/report_place.tcl $(corr_common) $(corr_sdc) FORCE
@@ -83,7 +108,7 @@ $(CORR)/acq_corr_placed.png: $(CORR)/3_3_detail_place.odb flow/acq_corr/image.tc
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/acq_corr/image.tcl 2>&1 | tee $(CORR)/logs/image.log
 
 # abstract for the top
-$(CORR)/stamps/abstract: $(CORR)/3_3_detail_place.odb flow/acq_corr/abstract.tcl $(corr_common) $(corr_sdc) FORCE
+$(CORR)/stamps/abstract: $(CORR)/6_final.odb flow/acq_corr/abstract.tcl flow/acq_corr/extract.tcl $(corr_common) $(corr_sdc) FORCE
 	$(stamp)
 
 $(CORR)/abstract/acq_corr_%.lib: $(CORR)/stamps/abstract

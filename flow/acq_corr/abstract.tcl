@@ -5,15 +5,15 @@ set corner $::env(ABSTRACT_CORNER)
 set timing_corners [list $corner]
 source flow/common/views.tcl
 
-read_db $build_dir/3_3_detail_place.odb
+read_db $build_dir/6_final.odb
+source flow/acq_corr/extract.tcl
 
 # functional constraints without drivers
 # write_timing_model counts the clock port's driving cell into every arc, so set_driving_cell does nothing here
 proc set_driving_cell {args} {}
 set ::env(SDC_MODE) func
+set ::clock_tree_built 1
 read_sdc $sdc_file
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
 
 file mkdir $build_dir/abstract
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/abstract/${design}_$corner.lib

@@ -108,4 +108,8 @@ foreach register $read_registers {
   $register setPlacementStatus PLACED
 }
 
+# scan chains
+# chains are stitched in location order once the flops have their places
+source scripts/scan_stitch.tcl
+
 write_db $build_dir/3_1_global_place.odb

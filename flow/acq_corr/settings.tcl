@@ -22,9 +22,28 @@ set macro_halo 20.0
 # pins
 set signal_pin_layer Metal4
 
+# scan
+set scan_chain_count 4
+set scan_chain_file $build_dir/scan_chains.txt
+
+# clock tree
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_8
+set tap_distance 150
+set sram_clock_early 0.3
+
+# timing repair
+set setup_margin 0.10
+set hold_margin 0.15
+
 # routing
 set min_signal_layer Metal2
 set max_signal_layer Metal5
+set antenna_diode sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # power grid
 set supply_pin_layer TopMetal1

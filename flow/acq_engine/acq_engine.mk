@@ -6,12 +6,16 @@ top_views := views/rf_frontend/rf_frontend.lef $(foreach corner,slow typ fast,vi
   $(corr_views)
 
 .PHONY: top-synth top-floorplan top-place top-image ci-top top-early top-check-floorplan \
-  top-check-floorplan-negative
+  top-check-floorplan-negative top-cts top-route top-final top-gds
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_5_pdn.odb
 top-place: $(TOP)/3_3_detail_place.odb $(TOP)/reports/3_place_timing.rpt
 top-image: $(TOP)/acq_engine_placed.png
+top-cts: $(TOP)/4_3_shift_hold.odb
+top-route: $(TOP)/5_2_detail_route.odb
+top-final: $(TOP)/6_final.odb $(TOP)/reports/6_final_timing.rpt
+top-gds: $(TOP)/6_final.gds
 
 # synthesis
 # the partitions are black boxes, so the top's netlist waits for their abstract
@@ -45,9 +49,28 @@ $(eval $(call top_stage,2_2_macros,macros,$(TOP)/2_1_floorplan.odb))
 $(eval $(call top_stage,2_3_pins,pins,$(TOP)/2_2_macros.odb))
 $(eval $(call top_stage,2_4_scan,scan,$(TOP)/2_3_pins.odb))
 $(eval $(call top_stage,2_5_pdn,pdn,$(TOP)/2_4_scan.odb))
-$(eval $(call top_stage,3_1_global_place,global_place,$(TOP)/2_5_pdn.odb))
+$(eval $(call top_stage,3_1_global_place,global_place,$(TOP)/2_5_pdn.odb flow/acq_engine/scan_stitch.tcl))
 $(eval $(call top_stage,3_2_resize,resize,$(TOP)/3_1_global_place.odb))
 $(eval $(call top_stage,3_3_detail_place,detail_place,$(TOP)/3_2_resize.odb))
+$(eval $(call top_stage,4_1_cts,cts,$(TOP)/3_3_detail_place.odb))
+$(eval $(call top_stage,4_2_balance,balance,$(TOP)/4_1_cts.odb))
+$(eval $(call top_stage,4_3_shift_hold,shift_hold,$(TOP)/4_2_balance.odb))
+$(eval $(call top_stage,5_1_global_route,global_route,$(TOP)/4_3_shift_hold.odb))
+$(eval $(call top_stage,5_2_detail_route,detail_route,$(TOP)/5_1_global_route.odb))
+$(eval $(call top_stage,6_final,final,$(TOP)/5_2_detail_route.odb))
+
+$(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
+
+# routed timing and clock tree
+$(TOP)/reports/6_final_timing.rpt: $(TOP)/6_final.odb flow/acq_engine/report_final.tcl
+	$(OPENROAD) flow/acq_engine/report_final.tcl 2>&1 | tee $(TOP)/logs/6_report.log
+
+# layout stream
+# the partition's routed layout goes in under its abstract, and the front-end macro keeps the pins of its view
+$(TOP)/6_final.gds: $(TOP)/6_final.def flow/acq_engine/stream.py $(CORR)/6_final.gds $(CORR)/abstract/acq_corr.lef
+	klayout -zz -rd design=acq_engine -rd in_def=$< -rd out_gds=$@ -rd partition_gds=$(CORR)/6_final.gds \
+	  -rd partition_lef=$(CORR)/abstract/acq_corr.lef -rd front_end_lef=views/rf_frontend/rf_frontend.lef \
+	  -r flow/acq_engine/stream.py 2>&1 | tee $(TOP)/logs/6_stream.log
 
 # placement timing
 $(TOP)/stamps/3_4_report: $(TOP)/3_3_detail_place.odb flow/acq_engine/report_place.tcl $(top_common) $(top_views) \

@@ -166,4 +166,8 @@ foreach inst $pinned {
   $inst setPlacementStatus PLACED
 }
 
+# scan chains
+# chains 0 to 3 are stitched through the top's own flops in location order once they have their places
+source flow/acq_engine/scan_stitch.tcl
+
 write_db $build_dir/3_1_global_place.odb

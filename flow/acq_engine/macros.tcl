@@ -110,6 +110,16 @@ puts [format "SRAM row ends at %.2f, %.2f um short of the core's east edge" $x [
 # microns short of its top and bottom, which leaves the register channel of each spectrum pair to its registers
 cut_rows -halo_width_x $sram_halo_x -halo_width_y $sram_halo_y
 
+# row slivers
+# the cut leaves rows a few sites wide beside the partition row, which hold no logic and leave pdngen a Metal1
+# channel that it cannot close, so every row narrower than the halo goes
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] - [$box xMin] < round($sram_halo_x * $dbu)} {
+    odb::dbRow_destroy $row
+  }
+}
+
 proc microns_box {box} {
   upvar dbu dbu
   return [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \

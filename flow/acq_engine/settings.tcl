@@ -27,6 +27,24 @@ set spectrum_channel 50.0
 set sram_halo_x 20.0
 set sram_halo_y 5.0
 
+# scan
+set scan_chain_count 4
+set scan_chain_file $build_dir/scan_chains.txt
+
+# clock tree
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_8
+set cts_delay_buffer sg13g2_buf_4
+set tap_distance 200
+set sram_clock_early 0.3
+
+# timing repair
+set setup_margin 0.10
+set hold_margin 0.10
+
 # routing
 set min_signal_layer Metal2
 set max_signal_layer TopMetal1

@@ -1,0 +1,42 @@
+source flow/acq_corr/settings.tcl
+source flow/common/views.tcl
+
+read_db $build_dir/4_1_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# layer adjustments
+# a crowded Metal2 slows the detailed router most, so it keeps the largest reserve
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4-$max_signal_layer 0.15
+
+# global route
+file mkdir $build_dir/reports
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# repair on routed wires
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
+
+# antennas
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 20
+check_placement -verbose
+check_antennas -report_file $build_dir/reports/5_1_antennas.rpt
+
+# slack at global route
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+write_db $build_dir/5_1_global_route.odb

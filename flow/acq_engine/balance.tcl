@@ -1,0 +1,343 @@
+source flow/acq_engine/settings.tcl
+source flow/acq_engine/views.tcl
+
+read_db $build_dir/4_1_cts.odb
+
+# functional constraints with the tree
+# port budgets count from the register nearest the mean arrival, so the constraints are read once, with the tree,
+# and follow that register through every delay added below, and the repairs work where scan_en_i is held as
+# sign-off holds it
+set ::clock_tree_built 1
+set ::env(SDC_MODE) func
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set partitions [lmap index {0 1 2 3} {$block findInst u_corr$index}]
+set core_root [[[$block findInst u_core_clock_mux.u_cell] findITerm X] getNet]
+set branch_root [$block findInst core_clk_partitions]
+lassign [[$block findInst u_core_clock_mux.u_cell] getLocation] mux_x mux_y
+
+# pins left off the tree
+# the SRAM clock pins and the forwarded clock's port buffer, which the previous stage left without a net
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_macros} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[string match *_CLK $pin] && ![string match *BIST* $pin] && [$iterm getNet] eq "NULL"} {
+      dict lappend sram_clocks [$inst getName] $iterm
+    }
+  }
+}
+set forward_buffer [[lindex [[[$block findBTerm core_clk_o] getNet] getITerms] 0] getInst]
+set forward_input [$forward_buffer findITerm A]
+if {[$forward_input getNet] ne "NULL"} {
+  error "the port buffer of core_clk_o is already on a net"
+}
+
+# partition branch
+clock_tree_synthesis -clk_nets [[[$branch_root findITerm X] getNet] getName] -distance_between_buffers $cts_buffer_distance \
+  -buf_list $cts_buffers -root_buf $cts_root_buffer -repair_clock_nets -no_insertion_delay
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# clock arrival
+# a rising clock's propagated arrival at the slow corner, in ns, since arrival properties also carry the paths that
+# use the clock as data
+proc clock_arrival {pin_name {clock_name core_clk}} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set found ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner clock] && $corner eq "slow" \
+      && $clock eq $clock_name} {
+      set found [expr {[$path arrival] * 1e9}]
+    }
+  }
+  $paths finish
+  if {$found eq ""} {
+    error "no $clock_name arrival at $pin_name"
+  }
+  return $found
+}
+
+proc location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  list $x $y
+}
+
+# the tree builder's dummy loads are buffers without an output net
+proc is_tree_buffer {inst} {
+  expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$inst findITerm X] getNet] ne "NULL"}
+}
+
+# buffers of a tree below a net
+proc tree_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_tree_buffer $inst]} {
+      lappend found $inst
+      lappend found {*}[tree_buffers [[$inst findITerm X] getNet]]
+    }
+  }
+  return $found
+}
+
+proc sinks_below {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_tree_buffer $inst]} {
+      lappend sinks {*}[sinks_below [[$inst findITerm X] getNet]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
+      lappend sinks "[$inst getName]/CLK"
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins {clock_name core_clk}} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin $clock_name]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+# partition insertion delay
+# the latest arrival inside the partition, as its slow Liberty gives it for the core clock pin
+set liberty [open $corr_abstract_dir/${partition_master}_slow.lib]
+set text [read $liberty]
+close $liberty
+if {![regexp {pin\("core_clk_i"\)[^\}]*?(?:\}[^\}]*?)*?max_clock_tree_path[^\(]*\(scalar\) \{\s*values\("([0-9.]+)"\)} \
+  $text -> partition_insertion]} {
+  error "no max_clock_tree_path for core_clk_i in the partition's slow Liberty"
+}
+
+# balance
+# the partitions' registers should see the core clock when the top's registers do, so the branch that arrives
+# early is delayed by a chain of tree buffers beside the mux
+
+# the net where the tree toward one cell parts from the rest, found from a root down
+proc split_point {net target} {
+  set toward ""
+  set others {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {$inst eq $target || ([is_tree_buffer $inst] && [reaches [[$inst findITerm X] getNet] $target])} {
+      set toward $iterm
+    } else {
+      lappend others $iterm
+    }
+  }
+  if {![llength $others] && $toward ne "" && [$toward getInst] ne $target} {
+    return [split_point [[[$toward getInst] findITerm X] getNet] $target]
+  }
+  list $others $toward
+}
+
+proc reaches {net target} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $target} {
+      return 1
+    }
+    if {![$iterm isOutputSignal] && [is_tree_buffer $inst] && [reaches [[$inst findITerm X] getNet] $target]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+lassign [split_point $core_root $branch_root] register_root branch_input
+set delay_count 0
+
+proc delay_chain {loads count} {
+  global delay_count cts_delay_buffer mux_x mux_y dbu
+  set pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $cts_delay_buffer -load_pins $pins \
+      -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] \
+      -buffer_name core_clk_delay_$delay_count -net_name core_clk_delay_${delay_count}_x
+    incr delay_count
+  }
+}
+
+proc lag {} {
+  global core_root partitions partition_insertion
+  set registers [mean_arrival [sinks_below $core_root]]
+  set pins [tcl::mathfunc::max {*}[lmap partition $partitions {clock_arrival [$partition getName]/core_clk_i}]]
+  expr {$pins + $partition_insertion - $registers}
+}
+
+# one buffer first, which gives the delay of a stage, then the rest
+set lag [lag]
+puts [format "partition registers %.3f ns after the top's, with %.3f ns inside the partition" $lag $partition_insertion]
+if {$lag > 0} {
+  set delayed $register_root
+  set side "register tree"
+} else {
+  set delayed [list $branch_input]
+  set side "partition branch"
+}
+
+# the register tree is never delayed beyond the insertion limit, less a margin for routing
+set clock_insertion_limit 5.1
+set clock_insertion_margin 0.3
+set wanted [expr {abs($lag)}]
+if {$lag > 0} {
+  set latest [tcl::mathfunc::max {*}[lmap pin [sinks_below $core_root] {clock_arrival $pin}]]
+  set room [expr {$clock_insertion_limit - $clock_insertion_margin - $latest}]
+  if {$wanted > $room} {
+    puts [format "the register tree has room for %.3f ns of the %.3f ns wanted" $room $wanted]
+    set wanted [expr {max(0.0, $room)}]
+  }
+}
+set delay_stage_minimum 0.05
+if {$wanted > $delay_stage_minimum} {
+  delay_chain $delayed 1
+  estimate_parasitics -placement
+  set stage [expr {abs($lag) - abs([lag])}]
+  set count [expr {max(0, int(round($wanted / $stage)) - 1)}]
+  delay_chain $delayed $count
+  puts [format "%s delayed by %d buffers of %.3f ns" $side [expr {$count + 1}] $stage]
+}
+estimate_parasitics -placement
+set register_arrival [mean_arrival [sinks_below $core_root]]
+foreach partition $partitions {
+  puts [format "%s/core_clk_i at %.3f ns, its registers at about %.3f ns, the top's at %.3f ns" [$partition getName] \
+    [clock_arrival [$partition getName]/core_clk_i] \
+    [expr {[clock_arrival [$partition getName]/core_clk_i] + $partition_insertion}] $register_arrival]
+}
+
+# taps on the register tree
+# a pin is moved to the tree's net, near it and with room under the fanout limit, whose arrival comes closest to
+# the one it needs, and the search widens where every leaf nearby is full
+proc move_to_tap {iterm wanted} {
+  global core_root tap_distance branch_root
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set branch [tree_buffers [[$branch_root findITerm X] getNet]]
+  lassign [location $iterm] x y
+  set best ""
+  foreach reach [list $tap_distance [expr {2 * $tap_distance}] [expr {4 * $tap_distance}]] {
+    set best_cost 0
+    foreach inst [tree_buffers $core_root] {
+      set net [[$inst findITerm X] getNet]
+      if {[llength [$net getITerms]] > 8 || $inst in $branch} {
+        continue
+      }
+      lassign [$inst getLocation] tap_x tap_y
+      set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+      if {$distance > $reach} {
+        continue
+      }
+      set cost [expr {abs([clock_arrival [$inst getName]/X] - $wanted) + 0.0005 * $distance}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    if {$best ne ""} {
+      break
+    }
+  }
+  if {$best eq ""} {
+    error "no tap for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  $iterm disconnect
+  $iterm connect $best
+  return $best
+}
+
+# SRAMs ahead of their read registers
+dict for {name pins} $sram_clocks {
+  set inst [$block findInst $name]
+  set registers {}
+  foreach iterm [$inst getITerms] {
+    if {![string match *_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "D"} {
+        lappend registers "[[$load getInst] getName]/CLK"
+      }
+    }
+  }
+  set wanted [expr {[mean_arrival $registers] - $sram_clock_early}]
+  foreach iterm $pins {
+    set net [move_to_tap $iterm $wanted]
+    puts [format "%s/%s on %s, wanted %.3f ns, %d read registers at %.3f ns" $name [[$iterm getMTerm] getName] \
+      [$net getName] $wanted [llength $registers] [expr {$wanted + $sram_clock_early}]]
+  }
+}
+
+# forwarded clock
+# the port buffer takes the leaf of the tracking link registers, so the link leaves with its own clock
+set link_registers {}
+foreach bterm [$block getBTerms] {
+  if {![string match trk_*_o* [$bterm getName]]} {
+    continue
+  }
+  foreach driver [[$bterm getNet] getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      lappend link_registers "[$inst getName]/CLK"
+      continue
+    }
+    foreach load [[[$inst findITerm A] getNet] getITerms] {
+      if {[$load isOutputSignal] && [[$load getInst] findITerm CLK] ne "NULL"} {
+        lappend link_registers "[[$load getInst] getName]/CLK"
+      }
+    }
+  }
+}
+set link_arrival [mean_arrival $link_registers]
+set net [move_to_tap $forward_input $link_arrival]
+puts [format "core_clk_o buffer on %s, %d link registers at %.3f ns" [$net getName] [llength $link_registers] \
+  $link_arrival]
+estimate_parasitics -placement
+
+detailed_placement
+estimate_parasitics -placement
+
+# timing repair
+# setup and hold are repaired at both corners, with margins for routing and extraction
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+foreach corner $timing_corners {
+  report_clock_latency -clocks {core_clk sample_clk ring_clk} -scenes $corner -include_internal_latency
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+write_db $build_dir/4_2_balance.odb

@@ -1,0 +1,94 @@
+source flow/acq_engine/settings.tcl
+source flow/acq_engine/views.tcl
+
+read_db $build_dir/4_3_shift_hold.odb
+
+# functional constraints, as sign-off reads them
+set ::clock_tree_built 1
+set ::env(SDC_MODE) func
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set antenna_diode sg13g2_antennanp
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+
+# diodes at the partitions
+# the partitions' abstracts carry no antenna areas, so the router cannot see the gates behind their inputs or judge
+# the wires that their outputs drive, and a diode stands beside each partition input and each gate that a partition
+# drives
+set diodes 0
+
+proc add_diode {net iterm} {
+  upvar block block diode_master diode_master diodes diodes
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  set diode [odb::dbInst_create $block $diode_master partition_diode_$diodes]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  incr diodes
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      add_diode $net $iterm
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+        add_diode $net $load
+      }
+    }
+  }
+}
+puts "$diodes diodes beside the partitions' pins and the gates that they drive"
+
+# the diodes sit over their pins, so legalization moves them to the nearest free sites
+global_connect
+detailed_placement
+check_placement -verbose
+
+# layer adjustments
+# a crowded Metal2 slows the detailed router most, so it keeps the largest reserve
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4-$max_signal_layer 0.15
+
+file mkdir $build_dir/reports
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/5_1_congestion.rpt
+estimate_parasitics -global_routing
+
+# repair on routed wires
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
+
+# antennas
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 20
+check_placement -verbose
+check_antennas -report_file $build_dir/reports/5_1_antennas.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+write_db $build_dir/5_1_global_route.odb
