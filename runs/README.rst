@@ -1,12 +1,13 @@
 Runs
 ====
 
-Each row is one run of a level's flow. Slack is the worst setup slack at the
-slow corner with the functional sign-off constraints (5% derates, 250 ps of
-setup uncertainty), ideal clocks and placement parasitics, read from
-``reports/3_place_timing.rpt``. Hold, detailed routing and DRC belong to the
-clock tree and routing stages, which no run has reached yet, so their columns
-say "not run". Area is the die.
+Each row is one run of a level's flow. For a placed run, slack is the worst
+setup slack at the slow corner with the functional sign-off constraints (5%
+derates, 250 ps of setup uncertainty), ideal clocks and placement parasitics,
+read from ``reports/3_place_timing.rpt``. For the routed partition it is
+sign-off's worst slack over both modes and all corners with extracted
+parasitics. Hold, routing and DRC say "not run" where the run stopped before
+them. Area is the die.
 
 .. list-table::
    :header-rows: 1
@@ -61,6 +62,16 @@ say "not run". Area is the die.
      - not run
      - 861.6 x 1239.8
      - ``sizing.rst``
+   * - ``acq_corr`` routed, 14 bits, hold margin 0.15 ns
+     - ``76c2c89``
+     - GDS, ``signoff --only timing,layout`` and ``--only drc,lvs``
+     - +0.813 (sign-off, extracted)
+     - 0
+     - +0.085
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 861.6 x 1239.8
+     - ``acq_corr_clock_tree_route.rst``, ``acq_corr_scan_chains.rst``
    * - ``acq_engine`` first placement, 16 bits
      - ``a5f7bf9``
      - detailed placement

@@ -18,8 +18,8 @@ review findings and the test or run that covers each are in
 
 ## Targets and results
 
-Figures from commit `ad168ff` (placement) and `eaf38e9` (testbench), the
-runs named beside them. Placement timing uses ideal clocks and placement
+Figures from commit `ad168ff` (placement), `603adb7` (testbench) and
+`76c2c89` (the routed partition), in the runs named beside them. Placement timing uses ideal clocks and placement
 parasitics, so it is an estimate until the clock tree and routing stages run.
 
 | Target | Limit | Measured | Run |
@@ -33,10 +33,11 @@ parasitics, so it is an estimate until the clock tree and routing stages run.
 | Channels between partitions | at most 30 um | 19.68 um | same |
 | Partition size, synthesis | 14,000 cells | 15,387 without buffers | `runs/sizing.rst` |
 | Top size, synthesis | 15,000 cells | about 11,600 without buffers | same |
-| Core insertion delay, skew | 5.1 ns, 0.8 ns | not measured, no clock tree yet | |
-| Static IR drop | 1.0% partition, 2.0% top | not measured | |
-| Setup and hold with extracted parasitics, both modes and corners | no negative slack | not measured | |
-| DRC, LVS, antennas | clean | not run | |
+| Setup and hold with extracted parasitics, both modes and three corners, partition alone | no negative slack | setup +0.813 ns, hold +0.085 ns | `signoff --only timing,layout`, `runs/acq_corr_clock_tree_route.rst` |
+| Core clock inside the partition, slow corner | part of 5.1 ns and 0.8 ns over both levels | 1.23 to 1.96 ns from SRAM pins to registers, register skew 0.466 ns | same |
+| Static IR drop, partition | 1.0% | 0.05% | same |
+| Routing, antennas, DRC, LVS, partition | clean | clean | `signoff --only timing,layout`, `--only drc,lvs` |
+| Insertion delay and skew over both levels, flat timing, top-level sign-off | as above | not measured: the top is not routed | |
 
 `DATA_WIDTH` is 14 bits, the width whose synthesis came nearest the size
 estimates (`runs/sizing.rst`).
@@ -48,16 +49,29 @@ Closed:
 - RTL of both levels, full size, and the front-end macro's stub, model, LEF
   and Liberty.
 - Self-checking top-level testbench with six runs. `signoff run --only
-  lock,design,bench` passes at both levels.
+  lock,design,bench,coverage,mutants` passes at both levels (98.6% of lines,
+  98.5% of branches, 27 of 30 and 20 of 20 mutants at the top).
 - Constraints for the `func` and `shift` modes at both levels, and
   `signoff run --early` passes on both placed databases.
 - Both levels synthesized, floorplanned, gridded, scan-replaced and placed by
   the project's own Tcl stages, with floorplan checks that are seen to fail on a
   bad input.
 
+- The partition taken to GDS with four stitched scan chains, clock trees and
+  routing: sign-off's timing, layout, DRC and LVS checks pass on it, and a
+  shift simulation through every chain passes (`make corr-scan-sim`, with its
+  negative run).
+- A four-state reset simulation in Icarus (`scripts/reset_x.sh`, with a
+  planted-fault run).
+
 Open:
-- Scan stitching, clock trees, routing, GDS and a full sign-off run at either
-  level. No level is signed off.
+- No level is signed off. The partition has not had a whole sign-off run; its
+  crossings check needs the `[[crossing]]` entries of both levels, which are
+  not written yet. The top's scan stitching, clock trees and routing stages are
+  written but have not produced a routed top, so the flat timing script
+  (`scripts/flat_timing.tcl`), insertion delay and skew over both levels, the
+  top's IR drop and VDDA current density have not been measured. `make
+  signoff` does not exist yet, and the RTL is not frozen.
 - The top's own flow check (`make ci-top`) still reports the partitions' scan
   outputs as unconstrained until the partition chains are stitched, the raw
   reset pins of the partitions as unclocked endpoints, and OpenSTA's
@@ -67,12 +81,20 @@ Open:
 - The partition is 10% above its cell estimate at 14 bits.
 - The testbench's alignment search covers the first 32 raw samples after the
   start, which holds for the ring clock at 40 ns.
+- Mutants that survive: at the top, the positive saturation of the forward
+  transform's difference (unreachable, since the forward transforms cannot
+  saturate), a scan-mode input of the sample clock mux, and a record-valid
+  register of one partition whose change shows at no port; in the partition,
+  lost resets of synchronizer and control registers that no port shows.
+- The six bench runs take about 29 s on a quiet machine and up to 40 s under
+  load, at the limit that gate simulation and mutants rely on.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: model self-checks, `signoff run --only lock,design,bench,mutants` for both levels, the partition's flow through global placement with its constraint and supply checks, `signoff run --early` on both levels, and the floorplan checks with their negative tests |
+| `make ci` | the landing checks: model self-checks, the four-state reset simulation and its planted fault, `signoff run --only lock,design,bench,coverage,mutants` for both levels, the partition's flow through global placement with its constraint and supply checks, `signoff run --early` on both levels, and the floorplan checks with their negative tests |
+| `make corr-gds`, `make corr-scan-sim` | the partition to GDS, and the shift through its chains |
 | `make corr-place`, `make top-place` | synthesis and placement of a level |
 | `make corr-abstract` | the partition's LEF and per-corner Liberty for the top |
 | `make corr-image`, `make top-image` | layout pictures |
