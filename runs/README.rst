@@ -92,6 +92,16 @@ them. Area is the die.
      - not run
      - 3570.2 x 1787.9
      - ``sizing.rst``
+   * - ``acq_engine`` first route, on the routed partition's views
+     - ``76c2c89``
+     - GDS, ``signoff --only timing,layout``
+     - -2.759 (func, slow, a scan path into the sample capture)
+     - -4.03
+     - -0.768 (shift, slow)
+     - 0
+     - 0 router violations, DRC not run
+     - 3570.2 x 1787.9
+     - ``acq_engine_first_route.rst``
 
 The worst setup path of the partition at 14 bits is a read of a 2P bank into
 its output register (6.9 ns of clock-to-output), and of the top a register-to-register

@@ -67,10 +67,14 @@ Closed:
 Open:
 - No level is signed off. The partition has not had a whole sign-off run; its
   crossings check needs the `[[crossing]]` entries of both levels, which are
-  not written yet. The top's scan stitching, clock trees and routing stages are
-  written but have not produced a routed top, so the flat timing script
-  (`scripts/flat_timing.tcl`), insertion delay and skew over both levels, the
-  top's IR drop and VDDA current density have not been measured. `make
+  not written yet. The top has been routed once (`runs/acq_engine_first_route.rst`):
+  sign-off's timing fails on a scan path from a ring-clock lockup latch into
+  the sample capture (-2.759 ns, the SDC has no bound between those clocks),
+  on shift-mode hold of ring-to-core paths (-0.768 ns), on tie nets with up to
+  1,474 loads (slew) and on ring port skew in shift. The flat timing script
+  (`scripts/flat_timing.tcl`) has not run, and insertion delay and skew over
+  both levels, DRC, LVS and VDDA current density at the top have not been
+  measured. `make
   signoff` does not exist yet, and the RTL is not frozen.
 - The top's own flow check (`make ci-top`) still reports the partitions' scan
   outputs as unconstrained until the partition chains are stitched, the raw
