@@ -106,3 +106,40 @@ hold = { scan_en_i = 0, scan_mode_i = 0 }
 ports = ["scan_in_i*", "scan_out_o*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[allow]]
+what = "constant_output"
+names = ["rec_data_o[56]", "rec_data_o[57]", "rec_data_o[58]", "rec_data_o[59]", "rec_data_o[60]"]
+reason = "the record's slot field is zero at the partition and filled by the top's record forwarding"
+
+# clock-domain crossings, from the interface specification's ring crossing and reset sections
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_ni", "ring_rst_ni"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through a two-stage reset synchronizer of its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_crossing.request_q", "u_ring_node.u_crossing.ack_q", "u_ring_node.core_reset_flag_o"]
+reason = "request and acknowledge toggles of the ring crossing's handshake, and the ring node's core reset flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_crossing.word_o"]
+reason = "the ring crossing's word is held from the request toggle until the acknowledge returns, and the core side reads it only in the cycle that the synchronized request enables"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_crossing.verdict_q"]
+reason = "the core side's verdict is registered a cycle before the acknowledge toggles, and the ring side takes it on the synchronized acknowledge's edge"
+
+[[crossing]]
+scheme = "static"
+from = ["part_id_i"]
+reason = "the partition number is tied at the top and never changes while either clock runs"
