@@ -23,6 +23,7 @@ module track_monitor (
   bit reset_seen = 1'b0;
   realtime last_edge = 0.0;
   longint unsigned last_transfer = 0;
+  bit clock_seen = 1'b0;
 
   always @(negedge core_rst_ni)
     reset_pending = 1'b1;
@@ -34,7 +35,8 @@ module track_monitor (
     reset_pending = 1'b0;
     last_edge = $realtime;
 
-    if (judge) begin
+    // the first edge is not judged, since a two-state simulation applies no core reset before it
+    if (judge && clock_seen) begin
       if (!core_rst_ni && reset_seen && valid_i)
         fail("trk_valid_o is high while core_rst_ni is low");
       if (stalled && !fresh) begin
@@ -56,7 +58,8 @@ module track_monitor (
     end
 
     reset_seen = !core_rst_ni;
-    stalled = valid_i && !ready_i && core_rst_ni;
+    stalled = valid_i && !ready_i && core_rst_ni && clock_seen;
+    clock_seen = 1'b1;
     stalled_data = data_i;
     cycle <= cycle + 1;
   end

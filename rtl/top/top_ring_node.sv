@@ -70,7 +70,7 @@ module top_ring_node (
 
   sync_2ff u_running_sync (
     .clk_i  (ring_clk_i),
-    .rst_ni (ring_rst_ni),
+    .rst_ni (ring_link_rst_ni),
     .d_i    (running_i),
     .q_o    (running)
   );

@@ -67,7 +67,8 @@ module rf_frontend (
         if (half % 3 == 0) begin
           sample_clk = !sample_clk;
         end
-        if (half == 0) begin
+        // lock rises half a cycle late, so that every reset synchronizer takes the first edge in reset
+        if (half == 1) begin
           pll_lock = 1'b1;
         end
         half = (half + 1) % 6;
