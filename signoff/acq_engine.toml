@@ -85,3 +85,61 @@ hold = { scan_en_i = 0, scan_mode_i = 0 }
 ports = ["scan_in_i*", "scan_out_o*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+# clock-domain crossings, from the interface specification's reset, ring crossing and sample capture sections
+[[crossing]]
+scheme = "other"
+from = ["core_rst_ni", "ring_rst_ni", "u_rf.pll_lock"]
+to = ["u_corr*.core_rst_ni", "u_corr*.ring_rst_ni"]
+modes = ["func"]
+reason = "the partitions take the raw resets, gated by the lock, into their own two-stage reset synchronizers, which the partition's own crossings run checks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rf.pll_lock"]
+to = ["u_node.u_lock_sync.stage1_q"]
+reason = "the lock status bit that the ring node reports"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_ni", "ring_rst_ni", "sample_rst_ni", "u_rf.pll_lock"]
+modes = ["func"]
+reason = "each reset, and the lock that holds the core and sample resets, asserts asynchronously and is released through a two-stage reset synchronizer of each clock it reaches"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_node.u_cdc.request_q", "u_node.u_cdc.ack_q", "u_sample.toggle_q", "u_sequencer.running_o"]
+reason = "request and acknowledge toggles of the ring crossing, the sample word's toggle, and the sequencer's running flag for the ring status"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_node.u_cdc.word_o"]
+reason = "the ring crossing's word is held from the request toggle until the acknowledge returns, and the core side reads it only in the cycle that the synchronized request enables"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_node.u_cdc.verdict_q"]
+reason = "the core side's verdict is registered a cycle before the acknowledge toggles, and the ring side takes it on the synchronized acknowledge's edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sample.word_q"]
+reason = "the sample word is held for two sample clocks after its toggle, and the core side takes it in the cycle that the synchronized toggle enables"
+
+[[crossing]]
+scheme = "other"
+from = ["u_corr*.scan_out_o"]
+to = ["u_corr*.scan_in_i"]
+modes = ["func"]
+reason = "scan links between a partition's chains, which shift only in scan mode, where every tree runs on ring_clk_i"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in_i"]
+modes = ["func"]
+reason = "the scan inputs reach only scan data pins, which scan_en_i deselects outside shift"

@@ -1,4 +1,5 @@
-TOP := build/acq_engine
+TOP ?= build/acq_engine
+export TOP_BUILD := $(TOP)
 top_rtl = rtl/acq_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/fft/*.sv rtl/top/*.sv)) views/rf_frontend/rf_frontend.sv
 top_sdc := flow/constraints/acq_engine.sdc
 top_common := flow/acq_engine/settings.tcl flow/acq_engine/views.tcl flow/common/views.tcl
@@ -53,7 +54,7 @@ $(eval $(call top_stage,3_1_global_place,global_place,$(TOP)/2_5_pdn.odb flow/ac
 $(eval $(call top_stage,3_2_resize,resize,$(TOP)/3_1_global_place.odb))
 $(eval $(call top_stage,3_3_detail_place,detail_place,$(TOP)/3_2_resize.odb))
 $(eval $(call top_stage,4_1_cts,cts,$(TOP)/3_3_detail_place.odb))
-$(eval $(call top_stage,4_2_balance,balance,$(TOP)/4_1_cts.odb))
+$(eval $(call top_stage,4_2_balance,balance,$(TOP)/4_1_cts.odb flow/acq_engine/clock_tree.tcl))
 $(eval $(call top_stage,4_3_shift_hold,shift_hold,$(TOP)/4_2_balance.odb))
 $(eval $(call top_stage,5_1_global_route,global_route,$(TOP)/4_3_shift_hold.odb))
 $(eval $(call top_stage,5_2_detail_route,detail_route,$(TOP)/5_1_global_route.odb))

@@ -48,27 +48,7 @@ clock_tree_synthesis -clk_nets [[[$branch_root findITerm X] getNet] getName] -di
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# clock arrival
-# a rising clock's propagated arrival at the slow corner, in ns, since arrival properties also carry the paths that
-# use the clock as data
-proc clock_arrival {pin_name {clock_name core_clk}} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [[get_pins $pin_name] vertices] 0]
-  set found ""
-  set paths [$vertex path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner clock] && $corner eq "slow" \
-      && $clock eq $clock_name} {
-      set found [expr {[$path arrival] * 1e9}]
-    }
-  }
-  $paths finish
-  if {$found eq ""} {
-    error "no $clock_name arrival at $pin_name"
-  }
-  return $found
-}
+source flow/acq_engine/clock_tree.tcl
 
 proc location {iterm} {
   lassign [$iterm getAvgXY] found x y
@@ -78,50 +58,6 @@ proc location {iterm} {
   list $x $y
 }
 
-# the tree builder's dummy loads are buffers without an output net
-proc is_tree_buffer {inst} {
-  expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$inst findITerm X] getNet] ne "NULL"}
-}
-
-# buffers of a tree below a net
-proc tree_buffers {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[is_tree_buffer $inst]} {
-      lappend found $inst
-      lappend found {*}[tree_buffers [[$inst findITerm X] getNet]]
-    }
-  }
-  return $found
-}
-
-proc sinks_below {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[is_tree_buffer $inst]} {
-      lappend sinks {*}[sinks_below [[$inst findITerm X] getNet]]
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
-      lappend sinks "[$inst getName]/CLK"
-    }
-  }
-  return $sinks
-}
-
-proc mean_arrival {pins {clock_name core_clk}} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [clock_arrival $pin $clock_name]}]
-  }
-  expr {$sum / [llength $pins]}
-}
 
 # partition insertion delay
 # the latest arrival inside the partition, as its slow Liberty gives it for the core clock pin
@@ -137,53 +73,9 @@ if {![regexp {pin\("core_clk_i"\)[^\}]*?(?:\}[^\}]*?)*?max_clock_tree_path[^\(]*
 # the partitions' registers should see the core clock when the top's registers do, so the branch that arrives
 # early is delayed by a chain of tree buffers beside the mux
 
-# the net where the tree toward one cell parts from the rest, found from a root down
-proc split_point {net target} {
-  set toward ""
-  set others {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    if {$inst eq $target || ([is_tree_buffer $inst] && [reaches [[$inst findITerm X] getNet] $target])} {
-      set toward $iterm
-    } else {
-      lappend others $iterm
-    }
-  }
-  if {![llength $others] && $toward ne "" && [$toward getInst] ne $target} {
-    return [split_point [[[$toward getInst] findITerm X] getNet] $target]
-  }
-  list $others $toward
-}
-
-proc reaches {net target} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {$inst eq $target} {
-      return 1
-    }
-    if {![$iterm isOutputSignal] && [is_tree_buffer $inst] && [reaches [[$inst findITerm X] getNet] $target]} {
-      return 1
-    }
-  }
-  return 0
-}
 
 lassign [split_point $core_root $branch_root] register_root branch_input
-set delay_count 0
 
-proc delay_chain {loads count} {
-  global delay_count cts_delay_buffer mux_x mux_y dbu
-  set pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-  for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell $cts_delay_buffer -load_pins $pins \
-      -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] \
-      -buffer_name core_clk_delay_$delay_count -net_name core_clk_delay_${delay_count}_x
-    incr delay_count
-  }
-}
 
 proc lag {} {
   global core_root partitions partition_insertion
@@ -217,11 +109,11 @@ if {$lag > 0} {
 }
 set delay_stage_minimum 0.05
 if {$wanted > $delay_stage_minimum} {
-  delay_chain $delayed 1
+  delay_chain $delayed 1 [list $mux_x $mux_y] core_clk_delay $cts_delay_buffer
   estimate_parasitics -placement
   set stage [expr {abs($lag) - abs([lag])}]
   set count [expr {max(0, int(round($wanted / $stage)) - 1)}]
-  delay_chain $delayed $count
+  delay_chain $delayed $count [list $mux_x $mux_y] core_clk_delay $cts_delay_buffer
   puts [format "%s delayed by %d buffers of %.3f ns" $side [expr {$count + 1}] $stage]
 }
 estimate_parasitics -placement
@@ -236,7 +128,7 @@ foreach partition $partitions {
 # a pin is moved to the tree's net, near it and with room under the fanout limit, whose arrival comes closest to
 # the one it needs, and the search widens where every leaf nearby is full
 proc move_to_tap {iterm wanted} {
-  global core_root tap_distance branch_root
+  global core_root tap_distance branch_root cts_tap_buffer
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set branch [tree_buffers [[$branch_root findITerm X] getNet]]
   lassign [location $iterm] x y
@@ -268,6 +160,13 @@ proc move_to_tap {iterm wanted} {
   }
   $iterm disconnect
   $iterm connect $best
+
+  # a tap may lie some hundred microns from its new pin, so its buffer takes the largest size for the clock slew
+  foreach driver [$best getITerms] {
+    if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] ne $cts_tap_buffer} {
+      [$driver getInst] swapMaster [[ord::get_db] findMaster $cts_tap_buffer]
+    }
+  }
   return $best
 }
 
@@ -320,6 +219,32 @@ set link_arrival [mean_arrival $link_registers]
 set net [move_to_tap $forward_input $link_arrival]
 puts [format "core_clk_o buffer on %s, %d link registers at %.3f ns" [$net getName] [llength $link_registers] \
   $link_arrival]
+estimate_parasitics -placement
+
+# registers on long tree nets
+# the builder hangs some registers on a branch net that spans several hundred microns, where the clock slew at the
+# typical corner came out over 150 ps, so each such register gets a buffer of its own beside it
+set branch_span_limit 300.0
+set registers_buffered 0
+foreach inst [tree_buffers $core_root] {
+  set net [[$inst findITerm X] getNet]
+  set box [$net getTermBBox]
+  if {[$box dx] + [$box dy] < $branch_span_limit * $dbu} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK" || [[$load getMaster] isBlock]} {
+      continue
+    }
+    lassign [$load getLocation] x y
+    set name clock_slew_buffer_$registers_buffered
+    insert_buffer -buffer_cell $cts_delay_buffer -load_pins [get_pins "[$load getName]/CLK"] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_x
+    incr registers_buffered
+  }
+}
+puts "registers on long tree nets given a buffer: $registers_buffered"
 estimate_parasitics -placement
 
 detailed_placement

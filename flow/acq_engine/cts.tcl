@@ -60,6 +60,20 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
   -buf_list $cts_buffers -root_buf $cts_root_buffer -repair_clock_nets -no_insertion_delay
 
+# test clock inputs
+# the test muxes take the ring clock from the trunk above its tree, so that the ring tree can be delayed to the
+# core tree in shift without delaying the core tree as well
+set ring_root [$block findInst clkbuf_0_ring_clk_i]
+if {$ring_root eq "NULL"} {
+  error "no root buffer on the ring clock tree"
+}
+set ring_trunk [[$ring_root findITerm A] getNet]
+foreach mux $muxes {
+  set test_input [$mux findITerm A1]
+  $test_input disconnect
+  $test_input connect $ring_trunk
+}
+
 # partition branch
 # a root buffer beside the mux drives the four partition clock pins, and the next stage builds their tree in a
 # session of its own, since a second tree in one session stops on the builder's delay tables

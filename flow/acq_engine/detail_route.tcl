@@ -9,12 +9,11 @@ set route_options [list -output_drc $build_dir/reports/5_2_route_drc.rpt -verbos
 detailed_route {*}$route_options
 
 # antennas after routing
-# each repair reroutes the nets it touched, at most three times
+# each repair reroutes the nets it touched, at most three times, and the check decides whether another is needed,
+# since repair_antennas reports a change even where it found nothing
 set antenna_diode sg13g2_antennanp
-for {set round 0} {$round < 3} {incr round} {
-  if {![repair_antennas $antenna_diode -ratio_margin 10]} {
-    break
-  }
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas $antenna_diode -ratio_margin 10
   detailed_route {*}$route_options
 }
 check_antennas -report_file $build_dir/reports/5_2_antennas.rpt

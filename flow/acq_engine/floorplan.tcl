@@ -83,4 +83,10 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
+# tie cells
+# synthesis leaves one tie cell for each constant, up to 1,474 loads with the SRAMs' masks and the reset pins of flops
+# without a reset, so each load gets a tie of its own, after the outline so that the outline keeps its size
+repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
+
 write_db $build_dir/2_1_floorplan.odb

@@ -65,7 +65,7 @@ foreach corner $timing_corners {
       $corner $kind [llength $sorted] $earliest $earliest_pin $latest $latest_pin [expr {$sum / [llength $sorted]}] \
       [expr {$latest - $earliest}]]
   }
-  foreach partition [get_cells u_corr*] {
+  foreach partition [get_cells -filter "ref_name == $partition_master" *] {
     set pin [get_pins [get_full_name $partition]/core_clk_i]
     puts $out [format "core_clk %-4s %s %.3f ns" $corner [get_full_name $pin] [clock_arrival $pin $corner]]
   }

@@ -2,7 +2,12 @@ set design acq_engine
 set sram_macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set partition_master acq_corr
 set rf_master rf_frontend
-set build_dir build/acq_engine
+# a trial run can take a build folder of its own
+if {[info exists ::env(TOP_BUILD)]} {
+  set build_dir $::env(TOP_BUILD)
+} else {
+  set build_dir build/acq_engine
+}
 set corr_abstract_dir build/acq_corr/abstract
 set rf_view_dir views/rf_frontend
 set sdc_file flow/constraints/acq_engine.sdc
@@ -38,7 +43,9 @@ set cts_buffer_distance 100
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_8
 set cts_delay_buffer sg13g2_buf_4
+set ring_delay_cell sg13g2_dlygate4sd3_1
 set tap_distance 200
+set cts_tap_buffer sg13g2_buf_16
 set sram_clock_early 0.3
 
 # timing repair

@@ -96,6 +96,11 @@ set scan_inputs [get_ports {scan_in_i[*]}]
 set scan_outputs [get_ports {scan_out_o[*]}]
 set_input_delay {*}$link_outside -max $scan_budget $scan_inputs
 set_input_delay {*}$link_outside -min 0.0 $scan_inputs
+if {$mode ne "shift"} {
+  # outside shift the scan inputs reach only scan data pins that scan_en_i deselects, and a chain may start on any
+  # of the three trees, which the crossing bounds would otherwise time against the core clock's reference register
+  set_false_path -from $scan_inputs
+}
 set_output_delay {*}$link_outside -max $scan_budget $scan_outputs
 set_output_delay {*}$link_outside -min 0.0 $scan_outputs
 if {$mode eq "flow"} {
@@ -124,4 +129,8 @@ if {$mode ne "shift"} {
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
   set_max_delay 8.0 -ignore_clock_latency -from [get_clocks sample_clk] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks sample_clk] -to [get_clocks core_clk]
+  # the scan chains pass from the ring tree to the sample tree through a lockup latch, which shifts only when both
+  # trees run on ring_clk_i
+  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks sample_clk]
+  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks sample_clk]
 }

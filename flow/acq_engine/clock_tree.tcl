@@ -1,0 +1,112 @@
+# clock arrival
+# a rising clock's propagated arrival at the slow corner, in ns, since arrival properties also carry the paths that
+# use the clock as data
+proc clock_arrival {pin_name {clock_name core_clk}} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set found ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner clock] && $corner eq "slow" \
+      && $clock eq $clock_name} {
+      set found [expr {[$path arrival] * 1e9}]
+    }
+  }
+  $paths finish
+  if {$found eq ""} {
+    error "no $clock_name arrival at $pin_name"
+  }
+  return $found
+}
+
+# the tree builder's dummy loads are buffers without an output net
+proc is_tree_buffer {inst} {
+  expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$inst findITerm X] getNet] ne "NULL"}
+}
+
+# buffers of a tree below a net
+proc tree_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_tree_buffer $inst]} {
+      lappend found $inst
+      lappend found {*}[tree_buffers [[$inst findITerm X] getNet]]
+    }
+  }
+  return $found
+}
+
+proc sinks_below {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_tree_buffer $inst]} {
+      lappend sinks {*}[sinks_below [[$inst findITerm X] getNet]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
+      lappend sinks "[$inst getName]/CLK"
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins {clock_name core_clk}} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin $clock_name]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+# the net where the tree toward one cell parts from the rest, found from a root down
+proc split_point {net target} {
+  set toward ""
+  set others {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {$inst eq $target || ([is_tree_buffer $inst] && [reaches [[$inst findITerm X] getNet] $target])} {
+      set toward $iterm
+    } else {
+      lappend others $iterm
+    }
+  }
+  if {![llength $others] && $toward ne "" && [$toward getInst] ne $target} {
+    return [split_point [[[$toward getInst] findITerm X] getNet] $target]
+  }
+  list $others $toward
+}
+
+proc reaches {net target} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $target} {
+      return 1
+    }
+    if {![$iterm isOutputSignal] && [is_tree_buffer $inst] && [reaches [[$inst findITerm X] getNet] $target]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# a chain of delay cells ahead of some loads of a clock net, at a location in database units
+proc delay_chain {loads count location prefix cell} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  lassign $location x y
+  for {set index 0} {$index < $count} {incr index} {
+    set name ${prefix}_[llength [get_cells -quiet ${prefix}_*]]
+    insert_buffer -buffer_cell $cell -load_pins $pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_x
+  }
+}
