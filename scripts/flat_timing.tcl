@@ -1,61 +1,100 @@
-# flat timing of the top with the four partitions, from each level's final netlist and extracted parasitics
-# inputs: FLAT_TOP and FLAT_CORR, the sign-off output folders of the two levels; FLAT_MODE (func or shift) and
-# FLAT_CORNER (slow or fast)
-
-set top_out $::env(FLAT_TOP)
-set corr_out $::env(FLAT_CORR)
 set mode $::env(FLAT_MODE)
 set role $::env(FLAT_CORNER)
-set corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $role]
-set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $role]
+set report_dir $::env(FLAT_REPORTS)
+source scripts/flat_design.tcl
+file mkdir $report_dir
+set failures 0
 
-set needed [list $top_out/layout/final.v $corr_out/layout/final.v \
-  $top_out/parasitics/$corner.spef $corr_out/parasitics/$corner.spef]
-foreach file $needed {
-  if {![file exists $file]} {
-    error "flat timing needs $file"
+# annotation
+set unannotated [unannotated_drivers]
+foreach driver [lrange $unannotated 0 19] {
+  puts "FAIL $driver"
+}
+if {[llength $unannotated] > 20} {
+  puts "FAIL [expr {[llength $unannotated] - 20}] drivers more without parasitics"
+}
+if {[llength $unannotated]} {
+  incr failures
+}
+
+# worst paths
+# the timer frees the paths that one search returns when the next search starts, so each is read at once
+proc worst_path {side args} {
+  set end [lindex [sta::find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 {*}$args] 0]
+  if {$end eq ""} {
+    return ""
+  }
+  set start [get_full_name [get_property $end startpoint]]
+  set finish [get_full_name [get_property $end endpoint]]
+  return [format "%+.3f ns, %s to %s" [expr {[$end slack] * 1e9}] $start $finish]
+}
+
+set summary {}
+foreach {side check} {max setup min hold} {
+  set slack [expr {[sta::worst_slack_cmd $side] * 1e9}]
+  set worst [worst_path $side]
+  if {$worst eq ""} {
+    error "no $check path found"
+  }
+  set missed 0
+  foreach end [sta::find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0] {
+    if {[$end slack] < 0.0} {
+      incr missed
+    }
+  }
+  puts "$check: $worst"
+  if {$slack < 0.0} {
+    puts "FAIL $check: $missed endpoints under 0, worst $worst"
+    incr failures
+  }
+  lappend summary [format "%s %+.3f ns (%d under 0)" $check $slack $missed]
+  report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded -fields {cap slew fanout} -digits 3 \
+    > $report_dir/$check.rpt
+}
+
+# paths across the partition boundary
+# the clock pins, the strap part_id_i and the test controls, which are constant in both modes, carry no data path
+set interfaces {
+  broadcast {bcast_valid_i bcast_round_i bcast_index_i[*] bcast_data_i[*] bcast_ready_o}
+  record {rec_valid_o rec_data_o[*] rec_ready_i}
+  ring {ring_data_i[*] ring_frame_i ring_data_o[*] ring_frame_o}
+  scan {scan_in_i[*] scan_out_o[*]}
+  reset {core_rst_ni ring_rst_ni}
+}
+set quiet {core_clk_i ring_clk_i part_id_i[*] scan_mode_i scan_en_i}
+set covered {}
+foreach name [concat {*}[dict values $interfaces] $quiet] {
+  foreach pin [get_pins u_corr0/$name] {
+    dict set covered [get_full_name $pin] 1
+  }
+}
+foreach pin [get_pins u_corr0/*] {
+  if {![dict exists $covered [get_full_name $pin]]} {
+    error "partition pin [get_full_name $pin] is in no interface"
   }
 }
 
-# libraries
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
-foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
-}
-read_liberty views/rf_frontend/rf_frontend_[dict get {slow slow fast fast} $role].lib
-
-# netlists, the partition's first so that the top links its four copies to it
-read_verilog $corr_out/layout/final.v
-read_verilog $top_out/layout/final.v
-link_design acq_engine
-
-# constraints after the tree
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) $mode
-read_sdc flow/constraints/acq_engine.sdc
-set_propagated_clock [all_clocks]
-
-# parasitics
-read_spef $top_out/parasitics/$corner.spef
-foreach partition {u_corr0 u_corr1 u_corr2 u_corr3} {
-  read_spef -path $partition $corr_out/parasitics/$corner.spef
+file delete $report_dir/boundary.rpt
+dict for {interface names} $interfaces {
+  set through [get_pins [concat {*}[lmap partition $partitions { lmap name $names { string cat $partition/ $name } }]]]
+  foreach {side check} {max setup min hold} {
+    set worst [worst_path $side -through $through]
+    if {$worst eq ""} {
+      puts "boundary $interface $check: no path"
+      continue
+    }
+    puts "boundary $interface $check: $worst"
+    report_checks -through $through -path_delay $side -format full_clock_expanded -fields {cap slew fanout} -digits 3 \
+      >> $report_dir/boundary.rpt
+  }
 }
 
-# results
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-puts [format "flat %s %s: worst setup slack %.3f ns, worst hold slack %.3f ns" $mode $corner $setup $hold]
+# constraint coverage
+check_setup -verbose > $report_dir/check_setup.rpt
 
-# paths across the partition boundary
-set boundary [get_pins {u_corr*/bcast_* u_corr*/rec_* u_corr*/ring_data_* u_corr*/ring_frame_*}]
-report_checks -through $boundary -path_delay max -group_path_count 3 -format full_clock_expanded
-report_checks -through $boundary -path_delay min -group_path_count 3 -format full_clock_expanded
-report_checks -path_delay max -group_path_count 1
-report_checks -path_delay min -group_path_count 1
-
-if {$setup < 0.0 || $hold < 0.0} {
-  puts "flat timing: FAIL"
+puts "flat $mode $corner: [join $summary {, }], [llength $unannotated] unannotated drivers"
+if {$failures} {
+  puts "flat timing $mode $corner: FAIL"
   exit 1
 }
-puts "flat timing: pass"
+puts "flat timing $mode $corner: pass"
