@@ -1,6 +1,10 @@
 module scan_shift_sim;
 
+`ifdef TOP_LEVEL
+  localparam int Chains = 8;
+`else
   localparam int Chains = 4;
+`endif
   localparam int PatternBits = 256;
   localparam time Period = 40ns;
 
@@ -13,6 +17,30 @@ module scan_shift_sim;
   int               errors [Chains];
   int               failed = 0;
 
+`ifdef TOP_LEVEL
+  // every clock tree of the top runs from ring_clk_i through the test clock muxes
+  acq_engine dut (
+    .ref_clk_i     (1'b0),
+    .rf_in_p       (1'b0),
+    .rf_in_n       (1'b0),
+    .core_rst_ni   (1'b1),
+    .sample_rst_ni (1'b1),
+    .ring_rst_ni   (1'b1),
+    .ring_clk_i    (clock),
+    .ring_data_i   (8'd0),
+    .ring_frame_i  (1'b0),
+    .ring_data_o   (),
+    .ring_frame_o  (),
+    .scan_mode_i   (1'b1),
+    .scan_en_i     (1'b1),
+    .scan_in_i     (scan_in),
+    .scan_out_o    (scan_out),
+    .trk_valid_o   (),
+    .trk_data_o    (),
+    .trk_ready_i   (1'b0),
+    .core_clk_o    ()
+  );
+`else
   acq_corr dut (
     .core_clk_i    (clock),
     .core_rst_ni   (1'b1),
@@ -36,6 +64,7 @@ module scan_shift_sim;
     .scan_in_i     (scan_in),
     .scan_out_o    (scan_out)
   );
+`endif
 
   always #(Period / 2) clock = ~clock;
 
