@@ -12,12 +12,16 @@ corr_common := flow/acq_corr/settings.tcl flow/common/views.tcl
 
 corr_views := $(CORR)/abstract/acq_corr.lef $(foreach corner,slow typ fast,$(CORR)/abstract/acq_corr_$(corner).lib)
 
-.PHONY: corr-image ci corr-synth corr-floorplan corr-place corr-abstract ci-corr corr-early corr-check-floorplan \
+.PHONY: corr-image ci signoff corr-synth corr-floorplan corr-place corr-abstract ci-corr corr-early corr-check-floorplan \
   corr-check-floorplan-negative corr-cts corr-route corr-final corr-gds corr-scan-sim corr-scan-sim-negative FORCE
 
 # continuous integration
 ci:
 	bash scripts/ci.sh
+
+# every level to GDS, the sign-off runs and the project's own checks
+signoff:
+	bash scripts/signoff.sh
 
 corr-synth: $(CORR)/1_synth.v
 corr-floorplan: $(CORR)/2_5_pdn.odb
@@ -108,11 +112,15 @@ $(CORR)/acq_corr_placed.png: $(CORR)/3_3_detail_place.odb flow/acq_corr/image.tc
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/acq_corr/image.tcl 2>&1 | tee $(CORR)/logs/image.log
 
 # abstract for the top
-$(CORR)/stamps/abstract: $(CORR)/6_final.odb flow/acq_corr/abstract.tcl flow/acq_corr/extract.tcl $(corr_common) $(corr_sdc) FORCE
+# the landing checks take it from the placed partition, so that the top's placement need not wait for routing
+CORR_ABSTRACT_STAGE ?= 6_final
+$(CORR)/stamps/abstract: $(CORR)/$(CORR_ABSTRACT_STAGE).odb flow/acq_corr/abstract.tcl flow/acq_corr/extract.tcl $(corr_common) \
+  $(corr_sdc) FORCE
 	$(stamp)
 
 $(CORR)/abstract/acq_corr_%.lib: $(CORR)/stamps/abstract
-	ABSTRACT_CORNER=$* $(OPENROAD) flow/acq_corr/abstract.tcl 2>&1 | tee $(CORR)/logs/abstract_$*.log
+	ABSTRACT_STAGE=$(CORR_ABSTRACT_STAGE) ABSTRACT_CORNER=$* $(OPENROAD) flow/acq_corr/abstract.tcl 2>&1 \
+	  | tee $(CORR)/logs/abstract_$*.log
 
 $(CORR)/abstract/acq_corr.lef: $(CORR)/abstract/acq_corr_slow.lib
 
@@ -135,3 +143,4 @@ corr-check-floorplan-negative: $(CORR)/3_3_detail_place.odb
 	  | tee $(CORR)/logs/check_floorplan_negative.log
 	grep -q "^FAIL  orientation .* faces west, wanted on the west edge facing east" $(CORR)/logs/check_floorplan_negative.log
 include flow/acq_engine/acq_engine.mk
+include scripts/scan.mk scripts/flat.mk scripts/targets.mk

@@ -2,23 +2,7 @@
 # the landing checks, run in order; a failed step does not stop the later ones
 set -uo pipefail
 
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  echo "=== $name"
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== $name: pass"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "=== $name: FAIL"
-  fi
-}
+source scripts/steps.sh
 
 jobs=${CI_JOBS:-8}
 
@@ -30,11 +14,7 @@ step bench-acq_engine signoff run signoff/acq_engine.toml --only lock,design,ben
 step flow-acq_corr make ci-corr
 step early-acq_corr make corr-early
 step floorplan-acq_corr make corr-check-floorplan corr-check-floorplan-negative
-step early-acq_engine make top-early
-step floorplan-acq_engine make top-check-floorplan top-check-floorplan-negative
+step early-acq_engine make CORR_ABSTRACT_STAGE=3_3_detail_place top-early
+step floorplan-acq_engine make CORR_ABSTRACT_STAGE=3_3_detail_place top-check-floorplan top-check-floorplan-negative
 
-for name in "${failures[@]}"; do
-  echo "failed: $name"
-done
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary

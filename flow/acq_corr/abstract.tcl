@@ -5,8 +5,14 @@ set corner $::env(ABSTRACT_CORNER)
 set timing_corners [list $corner]
 source flow/common/views.tcl
 
-read_db $build_dir/6_final.odb
-source flow/acq_corr/extract.tcl
+set stage $::env(ABSTRACT_STAGE)
+read_db $build_dir/$stage.odb
+if {$stage eq "6_final"} {
+  source flow/acq_corr/extract.tcl
+} else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # functional constraints without drivers
 # write_timing_model counts the clock port's driving cell into every arc, so set_driving_cell does nothing here

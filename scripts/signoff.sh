@@ -1,0 +1,30 @@
+#!/usr/bin/env bash
+# every level from its sources to GDS, then the sign-off runs and the project's own checks; a failed step does
+# not stop the later ones, except where a level's layout is missing
+set -uo pipefail
+
+source scripts/steps.sh
+
+cores=${NUM_CORES:-8}
+
+# partition
+step layout-acq_corr make NUM_CORES="$cores" corr-final corr-gds corr-abstract
+step signoff-acq_corr signoff run signoff/acq_corr.toml -j "$cores"
+step scan-acq_corr make corr-scan-sim corr-scan-sim-negative
+
+# top
+step layout-acq_engine make NUM_CORES="$cores" top-final top-gds
+step signoff-acq_engine signoff run signoff/acq_engine.toml -j "$cores"
+step scan-acq_engine make top-scan-sim top-scan-sim-negative
+
+# both levels together
+step flat-timing make flat-timing flat-timing-negative
+step clock-insertion make clock-insertion clock-insertion-negative
+step utilization make utilization utilization-negative
+step channels make channels channels-negative
+step drop-split make drop-split drop-split-negative
+step vdda-density make vdda-density vdda-density-negative
+step reset-x bash scripts/reset_x.sh
+step reset-x-negative bash scripts/reset_x_negative.sh
+
+summary
