@@ -222,45 +222,4 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 close $report
 
-# partition chain links
-# each partition's four chains run in series, and each ends on the partition's core tree and starts again on its
-# ring tree, so every link gets a lockup latch on the top's core tree, to which the partitions' core registers are
-# balanced
-set partition_latches 0
-set partitions {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $partition_master} {
-    lappend partitions $inst
-  }
-}
-foreach inst $partitions {
-  set partition [$inst getName]
-  for {set link 0} {$link < 3} {incr link} {
-    set output [$inst findITerm "scan_out_o\[$link\]"]
-    set input [$inst findITerm "scan_in_i\[[expr {$link + 1}]\]"]
-    set link_net [$output getNet]
-    if {$link_net eq "NULL" || $link_net ne [$input getNet]} {
-      error "$partition scan_out_o\[$link\] does not drive scan_in_i\[[expr {$link + 1}]\]"
-    }
-    set name "scan_lockup_${partition}_$link"
-    set latch [odb::dbInst_create $block $lockup_master $name]
-    set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
-    set high [odb::dbNet_create $block "${name}_high"]
-    set latched [odb::dbNet_create $block "${name}_q"]
-    [$tie findITerm L_HI] connect $high
-    [$latch findITerm RESET_B] connect $high
-    [$latch findITerm GATE_N] connect [dict get $roots core]
-    [$latch findITerm D] connect $link_net
-    [$latch findITerm Q] connect $latched
-    $input disconnect
-    $input connect $latched
-    lassign [$output getAvgXY] found x y
-    foreach cell [list $latch $tie] {
-      $cell setLocation $x $y
-      $cell setPlacementStatus PLACED
-    }
-    incr partition_latches
-  }
-}
 puts "scan: $scan_chain_count chains, $latch_count lockup latches, order in $scan_chain_file"
-puts "scan: $partition_latches lockup latches between the partitions' chains"

@@ -624,9 +624,18 @@ module acq_engine (
     .scan_out_o    (corr_scan_out[3])
   );
 
+  // each partition's chains run in series, and every link passes from the partition's core tree to its ring tree,
+  // so it waits in a lockup latch on the core clock
   for (genvar p = 0; p < 4; p++) begin : g_scan
-    assign corr_scan_in[p] = {corr_scan_out[p][2:0], scan_in_i[4 + p]};
-    assign scan_out_o[4 + p] = corr_scan_out[p][3];
+    for (genvar link = 0; link < 3; link++) begin : g_link
+      lockup_latch u_scan_lockup (
+        .clk_i (core_clk),
+        .d_i   (corr_scan_out[p][link]),
+        .q_o   (corr_scan_in[p][link + 1])
+      );
+    end
+    assign corr_scan_in[p][0] = scan_in_i[4 + p];
+    assign scan_out_o[4 + p]  = corr_scan_out[p][3];
   end
 
   // the top's own chains are stitched at scan insertion
