@@ -88,8 +88,8 @@ reason = "scan flops are swapped and stitched by the flow after synthesis"
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock tree to another"
+names = ["scan_lockup_*", "g_scan*.u_scan_lockup.u_cell"]
+reason = "lockup latches where a scan chain passes from one clock tree to another, at the top's stitch and between a partition's chains"
 
 # clock-domain crossings, from the interface specification's reset, ring crossing and sample capture sections
 [[crossing]]
@@ -133,10 +133,10 @@ reason = "the sample word is held for two sample clocks after its toggle, and th
 
 [[crossing]]
 scheme = "other"
-from = ["u_corr*.scan_out_o"]
+from = ["g_scan*.u_scan_lockup.u_cell"]
 to = ["u_corr*.scan_in_i"]
 modes = ["func"]
-reason = "scan links between a partition's chains, which shift only in scan mode, where every tree runs on ring_clk_i"
+reason = "lockup latches between a partition's chains, which shift only in scan mode, where every tree runs on ring_clk_i"
 
 [[crossing]]
 scheme = "other"

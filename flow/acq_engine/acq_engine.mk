@@ -12,7 +12,7 @@ top_views := views/rf_frontend/rf_frontend.lef $(foreach corner,slow typ fast,vi
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_5_pdn.odb
 top-place: $(TOP)/3_3_detail_place.odb $(TOP)/reports/3_place_timing.rpt
-top-image: $(TOP)/acq_engine_placed.png
+top-image: $(TOP)/acq_engine_placed.png $(TOP)/acq_engine_routed.png
 top-cts: $(TOP)/4_3_shift_hold.odb
 top-route: $(TOP)/5_2_detail_route.odb
 top-final: $(TOP)/6_final.odb $(TOP)/reports/6_final_timing.rpt
@@ -58,7 +58,9 @@ $(eval $(call top_stage,4_2_balance,balance,$(TOP)/4_1_cts.odb flow/acq_engine/c
 $(eval $(call top_stage,4_3_shift_hold,shift_hold,$(TOP)/4_2_balance.odb))
 $(eval $(call top_stage,5_1_global_route,global_route,$(TOP)/4_3_shift_hold.odb))
 $(eval $(call top_stage,5_2_detail_route,detail_route,$(TOP)/5_1_global_route.odb))
-$(eval $(call top_stage,6_final,final,$(TOP)/5_2_detail_route.odb))
+$(eval $(call top_stage,5_3_eco_func,eco_func,$(TOP)/5_2_detail_route.odb flow/acq_engine/eco.tcl flow/acq_corr/extract.tcl))
+$(eval $(call top_stage,5_4_eco_shift,eco_shift,$(TOP)/5_3_eco_func.odb flow/acq_engine/eco.tcl flow/acq_corr/extract.tcl))
+$(eval $(call top_stage,6_final,final,$(TOP)/5_4_eco_shift.odb))
 
 $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
 
@@ -83,7 +85,12 @@ $(TOP)/reports/3_place_timing.rpt: $(TOP)/stamps/3_4_report
 
 # picture for the documents
 $(TOP)/acq_engine_placed.png: $(TOP)/3_3_detail_place.odb flow/acq_engine/image.tcl
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/acq_engine/image.tcl 2>&1 | tee $(TOP)/logs/image.log
+	IMAGE_STAGE=3_3_detail_place QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/acq_engine/image.tcl 2>&1 \
+	  | tee $(TOP)/logs/image_placed.log
+
+$(TOP)/acq_engine_routed.png: $(TOP)/6_final.odb flow/acq_engine/image.tcl
+	IMAGE_STAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/acq_engine/image.tcl 2>&1 \
+	  | tee $(TOP)/logs/image_routed.log
 
 # checks
 ci-top: $(TOP)/3_1_global_place.odb

@@ -14,6 +14,12 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
+# clock wires at Metal5's resistance and capacitance
+# with the platform's clock wire values the estimate put the top's registers 1.5 ns and the partition pins 1.0 ns
+# later than extraction did after routing, which left the partitions' registers 0.6 ns behind the top's. Metal5's
+# values leave an error of 0.16 ns between the two.
+set_wire_rc -clock -layer Metal5
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set partitions [lmap index {0 1 2 3} {$block findInst u_corr$index}]
@@ -124,6 +130,18 @@ foreach partition $partitions {
     [expr {[clock_arrival [$partition getName]/core_clk_i] + $partition_insertion}] $register_arrival]
 }
 
+# leaves only
+# a branch net high in the tree looked early enough at placement and came out 0.67 ns earlier than the registers
+# once extracted, so SRAM pins go only on nets that clock registers
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # taps on the register tree
 # a pin is moved to the tree's net, near it and with room under the fanout limit, whose arrival comes closest to
 # the one it needs, and the search widens where every leaf nearby is full
@@ -137,7 +155,7 @@ proc move_to_tap {iterm wanted} {
     set best_cost 0
     foreach inst [tree_buffers $core_root] {
       set net [[$inst findITerm X] getNet]
-      if {[llength [$net getITerms]] > 8 || $inst in $branch} {
+      if {[llength [$net getITerms]] > 8 || $inst in $branch || ![drives_registers $net]} {
         continue
       }
       lassign [$inst getLocation] tap_x tap_y
@@ -222,11 +240,13 @@ puts [format "core_clk_o buffer on %s, %d link registers at %.3f ns" [$net getNa
 estimate_parasitics -placement
 
 # registers on long tree nets
-# the builder hangs some registers on a branch net that spans several hundred microns, where the clock slew at the
-# typical corner came out over 150 ps, so each such register gets a buffer of its own beside it
+# the builder hangs some registers and lockup latches on a branch net that spans several hundred microns, where the
+# clock slew at the typical corner came out over 150 ps, so each gets a buffer of its own beside it
 set branch_span_limit 300.0
 set registers_buffered 0
-foreach inst [tree_buffers $core_root] {
+set tree_roots [list $core_root [[$block findBTerm ring_clk_i] getNet] \
+  [[[$block findInst u_sample_clock_mux.u_cell] findITerm X] getNet]]
+foreach inst [concat {*}[lmap root $tree_roots {tree_buffers $root}]] {
   set net [[$inst findITerm X] getNet]
   set box [$net getTermBBox]
   if {[$box dx] + [$box dy] < $branch_span_limit * $dbu} {
@@ -234,12 +254,13 @@ foreach inst [tree_buffers $core_root] {
   }
   foreach iterm [$net getITerms] {
     set load [$iterm getInst]
-    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK" || [[$load getMaster] isBlock]} {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal] || $pin ni {CLK GATE_N} || [[$load getMaster] isBlock]} {
       continue
     }
     lassign [$load getLocation] x y
     set name clock_slew_buffer_$registers_buffered
-    insert_buffer -buffer_cell $cts_delay_buffer -load_pins [get_pins "[$load getName]/CLK"] \
+    insert_buffer -buffer_cell $cts_delay_buffer -load_pins [get_pins "[$load getName]/$pin"] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_x
     incr registers_buffered
   }

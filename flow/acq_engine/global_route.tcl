@@ -74,7 +74,9 @@ global_route -congestion_iterations 50 -congestion_report_file $build_dir/report
 estimate_parasitics -global_routing
 
 # repair on routed wires
-repair_design
+# the margins cover the difference between these wires and the extracted ones, on which a few long nets were over
+# the slew limit at sign-off
+repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 global_route -start_incremental

@@ -49,8 +49,10 @@ set cts_tap_buffer sg13g2_buf_16
 set sram_clock_early 0.3
 
 # timing repair
+set max_wire_length 400
 set setup_margin 0.10
 set hold_margin 0.10
+set eco_hold_margin 0.05
 
 # routing
 set min_signal_layer Metal2

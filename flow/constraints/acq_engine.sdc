@@ -98,8 +98,9 @@ set_input_delay {*}$link_outside -max $scan_budget $scan_inputs
 set_input_delay {*}$link_outside -min 0.0 $scan_inputs
 if {$mode ne "shift"} {
   # outside shift the scan inputs reach only scan data pins that scan_en_i deselects, and a chain may start on any
-  # of the three trees, which the crossing bounds would otherwise time against the core clock's reference register
-  set_false_path -from $scan_inputs
+  # of the three trees, so a bound of two crossing budgets replaces the crossing bound, which would count the
+  # input delay from the core clock's reference register
+  set_max_delay 16.0 -ignore_clock_latency -from $scan_inputs
 }
 set_output_delay {*}$link_outside -max $scan_budget $scan_outputs
 set_output_delay {*}$link_outside -min 0.0 $scan_outputs
