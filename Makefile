@@ -106,10 +106,15 @@ $(CORR)/reports/3_place_timing.rpt: $(CORR)/stamps/3_4_report
 	$(OPENROAD) flow/acq_corr/report_place.tcl 2>&1 | tee $(CORR)/logs/3_4_report.log
 
 # layout picture
-corr-image: $(CORR)/acq_corr_placed.png
+corr-image: $(CORR)/acq_corr_placed.png $(CORR)/acq_corr_routed.png
 
 $(CORR)/acq_corr_placed.png: $(CORR)/3_3_detail_place.odb flow/acq_corr/image.tcl
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/acq_corr/image.tcl 2>&1 | tee $(CORR)/logs/image.log
+	IMAGE_STAGE=3_3_detail_place QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/acq_corr/image.tcl 2>&1 \
+	  | tee $(CORR)/logs/image_placed.log
+
+$(CORR)/acq_corr_routed.png: $(CORR)/6_final.odb flow/acq_corr/image.tcl
+	IMAGE_STAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/acq_corr/image.tcl 2>&1 \
+	  | tee $(CORR)/logs/image_routed.log
 
 # abstract for the top
 # the landing checks take it from the placed partition, so that the top's placement need not wait for routing
@@ -143,4 +148,4 @@ corr-check-floorplan-negative: $(CORR)/3_3_detail_place.odb
 	  | tee $(CORR)/logs/check_floorplan_negative.log
 	grep -q "^FAIL  orientation .* faces west, wanted on the west edge facing east" $(CORR)/logs/check_floorplan_negative.log
 include flow/acq_engine/acq_engine.mk
-include scripts/scan.mk scripts/flat.mk scripts/targets.mk
+include scripts/scan.mk scripts/flat.mk scripts/targets.mk scripts/antenna.mk
