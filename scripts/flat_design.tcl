@@ -23,8 +23,13 @@ set top_spef $top_out/parasitics/$corner.spef
 set corr_spef $corr_out/parasitics/$corner.spef
 set sdc flow/constraints/acq_engine.sdc
 
+# port delays as the top's sign-off run resolved them, so that each port budget keeps the reference register that
+# the top's own registers gave it, where the SDC read flat would average the partitions' registers in as well
+set port_delays $top_out/timing/$mode/$corner/effective.sdc
+
 set missing 0
-foreach file [list $cell_lib {*}$sram_libs $front_end_lib $top_netlist $corr_netlist $top_spef $corr_spef $sdc] {
+foreach file [list $cell_lib {*}$sram_libs $front_end_lib $top_netlist $corr_netlist $top_spef $corr_spef $sdc \
+  $port_delays] {
   if {![file readable $file]} {
     puts "FAIL missing $file"
     incr missing
@@ -72,6 +77,20 @@ set ::env(SIGNOFF_CORNER) $corner
 set ::env(SIGNOFF_ROLE) $role
 source $sdc
 set_propagated_clock [all_clocks]
+unset_input_delay [all_inputs]
+unset_output_delay [all_outputs]
+set delays [open $port_delays]
+set delay_count 0
+while {[gets $delays line] >= 0} {
+  if {[regexp {^set_(input|output)_delay } $line]} {
+    eval $line
+    incr delay_count
+  }
+}
+close $delays
+if {$delay_count == 0} {
+  error "no port delays in $port_delays"
+}
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
