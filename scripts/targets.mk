@@ -15,7 +15,7 @@ utilization:
 	status=0; \
 	for level in partition top; do \
 	  if [ $$level = partition ]; then dir=$(CORR); final=$(TARGET_CORR_DB); else dir=$(TOP); final=$(TARGET_TOP_DB); fi; \
-	  UTILIZATION_STAGE=freeze UTILIZATION_LEVEL=$$level UTILIZATION_DB=$$dir/2_1_floorplan.odb $(OPENROAD) \
+	  UTILIZATION_STAGE=freeze UTILIZATION_LEVEL=$$level UTILIZATION_DB=$$dir/2_2_macros.odb $(OPENROAD) \
 	    scripts/utilization.tcl 2>&1 | tee $(TARGETS)/utilization_$$level.log || status=1; \
 	  UTILIZATION_STAGE=final UTILIZATION_LEVEL=$$level UTILIZATION_DB=$$final $(OPENROAD) \
 	    scripts/utilization.tcl 2>&1 | tee -a $(TARGETS)/utilization_$$level.log || status=1; \
