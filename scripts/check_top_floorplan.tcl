@@ -64,8 +64,9 @@ foreach inst [concat $cells $srams [list $rf]] {
 }
 set top_area [expr {[box_area $core] - $row_area}]
 set utilization [expr {100.0 * $own_area / $top_area}]
-verdict utilization [expr {$utilization >= $top_utilization - 1.0 && $utilization <= $top_utilization + 4.0}] \
-  [format "%.1f%% of %.0f um2 outside the partition row, target %.0f%%, 1 point below to 4 above" \
+# a tie cell for every constant load and repeaters every 400 um add about a point at the top
+verdict utilization [expr {$utilization >= $top_utilization - 1.0 && $utilization <= $top_utilization + 5.0}] \
+  [format "%.1f%% of %.0f um2 outside the partition row, target %.0f%%, 1 point below to 5 above" \
     $utilization $top_area $top_utilization]
 
 # partition row

@@ -1,0 +1,140 @@
+Top sign-off: three routed tops and the flat checks
+===================================================
+
+Three tops were routed on the signed-off partition (``runs/acq_corr_signoff.rst``)
+and each was given a whole ``signoff run signoff/acq_engine.toml``. Each run's
+failures set the fixes of the next. The last layout (run 6 below, commit
+``355ff50``'s flow) fails one item of sign-off, and the project's flat timing
+fails on two scan port paths by 20 and 38 ps.
+
+.. list-table:: Whole sign-off runs of the top
+   :header-rows: 1
+
+   * - Layout
+     - Setup (ns)
+     - Hold (ns)
+     - Failed checks
+   * - run 3, flow of ``3bcd3ab``
+     - +0.193
+     - -0.190 (shift, fast)
+     - crossings, constrained, equiv, rtl, slack, electrical, levels
+   * - run 4, lockup latches in the RTL, ECO in shift
+     - +0.387
+     - -0.002 (func, fast)
+     - slack, clocks, electrical
+   * - run 6, ECO in both modes, leaf taps
+     - see the figures below
+     - see the figures below
+     - electrical (one SRAM pin)
+
+Run 3
+-----
+
+The first top with the ring tree delayed to the core tree in shift, a tie cell
+for every constant load and lockup latches between each partition's chains,
+which the stitch added. DRC (1,904 s) and LVS passed. Sign-off failed on::
+
+    fail crossings: 8 crossings with no [[crossing]] entry: scan_lockup_u_corr0_0 (core_clk) to u_corr0.scan_in_i[1] (ring_clk) ...
+    fail slew/func/slow_1p08V_125C: 35 pins over; worst partition_diode_528/A 7.077 ns (at most 2.507)
+    fail hold/shift/fast_1p32V_m40C: -0.19021 ns (at least 0), scan_in_i[5] to u_corr1/scan_in_i[0]
+    fail crossings/func: core_clk to ring_clk: no bound on the paths to u_corr0/scan_in_i[0] ...
+    fail macros: 12 of 1686 macro inputs differ from the synthesised netlist: u_corr3/scan_in_i[1] ...
+
+The slew misses were all on ``scan_mode_i``, which no port buffer or repair had
+touched because case analysis holds it constant in the flow. The scan inputs'
+false path outside shift removed the crossing bound that sign-off requires,
+and the latches that the flow added in front of the partitions' scan inputs
+rewired macro inputs, which equivalence does not accept. The latches moved into
+the RTL (``lockup_latch`` on the core clock), the scan inputs got a 16 ns bound
+outside shift, ``scan_mode_i`` is buffered with its case analysis lifted for
+repair, and an ECO stage repairs shift hold on extracted wires.
+
+Run 4
+-----
+
+The remaining misses were a 2.5 ps hold miss at an SRAM data input in func at
+the fast corner, a 550 um net driven by one ``a221oi_1`` (3.02 ns of slew), a
+lockup latch on a 1 mm ring tree net (169 ps of clock slew at the typical
+corner), and an SRAM clock pin that the balance stage had tapped on a branch
+net, which came out 0.67 ns ahead of the registers and took the skew over both
+levels to 1.24 ns. Wires over 400 um now get repeaters, an ECO round runs in
+each mode on the extracted database, every register or latch on a tree net
+over 300 um gets its own buffer on all three trees, SRAM clock pins are tapped
+on leaves only, and the balance stage estimates clock wires at Metal5's RC.
+
+Run 6
+-----
+
+``signoff run`` passed every check but one::
+
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_sig_spec1.u_ram/A_DIN[7] 0.6519 ns (at most 0.5952)
+
+The ECO stages repair slew on the wires they find and then route every net
+again, so a net that the second route made longer is not repaired. This miss
+stands in ``signoff/pending``.
+
+Flat timing and the core clock
+------------------------------
+
+``make flat-timing`` on run 6 (sign-off parasitics of both levels, partitions
+by instance, the top's port delays as its sign-off resolved them)::
+
+    flat func slow_1p08V_125C: setup -0.020 ns (1 under 0), hold +0.234 ns (0 under 0), 0 unannotated drivers
+    flat func fast_1p32V_m40C: setup +2.364 ns (0 under 0), hold +0.064 ns (0 under 0), 0 unannotated drivers
+    flat shift slow_1p08V_125C: setup +0.978 ns (0 under 0), hold +0.207 ns (0 under 0), 0 unannotated drivers
+    flat shift fast_1p32V_m40C: setup +5.312 ns (0 under 0), hold -0.038 ns (2 under 0), 0 unannotated drivers
+
+Both misses are scan port paths through a partition, which the top's own run
+times on the partition's Liberty and finds met: ``u_corr3`` chain 3's last
+flop to ``scan_out_o[7]`` in func, and ``scan_in_i[6]`` to ``u_corr2``'s first
+flop in shift. The worst paths across the partition boundary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Setup, slow, func (ns)
+     - Hold, fast, func (ns)
+     - Path of the worst setup
+   * - broadcast
+     - +4.891
+     - +0.277
+     - ``u_corr0/u_control.bcast_ready_o`` to ``u_rounds.ready_q[0]``
+   * - record
+     - +0.409
+     - +0.277
+     - ``u_corr0/u_control.rec_data_o[50]`` to ``u_records.trk_data_o[50]``
+   * - ring
+     - +33.329
+     - +0.251
+     - ``u_corr3/u_ring_node.u_port.data_o[6]`` to ``u_node.ring_data_o[6]``
+   * - scan
+     - -0.020
+     - +0.228
+     - ``u_corr3/u_engine.u_butterfly.ti_q[13]`` to ``scan_out_o[7]``
+   * - reset
+     - +1.591
+     - no path
+     - ``u_rf/pll_lock`` to ``u_corr3/u_core_crossing_reset.stage1_q/RESET_B``
+
+Before the flat run took the top's resolved port delays, it averaged the
+partitions' registers into each port budget's reference and showed a false
+hold miss of 31 ps at ``ring_data_o[1]``.
+
+``make clock-insertion`` read the core clock at 6,972 flop and SRAM clock pins
+of both levels::
+
+    core_clk slow_1p08V_125C: 6972 pins, largest 3.747 ns at u_corr3/u_control.rec_data_o[61]$_DFF_PN0_/CLK, smallest 3.044 ns at u_corr1/u_bank1.u_ram/B_CLK, mean 3.408 ns, skew 0.703 ns
+    core_clk fast_1p32V_m40C: 6972 pins, largest 1.585 ns at u_corr3/u_control.rec_data_o[10]$_DFF_PN0_/CLK, smallest 1.253 ns at u_corr1/u_bank1.u_ram/B_CLK, mean 1.418 ns, skew 0.332 ns
+
+Run 4 had read 1.240 ns of skew, from the SRAM pin on a branch net.
+
+Not done
+--------
+
+The core clock is the tree builder's tree from the test mux, with a second
+tree for the four partition pins. The plan's buffered trunk with a
+non-default rule to the middle of the strip was not built. The strict antenna
+deck finds four nets over a ratio of 220 inside the partition, at SRAM address
+inputs (``make antenna-strict``), which the partition's flow does not protect
+with diodes yet.

@@ -9,35 +9,46 @@ and reports the two strongest of 512 code lags with the power sum, so one
 dwell of two rounds searches eight bins. The top holds seven SRAMs and the RF
 macro, each partition three SRAMs.
 
-![Placed top level](runs/acq_engine_placed.png)
+![Routed top level](runs/acq_engine_routed.png)
 
 The specification is `doc/plan.rst` (plan, floorplan, clocking) and
 `doc/interface.rst` (ports, registers, arithmetic, records, resets). The
 review findings and the test or run that covers each are in
 `doc/design_review.rst`. Run records are in `runs/`.
 
+The RTL is frozen at commit `3aa4fa6`. A later change to `rtl/` needs a reason
+from a report, a review or a failing test, given in its commit message.
+
 ## Targets and results
 
-Figures from commit `ad168ff` (placement), `603adb7` (testbench) and
-`76c2c89` (the routed partition), in the runs named beside them. Placement timing uses ideal clocks and placement
-parasitics, so it is an estimate until the clock tree and routing stages run.
+Figures come from the routed partition (flow of `76c2c89`, sign-off with the
+RTL of `3aa4fa6`) and the sixth routed top (flow of `355ff50`, checks of
+`e6ff4f8`), in the runs named beside them. Sign-off times every mode and
+corner with extracted parasitics. The partitions' timing at the top rests on
+their abstract Liberty, and the flat run checks it with the partitions'
+own netlist and parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained interval between round starts | at most 8,400 cycles | 8,304 | `signoff --only bench`, `test=workload` |
+| Sustained interval between round starts | at most 8,400 cycles | 8,304 | `signoff`, bench `test=workload` |
 | Round latency, first word to fourth record | about 7,260 cycles | 7,263 | same |
-| Setup at placement, slow corner, partition | WNS no worse than -0.41 ns | +0.655 ns, TNS 0 | `make corr-place`, `runs/README.rst` |
-| Setup at placement, slow corner, top | WNS no worse than -0.41 ns | +0.646 ns, TNS 0 | `make top-place` |
-| Utilization at placement, partition | 54% | 56.9% | `make corr-check-floorplan` |
-| Utilization at placement, top (own cells, SRAMs, macro outside the partition row) | 52% | 55.2% | `make top-check-floorplan` |
-| Channels between partitions | at most 30 um | 19.68 um | same |
-| Partition size, synthesis | 14,000 cells | 15,387 without buffers | `runs/sizing.rst` |
-| Top size, synthesis | 15,000 cells | about 11,600 without buffers | same |
-| Setup and hold with extracted parasitics, both modes and three corners, partition alone | no negative slack | setup +0.813 ns, hold +0.085 ns | `signoff --only timing,layout`, `runs/acq_corr_clock_tree_route.rst` |
-| Core clock inside the partition, slow corner | part of 5.1 ns and 0.8 ns over both levels | 1.23 to 1.96 ns from SRAM pins to registers, register skew 0.466 ns | same |
-| Static IR drop, partition | 1.0% | 0.05% | same |
-| Routing, antennas, DRC, LVS, partition | clean | clean | `signoff --only timing,layout`, `--only drc,lvs` |
-| Insertion delay and skew over both levels, flat timing, top-level sign-off | as above | not measured: the top is not routed | |
+| Partition sign-off | SIGNOFF PASS | PASS, 28 checks | `runs/acq_corr_signoff.rst` |
+| Partition setup and hold, both modes, three corners | no negative slack | +0.813 ns, +0.085 ns | same |
+| Top sign-off | SIGNOFF PASS | fails `electrical` on one SRAM pin (0.652 ns slew, limit 0.595 ns), every other check passes | `runs/acq_engine_signoff.rst` |
+| Top setup and hold, both modes, three corners | no negative slack | see the run record | same |
+| Flat timing, both levels, both modes, slow and fast | no negative slack | func slow setup -0.020 ns and shift fast hold -0.038 ns, both on scan ports | `make flat-timing`, same record |
+| Core clock insertion delay, every flop and SRAM pin of both levels | at most 5.1 ns | 3.747 ns (slow) | `make clock-insertion` |
+| Core clock skew over the same pins | at most 0.8 ns | 0.703 ns (slow), 0.332 ns (fast) | same |
+| Utilization with the macros placed, partition | 54% | 53.9% (58.7% routed) | `make utilization` |
+| Utilization with the macros placed, top (own cells, SRAMs, macro outside the partition row) | 52% | 52.7% (58.4% routed) | same |
+| Outline | 2:1, long side east to west | top die 3,570.2 x 1,787.9 um, partition 861.6 x 1,239.8 um | `doc/plan.rst` |
+| Channels between partitions | at most 30 um, no cells or signals | 19.68 um, none | `make channels` |
+| Static IR drop, partition and top shares | 1.0% and 2.0%, 3% in all, VDDA included | see the run record | `make drop-split` |
+| VDDA and VSSA current density at 15 mA | technology LEF's DC limits | 1.50 mA/um on 10 um TopMetal2 straps, limit 16 mA/um; no cut on the path | `make vdda-density` |
+| Scan shift through every chain | pattern out after exactly the chain's length | passes, 4 partition chains (379, 380, 379, 379) and 8 top chains (484 to 485, and 1,517 through each partition) | `make corr-scan-sim top-scan-sim` |
+| No unknown control output after reset, Icarus | none | none | `scripts/reset_x.sh` |
+| Antennas with the strict deck, top GDS | ratio at most 220 | 4 nets inside the partition at 223 to 269 | `make antenna-strict` |
+| Cells in all levels | about 71,000 | 73,350 | `signoff` figure `all_levels_cells` |
 
 `DATA_WIDTH` is 14 bits, the width whose synthesis came nearest the size
 estimates (`runs/sizing.rst`).
@@ -46,62 +57,65 @@ estimates (`runs/sizing.rst`).
 
 Closed:
 - Specification, reference model and test cases, with the model's self-checks.
-- RTL of both levels, full size, and the front-end macro's stub, model, LEF
+- RTL of both levels, full size, frozen; the front-end macro's stub, model, LEF
   and Liberty.
-- Self-checking top-level testbench with six runs. `signoff run --only
-  lock,design,bench,coverage,mutants` passes at both levels (98.6% of lines,
-  98.5% of branches, 27 of 30 and 20 of 20 mutants at the top).
-- Constraints for the `func` and `shift` modes at both levels, and
-  `signoff run --early` passes on both placed databases.
-- Both levels synthesized, floorplanned, gridded, scan-replaced and placed by
-  the project's own Tcl stages, with floorplan checks that are seen to fail on a
-  bad input.
+- Self-checking top-level testbench with six runs, passing from random starts
+  and on the netlists of both levels (sign-off `gatesim`).
+- Both levels taken to GDS by the project's own Tcl stages: scan stitching with
+  lockup latches, clock trees, routing with antenna repair and diodes at the
+  partition pins, ECO rounds on the extracted top, fill and stream.
+- `signoff run` at both levels; the partition gives SIGNOFF PASS.
+- Own checks with negative runs: flat timing, core clock insertion and skew,
+  utilization, channels, drop split, VDDA current density, scan shift at both
+  levels, the four-state reset simulation and the strict antenna deck.
+- `make signoff` rebuilds both levels to GDS and runs all of the above.
+- Coverage and mutants in CI (99.0% of lines and branches at the top).
 
-- The partition taken to GDS with four stitched scan chains, clock trees and
-  routing: sign-off's timing, layout, DRC and LVS checks pass on it, and a
-  shift simulation through every chain passes (`make corr-scan-sim`, with its
-  negative run).
-- A four-state reset simulation in Icarus (`scripts/reset_x.sh`, with a
-  planted-fault run).
+Open (each stands in `signoff/pending`):
+- The top is not signed off: one SRAM data pin is over its slew limit by 57 ps.
+  The ECO stages repair slew on the wires that they find and then route every
+  net again, which made this net longer.
+- Flat timing misses by 20 ps (func, slow, `scan_out_o[7]`) and 38 ps (shift,
+  fast, `scan_in_i[6]`), both on scan ports through a partition, which the
+  top's sign-off meets on the partition's Liberty.
+- The strict antenna deck finds four nets inside the partition, at SRAM address
+  and BIST inputs, over a ratio of 220. The partition's flow places no diode at
+  SRAM inputs.
 
-Open:
-- No level is signed off. The partition has not had a whole sign-off run; its
-  crossings check needs the `[[crossing]]` entries of both levels, which are
-  not written yet. The top has been routed once (`runs/acq_engine_first_route.rst`):
-  sign-off's timing fails on a scan path from a ring-clock lockup latch into
-  the sample capture (-2.759 ns, the SDC has no bound between those clocks),
-  on shift-mode hold of ring-to-core paths (-0.768 ns), on tie nets with up to
-  1,474 loads (slew) and on ring port skew in shift. The flat timing script
-  (`scripts/flat_timing.tcl`) has not run, and insertion delay and skew over
-  both levels, DRC, LVS and VDDA current density at the top have not been
-  measured. `make
-  signoff` does not exist yet, and the RTL is not frozen.
-- The top's own flow check (`make ci-top`) still reports the partitions' scan
-  outputs as unconstrained until the partition chains are stitched, the raw
-  reset pins of the partitions as unclocked endpoints, and OpenSTA's
-  `check_timing` lists the core registers as having several clocks although
-  timing reports show only `core_clk` behind the test clock mux. It is not part
-  of the landing checks. The partition's flow check is, and passes.
-- The partition is 10% above its cell estimate at 14 bits.
+Open, not in the pending list:
+- The core clock is the tree builder's tree from the test mux, with a second
+  tree for the four partition pins. The plan's buffered trunk with a
+  non-default rule to the middle of the strip is not built; insertion delay and
+  skew meet their limits without it.
+- The top's own flow check (`make ci-top`) reports the partitions' raw reset
+  pins as unclocked endpoints, and OpenSTA's `check_timing` lists the core
+  registers as having several clocks although timing reports show only
+  `core_clk` behind the test clock mux. It is not part of the landing checks.
+- The partition is 10% above its cell estimate at 14 bits. The locked cell
+  limits (28,000 and 30,000) are twice the requirements' estimates; they only
+  loosen the size bar.
 - The testbench's alignment search covers the first 32 raw samples after the
   start, which holds for the ring clock at 40 ns.
 - Mutants that survive: at the top, the positive saturation of the forward
-  transform's difference (unreachable, since the forward transforms cannot
-  saturate), a scan-mode input of the sample clock mux, and a record-valid
-  register of one partition whose change shows at no port; in the partition,
-  lost resets of synchronizer and control registers that no port shows.
-- The six bench runs take about 29 s on a quiet machine and up to 40 s under
-  load, at the limit that gate simulation and mutants rely on.
+  transform's difference (unreachable), a scan-mode input of the sample clock
+  mux and a record-valid register whose change shows at no port; in the
+  partition, lost resets of synchronizer and control registers that no port
+  shows.
+- CI takes longer than the 20 minutes aimed at, though no longer routes the
+  partition.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: model self-checks, the four-state reset simulation and its planted fault, `signoff run --only lock,design,bench,coverage,mutants` for both levels, the partition's flow through global placement with its constraint and supply checks, `signoff run --early` on both levels, and the floorplan checks with their negative tests |
-| `make corr-gds`, `make corr-scan-sim` | the partition to GDS, and the shift through its chains |
-| `make corr-place`, `make top-place` | synthesis and placement of a level |
-| `make corr-abstract` | the partition's LEF and per-corner Liberty for the top |
-| `make corr-image`, `make top-image` | layout pictures |
+| `make ci` | the landing checks: model self-checks, the four-state reset simulation and its planted fault, `signoff run --only lock,design,bench,coverage,mutants` for both levels, the partition's flow through global placement with its constraint and supply checks, `signoff run --early` on both levels (the top on the placed partition's abstract), and the floorplan checks with their negative tests |
+| `make signoff` | both levels to GDS, `signoff run` on each, then every own check below; it takes hours |
+| `make corr-gds`, `make top-gds` | a level to GDS (`make TOP=build/other top-gds` for a trial top) |
+| `make flat-timing`, `make clock-insertion` | flat timing and the core clock over both levels, from the sign-off runs' netlists and parasitics |
+| `make utilization channels drop-split vdda-density` | the floorplan and supply targets |
+| `make corr-scan-sim top-scan-sim`, `make antenna-strict` | scan shift at both levels, the strict antenna deck on the top's GDS |
+| each check with `-negative` | the same check on a bad input, which must fail |
+| `make corr-image`, `make top-image` | placed and routed layout pictures |
 | `python3 model/run_checks.py` | the model's self-checks |
 | `python3 model/make_cases.py` | regenerates `tests/cases` |
 
@@ -115,4 +129,4 @@ redone when the content of their inputs changes.
 The project needs the `signoff` command (sign-off checks; only SIGNOFF PASS
 is signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the
-IHP SG13G2 kit in `$PDK_ROOT`.
+IHP SG13G2 kit in `$PDK_ROOT`, and `jq` for the drop split's negative run.
