@@ -332,6 +332,48 @@ buffers raise utilization by about three points at placement, to 56.9% in the
 partition and 55.2% at the top. The channels are narrower than the 30 um limit
 because wider ones left the top below its utilization target.
 
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``3aa4fa6``, the commit that moved
+the lockup latches between each partition's chains into the top's RTL. A later
+change to ``rtl/`` needs a reason from a report, a review or a failing test,
+and that reason goes in its commit message.
+
+Measured at freeze, on the databases with the macros placed (``make
+utilization``, which reads ``2_2_macros.odb`` of each level), utilization is
+53.9% in the partition against the 54% target and 52.7% at the top against
+52%. After scan, the clock trees, repair and fill the routed layouts of the
+sign-off runs read 58.7% and 58.4% by the same count. The outline that these
+targets give, 2:1 with the long side east to west, is:
+
+.. list-table:: Outline at freeze
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+   * - partition ``acq_corr``
+     - 861.6 x 1,239.8
+     - 852.0 x 1,232.3
+   * - top ``acq_engine``
+     - 3,567.4 x 1,787.9
+     - 3,557.8 x 1,780.4
+
+The top's die is 2.9 um narrower than the 3,570.2 um computed above, since the
+floorplan rounds the core to the rows' site grid. The top's die aspect ratio is
+2.0:1.
+
+As built, the core clock differs from the tree described under Clock trees in
+two ways. The tree builder makes the register tree from the test clock mux
+beside the macro pin, and a second tree from a root buffer at the same mux
+feeds the four partition pins; there is no single trunk to the middle of the
+strip. The root levels of both trees (the mux output and the first three
+levels of the register tree, and the partition tree's root nets) carry the tree
+builder's non-default rule of double spacing, 0.42 um at the default width of
+0.20 um on Metal2 to Metal5, not a double width. Insertion delay and skew over
+both levels meet their limits without the trunk (``runs/acq_engine_signoff.rst``).
+
 Power
 -----
 

@@ -4,9 +4,11 @@ Runs
 Each row is one run of a level's flow. For a placed run, slack is the worst
 setup slack at the slow corner with the functional sign-off constraints (5%
 derates, 250 ps of setup uncertainty), ideal clocks and placement parasitics,
-read from ``reports/3_place_timing.rpt``. For the routed partition it is
-sign-off's worst slack over both modes and all corners with extracted
-parasitics. Hold, routing and DRC say "not run" where the run stopped before
+read from ``reports/3_place_timing.rpt``. For a routed run it is sign-off's
+worst slack over both modes and all corners with extracted parasitics, and
+hold is sign-off's worst hold slack. TNS is 0 where the worst setup slack is
+positive. Overflow is the global router's, which stops on any; a routed run
+with 0 router violations had none. Hold, routing and DRC say "not run" where the run stopped before
 them. Area is the die.
 
 .. list-table::
@@ -102,6 +104,46 @@ them. Area is the die.
      - 0 router violations, DRC not run
      - 3570.2 x 1787.9
      - ``acq_engine_first_route.rst``
+   * - ``acq_corr`` whole sign-off, RTL of ``af0f3be``
+     - ``76c2c89``
+     - GDS, ``signoff run`` with every check: SIGNOFF PASS
+     - +0.813 (sign-off, extracted)
+     - 0
+     - +0.085
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 861.6 x 1239.8
+     - ``acq_corr_signoff.rst``
+   * - ``acq_engine`` run 3, ring tree delayed in shift
+     - ``3bcd3ab``
+     - GDS, ``signoff run`` with every check
+     - +0.193 (sign-off, extracted)
+     - 0
+     - -0.190 (shift, fast)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 3567.8 x 1787.9
+     - ``acq_engine_signoff.rst``
+   * - ``acq_engine`` run 4, lockup latches in the RTL, ECO in shift
+     - between ``3aa4fa6`` and ``355ff50``
+     - GDS, ``signoff run`` with every check
+     - +0.387 (sign-off, extracted)
+     - 0
+     - -0.002 (func, fast)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 3567.4 x 1787.9
+     - ``acq_engine_signoff.rst``
+   * - ``acq_engine`` run 6, ECO in both modes, leaf taps
+     - ``355ff50``
+     - GDS, ``signoff run`` with every check: fails ``electrical`` only
+     - +0.198 (sign-off, extracted)
+     - 0
+     - +0.003 (shift, fast)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 3567.4 x 1787.9
+     - ``acq_engine_signoff.rst``
 
 The worst setup path of the partition at 14 bits is a read of a 2P bank into
 its output register (6.9 ns of clock-to-output), and of the top a register-to-register
@@ -109,4 +151,6 @@ path of the core clock. Both meet the target for this stage, a worst slack no
 worse than -0.41 ns.
 
 The placed layouts are ``acq_engine_placed.png`` and ``acq_corr_placed.png``,
-made by ``make top-image`` and ``make corr-image``.
+and the routed layouts of the sign-off runs (partition of ``76c2c89``, top run
+6) ``acq_corr_routed.png`` and ``acq_engine_routed.png``, made by ``make
+top-image`` and ``make corr-image``.

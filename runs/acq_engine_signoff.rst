@@ -23,8 +23,8 @@ fails on two scan port paths by 20 and 38 ps.
      - -0.002 (func, fast)
      - slack, clocks, electrical
    * - run 6, ECO in both modes, leaf taps
-     - see the figures below
-     - see the figures below
+     - +0.198 (func, slow)
+     - +0.003 (shift, fast)
      - electrical (one SRAM pin)
 
 Run 3
@@ -72,6 +72,63 @@ Run 6
 The ECO stages repair slew on the wires they find and then route every net
 again, so a net that the second route made longer is not repaired. This miss
 stands in ``signoff/pending``.
+
+.. list-table:: Run 6 figures (``build/signoff/acq_engine/report.json``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, func, slow / typical / fast
+     - +0.198 / +1.528 / +2.310 ns
+   * - hold slack, func, slow / typical / fast
+     - +0.234 / +0.129 / +0.064 ns
+   * - setup slack, shift, slow / typical / fast
+     - +2.975 / +4.984 / +6.086 ns
+   * - hold slack, shift, slow / typical / fast
+     - +0.212 / +0.104 / +0.003 ns
+   * - port skew
+     - 0.454 ns
+   * - placed cells at the top, cells in all levels
+     - 20,650, 73,207
+   * - wire length, vias
+     - 1,784,735 um, 138,136
+   * - router violations, DRC violations
+     - 0, 0
+   * - power (workload, typical corner), of which macros
+     - 122.3 mW, 103.9 mW
+   * - static IR drop, VDD at the top
+     - 0.071% (0.85 mV), fed over the whole TopMetal2 straps (see below)
+
+Scan shift on run 6
+-------------------
+
+``make top-scan-sim top-scan-sim-negative`` on run 6's netlists, after the
+script learned to follow a lockup latch at the top back into the partition
+chain before it (it had stopped on the first one)::
+
+    chain 0: 256 bits out after exactly 484 cycles
+    chain 1: 256 bits out after exactly 485 cycles
+    chain 2: 256 bits out after exactly 484 cycles
+    chain 3: 256 bits out after exactly 484 cycles
+    chain 4: 256 bits out after exactly 1517 cycles
+    chain 5: 256 bits out after exactly 1517 cycles
+    chain 6: 256 bits out after exactly 1517 cycles
+    chain 7: 256 bits out after exactly 1517 cycles
+    SCAN SHIFT PASS
+
+The negative run, with one flop skipped in chain 1 and one inside ``u_corr1``
+on chain 5, failed those two chains and no other.
+
+Drop split on run 6
+-------------------
+
+``make drop-split`` on the sign-off runs of both levels passed every share:
+VDD 0.050% in the partition and 0.071% at the top (0.120% in all), VSS 0.034%
+and 0.058%, VDDA 0.128% and VSSA 0.135% at the 15 mA of the specification. The
+top's VDD and VSS pins cover the whole length of each TopMetal2 strap, so
+sign-off feeds the grid over every strap and not only at the west and east
+ends that the plan names as the sources. These top figures are therefore
+lower than the plan's feed would give; the item is open in the README.
 
 Flat timing and the core clock
 ------------------------------
@@ -133,8 +190,9 @@ Not done
 --------
 
 The core clock is the tree builder's tree from the test mux, with a second
-tree for the four partition pins. The plan's buffered trunk with a
-non-default rule to the middle of the strip was not built. The strict antenna
+tree for the four partition pins, and no single trunk to the middle of the
+strip. The root nets of both trees carry the tree builder's non-default rule
+(double spacing), read from run 6's database. The strict antenna
 deck finds four nets over a ratio of 220 inside the partition, at SRAM address
 inputs (``make antenna-strict``), which the partition's flow does not protect
 with diodes yet.

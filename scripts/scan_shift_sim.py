@@ -228,9 +228,24 @@ count = design.ports["scan_out_o"][1]
 if sorted(chains) != list(range(count)):
     fail(f"{count} scan outputs but chains {sorted(chains)} described")
 
+# a clock root inside a partition instance, followed to the top through the partition's clock port
+def top_clock_root(scope, root):
+    if not scope:
+        return root
+    net, inverted = root
+    if net not in scopes[scope].ports:
+        fail(f"{scope}: clock {net} does not come from a port of {scopes[scope].module}")
+    master, pins = design.cells[scope]
+    if net not in pins:
+        fail(f"{scope}: clock port {net} is not connected")
+    top_net, top_inverted = design.clock_root(pins[net])
+    return top_net, inverted != top_inverted
+
+
 # lockup latches
 # a latch adds no cycle when it is open while the clock of the flop before it is low, so that it passes the
-# flop's new value half a cycle after the edge that launched it
+# flop's new value half a cycle after the edge that launched it. A latch at the top after a partition's chain
+# follows the partition's last flop, whose clock is traced to the top through the partition's clock port.
 for chain, description in chains.items():
     previous = None
     for kind, scope, name in description["cells"]:
@@ -245,12 +260,12 @@ for chain, description in chains.items():
                 fail(f"chain {chain}: {name} has no clock")
             previous = (scope, name, pins["CLK"])
             continue
-        if not master.startswith("sg13g2_dllr") or previous is None or previous[0] != scope:
+        if not master.startswith("sg13g2_dllr") or previous is None or (previous[0] != scope and scope):
             fail(f"chain {chain}: latch {name} ({master}) is not an active-low latch after a flop")
         if "GATE_N" not in pins:
             fail(f"chain {chain}: latch {name} has no gate")
         gate_root = netlist.clock_root(pins["GATE_N"])
-        flop_root = netlist.clock_root(previous[2])
+        flop_root = top_clock_root(previous[0], scopes[previous[0]].clock_root(previous[2]))
         if gate_root != flop_root:
             fail(f"chain {chain}: latch {name} opens on {gate_root[0]}, but {previous[1]} before it is clocked from "
                  f"{flop_root[0]}")

@@ -35,20 +35,20 @@ own netlist and parasitics.
 | Partition sign-off | SIGNOFF PASS | PASS, 28 checks | `runs/acq_corr_signoff.rst` |
 | Partition setup and hold, both modes, three corners | no negative slack | +0.813 ns, +0.085 ns | same |
 | Top sign-off | SIGNOFF PASS | fails `electrical` on one SRAM pin (0.652 ns slew, limit 0.595 ns), every other check passes | `runs/acq_engine_signoff.rst` |
-| Top setup and hold, both modes, three corners | no negative slack | see the run record | same |
+| Top setup and hold, both modes, three corners | no negative slack | +0.198 ns (func, slow), +0.003 ns (shift, fast) | same |
 | Flat timing, both levels, both modes, slow and fast | no negative slack | func slow setup -0.020 ns and shift fast hold -0.038 ns, both on scan ports | `make flat-timing`, same record |
 | Core clock insertion delay, every flop and SRAM pin of both levels | at most 5.1 ns | 3.747 ns (slow) | `make clock-insertion` |
 | Core clock skew over the same pins | at most 0.8 ns | 0.703 ns (slow), 0.332 ns (fast) | same |
 | Utilization with the macros placed, partition | 54% | 53.9% (58.7% routed) | `make utilization` |
 | Utilization with the macros placed, top (own cells, SRAMs, macro outside the partition row) | 52% | 52.7% (58.4% routed) | same |
-| Outline | 2:1, long side east to west | top die 3,570.2 x 1,787.9 um, partition 861.6 x 1,239.8 um | `doc/plan.rst` |
+| Outline | 2:1, long side east to west | top die 3,567.4 x 1,787.9 um, partition 861.6 x 1,239.8 um | `doc/plan.rst`, section RTL freeze |
 | Channels between partitions | at most 30 um, no cells or signals | 19.68 um, none | `make channels` |
-| Static IR drop, partition and top shares | 1.0% and 2.0%, 3% in all, VDDA included | see the run record | `make drop-split` |
+| Static IR drop, partition and top shares | 1.0% and 2.0%, 3% in all, VDDA included | VDD 0.050% and 0.071%, VDDA 0.128% at 15 mA; the top is fed over whole straps, not at their ends (open below) | `make drop-split`, same record |
 | VDDA and VSSA current density at 15 mA | technology LEF's DC limits | 1.50 mA/um on 10 um TopMetal2 straps, limit 16 mA/um; no cut on the path | `make vdda-density` |
-| Scan shift through every chain | pattern out after exactly the chain's length | passes, 4 partition chains (379, 380, 379, 379) and 8 top chains (484 to 485, and 1,517 through each partition) | `make corr-scan-sim top-scan-sim` |
+| Scan shift through every chain | pattern out after exactly the chain's length | passes on the routed netlists of both sign-off runs: 4 partition chains (379, 380, 379, 379) and 8 top chains (484 to 485, and 1,517 through each partition) | `make corr-scan-sim top-scan-sim` |
 | No unknown control output after reset, Icarus | none | none | `scripts/reset_x.sh` |
 | Antennas with the strict deck, top GDS | ratio at most 220 | 4 nets inside the partition at 223 to 269 | `make antenna-strict` |
-| Cells in all levels | about 71,000 | 73,350 | `signoff` figure `all_levels_cells` |
+| Cells in all levels | about 71,000 | 73,207 | `signoff` figure `all_levels_cells`, run 6 |
 
 `DATA_WIDTH` is 14 bits, the width whose synthesis came nearest the size
 estimates (`runs/sizing.rst`).
@@ -84,9 +84,14 @@ Open (each stands in `signoff/pending`):
 
 Open, not in the pending list:
 - The core clock is the tree builder's tree from the test mux, with a second
-  tree for the four partition pins. The plan's buffered trunk with a
-  non-default rule to the middle of the strip is not built; insertion delay and
-  skew meet their limits without it.
+  tree for the four partition pins; there is no single trunk to the middle of
+  the strip. The root nets of both trees carry the tree builder's non-default
+  rule (double spacing at the default width), not the plan's double width.
+  Insertion delay and skew meet their limits (`doc/plan.rst`, RTL freeze).
+- The top's VDD and VSS pins span each TopMetal2 strap, so sign-off's drop
+  analysis feeds the grid over the whole straps, where the plan feeds them at
+  their west and east ends. The top's drop figures are low by an amount not
+  yet measured.
 - The top's own flow check (`make ci-top`) reports the partitions' raw reset
   pins as unclocked endpoints, and OpenSTA's `check_timing` lists the core
   registers as having several clocks although timing reports show only
@@ -101,8 +106,7 @@ Open, not in the pending list:
   mux and a record-valid register whose change shows at no port; in the
   partition, lost resets of synchronizer and control registers that no port
   shows.
-- CI takes longer than the 20 minutes aimed at, though no longer routes the
-  partition.
+- CI takes about 19 to 20 minutes on this machine, at the aim of 20.
 
 ## Use
 
