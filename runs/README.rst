@@ -114,6 +114,16 @@ them. Area is the die.
      - 0 router violations, DRC and LVS pass
      - 861.6 x 1239.8
      - ``acq_corr_signoff.rst``
+   * - ``acq_corr`` diodes at the SRAM inputs, whole sign-off
+     - the commit that adds this row
+     - GDS, ``signoff run`` with every check: SIGNOFF PASS
+     - +0.773 (sign-off, extracted)
+     - 0
+     - +0.064
+     - 0
+     - 0 router violations, DRC and LVS pass; strict antenna deck clean
+     - 861.6 x 1239.8
+     - ``acq_corr_signoff.rst``
    * - ``acq_engine`` run 3, ring tree delayed in shift
      - ``3bcd3ab``
      - GDS, ``signoff run`` with every check

@@ -68,3 +68,44 @@ Figures
      - 23.8 mW
    * - DRC, LVS
      - clean, clean
+
+Second layout: diodes at the SRAM inputs
+----------------------------------------
+
+The strict antenna deck on the top's run 6 found four nets inside the
+partition, at SRAM address and BIST inputs, with ratios of 223 to 269 against
+the 220 that may stand (``runs/acq_engine_signoff.rst``). The SRAMs' LEFs give
+their inputs no gate area, so the flow's antenna repair never saw those gates.
+The global route stage now puts an ``sg13g2_antennanp`` over each SRAM signal
+input other than a clock (768 diodes) before it routes, and legalization moves
+each to the nearest free sites (largest move 51.5 um, average over all cells
+1.0 um). The partition was routed again from the global route with the same
+scripts otherwise, and ``signoff run signoff/acq_corr.toml`` gave::
+
+    SIGNOFF PASS acq_corr: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+.. list-table:: Second layout, RTL of ``3aa4fa6``
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, worst of both modes and three corners
+     - +0.773 ns (func, slow)
+   * - Hold slack, worst
+     - +0.064 ns (func, fast)
+   * - Cells placed, utilization of the core (sign-off's count)
+     - 20,193, 59.0%
+   * - Lines and branches covered
+     - 99.5%, 99.4%
+   * - Mutants caught
+     - 86.7%
+   * - Power in the workload run, static IR drop
+     - 23.8 mW, 0.05%
+   * - Router violations, DRC, LVS
+     - 0, clean, clean
+
+The strict deck on the partition's GDS alone (``scripts/strict_antenna.py
+check`` on ``build/acq_corr/6_final.gds``, 8.9 minutes) found no net over a
+ratio of 200 in any of its 31 sections. ``make corr-scan-sim
+corr-scan-sim-negative`` passed on the new netlist. Hold at the fast corner
+fell from +0.085 to +0.064 ns.

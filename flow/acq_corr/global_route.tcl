@@ -8,6 +8,40 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
+# diodes at the SRAM inputs
+# the SRAMs' LEFs give their inputs no gate area, so antenna repair cannot see the gates behind them, and the strict
+# antenna deck, which counts no driver that only a higher metal joins, found nets at SRAM address and BIST inputs
+# over a ratio of 220 (runs/acq_engine_signoff.rst). A diode stands beside each SRAM signal input other than a clock,
+# placed over the pin, so that legalization moves it to the nearest free sites outside the SRAM.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_macros} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"
+        || [string match *_CLK [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "no location for [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr diodes
+  }
+}
+puts "$diodes diodes beside the SRAMs' inputs"
+global_connect
+detailed_placement
+check_placement -verbose
+
 # layer adjustments
 # a crowded Metal2 slows the detailed router most, so it keeps the largest reserve
 set_global_routing_layer_adjustment Metal2 0.65
