@@ -5,7 +5,8 @@ set -uo pipefail
 
 source scripts/steps.sh
 
-cores=${NUM_CORES:-8}
+# the layouts repeat exactly only at the thread count that made the recorded runs
+cores=${NUM_CORES:-4}
 
 # partition
 step layout-acq_corr make NUM_CORES="$cores" corr-final corr-gds corr-abstract
@@ -24,6 +25,7 @@ step utilization make utilization utilization-negative
 step channels make channels channels-negative
 step drop-split make drop-split drop-split-negative
 step vdda-density make vdda-density vdda-density-negative
+step antenna-strict make antenna-strict antenna-strict-negative
 step reset-x bash scripts/reset_x.sh
 step reset-x-negative bash scripts/reset_x_negative.sh
 

@@ -60,7 +60,9 @@ $(eval $(call top_stage,5_1_global_route,global_route,$(TOP)/4_3_shift_hold.odb)
 $(eval $(call top_stage,5_2_detail_route,detail_route,$(TOP)/5_1_global_route.odb))
 $(eval $(call top_stage,5_3_eco_func,eco_func,$(TOP)/5_2_detail_route.odb flow/acq_engine/eco.tcl flow/acq_corr/extract.tcl))
 $(eval $(call top_stage,5_4_eco_shift,eco_shift,$(TOP)/5_3_eco_func.odb flow/acq_engine/eco.tcl flow/acq_corr/extract.tcl))
-$(eval $(call top_stage,6_final,final,$(TOP)/5_4_eco_shift.odb))
+$(eval $(call top_stage,5_5_eco_slew,eco_slew,$(TOP)/5_4_eco_shift.odb flow/acq_engine/write_spef.tcl \
+  flow/acq_corr/extract.tcl))
+$(eval $(call top_stage,6_final,final,$(TOP)/5_5_eco_slew.odb))
 
 $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
 
@@ -70,7 +72,9 @@ $(TOP)/reports/6_final_timing.rpt: $(TOP)/6_final.odb flow/acq_engine/report_fin
 
 # layout stream
 # the partition's routed layout goes in under its abstract, and the front-end macro keeps the pins of its view
-$(TOP)/6_final.gds: $(TOP)/6_final.def flow/acq_engine/stream.py $(CORR)/6_final.gds $(CORR)/abstract/acq_corr.lef
+# the database is a prerequisite as well, since make does not see the DEF change when the final stage rewrites it
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP)/6_final.odb flow/acq_engine/stream.py $(CORR)/6_final.gds \
+  $(CORR)/abstract/acq_corr.lef
 	klayout -zz -rd design=acq_engine -rd in_def=$< -rd out_gds=$@ -rd partition_gds=$(CORR)/6_final.gds \
 	  -rd partition_lef=$(CORR)/abstract/acq_corr.lef -rd front_end_lef=views/rf_frontend/rf_frontend.lef \
 	  -r flow/acq_engine/stream.py 2>&1 | tee $(TOP)/logs/6_stream.log

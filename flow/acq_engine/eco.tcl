@@ -12,12 +12,18 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # extracts them
 set ::clock_tree_built 1
 set ::env(SDC_MODE) $eco_mode
+set ::env(SCAN_PORT_MARGIN) $scan_port_margin
 read_sdc $sdc_file
+unset ::env(SCAN_PORT_MARGIN)
 source flow/acq_corr/extract.tcl
 
 # repair
+# setup repair finds only the scan ports of the chains through the partitions, where the constraints ask for the
+# margin that flat timing needs; every other path met setup before routing
 report_worst_slack -min -digits 3
+report_worst_slack -max -digits 3
 repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
+repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 detailed_placement
 check_placement -verbose

@@ -99,8 +99,8 @@ define_pdn_grid -name link -existing
 add_pdn_connect -grid link -layers {TopMetal1 TopMetal2}
 
 # standard cell grid
-# Metal1 rails, TopMetal1 straps that reach them by via stacks, and the TopMetal2 straps that are the top's supply
-# pins at the west and east edges
+# Metal1 rails, TopMetal1 straps that reach them by via stacks, and the TopMetal2 straps, whose ends at the west and
+# east edges become the top's supply pins below
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_layer
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 40.0 -offset 10.0
@@ -165,6 +165,46 @@ foreach net_name {VDD VSS} {
     puts [format "%s bar at %.2f um joined by a bridge of %.2f um" $net_name [expr {double($y1) / $dbu}] \
       [expr {double($strap_start - [$rf_box xMax]) / $dbu}]]
   }
+}
+
+# digital supply pins at the strap ends
+# pdngen makes each TopMetal2 strap a pin over its whole length, which lets the drop analysis feed the grid everywhere
+# along it. VDD and VSS enter only at the west and east ends of the straps, so the pins are cut back to pieces of 2 um
+# where a strap meets the die's west or east edge; the straps that start at the macro's east face are fed from the
+# east alone.
+set pin_length [expr {round(2.0 * $dbu)}]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set ends {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $top_layer || [$box getDX] <= [$box getDY]} {
+        continue
+      }
+      if {[$box xMin] == [$die xMin]} {
+        lappend ends [list [$die xMin] [$box yMin] [expr {[$die xMin] + $pin_length}] [$box yMax]]
+      }
+      if {[$box xMax] == [$die xMax]} {
+        lappend ends [list [expr {[$die xMax] - $pin_length}] [$box yMin] [$die xMax] [$box yMax]]
+      }
+    }
+  }
+  set ends [lsort -unique $ends]
+  set bterms [$net getBTerms]
+  if {[llength $bterms] != 1 || ![llength $ends]} {
+    error "$net_name has [llength $bterms] pins and [llength $ends] strap ends at the die's edges"
+  }
+  set bterm [lindex $bterms 0]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  foreach end $ends {
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $top_layer {*}$end
+    $bpin setPlacementStatus FIRM
+  }
+  set west [llength [lsearch -all -index 0 $ends [$die xMin]]]
+  puts "$net_name pins at [expr {[llength $ends] - $west}] east and $west west strap ends"
 }
 
 # analog supply

@@ -53,6 +53,10 @@ set max_wire_length 400
 set setup_margin 0.10
 set hold_margin 0.10
 set eco_hold_margin 0.05
+# more setup and hold in the ECO stages on the scan ports of the chains through the partitions, in ns
+set scan_port_margin 0.10
+# buffer beside an SRAM input whose slew on the routed wires is over the last ECO's target
+set sram_slew_buffer sg13g2_buf_4
 
 # routing
 set min_signal_layer Metal2

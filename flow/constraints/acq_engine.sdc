@@ -104,6 +104,17 @@ if {$mode ne "shift"} {
 }
 set_output_delay {*}$link_outside -max $scan_budget $scan_outputs
 set_output_delay {*}$link_outside -min 0.0 $scan_outputs
+
+# flow margin on the chains through the partitions
+# flat timing with the partitions' own netlists and parasitics read the scan ports of these chains 20 ps (setup) and
+# 38 ps (hold) worse than the top's timing on the partitions' Liberty views (runs/acq_engine_signoff.rst), so the
+# flow's ECO stages set SCAN_PORT_MARGIN to ask for that much more on both sides. Sign-off never sets it.
+if {[info exists ::env(SCAN_PORT_MARGIN)]} {
+  set scan_port_margin $::env(SCAN_PORT_MARGIN)
+  set_input_delay {*}$link_outside -min [expr {-$scan_port_margin}] [get_ports {scan_in_i[4] scan_in_i[5] scan_in_i[6] scan_in_i[7]}]
+  set_output_delay {*}$link_outside -max [expr {$scan_budget + $scan_port_margin}] \
+    [get_ports {scan_out_o[4] scan_out_o[5] scan_out_o[6] scan_out_o[7]}]
+}
 if {$mode eq "flow"} {
   set_input_delay {*}$link_outside -max 4.0 [get_ports scan_en_i]
   set_input_delay {*}$link_outside -min 0.0 [get_ports scan_en_i]

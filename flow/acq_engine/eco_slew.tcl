@@ -1,0 +1,120 @@
+source flow/acq_engine/settings.tcl
+source flow/acq_engine/views.tcl
+
+read_db $build_dir/5_4_eco_shift.odb
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# last electrical repair on the routed wires
+# the ECO rounds repair slew and capacitance and then route every net again, so a net that the new route made longer
+# keeps its old driver: in run 6 an SRAM data input came out at 0.652 ns against its limit of 0.595 ns, where this
+# flow's extraction read 0.587 ns. This round repairs on the final wires with a margin of 20%, which covers that
+# difference, and routes again only the nets of the cells that it adds or resizes. The test inputs are freed from
+# case analysis, since sign-off judges the slew on their nets as well. The parasitics come from a session of their
+# own, since extraction rewrites the router's patches into wires that the detailed router then refuses (DRT-1010).
+set ::clock_tree_built 1
+set ::env(SDC_MODE) func
+read_sdc $sdc_file
+unset_case_analysis [get_ports {scan_mode_i scan_en_i}]
+set spef $build_dir/5_4_eco_shift.spef
+exec env SPEF_DB=$build_dir/5_4_eco_shift.odb SPEF_OUT=$spef TOP_BUILD=$build_dir \
+  openroad -exit -no_init -threads [thread_count] flow/acq_engine/write_spef.tcl >@ stdout 2>@ stderr
+read_spef $spef
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# the global router follows every change from here on, so that the nets that repair creates get routes as well;
+# started after the repair, it left those nets open (six in the first run of this stage)
+global_route -start_incremental
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
+
+# SRAM inputs
+# repair judges a net by its driver's slew, and on a long wire to an SRAM input the slew grows along the wire: the
+# pin of run 6 read 0.587 ns here after repair had passed it. Each SRAM input over the target gets a buffer beside
+# its pin, which leaves the long wire to the buffer's input, whose limit is four times higher.
+set sram_slew_target 0.45
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_macros} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"
+        || [string match *_CLK [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $sram_slew_target} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set name sram_slew_buffer_$sram_buffers
+    puts [format "%s: %.3f ns, buffered by %s" [get_full_name $pin] $slew $name]
+    insert_buffer -buffer_cell $sram_slew_buffer -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_x
+    incr sram_buffers
+  }
+}
+
+# cells that repair added or resized, and their nets
+set changed {}
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  lappend changed $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+puts "[llength $changed] cells added or resized, [dict size $nets] nets to route again"
+
+if {[llength $changed]} {
+  # only the new and resized cells move in legalization
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # the touched nets lose their wires and are routed again; every other wire stays
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $build_dir/reports/5_5_congestion.rpt
+  set antenna_diode sg13g2_antennanp
+  set route_options [list -output_drc $build_dir/reports/5_5_eco_slew_drc.rpt -verbose 1]
+  detailed_route {*}$route_options
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas $antenna_diode -ratio_margin 10
+    detailed_route {*}$route_options
+  }
+  check_antennas -report_file $build_dir/reports/5_5_eco_slew_antennas.rpt
+} else {
+  global_route -end_incremental
+}
+
+write_db $build_dir/5_5_eco_slew.odb
