@@ -344,7 +344,7 @@ Measured at freeze, on the databases with the macros placed (``make
 utilization``, which reads ``2_2_macros.odb`` of each level), utilization is
 53.9% in the partition against the 54% target and 52.7% at the top against
 52%. After scan, the clock trees, repair and fill the routed layouts of the
-sign-off runs read 58.7% and 58.4% by the same count. The outline that these
+first sign-off runs read 58.7% and 58.4% by the same count. The outline that these
 targets give, 2:1 with the long side east to west, is:
 
 .. list-table:: Outline at freeze

@@ -115,7 +115,7 @@ them. Area is the die.
      - 861.6 x 1239.8
      - ``acq_corr_signoff.rst``
    * - ``acq_corr`` diodes at the SRAM inputs, whole sign-off
-     - the commit that adds this row
+     - ``b5512c6``
      - GDS, ``signoff run`` with every check: SIGNOFF PASS
      - +0.773 (sign-off, extracted)
      - 0
@@ -154,6 +154,26 @@ them. Area is the die.
      - 0 router violations, DRC and LVS pass
      - 3567.4 x 1787.9
      - ``acq_engine_signoff.rst``
+   * - ``acq_engine`` run 7a, strap-end pins, slew ECO on the final wires
+     - ``4e4a2df`` before its last fix
+     - GDS, ``signoff run`` with every check: fails routing, LVS, parasitics (six open nets from the last ECO)
+     - +0.032 (sign-off, extracted)
+     - 0
+     - +0.072 (func, fast)
+     - 0
+     - 6 open nets, DRC pass
+     - 3567.4 x 1787.9
+     - ``acq_engine_signoff.rst``
+   * - ``acq_engine`` run 7, on the partition with SRAM diodes
+     - ``4e4a2df``
+     - GDS, ``signoff run`` with every check: SIGNOFF PASS
+     - +0.032 (sign-off, extracted)
+     - 0
+     - +0.071 (func, fast)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 3567.4 x 1787.9
+     - ``acq_engine_signoff.rst``
 
 The worst setup path of the partition at 14 bits is a read of a 2P bank into
 its output register (6.9 ns of clock-to-output), and of the top a register-to-register
@@ -161,6 +181,6 @@ path of the core clock. Both meet the target for this stage, a worst slack no
 worse than -0.41 ns.
 
 The placed layouts are ``acq_engine_placed.png`` and ``acq_corr_placed.png``,
-and the routed layouts of the sign-off runs (partition of ``76c2c89``, top run
-6) ``acq_corr_routed.png`` and ``acq_engine_routed.png``, made by ``make
+and the routed layouts ``acq_corr_routed.png`` (partition's second layout) and
+``acq_engine_routed.png`` (top run 7), made by ``make
 top-image`` and ``make corr-image``.

@@ -1,11 +1,12 @@
 Top sign-off: three routed tops and the flat checks
 ===================================================
 
-Three tops were routed on the signed-off partition (``runs/acq_corr_signoff.rst``)
+Four tops were routed on the signed-off partition (``runs/acq_corr_signoff.rst``)
 and each was given a whole ``signoff run signoff/acq_engine.toml``. Each run's
-failures set the fixes of the next. The last layout (run 6 below, commit
-``355ff50``'s flow) fails one item of sign-off, and the project's flat timing
-fails on two scan port paths by 20 and 38 ps.
+failures set the fixes of the next. Run 6 (commit ``355ff50``'s flow) failed one
+item of sign-off, and the project's flat timing failed on two scan port paths
+by 20 and 38 ps. Run 7 (commit ``4e4a2df``'s flow, on the partition with diodes
+at its SRAM inputs) is described at the end.
 
 .. list-table:: Whole sign-off runs of the top
    :header-rows: 1
@@ -186,13 +187,107 @@ of both levels::
 
 Run 4 had read 1.240 ns of skew, from the SRAM pin on a branch net.
 
+Run 7
+-----
+
+Run 7 is the flow of ``4e4a2df`` on the partition's second layout, with a
+diode beside each of its SRAM inputs (``runs/acq_corr_signoff.rst``). Its
+changes from run 6:
+
+- The top's VDD and VSS pins are 2 um pieces at the west and east ends of the
+  TopMetal2 straps (22 east and 19 west ends per net), so sign-off feeds the
+  grid where the plan does. Run 6 had the whole straps as pins.
+- A last ECO stage, ``5_5_eco_slew``, repairs slew and capacitance on the
+  routed wires, with parasitics from an extraction in a session of its own,
+  puts a buffer beside any SRAM input over 0.45 ns, and routes only the nets
+  that it touched.
+- The two ECO rounds ask for 0.10 ns more setup and hold on the scan ports of
+  the chains through the partitions, and the func round repairs setup.
+
+The first layout of run 7 (7a) failed ``routing``, ``lvs`` and
+``parasitics`` on six open nets, all made by the last ECO's repair: the global
+router had been started after the repair and never saw those nets. It now
+starts before the repair. The GDS of that layout had also not been streamed
+again, since make did not see the final stage's new DEF; the GDS now depends on
+the database too. Run 7 then gave::
+
+    SIGNOFF PASS acq_engine: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table:: Run 7 figures (``build/signoff/acq_engine/report.json``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, func, slow / typical / fast
+     - +0.032 / +1.391 / +2.182 ns
+   * - hold slack, func, slow / typical / fast
+     - +0.259 / +0.148 / +0.071 ns
+   * - setup slack, shift, slow / typical / fast
+     - +2.780 / +4.861 / +6.043 ns
+   * - hold slack, shift, slow / typical / fast
+     - +0.330 / +0.180 / +0.075 ns
+   * - worst setup path
+     - ``u_corr3/scan_out_o[3]`` to ``scan_out_o[7]``, func, slow
+   * - port skew
+     - 0.312 ns
+   * - placed cells at the top, cells in all levels
+     - 20,821, 73,207
+   * - wire length, vias
+     - 1,807,520 um, 137,671
+   * - router violations, DRC violations, LVS
+     - 0, 0, clean
+   * - power (workload, typical corner), of which macros
+     - 122.2 mW, 103.9 mW
+   * - static IR drop, worst rail at the top
+     - 0.316% (3.8 mV), fed at the strap ends
+
+The last ECO added six repair cells and, in this layout, no SRAM buffer; on
+run 6's database the same stage had buffered four SRAM inputs, among them
+run 6's 0.587 ns pin (0.652 ns in sign-off). The worst setup slack fell from
++0.198 to +0.032 ns: it is the scan output path below, which the partition's
+second layout made slower.
+
+``make drop-split``: VDD 0.049% in the partition and 0.294% at the top (0.344%
+in all), VSS 0.034% and 0.316% (0.350%), VDDA 0.128% and VSSA 0.134% at 15 mA.
+Fed at the strap ends, the top's VDD drop is four times run 6's.
+
+``make top-scan-sim top-scan-sim-negative`` passed (the same chain lengths as
+run 6), and ``make utilization channels vdda-density`` gave the figures of run 6,
+since the floorplan and the analog straps did not change.
+
+Flat timing and the core clock on run 7::
+
+    flat func slow_1p08V_125C: setup -0.196 ns (2 under 0), hold +0.239 ns (0 under 0), 0 unannotated drivers
+    flat func fast_1p32V_m40C: setup +2.242 ns (0 under 0), hold +0.064 ns (0 under 0), 0 unannotated drivers
+    flat shift slow_1p08V_125C: setup +0.492 ns (0 under 0), hold +0.330 ns (0 under 0), 0 unannotated drivers
+    flat shift fast_1p32V_m40C: setup +5.153 ns (0 under 0), hold +0.075 ns (0 under 0), 0 unannotated drivers
+
+    core_clk slow_1p08V_125C: 6972 pins, largest 3.824 ns at u_corr3/u_control.rec_data_o[10]$_DFF_PN0_/CLK, smallest 3.052 ns at u_corr1/u_bank1.u_ram/A_CLK, mean 3.461 ns, skew 0.772 ns
+    core_clk fast_1p32V_m40C: 6972 pins, largest 1.614 ns at u_corr3/u_control.rec_data_o[10]$_DFF_PN0_/CLK, smallest 1.258 ns at u_corr1/u_bank1.u_ram/A_CLK, mean 1.438 ns, skew 0.357 ns
+
+The skew of 0.772 ns at the slow corner is within its 0.8 ns limit by 28 ps.
+The shift hold miss of run 6 is met. The func setup miss on the scan outputs
+is now -0.196 ns, where the top's sign-off on the partition's Liberty reads
++0.032 ns for the same path. Its last partition flop,
+``u_engine.u_butterfly.ti_q[13]`` of ``u_corr3``'s chain 3, drives 0.241 pF
+inside the partition and takes 1.36 ns from clock to output at the slow
+corner, and the branch buffer that clocks all four partition pins drives
+0.44 pF at 0.35 ns of slew. The top's part of the path is a chain of repeaters
+over 3.3 mm to the west edge, which the ECO's setup repair could shorten by
+only two resizes. It stands in ``signoff/pending``.
+
+The strict antenna deck (``make antenna-strict``) found nothing in the
+partitions and one top net over 220: a gate inside ``u_fft_bank1``'s SRAM at
+(2471.66, 184.38) um with a ratio of 225.3 on Metal4. The top's flow puts no
+diode at its own SRAM inputs, which the partition's flow now does. It stands
+in ``signoff/pending``.
+
 Not done
 --------
 
 The core clock is the tree builder's tree from the test mux, with a second
 tree for the four partition pins, and no single trunk to the middle of the
 strip. The root nets of both trees carry the tree builder's non-default rule
-(double spacing), read from run 6's database. The strict antenna
-deck finds four nets over a ratio of 220 inside the partition, at SRAM address
-inputs (``make antenna-strict``), which the partition's flow does not protect
-with diodes yet.
+(double spacing), read from run 6's database. Diodes at the top's own SRAM
+inputs and a buffer behind the last flop of each partition chain are not
+built.

@@ -16,16 +16,16 @@ acq_corr,timed_endpoints,7381
 acq_corr,wire_length_um,979910
 acq_engine,bench_round_cycles,8304
 acq_engine,bench_round_latency_cycles,7263
-acq_engine,cell_area_um2,314592
+acq_engine,cell_area_um2,317348
 acq_engine,core_area_um2,6.33416e+06
 acq_engine,die_area_um2,6.37823e+06
-acq_engine,excepted_endpoints,2528
+acq_engine,excepted_endpoints,2530
 acq_engine,exceptions,18
-acq_engine,hold_slack_ns,0.003377
+acq_engine,hold_slack_ns,0.070927
 acq_engine,max_delays_ns,24
 acq_engine,period_ns,40
-acq_engine,power_mw,122.26
-acq_engine,setup_slack_ns,0.198433
+acq_engine,power_mw,122.227
+acq_engine,setup_slack_ns,0.032193
 acq_engine,synth_cells,12615
-acq_engine,timed_endpoints,10307
-acq_engine,wire_length_um,1.78473e+06
+acq_engine,timed_endpoints,10308
+acq_engine,wire_length_um,1.80752e+06

@@ -21,9 +21,9 @@ from a report, a review or a failing test, given in its commit message.
 
 ## Targets and results
 
-Figures come from the routed partition (flow of `76c2c89`, sign-off with the
-RTL of `3aa4fa6`) and the sixth routed top (flow of `355ff50`, checks of
-`e6ff4f8`), in the runs named beside them. Sign-off times every mode and
+Figures come from the partition's second routed layout (flow of `b5512c6`,
+RTL of `3aa4fa6`) and the seventh routed top (flow of `4e4a2df`), in the runs
+named beside them. Sign-off times every mode and
 corner with extracted parasitics. The partitions' timing at the top rests on
 their abstract Liberty, and the flat run checks it with the partitions'
 own netlist and parasitics.
@@ -32,23 +32,23 @@ own netlist and parasitics.
 |---|---|---|---|
 | Sustained interval between round starts | at most 8,400 cycles | 8,304 | `signoff`, bench `test=workload` |
 | Round latency, first word to fourth record | about 7,260 cycles | 7,263 | same |
-| Partition sign-off | SIGNOFF PASS | PASS, 28 checks | `runs/acq_corr_signoff.rst` |
-| Partition setup and hold, both modes, three corners | no negative slack | +0.813 ns, +0.085 ns | same |
-| Top sign-off | SIGNOFF PASS | fails `electrical` on one SRAM pin (0.652 ns slew, limit 0.595 ns), every other check passes | `runs/acq_engine_signoff.rst` |
-| Top setup and hold, both modes, three corners | no negative slack | +0.198 ns (func, slow), +0.003 ns (shift, fast) | same |
-| Flat timing, both levels, both modes, slow and fast | no negative slack | func slow setup -0.020 ns and shift fast hold -0.038 ns, both on scan ports | `make flat-timing`, same record |
-| Core clock insertion delay, every flop and SRAM pin of both levels | at most 5.1 ns | 3.747 ns (slow) | `make clock-insertion` |
-| Core clock skew over the same pins | at most 0.8 ns | 0.703 ns (slow), 0.332 ns (fast) | same |
-| Utilization with the macros placed, partition | 54% | 53.9% (58.7% routed) | `make utilization` |
-| Utilization with the macros placed, top (own cells, SRAMs, macro outside the partition row) | 52% | 52.7% (58.4% routed) | same |
+| Partition sign-off | SIGNOFF PASS | PASS, 29 checks | `runs/acq_corr_signoff.rst` |
+| Partition setup and hold, both modes, three corners | no negative slack | +0.773 ns, +0.064 ns | same |
+| Top sign-off | SIGNOFF PASS | PASS, 30 checks (run 7) | `runs/acq_engine_signoff.rst` |
+| Top setup and hold, both modes, three corners | no negative slack | +0.032 ns (func, slow), +0.071 ns (func, fast) | same |
+| Flat timing, both levels, both modes, slow and fast | no negative slack | func slow setup -0.196 ns on `scan_out_o[7]` and `[6]`; every other mode and corner passes (shift fast hold +0.075 ns) | `make flat-timing`, same record |
+| Core clock insertion delay, every flop and SRAM pin of both levels | at most 5.1 ns | 3.824 ns (slow) | `make clock-insertion`, same record |
+| Core clock skew over the same pins | at most 0.8 ns | 0.772 ns (slow), 0.357 ns (fast) | same |
+| Utilization with the macros placed, partition | 54% | 53.9% (59.0% routed, sign-off's count) | `make utilization` |
+| Utilization with the macros placed, top (own cells, SRAMs, macro outside the partition row) | 52% | 52.7% (58.4% routed in run 6) | same |
 | Outline | 2:1, long side east to west | top die 3,567.4 x 1,787.9 um, partition 861.6 x 1,239.8 um | `doc/plan.rst`, section RTL freeze |
 | Channels between partitions | at most 30 um, no cells or signals | 19.68 um, none | `make channels` |
-| Static IR drop, partition and top shares | 1.0% and 2.0%, 3% in all, VDDA included | VDD 0.050% and 0.071%, VDDA 0.128% at 15 mA; the top is fed over whole straps, not at their ends (open below) | `make drop-split`, same record |
+| Static IR drop, partition and top shares | 1.0% and 2.0%, 3% in all, VDDA included | VSS 0.034% and 0.316% (VDD 0.049% and 0.294%), VDDA 0.128% at 15 mA, the top fed at its strap ends | `make drop-split`, same record |
 | VDDA and VSSA current density at 15 mA | technology LEF's DC limits | 1.50 mA/um on 10 um TopMetal2 straps, limit 16 mA/um; no cut on the path | `make vdda-density` |
 | Scan shift through every chain | pattern out after exactly the chain's length | passes on the routed netlists of both sign-off runs: 4 partition chains (379, 380, 379, 379) and 8 top chains (484 to 485, and 1,517 through each partition) | `make corr-scan-sim top-scan-sim` |
 | No unknown control output after reset, Icarus | none | none | `scripts/reset_x.sh` |
-| Antennas with the strict deck, top GDS | ratio at most 220 | 4 nets inside the partition at 223 to 269 | `make antenna-strict` |
-| Cells in all levels | about 71,000 | 73,207 | `signoff` figure `all_levels_cells`, run 6 |
+| Antennas with the strict deck, top GDS | ratio at most 220 | one top net into an SRAM at 225.3, none in the partitions | `make antenna-strict`, same record |
+| Cells in all levels | about 71,000 | 73,207 | `signoff` figure `all_levels_cells`, run 7 |
 
 `DATA_WIDTH` is 14 bits, the width whose synthesis came nearest the size
 estimates (`runs/sizing.rst`).
@@ -63,8 +63,11 @@ Closed:
   and on the netlists of both levels (sign-off `gatesim`).
 - Both levels taken to GDS by the project's own Tcl stages: scan stitching with
   lockup latches, clock trees, routing with antenna repair and diodes at the
-  partition pins, ECO rounds on the extracted top, fill and stream.
-- `signoff run` at both levels; the partition gives SIGNOFF PASS.
+  partition pins and the partition's SRAM inputs, ECO rounds on the extracted
+  top, a last slew ECO on the routed wires, fill and stream.
+- `signoff run` at both levels gives SIGNOFF PASS (partition second layout,
+  top run 7). The design is not yet signed off as a whole, since two of the
+  project's own checks below still fail.
 - Own checks with negative runs: flat timing, core clock insertion and skew,
   utilization, channels, drop split, VDDA current density, scan shift at both
   levels, the four-state reset simulation and the strict antenna deck.
@@ -72,15 +75,14 @@ Closed:
 - Coverage and mutants in CI (99.0% of lines and branches at the top).
 
 Open (each stands in `signoff/pending`):
-- The top is not signed off: one SRAM data pin is over its slew limit by 57 ps.
-  The ECO stages repair slew on the wires that they find and then route every
-  net again, which made this net longer.
-- Flat timing misses by 20 ps (func, slow, `scan_out_o[7]`) and 38 ps (shift,
-  fast, `scan_in_i[6]`), both on scan ports through a partition, which the
-  top's sign-off meets on the partition's Liberty.
-- The strict antenna deck finds four nets inside the partition, at SRAM address
-  and BIST inputs, over a ratio of 220. The partition's flow places no diode at
-  SRAM inputs.
+- Flat timing misses by 196 ps in func at the slow corner on `scan_out_o[7]`
+  and `[6]`, from the last flop of a partition chain, which drives 0.241 pF
+  inside the partition (1.36 ns clock-to-output); the top's sign-off on the
+  partition's Liberty reads +0.032 ns for the same path. A buffer behind that
+  flop inside the partition is the fix not yet made.
+- The strict antenna deck finds one top net into `u_fft_bank1`'s SRAM at a
+  ratio of 225.3, over the 220 that may stand. The top's flow puts no diode at
+  its own SRAM inputs, as the partition's now does.
 
 Open, not in the pending list:
 - The core clock is the tree builder's tree from the test mux, with a second
@@ -88,10 +90,6 @@ Open, not in the pending list:
   the strip. The root nets of both trees carry the tree builder's non-default
   rule (double spacing at the default width), not the plan's double width.
   Insertion delay and skew meet their limits (`doc/plan.rst`, RTL freeze).
-- The top's VDD and VSS pins span each TopMetal2 strap, so sign-off's drop
-  analysis feeds the grid over the whole straps, where the plan feeds them at
-  their west and east ends. The top's drop figures are low by an amount not
-  yet measured.
 - The top's own flow check (`make ci-top`) reports the partitions' raw reset
   pins as unclocked endpoints, and OpenSTA's `check_timing` lists the core
   registers as having several clocks although timing reports show only
@@ -106,7 +104,11 @@ Open, not in the pending list:
   mux and a record-valid register whose change shows at no port; in the
   partition, lost resets of synchronizer and control registers that no port
   shows.
-- CI takes about 19 to 20 minutes on this machine, at the aim of 20.
+- CI takes about 20 minutes on this machine (21.5 minutes for a clean clone
+  of `4e4a2df` while a sign-off run shared the cores), at the aim of 20.
+- The partition's supply pins are its whole TopMetal1 straps, so its own drop
+  run feeds them along their length, where the top feeds them every 80 um at
+  the TopMetal2 crossings.
 
 ## Use
 
