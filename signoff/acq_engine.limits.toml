@@ -66,3 +66,7 @@ load_ff = 20
 [[goal]]
 figure = "bench_round_cycles"
 max = 8400
+
+[[goal]]
+figure = "die_area_um2"
+max = 6378300
