@@ -1,6 +1,9 @@
 source flow/acq_engine/settings.tcl
 source flow/acq_engine/views.tcl
 
+if {[info exists ::env(CHECK_SDC)]} {
+  set sdc_file $::env(CHECK_SDC)
+}
 set database $::env(CHECK_DB)
 set mode $::env(CHECK_MODE)
 set ::env(SDC_MODE) $mode
@@ -62,7 +65,14 @@ foreach {kind flags} {
   "generated clock" {0 0 0 0 0 0 1}
 } {
   foreach finding [sta::check_timing_cmd {*}$flags] {
-    lappend failures "$kind: [join [lrange $finding 1 end] {, }]"
+    # in shift the front-end macro's clock outputs are held low, and its view still makes them register clocks
+    set names [lmap name [lrange $finding 1 end] {
+      expr {$kind eq "register without a clock" && [sta::pin_sim_logic_value [sta::find_pin $name]] in {0 1} ? "" : $name}
+    }]
+    set names [lsearch -all -inline -not -exact $names ""]
+    if {[llength $names]} {
+      lappend failures "$kind: [join $names {, }]"
+    }
   }
 }
 

@@ -6,7 +6,7 @@ top_common := flow/acq_engine/settings.tcl flow/acq_engine/views.tcl flow/common
 top_views := views/rf_frontend/rf_frontend.lef $(foreach corner,slow typ fast,views/rf_frontend/rf_frontend_$(corner).lib) \
   $(corr_views)
 
-.PHONY: top-synth top-floorplan top-place top-image ci-top top-early top-check-floorplan \
+.PHONY: ci-top-negative top-synth top-floorplan top-place top-image ci-top top-early top-check-floorplan \
   top-check-floorplan-negative top-cts top-route top-final top-gds
 
 top-synth: $(TOP)/1_synth.v
@@ -49,7 +49,7 @@ $(eval $(call top_stage,2_1_floorplan,floorplan,$(TOP)/1_synth.v))
 $(eval $(call top_stage,2_2_macros,macros,$(TOP)/2_1_floorplan.odb))
 $(eval $(call top_stage,2_3_pins,pins,$(TOP)/2_2_macros.odb))
 $(eval $(call top_stage,2_4_scan,scan,$(TOP)/2_3_pins.odb))
-$(eval $(call top_stage,2_5_pdn,pdn,$(TOP)/2_4_scan.odb))
+$(eval $(call top_stage,2_5_pdn,pdn,$(TOP)/2_4_scan.odb flow/common/supply_pins.tcl))
 $(eval $(call top_stage,3_1_global_place,global_place,$(TOP)/2_5_pdn.odb flow/acq_engine/scan_stitch.tcl))
 $(eval $(call top_stage,3_2_resize,resize,$(TOP)/3_1_global_place.odb))
 $(eval $(call top_stage,3_3_detail_place,detail_place,$(TOP)/3_2_resize.odb))
@@ -61,7 +61,7 @@ $(eval $(call top_stage,5_2_detail_route,detail_route,$(TOP)/5_1_global_route.od
 $(eval $(call top_stage,5_3_eco_func,eco_func,$(TOP)/5_2_detail_route.odb flow/acq_engine/eco.tcl flow/acq_corr/extract.tcl))
 $(eval $(call top_stage,5_4_eco_shift,eco_shift,$(TOP)/5_3_eco_func.odb flow/acq_engine/eco.tcl flow/acq_corr/extract.tcl))
 $(eval $(call top_stage,5_5_eco_slew,eco_slew,$(TOP)/5_4_eco_shift.odb flow/acq_engine/write_spef.tcl \
-  flow/acq_corr/extract.tcl))
+  flow/acq_corr/extract.tcl flow/acq_engine/clock_tree.tcl))
 $(eval $(call top_stage,6_final,final,$(TOP)/5_5_eco_slew.odb))
 
 $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
@@ -101,6 +101,14 @@ ci-top: $(TOP)/3_1_global_place.odb
 	for mode in flow func shift; do \
 	  CHECK_DB=$< CHECK_MODE=$$mode $(OPENROAD) scripts/check_top_flow.tcl 2>&1 | tee $(TOP)/logs/ci_$$mode.log || exit 1; \
 	done
+
+# the check must fail on constraints that leave the resets into the partitions unclocked
+ci-top-negative: $(TOP)/3_1_global_place.odb
+	sed '/^set_input_delay 0.0 -clock ring_clk $$reset_ports$$/d' $(top_sdc) > $(TOP)/negative_unclocked_resets.sdc
+	! cmp -s $(top_sdc) $(TOP)/negative_unclocked_resets.sdc
+	CHECK_DB=$< CHECK_MODE=func CHECK_SDC=$(TOP)/negative_unclocked_resets.sdc $(OPENROAD) scripts/check_top_flow.tcl \
+	  2>&1 | tee $(TOP)/logs/ci_negative.log
+	grep -q "^FAIL unconstrained endpoint u_corr.*_rst_ni" $(TOP)/logs/ci_negative.log
 
 top-early: $(TOP)/3_1_global_place.odb
 	signoff run signoff/acq_engine.toml --early $<

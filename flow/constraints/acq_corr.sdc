@@ -89,6 +89,9 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports {part_id_i[*]}]
 # resets
 # both resets assert asynchronously and are released through synchronizers, so only their spread is bounded
 set reset_ports [get_ports {core_rst_ni ring_rst_ni}]
+# the resets count from the ring clock, as at the top, so that check_timing finds them clocked. The bound below
+# replaces every check that this delay starts, and the arrivals stay as they were.
+set_input_delay 0.0 -clock ring_clk $reset_ports
 set_max_delay 8.0 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 

@@ -54,11 +54,19 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en_i]
   # the top holds pll_en low in shift, and the unlocked macro holds both of its clocks low
   set_case_analysis 0 [get_pins {u_rf/core_clk u_rf/sample_clk}]
+  # so the macro's sample outputs stand still, and only scan data reaches the pin registers, which still time their
+  # data inputs; those inputs get a launch on the ring clock, without a hold bound, so that no endpoint is unclocked
+  set_input_delay -max 0.0 -clock ring_clk [get_pins {u_rf/sample_i[*] u_rf/sample_q[*]}]
 } elseif {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_mode_i]
   set_case_analysis 0 [get_ports scan_en_i]
 } else {
   set_case_analysis 0 [get_ports scan_mode_i]
+}
+# the clock network that check_timing traces ignores case analysis and takes ring_clk through the test clock muxes to
+# every core and sample register, so the inputs that scan_mode_i deselects outside shift are disabled as well
+if {$mode ne "shift"} {
+  set_disable_timing -from A1 -to X [get_cells {u_core_clock_mux.u_cell u_sample_clock_mux.u_cell}]
 }
 
 # drivers and loads
@@ -124,6 +132,10 @@ if {$mode eq "flow"} {
 # the three resets and the macro's lock assert asynchronously and are released through synchronizers, so only their
 # spread is bounded
 set reset_ports [get_ports {core_rst_ni sample_rst_ni ring_rst_ni}]
+# the partitions' views check their reset pins against both partition clocks, and check_timing counts such a check
+# as unconstrained while every arrival at it is unclocked, so the resets count from the ring clock. The bound below
+# replaces every check that this delay starts, and the delay has no reference pin, so the arrivals stay as they were.
+set_input_delay 0.0 -clock ring_clk $reset_ports
 set_max_delay 8.0 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 # the lock detector runs on the reference clock, and its only paths end at the lock synchronizer and at the reset
