@@ -12,7 +12,7 @@ corr_common := flow/acq_corr/settings.tcl flow/common/views.tcl
 
 corr_views := $(CORR)/abstract/acq_corr.lef $(foreach corner,slow typ fast,$(CORR)/abstract/acq_corr_$(corner).lib)
 
-.PHONY: corr-image ci signoff corr-synth corr-floorplan corr-place corr-abstract ci-corr corr-early corr-check-floorplan \
+.PHONY: corr-ports corr-ports-negative corr-image ci signoff corr-synth corr-floorplan corr-place corr-abstract ci-corr corr-early corr-check-floorplan \
   corr-check-floorplan-negative corr-cts corr-route corr-final corr-gds corr-scan-sim corr-scan-sim-negative FORCE
 
 # continuous integration
@@ -71,12 +71,12 @@ $(eval $(call corr_stage,2_1_floorplan,floorplan,$(CORR)/1_synth.v))
 $(eval $(call corr_stage,2_2_macros,macros,$(CORR)/2_1_floorplan.odb))
 $(eval $(call corr_stage,2_3_pins,pins,$(CORR)/2_2_macros.odb))
 $(eval $(call corr_stage,2_4_scan,scan,$(CORR)/2_3_pins.odb))
-$(eval $(call corr_stage,2_5_pdn,pdn,$(CORR)/2_4_scan.odb))
+$(eval $(call corr_stage,2_5_pdn,pdn,$(CORR)/2_4_scan.odb flow/common/supply_pins.tcl))
 $(eval $(call corr_stage,3_1_global_place,global_place,$(CORR)/2_5_pdn.odb scripts/scan_stitch.tcl))
 $(eval $(call corr_stage,3_2_resize,resize,$(CORR)/3_1_global_place.odb))
 $(eval $(call corr_stage,3_3_detail_place,detail_place,$(CORR)/3_2_resize.odb))
-$(eval $(call corr_stage,4_1_cts,cts,$(CORR)/3_3_detail_place.odb))
-$(eval $(call corr_stage,5_1_global_route,global_route,$(CORR)/4_1_cts.odb))
+$(eval $(call corr_stage,4_1_cts,cts,$(CORR)/3_3_detail_place.odb flow/acq_corr/ports.tcl))
+$(eval $(call corr_stage,5_1_global_route,global_route,$(CORR)/4_1_cts.odb flow/acq_corr/ports.tcl))
 $(eval $(call corr_stage,5_2_detail_route,detail_route,$(CORR)/5_1_global_route.odb))
 $(eval $(call corr_stage,6_final,final,$(CORR)/5_2_detail_route.odb))
 
@@ -93,6 +93,18 @@ corr-scan-sim-negative: $(CORR)/6_final.odb
 	! python3 scripts/scan_shift_sim.py $(CORR)/6_final.v $(CORR)/scan_chains.txt $(CORR)/scan_sim_negative --bypass 2 2>&1 \
 	  | tee $(CORR)/logs/scan_sim_negative.log
 	grep -q "^FAIL chain 2: " $(CORR)/logs/scan_sim_negative.log
+
+# port isolation of the routed partition
+corr-ports: $(CORR)/6_final.odb
+	CHECK_PORTS_DB=$< $(OPENROAD) scripts/check_ports.tcl 2>&1 | tee $(CORR)/logs/ports.log
+	grep -q "^port isolation: pass$$" $(CORR)/logs/ports.log
+
+# the check must fail where an internal load shares the net ahead of a port buffer
+corr-ports-negative: $(CORR)/6_final.odb
+	! CHECK_PORTS_DB=$< CHECK_PORTS_DOCTOR='scan_out_o[3]' $(OPENROAD) scripts/check_ports.tcl 2>&1 \
+	  | tee $(CORR)/logs/ports_negative.log
+	grep -q "^FAIL scan_out_o\[3\]: port buffer .* shares its input" $(CORR)/logs/ports_negative.log
+	grep -q "^port isolation: FAIL$$" $(CORR)/logs/ports_negative.log
 
 # layout stream
 $(CORR)/6_final.gds: $(CORR)/6_final.odb flow/acq_corr/stream.py
@@ -148,4 +160,4 @@ corr-check-floorplan-negative: $(CORR)/3_3_detail_place.odb
 	  | tee $(CORR)/logs/check_floorplan_negative.log
 	grep -q "^FAIL  orientation .* faces west, wanted on the west edge facing east" $(CORR)/logs/check_floorplan_negative.log
 include flow/acq_engine/acq_engine.mk
-include scripts/scan.mk scripts/flat.mk scripts/targets.mk scripts/antenna.mk
+include scripts/scan.mk scripts/flat.mk scripts/boundary.mk scripts/targets.mk scripts/antenna.mk scripts/tests.mk

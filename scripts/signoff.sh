@@ -6,12 +6,13 @@ set -uo pipefail
 source scripts/steps.sh
 
 # the layouts repeat exactly only at the thread count that made the recorded runs
-cores=${NUM_CORES:-4}
+cores=${NUM_CORES:-8}
 
 # partition
 step layout-acq_corr make NUM_CORES="$cores" corr-final corr-gds corr-abstract
 step signoff-acq_corr signoff run signoff/acq_corr.toml -j "$cores"
 step scan-acq_corr make corr-scan-sim corr-scan-sim-negative
+step ports-acq_corr make corr-ports corr-ports-negative
 
 # top
 step layout-acq_engine make NUM_CORES="$cores" top-final top-gds
@@ -20,6 +21,7 @@ step scan-acq_engine make top-scan-sim top-scan-sim-negative
 
 # both levels together
 step flat-timing make flat-timing flat-timing-negative
+step boundary make boundary-compare boundary-compare-negative
 step clock-insertion make clock-insertion clock-insertion-negative
 step utilization make utilization utilization-negative
 step channels make channels channels-negative
@@ -28,5 +30,7 @@ step vdda-density make vdda-density vdda-density-negative
 step antenna-strict make antenna-strict antenna-strict-negative
 step reset-x bash scripts/reset_x.sh
 step reset-x-negative bash scripts/reset_x_negative.sh
+step latency make latency latency-negative
+step mutant-proofs make mutant-proofs mutant-proofs-negative
 
 summary

@@ -1,5 +1,6 @@
 source flow/acq_corr/settings.tcl
 source flow/common/views.tcl
+source flow/acq_corr/ports.tcl
 
 read_db $build_dir/3_3_detail_place.odb
 read_sdc $sdc_file
@@ -207,6 +208,9 @@ foreach net [$block getNets] {
   $clone setPlacementStatus PLACED
   puts "[$net getName]: [llength $loads] loads, [llength $moved] moved to [$clone getName]"
 }
+
+# port buffers
+puts "port buffers added: [isolate_ports $port_buffer]"
 
 # constraints with the tree
 # port budgets count from the mean arrival at the registers, which only the built tree gives

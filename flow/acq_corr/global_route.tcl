@@ -1,5 +1,6 @@
 source flow/acq_corr/settings.tcl
 source flow/common/views.tcl
+source flow/acq_corr/ports.tcl
 
 read_db $build_dir/4_1_cts.odb
 set ::clock_tree_built 1
@@ -59,6 +60,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 global_route -start_incremental
+puts "port buffers added: [isolate_ports $port_buffer]"
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
 

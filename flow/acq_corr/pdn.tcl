@@ -1,5 +1,6 @@
 source flow/acq_corr/settings.tcl
 source flow/common/views.tcl
+source flow/common/supply_pins.tcl
 
 read_db $build_dir/2_4_scan.odb
 
@@ -62,5 +63,31 @@ define_pdn_grid -macro -name bank_ram -cells $bank_master -orient {R90 R270 MXR9
 add_pdn_connect -grid bank_ram -layers {Metal4 TopMetal1}
 
 pdngen
+
+# supply pins at the top's crossings
+# the top feeds each TopMetal1 strap only where a TopMetal2 strap of the same net crosses it
+set pin_layer [[ord::get_db_tech] findLayer $supply_pin_layer]
+set die_top [[$block getDieArea] yMax]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set pieces {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $pin_layer || [$box getDY] <= [$box getDX]} {
+        continue
+      }
+      for {set y [dict get $top_strap_offsets $net_name]} {$y + $top_strap_width <= double($die_top) / $dbu} \
+        {set y [expr {$y + $top_strap_pitch}]} {
+        set y1 [expr {round($y * $dbu)}]
+        set y2 [expr {round(($y + $top_strap_width) * $dbu)}]
+        if {$y1 >= [$box yMin] && $y2 <= [$box yMax]} {
+          lappend pieces [list [$box xMin] $y1 [$box xMax] $y2]
+        }
+      }
+    }
+  }
+  replace_supply_pins $net $pin_layer [lsort -unique $pieces]
+  puts "$net_name pins at [llength [lsort -unique $pieces]] crossings"
+}
 
 write_db $build_dir/2_5_pdn.odb

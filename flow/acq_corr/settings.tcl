@@ -46,4 +46,12 @@ set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # power grid
+# the top's TopMetal2 straps cross the partition every 80 um, 10 um wide, with their south edges at these heights
+# above the partition's south edge; the top's grid checks that every pin lies under a strap of its net
 set supply_pin_layer TopMetal1
+set top_strap_pitch 80.0
+set top_strap_width 10.0
+set top_strap_offsets {VDD 79.46 VSS 19.46}
+
+# ports
+set port_buffer sg13g2_buf_2

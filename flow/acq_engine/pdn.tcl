@@ -1,5 +1,6 @@
 source flow/acq_engine/settings.tcl
 source flow/acq_engine/views.tcl
+source flow/common/supply_pins.tcl
 
 read_db $build_dir/2_4_scan.odb
 
@@ -127,6 +128,51 @@ pdngen
 
 odb::dbObstruction_destroy $keep_out
 
+# partition feeds
+# each supply pin of a partition is a piece of its TopMetal1 strap that must lie under a TopMetal2 strap of its net
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} {
+    continue
+  }
+  lassign [$inst getLocation] origin_x origin_y
+  foreach net_name {VDD VSS} {
+    set straps {}
+    foreach wire [[$block findNet $net_name] getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $top_layer} {
+          lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    set pins 0
+    foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "TopMetal1"} {
+          continue
+        }
+        set x1 [expr {$origin_x + [$box xMin]}]
+        set y1 [expr {$origin_y + [$box yMin]}]
+        set x2 [expr {$origin_x + [$box xMax]}]
+        set y2 [expr {$origin_y + [$box yMax]}]
+        set covered 0
+        foreach strap $straps {
+          lassign $strap sx1 sy1 sx2 sy2
+          if {$sx1 <= $x1 && $sy1 <= $y1 && $sx2 >= $x2 && $sy2 >= $y2} {
+            set covered 1
+            break
+          }
+        }
+        if {!$covered} {
+          error [format "%s pin of %s at %.2f %.2f um lies under no TopMetal2 strap of its net" $net_name \
+            [$inst getName] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
+        }
+        incr pins
+      }
+    }
+    puts "[$inst getName]: $pins $net_name pins under the TopMetal2 straps"
+  }
+}
+
 proc add_strap {net x1 y1 x2 y2} {
   upvar top_layer top_layer
   set wire [odb::dbSWire_create $net ROUTED]
@@ -168,10 +214,8 @@ foreach net_name {VDD VSS} {
 }
 
 # digital supply pins at the strap ends
-# pdngen makes each TopMetal2 strap a pin over its whole length, which lets the drop analysis feed the grid everywhere
-# along it. VDD and VSS enter only at the west and east ends of the straps, so the pins are cut back to pieces of 2 um
-# where a strap meets the die's west or east edge; the straps that start at the macro's east face are fed from the
-# east alone.
+# VDD and VSS enter only at the west and east ends of the TopMetal2 straps, so the pins are pieces of 2 um where a
+# strap meets the die's west or east edge; the straps that start at the macro's east face are fed from the east alone
 set pin_length [expr {round(2.0 * $dbu)}]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
@@ -190,19 +234,7 @@ foreach net_name {VDD VSS} {
     }
   }
   set ends [lsort -unique $ends]
-  set bterms [$net getBTerms]
-  if {[llength $bterms] != 1 || ![llength $ends]} {
-    error "$net_name has [llength $bterms] pins and [llength $ends] strap ends at the die's edges"
-  }
-  set bterm [lindex $bterms 0]
-  foreach bpin [$bterm getBPins] {
-    odb::dbBPin_destroy $bpin
-  }
-  foreach end $ends {
-    set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $top_layer {*}$end
-    $bpin setPlacementStatus FIRM
-  }
+  replace_supply_pins $net $top_layer $ends
   set west [llength [lsearch -all -index 0 $ends [$die xMin]]]
   puts "$net_name pins at [expr {[llength $ends] - $west}] east and $west west strap ends"
 }
