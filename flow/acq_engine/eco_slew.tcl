@@ -65,6 +65,42 @@ foreach inst [$block getInsts] {
   }
 }
 
+# partition clock pins
+# each partition clock pin gets a sg13g2_buf_8 beside it, whose sharp edge the partition's abstract assumes; the
+# branch's own leaf had reached the pins with up to 0.43 ns of slew in run 7. The partition branch also reached
+# u_corr3, the farthest from the mux, 0.16 ns after u_corr1, a fifth of the core clock's skew over both levels, so
+# each earlier core clock pin then gets delay buffers until it is within half a buffer's delay of the latest.
+source flow/acq_engine/clock_tree.tcl
+set partitions [lmap index {0 1 2 3} {$block findInst u_corr$index}]
+foreach partition $partitions {
+  foreach pin_name {core_clk_i ring_clk_i} {
+    set pin [$partition findITerm $pin_name]
+    lassign [$pin getAvgXY] found x y
+    delay_chain [list $pin] 1 [list $x $y] partition_clock_pin $partition_clock_buffer
+  }
+}
+set latest [tcl::mathfunc::max {*}[lmap partition $partitions {clock_arrival [$partition getName]/core_clk_i}]]
+set stage_delay ""
+foreach partition $partitions {
+  set pin [$partition findITerm core_clk_i]
+  lassign [$pin getAvgXY] found x y
+  set before [clock_arrival [$partition getName]/core_clk_i]
+  set added 0
+  while {$added < 4} {
+    set lag [expr {$latest - [clock_arrival [$partition getName]/core_clk_i]}]
+    if {$lag < ($stage_delay eq "" ? 0.03 : $stage_delay / 2)} {
+      break
+    }
+    delay_chain [list $pin] 1 [list $x $y] partition_clock_delay $cts_delay_buffer
+    incr added
+    if {$stage_delay eq ""} {
+      set stage_delay [expr {[clock_arrival [$partition getName]/core_clk_i] - $before}]
+    }
+  }
+  puts [format "%s/core_clk_i at %.3f ns, %d delay buffers, now %.3f ns (latest %.3f ns)" [$partition getName] \
+    $before $added [clock_arrival [$partition getName]/core_clk_i] $latest]
+}
+
 # cells that repair added or resized, and their nets
 set changed {}
 set nets {}

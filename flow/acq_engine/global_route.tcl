@@ -22,13 +22,13 @@ set diode_master [[ord::get_db] findMaster $antenna_diode]
 # drives
 set diodes 0
 
-proc add_diode {net iterm} {
+proc add_diode {net iterm {prefix partition_diode}} {
   upvar block block diode_master diode_master diodes diodes
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
     lassign [[$iterm getInst] getLocation] x y
   }
-  set diode [odb::dbInst_create $block $diode_master partition_diode_$diodes]
+  set diode [odb::dbInst_create $block $diode_master ${prefix}_$diodes]
   [$diode findITerm A] connect $net
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
@@ -56,6 +56,24 @@ foreach inst [$block getInsts] {
   }
 }
 puts "$diodes diodes beside the partitions' pins and the gates that they drive"
+
+# diodes at the SRAM inputs
+# the SRAMs' LEFs give their inputs no gate area either, and the strict antenna deck found a net into u_fft_bank1 at a
+# ratio of 225 (runs/acq_engine_signoff.rst), so each SRAM signal input other than a clock gets a diode as well
+set partition_diodes $diodes
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_macros} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && [$net getSigType] eq "SIGNAL"
+        && ![string match *_CLK [[$iterm getMTerm] getName]]} {
+      add_diode $net $iterm sram_diode
+    }
+  }
+}
+puts "[expr {$diodes - $partition_diodes}] diodes beside the SRAMs' inputs"
 
 # the diodes sit over their pins, so legalization moves them to the nearest free sites
 global_connect

@@ -43,6 +43,7 @@ set cts_buffer_distance 100
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_8
 set cts_delay_buffer sg13g2_buf_4
+set partition_clock_buffer sg13g2_buf_8
 set ring_delay_cell sg13g2_dlygate4sd3_1
 set tap_distance 200
 set cts_tap_buffer sg13g2_buf_16
