@@ -18,6 +18,9 @@ close $lef
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
+if {[info exists extract_cap_scale]} {
+  adjust_rc -cc_factor $extract_cap_scale -gndc_factor $extract_cap_scale
+}
 set spef $build_dir/extract_[pid].spef
 write_spef $spef
 read_spef $spef
