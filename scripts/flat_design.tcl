@@ -1,6 +1,22 @@
 set top_out $::env(FLAT_TOP)
 set corr_out $::env(FLAT_CORR)
 set partitions {u_corr0 u_corr1 u_corr2 u_corr3}
+
+# partition pins by interface
+set interfaces {
+  broadcast {bcast_valid_i bcast_round_i bcast_index_i[*] bcast_data_i[*] bcast_ready_o}
+  record {rec_valid_o rec_data_o[*] rec_ready_i}
+  ring {ring_data_i[*] ring_frame_i ring_data_o[*] ring_frame_o}
+  scan {scan_in_i[*] scan_out_o[*]}
+  reset {core_rst_ni ring_rst_ni}
+}
+set view netlist
+if {[info exists ::env(FLAT_VIEW)]} {
+  set view $::env(FLAT_VIEW)
+}
+if {$view ni {netlist liberty}} {
+  error "no partition view $view"
+}
 if {$mode ni {func shift}} {
   error "no flat constraints for mode $mode"
 }
@@ -23,13 +39,25 @@ set top_spef $top_out/parasitics/$corner.spef
 set corr_spef $corr_out/parasitics/$corner.spef
 set sdc flow/constraints/acq_engine.sdc
 
+# partition view
+# the liberty view reads the partition's abstract in place of its netlist and parasitics, as the top's sign-off does
+if {$view eq "liberty"} {
+  set abstract_dir build/acq_corr/abstract
+  if {[info exists ::env(FLAT_ABSTRACT)]} {
+    set abstract_dir $::env(FLAT_ABSTRACT)
+  }
+  set corr_lib $abstract_dir/acq_corr_$role.lib
+  set corr_views [list $corr_lib]
+} else {
+  set corr_views [list $corr_netlist $corr_spef]
+}
+
 # port delays as the top's sign-off run resolved them, so that each port budget keeps the reference register that
 # the top's own registers gave it, where the SDC read flat would average the partitions' registers in as well
 set port_delays $top_out/timing/$mode/$corner/effective.sdc
 
 set missing 0
-foreach file [list $cell_lib {*}$sram_libs $front_end_lib $top_netlist $corr_netlist $top_spef $corr_spef $sdc \
-  $port_delays] {
+foreach file [list $cell_lib {*}$sram_libs $front_end_lib $top_netlist $top_spef {*}$corr_views $sdc $port_delays] {
   if {![file readable $file]} {
     puts "FAIL missing $file"
     incr missing
@@ -39,7 +67,7 @@ if {$missing} {
   exit 1
 }
 puts "top $top_netlist, $top_spef"
-puts "partition $corr_netlist, $corr_spef"
+puts "partition [join $corr_views {, }]"
 
 # libraries
 read_liberty $cell_lib
@@ -47,14 +75,23 @@ foreach lib $sram_libs {
   read_liberty $lib
 }
 read_liberty $front_end_lib
+if {$view eq "liberty"} {
+  read_liberty $corr_lib
+}
 
 # netlists
 # the partition is read first, so that the top's four instances of it link to its netlist
-read_verilog $corr_netlist
+if {$view eq "netlist"} {
+  read_verilog $corr_netlist
+}
 read_verilog $top_netlist
 link_design acq_engine
 foreach partition $partitions {
-  if {![llength [get_cells -quiet $partition/*]]} {
+  if {$view eq "liberty"} {
+    if {[get_lib_cells -quiet -of_objects [get_cells $partition]] eq ""} {
+      error "$partition did not link to the partition's Liberty"
+    }
+  } elseif {![llength [get_cells -quiet $partition/*]]} {
     error "$partition has no cells, its netlist did not link"
   }
 }
@@ -62,8 +99,10 @@ foreach partition $partitions {
 # parasitics
 proc read_parasitics {} {
   read_spef $::top_spef
-  foreach partition $::partitions {
-    read_spef -path $partition $::corr_spef
+  if {$::view eq "netlist"} {
+    foreach partition $::partitions {
+      read_spef -path $partition $::corr_spef
+    }
   }
 }
 read_parasitics
@@ -110,7 +149,8 @@ proc tree_registers {pin} {
   return $registers
 }
 
-if {$mode eq "shift"} {
+# the partition's Liberty holds no path between its trees, so the liberty view needs no bounds
+if {$mode eq "shift" && $view eq "netlist"} {
   foreach partition $partitions {
     set core_registers [tree_registers $partition/core_clk_i]
     set ring_registers [tree_registers $partition/ring_clk_i]

@@ -54,13 +54,6 @@ foreach {side check} {max setup min hold} {
 
 # paths across the partition boundary
 # the clock pins, the strap part_id_i and the test controls, which are constant in both modes, carry no data path
-set interfaces {
-  broadcast {bcast_valid_i bcast_round_i bcast_index_i[*] bcast_data_i[*] bcast_ready_o}
-  record {rec_valid_o rec_data_o[*] rec_ready_i}
-  ring {ring_data_i[*] ring_frame_i ring_data_o[*] ring_frame_o}
-  scan {scan_in_i[*] scan_out_o[*]}
-  reset {core_rst_ni ring_rst_ni}
-}
 set quiet {core_clk_i ring_clk_i part_id_i[*] scan_mode_i scan_en_i}
 set covered {}
 foreach name [concat {*}[dict values $interfaces] $quiet] {
