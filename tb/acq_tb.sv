@@ -1067,6 +1067,77 @@ module acq_tb;
     expect_dwells(0, 1, "extremes, with a reference window across the week end and its last round held back");
   endtask
 
+  // the ring master sends zeros between packets, and every node must pass them on unchanged, also right
+  // after a short read burst addressed to it
+  bit judge_gaps = 1'b0;
+
+  always @(posedge ring_clk)
+    if (judge_gaps && ring_rst_n && !ring_frame_out && ring_data_out !== 8'h00)
+      fail($sformatf("ring_data_o is 0x%02h between packets", ring_data_out));
+
+  task automatic test_ring_gaps();
+    logic [7:0] burst [];
+
+    reset_design();
+    judge_gaps = 1'b1;
+    for (int target = 0; target <= TargetTop; target++)
+      for (int length = 2; length <= 5; length++) begin
+        burst = new[length];
+        burst[0] = {1'b0, 3'(target), 4'h0};
+        for (int k = 1; k < length; k++)
+          burst[k] = AddrId;
+        send_burst(burst);
+      end
+    ring.idle(16);
+    expect_register(TargetTop, AddrId, '1, TopId);
+    for (int p = 0; p < 4; p++)
+      expect_register(p, AddrId, '1, PartId + 32'(p));
+    $display("read bursts of 2 to 5 bytes to every node: zeros passed between packets");
+  endtask
+
+  // a node samples STATUS for a read as byte 2 moves from its input to its output register, one ring edge
+  // after ring_data_i took the byte in the top's node and two more for each node before it. A core reset
+  // that falls 5 ns before that edge must show the crossing idle.
+  task automatic status_after_write(input int node, input bit reset_core, output logic [31:0] status);
+    logic [7:0] register = node == TargetTop ? AddrSeed : AddrOffset0;
+    logic [7:0] status_address = node == TargetTop ? AddrTopStatus : AddrPartStatus;
+    longint unsigned ticket;
+    longint unsigned sample_edge;
+
+    void'(ring.post(OpWriteNow, node, register, 32'h0000_0155, '1));
+    ticket = ring.post(OpRead, node, status_address, 32'h0, '1);
+    if (reset_core) begin
+      // the ring master tags byte k of request n as 16 n + k
+      do
+        @(negedge ring_clk);
+      while (ring.edge_of(ticket * 16 + 2) == 0);
+      sample_edge = ring.edge_of(ticket * 16 + 2) + 1 + 2 * (node == TargetTop ? 0 : node + 1);
+      while (ring.cycle < sample_edge)
+        @(negedge ring_clk);
+      #(ring_period / 2.0 - 5.0);
+      core_rst_n = 1'b0;
+      #(120);
+      core_rst_n = 1'b1;
+    end
+    wait (ring.served >= ticket);
+    status = ring.read_value;
+    ring.idle(CoreWriteSettle);
+  endtask
+
+  task automatic test_reset_busy();
+    logic [31:0] status;
+
+    reset_design();
+    enable_pll(PllConfig);
+    for (int node = 0; node <= TargetTop; node++) begin
+      status_after_write(node, 1'b0, status);
+      expect_equal($sformatf("BUSY of %s right after a core write", target_name(node)), status[1], 1'b1);
+      status_after_write(node, 1'b1, status);
+      expect_equal($sformatf("BUSY of %s sampled after a core reset fell", target_name(node)), status[1], 1'b0);
+    end
+    $display("core reset 5 ns before each node sampled STATUS behind a core write: BUSY clear in every node");
+  endtask
+
   // watchdog
   initial begin
     #(4ms);
@@ -1082,7 +1153,8 @@ module acq_tb;
     check_count = 0;
     new_search();
     $display("test %s", test_name);
-    if (!(test_name inside {"workload", "ring", "reset_core", "reset_ring", "reset_sample", "stall"})) begin
+    if (!(test_name inside {"workload", "ring", "reset_core", "reset_ring", "reset_sample", "stall", "ring_gaps",
+                            "reset_busy"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1143,6 +1215,22 @@ module acq_tb;
     #(1);
     if (test_name == "stall") begin
       test_stall();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(1);
+    if (test_name == "ring_gaps") begin
+      test_ring_gaps();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(1);
+    if (test_name == "reset_busy") begin
+      test_reset_busy();
       finish_run();
     end
   end
