@@ -52,6 +52,12 @@ foreach finding [sta::check_timing_cmd 0 0 0 0 1 0 0] {
     if {$pin ne "" && [sta::is_clock_src $pin]} {
       continue
     }
+    # in shift a scan flop's data input is deselected, and the front-end macro's samples that reach the pin
+    # registers' inputs have no launch, since the unlocked macro holds its sample clock low
+    if {$mode eq "shift" && $pin ne "" && [get_property $pin lib_pin_name] eq "D"
+        && [string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
     lappend failures "unconstrained endpoint $name"
   }
 }

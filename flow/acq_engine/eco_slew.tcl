@@ -82,23 +82,51 @@ foreach partition $partitions {
 set latest [tcl::mathfunc::max {*}[lmap partition $partitions {clock_arrival [$partition getName]/core_clk_i}]]
 set stage_delay ""
 foreach partition $partitions {
-  set pin [$partition findITerm core_clk_i]
-  lassign [$pin getAvgXY] found x y
-  set before [clock_arrival [$partition getName]/core_clk_i]
+  set pin_name [$partition getName]/core_clk_i
+  set pin_buffer ""
+  foreach iterm [[[$partition findITerm core_clk_i] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin_buffer [$iterm getInst]
+    }
+  }
+  set buffer_input [$pin_buffer findITerm A]
+  lassign [$pin_buffer getLocation] x y
+  set before [clock_arrival $pin_name]
   set added 0
   while {$added < 4} {
-    set lag [expr {$latest - [clock_arrival [$partition getName]/core_clk_i]}]
+    set lag [expr {$latest - [clock_arrival $pin_name]}]
     if {$lag < ($stage_delay eq "" ? 0.03 : $stage_delay / 2)} {
       break
     }
-    delay_chain [list $pin] 1 [list $x $y] partition_clock_delay $cts_delay_buffer
-    incr added
+
+    # ahead of the pin's own buffer, so that the pin keeps its edge; insert_buffer appends a number to the name
+    set name partition_clock_delay_$added
+    set source [$buffer_input getNet]
+    insert_buffer -buffer_cell $cts_delay_buffer -load_pins [get_pins [$pin_buffer getName]/A] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_x
+    set now [clock_arrival $pin_name]
     if {$stage_delay eq ""} {
-      set stage_delay [expr {[clock_arrival [$partition getName]/core_clk_i] - $before}]
+      set stage_delay [expr {$now - ($latest - $lag)}]
     }
+
+    # a buffer that leaves the pin further from the latest than before comes out again
+    if {abs($latest - $now) >= $lag} {
+      set delayed [$buffer_input getNet]
+      foreach iterm [$delayed getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set delay [$iterm getInst]
+        }
+      }
+      $buffer_input disconnect
+      $buffer_input connect $source
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delayed
+      break
+    }
+    incr added
   }
-  puts [format "%s/core_clk_i at %.3f ns, %d delay buffers, now %.3f ns (latest %.3f ns)" [$partition getName] \
-    $before $added [clock_arrival [$partition getName]/core_clk_i] $latest]
+  puts [format "%s at %.3f ns, %d delay buffers, now %.3f ns (latest %.3f ns, a buffer %.3f ns)" $pin_name $before \
+    $added [clock_arrival $pin_name] $latest [expr {$stage_delay eq "" ? 0.0 : $stage_delay}]]
 }
 
 # cells that repair added or resized, and their nets

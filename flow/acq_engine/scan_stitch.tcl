@@ -89,7 +89,76 @@ foreach inst $flops {
   lassign [center $inst] x y
   lappend units [list $x $y $tree $members]
 }
-set flop_count [llength $flops]
+
+# chain ends beside the partitions
+# a chain through a partition ends on a top core flop beside the partition's scan output, which then drives the
+# port on the west edge. Without it the partition's last flop drove the 3.3 mm to the port from u_corr3, the top's
+# worst path in func (-0.084 ns at sign-off), with the partition's clock insertion and clock-to-output on top.
+set chain_ends {}
+set chain_end_of {}
+foreach port [$block getBTerms] {
+  if {![string match scan_out_o* [$port getName]]} {
+    continue
+  }
+
+  # back from the port through buffers to a partition's scan output; the other ports are still tied
+  set port_net [$port getNet]
+  set net $port_net
+  set last ""
+  for {set depth 0} {$depth < 8 && $last eq ""} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getInst] getMaster]
+    if {[$master getName] eq $partition_master} {
+      set last $driver
+    } elseif {[string match sg13g2_buf_* [$master getName]]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  if {$last eq ""} {
+    continue
+  }
+  set partition [[$last getInst] getName]
+  lassign [$last getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach unit $units {
+    lassign $unit x y tree members
+    if {$tree ne "core" || [llength $members] != 1 || [lsearch -exact $chain_ends $unit] >= 0} {
+      continue
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $unit
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no core flop for the chain end of $partition"
+  }
+  lappend chain_ends $best
+  dict set chain_end_of [$port getName] [list $port_net [lindex $best 3 0]]
+  puts [format "%s ends on %s, %.1f um from %s/%s" [$port getName] [[lindex $best 3 0] getName] \
+    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}] $partition [[$last getMTerm] getName]]
+}
+set kept {}
+foreach unit $units {
+  if {[lsearch -exact $chain_ends $unit] < 0} {
+    lappend kept $unit
+  }
+}
+set units $kept
+
+set flop_count [expr {[llength $flops] - [llength $chain_ends]}]
 puts "scan: $flop_count flops in [llength $units] units, clock trees [dict keys $roots]"
 
 # chain membership
@@ -221,5 +290,14 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   incr latch_count $latches_in_chain
 }
 close $report
+
+dict for {port_name end} $chain_end_of {
+  lassign $end port_net flop
+  set port [$block findBTerm $port_name]
+  [$flop findITerm SCD] connect $port_net
+  [$flop findITerm SCE] connect $scan_enable
+  $port disconnect
+  $port connect [pin_net $flop Q]
+}
 
 puts "scan: $scan_chain_count chains, $latch_count lockup latches, order in $scan_chain_file"

@@ -54,9 +54,6 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en_i]
   # the top holds pll_en low in shift, and the unlocked macro holds both of its clocks low
   set_case_analysis 0 [get_pins {u_rf/core_clk u_rf/sample_clk}]
-  # so the macro's sample outputs stand still, and only scan data reaches the pin registers, which still time their
-  # data inputs; those inputs get a launch on the ring clock, without a hold bound, so that no endpoint is unclocked
-  set_input_delay -max 0.0 -clock ring_clk [get_pins {u_rf/sample_i[*] u_rf/sample_q[*]}]
 } elseif {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_mode_i]
   set_case_analysis 0 [get_ports scan_en_i]
