@@ -85,10 +85,14 @@ def table(arguments):
             difference = None
             if on_liberty and on_flat:
                 difference = on_flat[0] - on_liberty[0]
-                if abs(difference) > arguments.limit:
-                    failures.append(f"FAIL {label} {interface}: flat {on_flat[0]:+.3f} ns, Liberty "
-                                    f"{on_liberty[0]:+.3f} ns, {difference:+.3f} ns apart, over {arguments.limit:.3f} ns "
-                                    f"(flat {on_flat[1]} to {on_flat[2]})")
+                # the top signs off on the Liberty, so only a view that reads a path faster than flat fails
+                message = (f"{label} {interface}: flat {on_flat[0]:+.3f} ns, Liberty {on_liberty[0]:+.3f} ns, "
+                           f"{difference:+.3f} ns apart, over {arguments.limit:.3f} ns "
+                           f"(flat {on_flat[1]} to {on_flat[2]})")
+                if difference < -arguments.limit:
+                    failures.append(f"FAIL {message}")
+                elif difference > arguments.limit:
+                    print(f"note: the Liberty is pessimistic, {message}")
             elif on_liberty or on_flat:
                 failures.append(f"FAIL {label} {interface}: a path in one view only")
             rows.append((f"{mode}, {check} ({role})", interface, on_liberty, on_flat, difference))

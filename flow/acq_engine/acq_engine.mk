@@ -106,7 +106,7 @@ ci-top: $(TOP)/3_1_global_place.odb
 ci-top-negative: $(TOP)/3_1_global_place.odb
 	sed '/^set_input_delay 0.0 -clock ring_clk $$reset_ports$$/d' $(top_sdc) > $(TOP)/negative_unclocked_resets.sdc
 	! cmp -s $(top_sdc) $(TOP)/negative_unclocked_resets.sdc
-	CHECK_DB=$< CHECK_MODE=func CHECK_SDC=$(TOP)/negative_unclocked_resets.sdc $(OPENROAD) scripts/check_top_flow.tcl \
+	! CHECK_DB=$< CHECK_MODE=func CHECK_SDC=$(TOP)/negative_unclocked_resets.sdc $(OPENROAD) scripts/check_top_flow.tcl \
 	  2>&1 | tee $(TOP)/logs/ci_negative.log
 	grep -q "^FAIL unconstrained endpoint u_corr.*_rst_ni" $(TOP)/logs/ci_negative.log
 
