@@ -364,15 +364,30 @@ The top's die is 2.9 um narrower than the 3,570.2 um computed above, since the
 floorplan rounds the core to the rows' site grid. The top's die aspect ratio is
 2.0:1.
 
-As built, the core clock differs from the tree described under Clock trees in
-two ways. The tree builder makes the register tree from the test clock mux
-beside the macro pin, and a second tree from a root buffer at the same mux
-feeds the four partition pins; there is no single trunk to the middle of the
-strip. The root levels of both trees (the mux output and the first three
-levels of the register tree, and the partition tree's root nets) carry the tree
-builder's non-default rule of double spacing, 0.42 um at the default width of
-0.20 um on Metal2 to Metal5, not a double width. Insertion delay and skew over
-both levels meet their limits without the trunk (``runs/acq_engine_signoff.rst``).
+As built, the core clock differs from the tree described under Clock trees.
+The tree builder makes the register tree from the test clock mux beside the
+macro pin, and a second tree from a root buffer at the same mux feeds the four
+partition pins; there is no single trunk to the middle of the strip. The root
+levels of both trees (the mux output and the first three levels of the
+register tree, and the partition tree's root nets) carry the tree builder's
+non-default rule of double spacing, 0.42 um at the default width of 0.20 um on
+Metal2 to Metal5, not a double width. The structure was kept because insertion
+delay and skew over both levels meet their limits without the trunk, and a
+trunk of the project's own would have put the balancing of the top's leaf
+trees against the partitions back into hand-placed buffers.
+
+Two steps on the routed top make up for the missing symmetry. Each partition
+clock pin (``core_clk_i`` and ``ring_clk_i``) is driven by a ``sg13g2_buf_8``
+beside it, so that every partition sees the sharp edge that its abstract
+assumes. The partition tree reached ``u_corr3``, the farthest from the mux,
+0.16 ns after ``u_corr1`` in the seventh top, about a fifth of the core clock's
+skew over both levels. The last ECO stage reads the four core clock pins'
+arrivals on the final wires and puts delay buffers ahead of each earlier pin
+until it lies within half a buffer's delay of the latest. In the ninth top
+the pins came within 11 ps of each other behind their own buffers, so none
+was needed, and the skew over both levels fell from 0.772 to 0.708 ns. The spread left
+inside a partition, its registers over 0.49 ns and its SRAMs 0.12 ns ahead of
+them, is the larger part of the skew and is set by the partition's own tree.
 
 Power
 -----
@@ -384,6 +399,12 @@ via stacks. The top routes signals up to TopMetal1 and carries power on
 TopMetal2, which reaches each partition's TopMetal1 pins and crosses the top's
 SRAM pins through Metal5 straps. VDD and VSS enter at the west and east ends of
 the TopMetal2 straps, which are the sources of the drop analysis.
+
+A partition's supply pins are the pieces of its TopMetal1 straps under the
+top's TopMetal2 straps, 2.2 x 10 um every 80 um, so that the partition's own
+drop run is fed where the top feeds it. The partition's settings give the
+crossings' heights above its south edge, and the top's grid stage stops if a
+pin of any partition lies under no TopMetal2 strap of its net.
 
 The macro's VDD and VSS pins join digital TopMetal2 straps along its north and
 east edges. Its VDDA and VSSA pins are fed by their own TopMetal2 straps from
@@ -418,6 +439,28 @@ since both sides are registered. At the top the ring and scan ports have 18 ns
 and the tracking link 4.0 ns, counted from the mean clock arrival at the port
 registers. Flat timing across both levels with extracted parasitics is a
 script of the project's own, in both modes at the slow and fast corners.
+
+The 18 ns of the scan ports hold in ``shift``, where the tester drives and
+reads the chains on the ring clock. In ``func`` the scan outputs carry
+functional registers and the scan inputs reach only scan data pins that
+``scan_en_i`` deselects, so no tester reads them, but the scan flops still time
+their scan inputs. The scan ports then take the tracking link's 4.0 ns, the
+project's own figure, because 18 ns does not fit in the core period. A bound is
+kept so that every port has one in every mode.
+
+Each chain through a partition ends on a top core flop beside the partition's
+scan output, 90 to 182 um from its pin, which then drives the port on the west
+edge. The partition's last flop is clocked after the partition's insertion
+delay, about 0.3 ns after the top's flops, and in the seventh and eighth tops
+it drove the 3.3 mm from ``u_corr3`` to the port itself, which left that path
+84 ps short of the 4.0 ns in ``func`` at the slow corner.
+
+Every partition port has a buffer of its own beside the pin. An output's
+buffer is the only load of the register or gate that drives it, apart from one
+buffer that takes the internal loads, and an input's first buffer is the only
+load of its pin. The abstract's arcs then describe the port alone, and the top
+sees the same clock-to-output as the flat netlist. ``make corr-ports`` checks
+this on the routed partition.
 
 Background
 ----------

@@ -174,6 +174,46 @@ them. Area is the die.
      - 0 router violations, DRC and LVS pass
      - 3567.4 x 1787.9
      - ``acq_engine_signoff.rst``
+   * - ``acq_corr`` and ``acq_engine``, ``make signoff`` from an empty build folder
+     - ``0728e08``
+     - both levels to GDS and every check: SIGNOFF PASS at both levels, flat timing fails
+     - +0.773 and +0.032 (sign-off, extracted)
+     - 0
+     - +0.064 and +0.071
+     - 0
+     - 0 router violations, DRC and LVS pass at both levels
+     - as run 7
+     - ``closure.rst``
+   * - ``acq_corr`` third layout, port buffers, supply pins at the crossings
+     - ``db710a8``
+     - GDS, ``signoff run`` with every check: SIGNOFF PASS (after a record of the excepted endpoints)
+     - +0.746 (sign-off, extracted)
+     - 0
+     - +0.055 (func, fast)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 861.6 x 1239.8
+     - ``closure.rst``
+   * - ``acq_engine`` run 8, SRAM diodes, clock pin buffers, new views
+     - ``0af907f``, ``5_5`` again at ``7141b02``
+     - GDS, ``signoff run --record``: fails slack, sdc, levels
+     - -0.084 (func, slow, ``scan_out_o[7]``)
+     - -0.165
+     - +0.074 (func, fast)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 3567.4 x 1787.9
+     - ``closure.rst``
+   * - ``acq_engine`` run 9, chains through the partitions end on a top flop
+     - ``37cc615``
+     - GDS, ``signoff run --record`` with every check: SIGNOFF PASS
+     - +0.068 (sign-off, extracted)
+     - 0
+     - +0.080 (func, fast)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 3567.4 x 1787.9
+     - ``closure.rst``
 
 The worst setup path of the partition at 14 bits is a read of a 2P bank into
 its output register (6.9 ns of clock-to-output), and of the top a register-to-register
@@ -181,6 +221,6 @@ path of the core clock. Both meet the target for this stage, a worst slack no
 worse than -0.41 ns.
 
 The placed layouts are ``acq_engine_placed.png`` and ``acq_corr_placed.png``,
-and the routed layouts ``acq_corr_routed.png`` (partition's second layout) and
-``acq_engine_routed.png`` (top run 7), made by ``make
+and the routed layouts ``acq_corr_routed.png`` (partition's third layout) and
+``acq_engine_routed.png`` (top run 9), made by ``make
 top-image`` and ``make corr-image``.
