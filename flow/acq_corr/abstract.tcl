@@ -23,7 +23,8 @@ if {$stage eq "6_final"} {
 # 0.17 ns faster than the flat netlist.
 proc set_driving_cell {args} {}
 proc set_load {args} {}
-set ::env(SDC_MODE) func
+# one view serves both of the top's modes, so it is written with both test controls free
+set ::env(SDC_MODE) view
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set clock_slew [dict get {slow 0.09 typ 0.06 fast 0.04} $corner]

@@ -6,7 +6,7 @@ if {[info exists ::env(SDC_MODE)]} {
 } else {
   set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func shift flow}} {
+if {$mode ni {func shift flow view}} {
   error "no constraints for mode $mode"
 }
 
@@ -39,9 +39,11 @@ if {$mode eq "shift"} {
 } elseif {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_mode_i]
   set_case_analysis 0 [get_ports scan_en_i]
-} else {
+} elseif {$mode eq "flow"} {
   set_case_analysis 0 [get_ports scan_mode_i]
 }
+# the timing views are written in mode view, with both test controls free, since the top reads one view a corner in
+# both of its modes: the view then holds the arcs of both, among them the reset bypass that scan_mode_i selects
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
@@ -90,9 +92,12 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports {part_id_i[*]}]
 # both resets assert asynchronously and are released through synchronizers, so only their spread is bounded
 set reset_ports [get_ports {core_rst_ni ring_rst_ni}]
 # the resets count from the ring clock, as at the top, so that check_timing finds them clocked. The bound below
-# replaces every check that this delay starts, and the arrivals stay as they were.
+# replaces every check that this delay starts, and the arrivals stay as they were. It bounds the release against the
+# clock edge at each register, the register's clock latency included, since that edge decides the cycle in which
+# the register sees the release; the timing views can only state a reset pin's check against the partition's
+# clock pins, the partition's own latency inside, and a bound that ignored the latency would read differently there.
 set_input_delay 0.0 -clock ring_clk $reset_ports
-set_max_delay 8.0 -ignore_clock_latency -from $reset_ports
+set_max_delay 8.0 -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # ring and core crossings

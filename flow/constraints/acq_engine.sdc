@@ -132,12 +132,15 @@ set reset_ports [get_ports {core_rst_ni sample_rst_ni ring_rst_ni}]
 # the partitions' views check their reset pins against both partition clocks, and check_timing counts such a check
 # as unconstrained while every arrival at it is unclocked, so the resets count from the ring clock. The bound below
 # replaces every check that this delay starts, and the delay has no reference pin, so the arrivals stay as they were.
+# The bound counts the clock latency at each register, as the partition's does (see its constraints), since the edge
+# at the register decides the cycle in which it sees the release, and the partitions' views state their reset pins
+# against their clock pins with their own latency inside.
 set_input_delay 0.0 -clock ring_clk $reset_ports
-set_max_delay 8.0 -ignore_clock_latency -from $reset_ports
+set_max_delay 8.0 -from $reset_ports
 set_false_path -hold -from $reset_ports
 # the lock detector runs on the reference clock, and its only paths end at the lock synchronizer and at the reset
-# synchronizers' asynchronous inputs
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ref_clk]
+# synchronizers' asynchronous inputs, so it is bounded as the resets are
+set_max_delay 8.0 -from [get_clocks ref_clk]
 set_false_path -hold -from [get_clocks ref_clk]
 
 # clock crossings
