@@ -131,7 +131,7 @@ $(CORR)/acq_corr_routed.png: $(CORR)/6_final.odb flow/acq_corr/image.tcl
 # abstract for the top
 # the landing checks take it from the placed partition, so that the top's placement need not wait for routing
 CORR_ABSTRACT_STAGE ?= 6_final
-$(CORR)/stamps/abstract: $(CORR)/$(CORR_ABSTRACT_STAGE).odb flow/acq_corr/abstract.tcl flow/acq_corr/extract.tcl $(corr_common) \
+$(CORR)/stamps/abstract: $(CORR)/$(CORR_ABSTRACT_STAGE).odb flow/acq_corr/abstract.tcl flow/acq_corr/fold_ocv.py flow/acq_corr/extract.tcl $(corr_common) \
   $(corr_sdc) FORCE
 	$(stamp)
 
