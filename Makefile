@@ -160,4 +160,4 @@ corr-check-floorplan-negative: $(CORR)/3_3_detail_place.odb
 	  | tee $(CORR)/logs/check_floorplan_negative.log
 	grep -q "^FAIL  orientation .* faces west, wanted on the west edge facing east" $(CORR)/logs/check_floorplan_negative.log
 include flow/acq_engine/acq_engine.mk
-include scripts/scan.mk scripts/flat.mk scripts/boundary.mk scripts/targets.mk scripts/antenna.mk scripts/tests.mk
+include scripts/scan.mk scripts/flat.mk scripts/boundary.mk scripts/targets.mk scripts/antenna.mk scripts/tests.mk scripts/handoff.mk

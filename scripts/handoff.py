@@ -1,0 +1,521 @@
+import argparse
+import hashlib
+import os
+import re
+import subprocess
+import sys
+import tomllib
+
+LEVELS = ("acq_corr", "acq_engine")
+MODES = ("func", "shift")
+CORNERS = ("slow", "typ", "fast")
+EXTRACTION = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
+SRAMS = ("RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist")
+
+
+def signoff_file(config, key):
+    with open(config, "rb") as source:
+        return tomllib.load(source)["files"][key]
+
+
+# wrapper netlist
+def wrapper(arguments):
+    with open(arguments.netlist) as source:
+        text = source.read()
+    header = re.search(r"^module (\w+) \((.*?)\);(.*?)^ wire ", text, re.S | re.M)
+    if not header:
+        print(f"FAIL cannot read the module header of {arguments.netlist}")
+        return 1
+    level = header.group(1)
+    declarations = re.findall(r"^ (input|output|inout) (\[\d+:\d+\] )?(\S+);", header.group(3), re.M)
+    if not declarations:
+        print(f"FAIL no ports in {arguments.netlist}")
+        return 1
+    names = [name for _, _, name in declarations]
+    lines = [f"module {level}_wrapper ({', '.join(names)});"]
+    lines += [f" {direction} {width or ''}{name};" for direction, width, name in declarations]
+    connections = ",\n    ".join(f".{name}({name})" for name in names)
+    lines += [f" {level} u_{level} ({connections});", "endmodule", ""]
+    with open(arguments.target, "w") as target:
+        target.write("\n".join(lines))
+    print(f"{arguments.target}: {level} with {len(names)} ports")
+    return 0
+
+
+# port timing of the netlist against the views
+def read_ports(path):
+    clocks = {}
+    ports = {}
+    unchecked = None
+    ended = False
+    with open(path) as source:
+        for line in source:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "clock":
+                clocks[fields[1]] = fields[2]
+            elif fields[0] == "port":
+                ports[fields[1]] = fields[2:]
+            elif fields[0] == "unchecked":
+                unchecked = f"{fields[1]} ({fields[2]})" if fields[1] != "0" else "none"
+            elif fields[0] == "end":
+                ended = True
+    if not ended:
+        raise ValueError("no end line")
+    return clocks, ports, unchecked
+
+
+def compare(netlist, view, clock_kind, bound, limit):
+    # a row that no port model can carry is set aside with its reason, before the view's figure is looked at
+    if netlist == "none":
+        return ("unconstrained" if view == "none" else "view only"), ""
+    if clock_kind == "inside":
+        return "not representable", "its clock starts inside the level"
+    if bound.startswith("inside "):
+        return "not representable", f"bounded by {bound[7:]}"
+    if bound.startswith("latency "):
+        return "not representable", f"bounded by {bound[8:]}, while a Liberty check holds the level's clock latency"
+    if view == "none":
+        return "FAIL", "no arc on the view"
+    if float(view) - float(netlist) > limit:
+        return "FAIL", "view faster"
+    return "ok", ""
+
+
+def ports(arguments):
+    failures = 0
+    rows = []
+    totals = {}
+    for level in LEVELS:
+        for mode in MODES:
+            for corner in CORNERS:
+                session = f"{level} {mode} {corner}"
+                if arguments.sessions and f"{level}_{mode}_{corner}" not in arguments.sessions:
+                    continue
+                tables = {}
+                for view in ("netlist", "liberty"):
+                    path = os.path.join(arguments.folder, level, f"{view}_{mode}_{corner}.tsv")
+                    try:
+                        tables[view] = read_ports(path)
+                    except (OSError, ValueError) as error:
+                        print(f"FAIL {session}: cannot read the {view} table {path}: {error}")
+                        failures += 1
+                if len(tables) < 2:
+                    continue
+                clocks, netlist, unchecked = tables["netlist"]
+                liberty = tables["liberty"][1]
+                if unchecked is None:
+                    print(f"FAIL {session}: the netlist table has no count of the endpoints without a timing check")
+                    failures += 1
+                counts = dict.fromkeys(("ok", "FAIL", "not representable", "unconstrained", "view only"), 0)
+                worst = None
+                for port, fields in sorted(netlist.items()):
+                    if fields[1] == "clock":
+                        continue
+                    if port not in liberty:
+                        print(f"FAIL {session} {port}: not timed on the view")
+                        failures += 1
+                        continue
+                    for offset, check in ((1, "setup"), (6, "hold")):
+                        slack, clock, start, end, bound = fields[offset:offset + 5]
+                        view_slack = liberty[port][offset]
+                        status, reason = compare(slack, view_slack, clocks.get(clock), bound, arguments.limit)
+                        difference = ""
+                        if "none" not in (slack, view_slack):
+                            difference = f"{float(view_slack) - float(slack):+.3f}"
+                        counts[status] += 1
+                        if status in ("ok", "FAIL") and difference:
+                            worst = max(worst or difference, difference, key=float)
+                        if status == "FAIL":
+                            print(f"FAIL {session} {port} {check}: netlist {slack}, view {view_slack} ({reason}), "
+                                  f"{start} to {end}")
+                            failures += 1
+                        elif status == "not representable":
+                            print(f"not representable {session} {port} {check}: netlist {slack}, view {view_slack}, "
+                                  f"{reason}")
+                        rows.append([level, mode, corner, port, fields[0], check, slack, view_slack, difference,
+                                     status, reason or "-", clock, start, end, bound])
+                compared = counts["ok"] + counts["FAIL"]
+                print(f"ports {session}: {compared} compared, {counts['ok']} passed, {counts['FAIL']} failed, "
+                      f"{counts['not representable']} not representable, "
+                      f"{counts['unconstrained'] + counts['view only']} untimed on the netlist, "
+                      f"worst view minus netlist {worst or '-'} ns, endpoints without a timing check left out "
+                      f"{unchecked}")
+                for key, value in counts.items():
+                    totals[key] = totals.get(key, 0) + value
+    with open(arguments.table, "w") as table:
+        table.write(f"# netlist: the level's final netlist and sign-off SPEF; view: its LEF and Liberty in a wrapper; "
+                    f"both on the level's constraints; a view may be faster by {arguments.limit:.3f} ns at most; a row "
+                    f"whose clock starts inside the level, or whose worst path an exception on inner objects or one "
+                    f"that ignores the clock latency bounds, is not representable; the netlist's paths leave out "
+                    f"endpoints without a timing check\n")
+        table.write("\t".join(["level", "mode", "corner", "port", "direction", "check", "netlist_ns", "view_ns",
+                               "view_minus_netlist_ns", "status", "reason", "clock", "startpoint", "endpoint",
+                               "bound"]) + "\n")
+        for row in rows:
+            table.write("\t".join(row) + "\n")
+    if not totals.get("ok"):
+        print("FAIL no port compared")
+        failures += 1
+    print(f"port timing: {len(rows)} rows, {totals.get('ok', 0) + totals.get('FAIL', 0)} compared, "
+          f"{totals.get('not representable', 0)} not representable, {failures} failures, table {arguments.table}")
+    return 1 if failures else 0
+
+
+# stream against the database
+def read_layer_map(path):
+    layers = {}
+    with open(path) as source:
+        for line in source:
+            fields = line.split()
+            if len(fields) != 4 or line.startswith("#"):
+                continue
+            name, purposes, number, datatype = fields
+            if name == "NAME":
+                name, purposes = purposes.split("/")[0], "NAME"
+            for purpose in purposes.split(","):
+                layers.setdefault(name, {})[purpose] = (int(number), int(datatype))
+    return layers
+
+
+def via_layers(tech_lef, def_path):
+    vias = {}
+    with open(tech_lef) as source:
+        current = None
+        for line in source:
+            start = re.match(r"^\s*VIA (\S+)", line)
+            if start:
+                current = start.group(1)
+                vias[current] = set()
+            elif current and re.match(rf"^\s*END {re.escape(current)}\b", line):
+                current = None
+            elif current:
+                layer = re.match(r"^\s*LAYER (\S+)", line)
+                if layer:
+                    vias[current].add(layer.group(1))
+    with open(def_path) as source:
+        inside = False
+        current = None
+        for line in source:
+            if line.startswith("VIAS "):
+                inside = True
+            elif line.startswith("END VIAS"):
+                break
+            elif inside:
+                start = re.match(r"^\s*- (\S+)", line)
+                if start:
+                    current = start.group(1)
+                    vias[current] = set()
+                stack = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", line)
+                if stack:
+                    vias[current].update(stack.groups())
+                vias[current].update(re.findall(r"\+ RECT (\S+)", line))
+    return vias
+
+
+def routing_layers(def_path, vias):
+    used = set()
+    section = None
+    with open(def_path) as source:
+        for line in source:
+            opening = re.match(r"^(NETS|SPECIALNETS|PINS) \d+", line)
+            if opening:
+                section = opening.group(1)
+                continue
+            if line.startswith("END "):
+                section = None
+                continue
+            if section is None:
+                continue
+            if section == "PINS":
+                used.update(re.findall(r"\+ LAYER (\S+)", line))
+                continue
+            used.update(re.findall(r"(?:ROUTED|NEW|FIXED|COVER|SHIELD \S+) ([A-Za-z]\w*)", line))
+            for token in re.findall(r"\) (\w+)", line):
+                if token in vias:
+                    used.update(vias[token])
+    return used
+
+
+def tree_layers(layout, cell):
+    return {(layout.get_info(index).layer, layout.get_info(index).datatype) for index in layout.layer_indexes()
+            if not cell.bbox(index).empty()}
+
+
+def gds(arguments):
+    import klayout.db as db
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+    failures = 0
+
+    masters = {}
+    database = None
+    with open(arguments.layout_table) as source:
+        for line in source:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "master":
+                masters[fields[1]] = int(fields[2])
+            elif fields[0] == "database":
+                database = fields[1]
+    if not masters or database is None:
+        print(f"FAIL no instances in {arguments.layout_table}")
+        return 1
+
+    layout = db.Layout()
+    layout.read(arguments.gds)
+    top = layout.cell(arguments.level)
+    if top is None:
+        print(f"FAIL {arguments.gds} has no cell {arguments.level}")
+        return 1
+
+    # cell references in the top cell
+    placed = {}
+    for instance in top.each_inst():
+        name = layout.cell(instance.cell_index).name
+        if not name.startswith("VIA_"):
+            placed[name] = placed.get(name, 0) + instance.size()
+    rows = []
+    for name in sorted(set(masters) | set(placed)):
+        wanted, found = masters.get(name, 0), placed.get(name, 0)
+        status = "ok" if wanted == found else "FAIL"
+        if status == "FAIL":
+            print(f"FAIL {arguments.level} cell {name}: {found} references in the stream, {wanted} instances in the database")
+            failures += 1
+        rows.append(["cell", name, str(wanted), str(found), status])
+
+    # layers
+    # each placed cell must bring the layers of its source view, and the routing those of the database's wires,
+    # vias and pins, through the kit's layer map; any other layer in the stream is foreign
+    layer_map = read_layer_map(os.path.join(platform, "sg13g2.map"))
+    def_path = os.path.splitext(database)[0] + ".def"
+    vias = via_layers(os.path.join(platform, "lef", "sg13g2_tech.lef"), def_path)
+    routing = routing_layers(def_path, vias)
+    required = set()
+    allowed = set()
+    for name in routing:
+        if name not in layer_map:
+            print(f"FAIL {arguments.level} routing layer {name} is not in the layer map")
+            failures += 1
+            continue
+        required.add(layer_map[name].get("NET", layer_map[name].get("VIA")))
+        allowed.update(layer_map[name].values())
+    sources = [os.path.join(kit, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds")]
+    sources += [os.path.join(kit, "sg13g2_sram", "gds", name + ".gds") for name in SRAMS]
+    if arguments.level == "acq_engine":
+        sources.append(os.path.join(os.path.dirname(os.path.dirname(arguments.gds)), "acq_corr", "acq_corr.gds"))
+    views = {}
+    for path in sources:
+        source = db.Layout()
+        source.read(path)
+        for name in masters:
+            cell = source.cell(name)
+            if cell is not None and name not in views:
+                views[name] = tree_layers(source, cell)
+    front_end_lef = os.path.join(os.path.dirname(os.path.dirname(arguments.gds)), "rf_frontend", "rf_frontend.lef")
+    for name in masters:
+        if name in views:
+            required.update(views[name])
+        elif name == "rf_frontend":
+            with open(front_end_lef) as source:
+                for layer in set(re.findall(r"^\s*LAYER (\S+) ;", source.read(), re.M)):
+                    allowed.update(layer_map.get(layer, {}).values())
+        else:
+            print(f"FAIL {arguments.level} cell {name} has no source view")
+            failures += 1
+    allowed |= required
+    present = tree_layers(layout, top)
+    for layer in sorted(required - present):
+        print(f"FAIL {arguments.level} layer {layer[0]}/{layer[1]} is missing from the stream")
+        failures += 1
+    for layer in sorted(present - allowed):
+        print(f"FAIL {arguments.level} layer {layer[0]}/{layer[1]} in the stream comes from no view or wire")
+        failures += 1
+    for layer in sorted(required | present):
+        status = "ok" if layer in present and layer in allowed else "FAIL"
+        rows.append(["layer", f"{layer[0]}/{layer[1]}", "required" if layer in required else "allowed",
+                     "present" if layer in present else "missing", status])
+
+    with open(arguments.table, "w") as table:
+        table.write(f"# {arguments.gds} against {database}\n")
+        table.write("kind\tname\tdatabase\tstream\tstatus\n")
+        for row in rows:
+            table.write("\t".join(row) + "\n")
+    print(f"gds {arguments.level}: {sum(placed.values())} references of {len(placed)} cells, {len(present)} layers, "
+          f"{failures} failures")
+    return 1 if failures else 0
+
+
+# manifest
+def expected_files(folder):
+    files = []
+    for level in LEVELS:
+        files += [f"{level}/{level}{suffix}" for suffix in (".gds", ".lef", ".v", ".pg.v")]
+        files += [f"{level}/{level}_{corner}.spef" for corner in EXTRACTION]
+        files += [f"{level}/{level}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
+    files += [f"acq_corr/acq_corr_{corner}.lib" for corner in CORNERS]
+    files += [f"acq_engine/acq_engine_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS]
+    files += ["rf_frontend/rf_frontend.lef", "rf_frontend/rf_frontend.sv", "rf_frontend/rf_frontend_model.sv",
+              "rf_frontend/rf_stim_pkg.sv"] + [f"rf_frontend/rf_frontend_{corner}.lib" for corner in CORNERS]
+    for session in ("func_slow", "func_fast", "shift_slow", "shift_fast"):
+        files.append(f"flat_timing/flat_timing_{session}.log")
+        files += [f"flat_timing/{session}/{report}.rpt" for report in ("setup", "hold", "boundary", "check_setup")]
+    files += ["port_timing.tsv", "gds_acq_corr.tsv", "gds_acq_engine.tsv"]
+    return files
+
+
+def content(path):
+    name = os.path.basename(path)
+    patterns = [
+        (r"\.gds$", "layout stream that sign-off read"),
+        (r"^acq_corr\.lef$", "abstract with pins, obstructions and the supply pins under the top's TopMetal2 straps"),
+        (r"^acq_engine\.lef$", "abstract with pins, obstructions, VDD and VSS strap ends and the VDDA and VSSA feeds"),
+        (r"^acq_corr_(\w+)\.lib$", "port timing at the {0} corner, both modes in one view, on-chip variation folded in"),
+        (r"^acq_engine_(\w+)_(\w+)\.lib$", "port timing of mode {0} at the {1} corner, on-chip variation folded in"),
+        (r"\.pg\.v$", "final netlist with supply pins"),
+        (r"^acq_\w+\.v$", "final netlist"),
+        (r"\.spef$", "sign-off parasitics"),
+        (r"_(\w+)_(\w+)\.sdc$", "constraints of mode {0} at the {1} corner as sign-off read them"),
+        (r"^rf_frontend\.lef$", "front-end macro abstract"),
+        (r"^rf_frontend_(\w+)\.lib$", "front-end macro timing at the {0} corner"),
+        (r"^rf_frontend\.sv$", "front-end macro stub"),
+        (r"^rf_frontend_model\.sv$|^rf_stim_pkg\.sv$", "front-end macro behavioural model"),
+        (r"^flat_timing_.*\.log$", "flat timing run log"),
+        (r"\.rpt$", "flat timing report"),
+        (r"^port_timing\.tsv$", "port timing of the netlists against the LEF and Liberty views"),
+        (r"^gds_.*\.tsv$", "stream cells and layers against the database"),
+    ]
+    for pattern, text in patterns:
+        match = re.search(pattern, name)
+        if match:
+            return text.format(*match.groups())
+    return "hand-off file"
+
+
+def manifest(arguments):
+    folder = arguments.folder
+    commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+    # the hand-off only reads the checkout, so git is kept from refreshing its index
+    dirty = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True, check=True,
+                           env=dict(os.environ, GIT_OPTIONAL_LOCKS="0")).stdout.strip()
+    if dirty:
+        commit += "-dirty"
+    failures = 0
+    for name in expected_files(folder):
+        if not os.path.isfile(os.path.join(folder, name)):
+            print(f"FAIL missing {name}")
+            failures += 1
+    listed = []
+    for root, directories, names in os.walk(folder):
+        directories[:] = sorted(name for name in directories if os.path.join(root, name) != os.path.join(folder, "checks"))
+        for name in sorted(names):
+            path = os.path.relpath(os.path.join(root, name), folder)
+            if path != "manifest.tsv":
+                listed.append(path)
+    rows = []
+    for path in listed:
+        full = os.path.join(folder, path)
+        size = os.path.getsize(full)
+        if size == 0:
+            print(f"FAIL empty {path}")
+            failures += 1
+        digest = hashlib.sha256()
+        with open(full, "rb") as source:
+            for block in iter(lambda: source.read(1 << 20), b""):
+                digest.update(block)
+        rows.append([path, str(size), digest.hexdigest(), commit, content(path)])
+    with open(os.path.join(folder, "manifest.tsv"), "w") as table:
+        table.write("# the commit is the checkout's at hand-off, marked dirty where its working tree differed; "
+                    "the top's Liberty is one file a mode and corner, since its port timing differs between func and "
+                    "shift\n")
+        table.write("file\tbytes\tsha256\tcommit\tcontent\n")
+        for row in rows:
+            table.write("\t".join(row) + "\n")
+    print(f"manifest: {len(rows)} files, commit {commit}, {failures} failures")
+    return 1 if failures else 0
+
+
+# bad inputs for the negative runs
+def drop_cell(arguments):
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(arguments.source)
+    top = layout.cell(arguments.level)
+    for instance in top.each_inst():
+        if layout.cell(instance.cell_index).name == arguments.cell:
+            instance.delete()
+            break
+    else:
+        print(f"FAIL no reference of {arguments.cell} in {arguments.source}")
+        return 1
+    number, datatype = (int(value) for value in arguments.layer.split("/"))
+    layout.delete_layer(layout.layer(number, datatype))
+    layout.write(arguments.target)
+    print(f"{arguments.target}: one {arguments.cell} and layer {arguments.layer} removed")
+    return 0
+
+
+def write_doctored(arguments, text, change):
+    with open(arguments.target, "w") as target:
+        target.write(text)
+    print(f"{arguments.target}: {change}")
+    return 0
+
+
+def drop_pins(arguments):
+    with open(arguments.source) as source:
+        text = source.read()
+    for pin in arguments.pins:
+        text, count = re.subn(rf"^  PIN {re.escape(pin)}\n.*?^  END {re.escape(pin)}\n", "", text, flags=re.S | re.M)
+        if count != 1:
+            print(f"FAIL no pin {pin} in {arguments.source}")
+            return 1
+    return write_doctored(arguments, text, f"pins {' '.join(arguments.pins)} removed")
+
+
+def faster_check(arguments):
+    with open(arguments.source) as source:
+        text = source.read()
+    shifted = 0
+
+    def shift_group(match):
+        nonlocal shifted
+        if "timing_type : setup_" not in match.group():
+            return match.group()
+        shifted += 1
+        return re.sub(r"values\([^;]*\);", lambda values: re.sub(
+            r"-?\d+\.?\d*(?:[eE][-+]?\d+)?", lambda number: f"{float(number.group()) - arguments.delay:.5f}",
+            values.group()), match.group())
+
+    def shift_pin(match):
+        return re.sub(r"^([ \t]*)timing\(\) \{\n.*?^\1\}\n", shift_group, match.group(), flags=re.S | re.M)
+
+    text = re.sub(rf'^([ \t]*)pin\("{re.escape(arguments.pin)}"\) \{{\n.*?^\1\}}\n', shift_pin, text, flags=re.S | re.M)
+    if not shifted:
+        print(f"FAIL no setup check on {arguments.pin} in {arguments.source}")
+        return 1
+    return write_doctored(arguments, text, f"{shifted} setup checks of {arguments.pin} {-arguments.delay:+.3f} ns")
+
+
+parser = argparse.ArgumentParser()
+commands = parser.add_subparsers(dest="command", required=True)
+for name, run, positional in (
+    ("stream", lambda arguments: print(signoff_file(arguments.config, "gds")), "config"),
+    ("database", lambda arguments: print(signoff_file(arguments.config, "odb")), "config"),
+    ("wrapper", wrapper, "netlist target"),
+    ("ports", ports, "folder table"),
+    ("gds", gds, "gds level layout_table table"),
+    ("drop-cell", drop_cell, "source target level cell layer"),
+    ("drop-pins", drop_pins, "source target pins+"),
+    ("faster-check", faster_check, "source target pin"),
+    ("manifest", manifest, "folder"),
+):
+    command = commands.add_parser(name)
+    for argument in positional.split():
+        command.add_argument(argument.rstrip("+"), nargs="+" if argument.endswith("+") else None)
+    command.set_defaults(run=run)
+    if name == "ports":
+        command.add_argument("--limit", type=float, default=0.030)
+        command.add_argument("--sessions", nargs="+")
+    if name == "faster-check":
+        command.add_argument("--delay", type=float, default=0.5)
+arguments = parser.parse_args()
+sys.exit(arguments.run(arguments) or 0)
