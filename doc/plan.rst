@@ -27,17 +27,17 @@ Levels
      - Module
      - Instances
      - SRAMs
-     - Estimate
+     - Cells
    * - Top
      - ``acq_engine``
      - one
      - 7
-     - 15,000 cells and the RF macro
+     - 12,615 (estimate 15,000) and the RF macro
    * - Correlator partition
      - ``acq_corr``
      - ``u_corr0`` to ``u_corr3``
      - 3 each
-     - 14,000 cells
+     - 16,382 (estimate 14,000)
    * - RF front-end
      - ``rf_frontend``
      - ``u_rf``
@@ -55,6 +55,107 @@ bits, against an estimate of 14,000, while the top stayed near 12,000 against
 15,000 at every width. The width is therefore 14, which brings the four
 partitions and the top nearest the estimates together. The counts are
 recorded in ``runs/sizing.rst``.
+
+Size
+~~~~
+
+At 14 bits the frozen RTL synthesizes to 16,382 cells in the partition and
+12,615 at the top, SRAMs and macros not counted. These are the syntheses of
+the partition's third layout and of top run 9. The floorplan stage removes
+the mapper's buffers, and sign-off counts neither them nor tie cells, which
+leaves 15,382 and 11,679. Both levels are kept as synthesized, with no cell
+added or removed to approach the estimates.
+
+.. list-table:: Cells against the estimates
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesized
+     - Without buffers and ties
+     - Difference, without buffers and ties
+   * - partition
+     - 14,000
+     - 16,382
+     - 15,382
+     - +9.9%
+   * - top
+     - 15,000
+     - 12,615
+     - 11,679
+     - -22.1%
+   * - four partitions and the top
+     - about 71,000
+     - 78,143
+     - 73,207
+     - +3.1%
+
+The last row's 73,207 is sign-off's ``all_levels_cells`` of top run 9.
+
+The estimates were set per level, with the top the larger, and gave no split
+by unit. Both levels hold the same butterfly, two 16 x 16 product sums with
+the sum, difference and scaling behind them, and it comes to about 6,200 cells
+at the partition and 6,500 at the top. The partition carries three product
+sums more, two in the conjugate product of its input stage and one in the
+squarer of its lag search, and these two units alone hold 8,261 cells, half
+of the partition. Apart from its transform, the top holds state and moves data,
+and no unit of it reaches 1,400 cells. The partition is therefore above its
+estimate because of the arithmetic that only it carries, and the top below
+its estimate because its own units are small.
+
+.. list-table:: Cells by unit, flat synthesis at 14 bits
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Unit
+     - Partition
+     - Top
+   * - butterfly (``u_engine.u_butterfly``, ``u_fft.u_butterfly``)
+     - 6,206
+     - 6,539
+   * - transform control and addresses
+     - 426
+     - 413
+   * - conjugate product (``u_ingest``)
+     - 4,998
+     -
+   * - squarer, peaks and power sum (``u_search``)
+     - 3,263
+     -
+   * - P-code generator (``u_pcode``)
+     -
+     - 1,041
+   * - ring node (``u_ring_node``, ``u_node``)
+     - 739
+     - 1,344
+   * - round control, settings, sequencing, broadcast, record forwarding and
+       spectrum ports
+     - 233
+     - 2,341
+   * - sample capture (``u_sample``)
+     -
+     - 148
+   * - SRAM wrappers and their output registers
+     - 102
+     - 227
+   * - reset synchronizers, lockup latches and the level's own registers
+     - 59
+     - 32
+   * - logic that feeds the registers of several units
+     - 110
+     - 391
+   * - logic that feeds only ports, and tie cells
+     - 246
+     - 139
+   * - total
+     - 16,382
+     - 12,615
+
+Each register is counted in the unit that holds it, and each other cell in
+the unit whose registers it feeds. The counts include the mapper's buffers. A
+synthesis that keeps every module apart gives 20,714 and 15,165 cells, since
+nothing is then optimized across module boundaries, with the units in the
+same order.
 
 Clocks and modes
 ----------------

@@ -253,6 +253,66 @@ registers) and the partition chain ends (+0.972 ns). The worst flat path is
 now the end of top chain 3, whose last flop stands in the record forwarding at
 the east end, 3.5 mm from ``scan_out_o[3]``.
 
+Reset pins on the views
+-----------------------
+
+Flow of ``9867656`` and ``2d42782``, measured on the layouts of run 9 with
+views written again from the third partition. The reset rows were missed by
+three different causes, found one after the other.
+
+The views were written in func alone, so the top's shift mode had no path
+through the reset bypass. They are now written in a constraint mode of their
+own, ``view``, with ``scan_mode_i`` and ``scan_en_i`` free, so that each view
+holds the arcs of both modes. The top bounded its reset ports by
+``set_max_delay 8.0 -ignore_clock_latency``, while a view states a reset pin's
+check against the partition's clock pin with the partition's latency inside,
+which such a bound cannot credit. The bound now counts the clock latency at
+each register at both levels, since the edge at the register decides the
+cycle in which it sees the release. With both changes the shift row was still
+0.283 ns optimistic::
+
+    FAIL shift slow setup reset: flat +4.385 ns, Liberty +4.668 ns, -0.283 ns apart, over 0.030 ns
+
+In the abstract session the path to the worst flop reads 3.281 ns of data and
+1.237 ns of clock latency with the derates, and the view's constraint of
+2.175 ns equals the same path without them (3.125 + 0.352 - 1.302 ns).
+``write_timing_model`` takes no derate, and its scalar checks are taken at an
+input slew of zero, while the top drives the pin with up to 0.36 ns (0.06 ns
+on this path). The abstract stage now takes each input check's worst slack
+with and without the derates, the setup side at a pin slew of 0.40 ns at the
+slow corner, and adds the difference to the written constraint (243 checks,
+up to 0.399 ns at slow and 0.149 ns at fast). The same fold made the other
+inputs' views 0.11 to 0.15 ns more pessimistic at slow, which they had
+lacked as well. On run 9 with these views every row passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Views
+     - Flat
+     - Difference
+   * - reset, func, slow setup
+     - +1.893
+     - +2.534
+     - +0.641
+   * - reset, shift, slow setup
+     - +4.295
+     - +4.385
+     - +0.090
+   * - ring, func, fast hold
+     - +0.106
+     - +0.183
+     - +0.077
+   * - record, func, slow setup
+     - +0.572
+     - +0.594
+     - +0.022
+
+The views are now more pessimistic than flat on the hold of every data input,
+by up to 89 ps (``u_corr1/bcast_data_i[0]``), since the hold side is taken at
+an input slew of zero.
+
 Baseline from an empty build folder
 -----------------------------------
 

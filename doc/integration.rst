@@ -1,0 +1,535 @@
+Integration notes
+=================
+
+The engine is delivered as one hard block, ``acq_engine``, with a die of
+3,567.36 x 1,787.94 um and a core of 3,557.76 x 1,780.38 um. The RF front-end
+macro ``u_rf`` holds the southwest corner, the seven SRAMs stand along the
+south edge of the strip below the partitions, and four copies of the
+correlator partition ``acq_corr`` stand in one row along the north edge.
+Signals enter on Metal2 and Metal3 at the die edges and the supplies on
+TopMetal2. Ports, registers and the behaviour behind them are specified in the
+interface specification, and the floorplan and clocking in the implementation
+plan.
+
+Unless a row says otherwise, the figures come from top run 9 and the
+partition's third layout, which both passed sign-off, and each names the check
+or session that made it. Coordinates are pin centres in um from the die's
+lower left corner, read from the final DEF of each level.
+
+Pins and keep-outs
+------------------
+
+Top level
+~~~~~~~~~
+
+Signal pins are 1.00 x 0.24 um on the west and east edges and 0.24 x 1.00 um
+on the south edge. Bits of a bus follow each other in index order, bit 0
+first, from south to north.
+
+.. list-table:: Top-level pins
+   :header-rows: 1
+   :widths: 8 10 52 16 14
+
+   * - Edge
+     - Layer
+     - Ports, from south to north or west to east
+     - Position
+     - Pitch
+   * - west
+     - Metal3
+     - ``ref_clk_i``, beside the macro's north face
+     - y 433.86
+     -
+   * - west
+     - Metal3
+     - ``ring_rst_ni``, ``core_rst_ni``, ``sample_rst_ni``; ``scan_out_o[7:0]``;
+       ``scan_in_i[7:0]``; ``scan_mode_i``, ``scan_en_i``; ``ring_frame_o``,
+       ``ring_data_o[7:0]``; ``ring_frame_i``, ``ring_data_i[7:0]``;
+       ``ring_clk_i``
+     - y 444.78 to 539.28
+     - 2.10, one more between groups
+   * - south
+     - Metal2
+     - ``rf_in_p``, ``rf_in_n``, below the macro's south pins
+     - x 204.96 and 209.76
+     -
+   * - east
+     - Metal3
+     - ``trk_data_o[63:0]``; ``trk_valid_o``, ``trk_ready_i``, ``core_clk_o``
+     - y 133.56 to 414.96
+     - 4.20, one more between groups
+   * - west, east
+     - TopMetal2
+     - ``VDD``, ``VSS`` (see Supplies)
+     - y 68.78 to 1,768.78
+     - 80, each net
+   * - west, south
+     - TopMetal2
+     - ``VDDA``, ``VSSA`` (see Supplies)
+     - at the macro
+     -
+
+The west-edge ports sit between the macro's halo (top at y 443.78) and the
+partition row (bottom at y 544.32). The east-edge ports are centred on the
+strip below the partitions.
+
+.. list-table:: Keep-outs and blockages
+   :header-rows: 1
+   :widths: 22 30 22 26
+
+   * - Region
+     - Extent
+     - Layers
+     - Kept out
+   * - front-end macro ``u_rf``, R0
+     - 4.80, 3.78 to 424.80, 423.78
+     - Metal1 to TopMetal1, open only in 1 um bands at its pins
+     - every signal wire
+   * - macro halo, north and east faces
+     - to 444.80, 443.78
+     - placement
+     - cells
+   * - analog corner
+     - 0, 0 to 449.80, 133.78
+     - TopMetal2
+     - digital supply straps
+   * - partitions ``u_corr0`` to ``u_corr3``, R0
+     - 861.60 x 1,239.84 each, at x 30.72, 912.00, 1,793.28 and 2,674.56, y 544.32
+     - Metal1 to TopMetal1 (the partition's abstract)
+     - every top-level signal wire
+   * - channels between partitions
+     - three, 19.68 um wide, y 544.32 to 1,784.16
+     - placement, Metal1 to TopMetal1
+     - cells and signal wires
+
+Above the macro, TopMetal2 carries the macro's own supply bars and the digital
+straps that cross it north of the analog corner. The top routes signals on
+Metal2 to TopMetal1 and carries its grid on TopMetal2 across the whole die, so
+no layer is left for chip-level wiring over the block.
+
+Partition
+~~~~~~~~~
+
+Every signal pin of the partition is on its south edge, on Metal4, 0.24 x
+1.00 um, 1.92 um apart with 7.68 um between groups, in a row of 322.56 um
+near the middle of the 861.60 um edge. The positions below are from the partition's
+own lower left corner. At the top, each partition's south edge lies at
+y 544.32.
+
+.. list-table:: Partition pins, west to east
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Group
+     - x
+   * - ``ring_frame_i``, ``ring_data_i[7:0]``
+     - 262.08 to 277.44
+   * - ``scan_in_i[3:0]``
+     - 285.12 to 290.88
+   * - ``scan_mode_i``, ``scan_en_i``, ``part_id_i[1:0]``
+     - 298.56 to 304.32
+   * - ``ring_rst_ni``, ``ring_clk_i``
+     - 312.00 to 313.92
+   * - ``core_clk_i``, ``core_rst_ni``
+     - 321.60 to 323.52
+   * - ``bcast_valid_i``, ``bcast_round_i``, ``bcast_index_i[9:0]``,
+       ``bcast_data_i[31:0]``, ``bcast_ready_o``
+     - 331.20 to 415.68
+   * - ``rec_valid_o``, ``rec_ready_i``, ``rec_data_o[63:0]``
+     - 423.36 to 548.16
+   * - ``scan_out_o[3:0]``
+     - 555.84 to 561.60
+   * - ``ring_frame_o``, ``ring_data_o[7:0]``
+     - 569.28 to 584.64
+
+The partition's supply pins are pieces of its TopMetal1 straps, 2.2 x 10 um,
+where they pass under the top's TopMetal2 straps: 315 for VDD and 352 for VSS.
+
+Supplies
+--------
+
+The top's grid ends in TopMetal2 straps 10 um wide, a VDD strap every 80 um
+from y 68.78 and a VSS strap 20 um above each. VDD and VSS enter only at the
+strap ends, where each strap meets the west or east die edge. Three strap
+pairs have no west pin: the lowest pair starts east of the analog corner, and
+the two pairs that continue the macro's VDD and VSS bars start at its east
+face. These are fed from the east alone. The drop analysis takes every pin
+as an ideal source, so the figures below hold only if the chip feeds every
+pin.
+
+.. list-table:: Supply pins
+   :header-rows: 1
+   :widths: 10 50 22 18
+
+   * - Net
+     - Feed points
+     - Pin
+     - Count
+   * - ``VDD``
+     - strap ends at the west and east edges, from y 68.78 every 80 um
+     - TopMetal2, 2 x 10 um
+     - 22 east, 19 west
+   * - ``VSS``
+     - strap ends at the west and east edges, from y 88.78 every 80 um
+     - TopMetal2, 2 x 10 um
+     - 22 east, 19 west
+   * - ``VDDA``
+     - west edge at the macro's two VDDA bars (y 18.78 and 98.78), south
+       edge at x 414.80 over the macro's east end
+     - TopMetal2, 5.8 x 10 um (west), 10 x 10 um (south)
+     - 3
+   * - ``VSSA``
+     - west edge at the macro's two VSSA bars (y 38.78 and 118.78), south
+       edge at x 434.80 in the halo east of the macro
+     - TopMetal2, 5.8 x 10 um (west), 10 x 10 um (south)
+     - 3
+
+VDDA and VSSA are nets of their own, carried from their pins to the macro's
+analog bars on 10 um TopMetal2 straps in the analog corner, which the digital
+straps keep out of. The nearest digital strap, VDD at y 68.78, starts 12 um
+east of the VSSA feed and 20 um above it. The macro's VDD and VSS bars join
+digital straps along its east face, and each partition is fed where its
+TopMetal1 pins lie under the top's TopMetal2 straps.
+
+The static drop limit of 3% per rail is shared as 1.0% in the partition and
+2.0% at the top, and the analog rails are held to the top's share. The top
+takes 85% of the measured VDD drop and 90% of the VSS drop.
+
+.. list-table:: Static IR drop (``make drop-split``, run 9 and the third layout)
+   :header-rows: 1
+
+   * - Rail
+     - Partition
+     - Top
+     - Both levels
+     - Shares
+   * - VDD
+     - 0.049%
+     - 0.290%
+     - 0.340%
+     - 1.0% and 2.0%
+   * - VSS
+     - 0.034%
+     - 0.319%
+     - 0.354%
+     - 1.0% and 2.0%
+   * - VDDA, at 15 mA
+     -
+     - 0.127%
+     - 0.127%
+     - 2.0%
+   * - VSSA, at 15 mA
+     -
+     - 0.134%
+     - 0.134%
+     - 2.0%
+
+The analog straps carry 1.50 mA per um of width at 15 mA against TopMetal2's
+DC limit of 16 mA/um, with no via between any feed and the macro
+(``make vdda-density``, run 9).
+
+Clocks
+------
+
+.. list-table:: Clocks (sign-off of run 9 and ``make clock-insertion``, run 9)
+   :header-rows: 1
+   :widths: 13 27 10 22 28
+
+   * - Clock
+     - Source
+     - Period
+     - Reaches
+     - Measured
+   * - ``ref_clk``
+     - port ``ref_clk_i``, straight to ``u_rf/ref_clk``
+     - 97.75 ns
+     - the macro's PLL only
+     - no tree
+   * - ``core_clk``
+     - ``u_rf/core_clk`` on the macro's east face, through the test clock
+       mux beside it
+     - 8.145 ns
+     - every flop and SRAM of both levels, and ``core_clk_o``
+     - insertion at most 3.792 ns (slow) and 1.599 ns (fast), skew 0.708 and
+       0.322 ns, against 5.1 and 0.8 ns
+   * - ``sample_clk``
+     - ``u_rf/sample_clk``, through its own test clock mux
+     - 24.437 ns
+     - the sample capture beside the macro
+     - about 0.45 ns from the macro's pin to the sample registers (slow, in
+       the session described under Tracking link)
+   * - ``ring_clk``
+     - port ``ring_clk_i``
+     - 40 ns
+     - the top's ring node and the four partitions, and in shift every
+       register
+     - mean arrival at the port registers 3.846 ns (slow) and 1.600 ns (fast)
+
+The insertion delay and skew are taken over all 6,972 core clock pins of both
+levels, flat, from the macro's pin. The partitions' registers account for most
+of the skew: they spread over 0.49 ns inside each partition, and their SRAMs
+are clocked about 0.13 ns ahead of them.
+
+Tracking link
+~~~~~~~~~~~~~
+
+``core_clk_o`` is driven by a ``sg13g2_buf_1`` from a leaf of the core clock
+tree, and each link output by a ``sg13g2_buf_1`` of its own. The edge at
+``core_clk_o`` follows the edge at ``u_rf/core_clk`` by 3.35 to 3.70 ns at the
+slow corner and 1.39 to 1.53 ns at the fast corner.
+
+The window below was measured in an OpenSTA session on the top's run-9
+netlist and parasitics with the partition's views, in ``func``, with the top's
+clock definitions and 5% derates and the pessimism removal that the shared
+tree earns. Each link output was given an output delay of 0 against
+``core_clk_o`` and ``trk_ready_i`` an input delay of 0, with no clock
+uncertainty, 0.020 pF on every output and a ``sg13g2_buf_2`` driving the
+input.
+
+.. list-table:: Tracking link against the rising edge of ``core_clk_o`` at the pins
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - ``trk_valid_o`` and ``trk_data_o`` change after the edge
+     - 0.262 to 0.705 ns
+     - 0.100 to 0.265 ns
+   * - outputs stable before the next edge
+     - 7.440 ns
+     - 7.880 ns
+   * - latest arrival of ``trk_ready_i`` after the edge
+     - 6.066 ns
+     - 7.270 ns
+   * - hold margin of ``trk_ready_i`` with no delay outside
+     - 1.489 ns
+     - 0.649 ns
+
+A receiver that samples the link on the rising edge of ``core_clk_o`` can
+therefore need at most 0.100 ns of hold at the fast corner, less the skew
+that its own wiring adds between clock and data. A load above 0.020 pF slows
+the clock and the data buffers alike. The top's constraints time the link
+against the mean clock arrival at its registers, not against ``core_clk_o``,
+so sign-off does not check this window. In ``shift``, ``core_clk_o`` carries
+``ring_clk``.
+
+Resets and start-up
+-------------------
+
+Each domain has an asynchronous active-low reset port. A reset is asserted at
+once and released through a two-stage synchronizer on its domain's clock, in
+each level separately, so the chip needs to hold no reset in a fixed relation
+to any clock. The top passes its raw core reset (the port combined with the
+PLL lock) and its raw ring reset to the partitions, which synchronize them
+again. A low ``pll_lock`` asserts the core and sample resets, because the
+macro stops both clocks while it is unlocked.
+
+Start-up runs in this order:
+
+#. Hold all three resets low with ``ring_clk_i`` and ``ref_clk_i`` running.
+#. Release ``ring_rst_ni``. The first packet accepted is one whose byte 0
+   arrives on the third rising edge of ``ring_clk_i`` after the release or
+   later.
+#. Write ``pll_cfg`` and ``pll_en`` in the top node's ``PLL`` register. The
+   macro starts ``core_clk`` and ``sample_clk`` once locked (the simulation
+   model after 10 us), and ``STATUS`` bit 0 shows the synchronized lock.
+#. Release ``core_rst_ni`` and ``sample_rst_ni``. They may also be released
+   earlier, since the domains stay in reset until lock.
+#. Load the twiddle RAMs (the top at target 4, the four partitions at once at
+   target 5), write the seed and the offsets, clear ``CORE_RESET`` in every
+   node, then write ``START``.
+
+Writes to core registers that arrive before lock, or while a transfer is
+pending, are dropped and counted, as the interface specification states in
+its section on the ring.
+
+.. list-table:: Resets (interface specification, section Resets)
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Reset
+     - Minimum length
+     - Asserted alone
+   * - ``ring_rst_ni``
+     - 120 ns (3 ring cycles)
+     - Clears the ring registers, ``pll_en`` among them. The PLL then loses
+       lock, which holds the core and sample domains in reset until software
+       enables the PLL again and lock returns.
+   * - ``core_rst_ni``
+     - 120 ns (3 ring cycles)
+     - Resets the core domain at both levels. The search stops, records not yet
+       transferred are lost, and the core's copies of the seed, offsets and
+       commands return to 0. ``CORE_RESET`` is set in every node and refuses
+       the next start until software has written the settings and cleared it.
+       A loss of lock does the same.
+   * - ``sample_rst_ni``
+     - 75 ns (3 sample cycles)
+     - Discards the capture in progress, so that slot produces no records.
+       Captures resume at the first slot that begins after the release.
+
+Scan
+----
+
+The top has eight chains of muxed scan flops, shifted by ``ring_clk_i`` at
+25 MHz. With ``scan_mode_i`` high, both test clock muxes beside the macro
+select ``ring_clk_i``, every reset comes straight from its port, every SRAM is
+disabled and the top node holds ``pll_en`` low. ``scan_en_i`` high shifts and
+low captures. Both controls are static in each mode and 0 in functional
+operation. A chain that crosses from one clock tree to another does so through
+a lockup latch, which adds no shift cycle.
+
+.. list-table:: Scan chains of top run 9
+   :header-rows: 1
+   :widths: 10 20 14 56
+
+   * - Chain
+     - Ports
+     - Length
+     - Contents
+   * - 0 to 3
+     - ``scan_in_i[3:0]``, ``scan_out_o[3:0]``
+     - 483, 484, 483, 483
+     - the top's own flops, with 2, 1, 0 and 0 lockup latches
+   * - 4 to 7
+     - ``scan_in_i[7:4]``, ``scan_out_o[7:4]``
+     - 1,518 each
+     - chain ``4 + p`` passes the four chains of ``u_corr<p>`` in series
+       (379, 380, 379 and 379 flops) with lockup latches between them, and
+       ends on one top flop beside the partition, which drives the port
+
+A full load takes 1,518 shift cycles, 60.72 us. The scan shift simulation of
+the routed netlists (``make corr-scan-sim top-scan-sim``, run 9) shifted a
+256-bit pattern through every chain and out after exactly its length.
+Leaving scan mode requires all three resets, PLL lock and a reload of the
+twiddle RAMs.
+
+Port budgets
+------------
+
+Every port budget counts from the mean clock arrival at the registers behind
+the ports, not from the clock pin.
+
+.. list-table:: Top-level port budgets
+   :header-rows: 1
+   :widths: 32 14 22 32
+
+   * - Ports
+     - Clock
+     - Outside, max and min
+     - Mean arrival at the port registers (sign-off, run 9)
+   * - ``ring_data_i``, ``ring_frame_i``, ``ring_data_o``, ``ring_frame_o``
+     - ``ring_clk``
+     - 18.0 and 0.0 ns
+     - 3.846 ns (slow), 1.600 ns (fast) after ``ring_clk_i``
+   * - ``scan_in_i``, ``scan_out_o`` in ``shift``
+     - ``ring_clk``
+     - 18.0 and 0.0 ns
+     - 3.936 ns (slow), 1.601 ns (fast)
+   * - ``trk_valid_o``, ``trk_data_o``, ``trk_ready_i``, and the scan ports
+       in ``func``
+     - ``core_clk``
+     - 4.0 and 0.0 ns
+     - 3.360 ns (slow), 1.384 ns (fast) after ``u_rf/core_clk``
+   * - ``core_rst_ni``, ``sample_rst_ni``, ``ring_rst_ni``
+     - none
+     - release within 8.0 ns
+     - the bound counts each register's clock latency
+
+The worst setup slack in sign-off of run 9, +0.068 ns (func, slow), is at
+``scan_out_o[3]``, where in ``func`` a functional register drives a port that
+no tester reads. The worst hold slack is +0.080 ns (func, fast).
+
+The partition's ports are budgeted at 4.0 ns on each side of the boundary
+(18 ns for the ring, and for scan in ``shift``), both sides registered. Its
+Liberty views do not hold the budgets. They hold what the routed partition
+uses, as a setup and hold check at each input and a clock-to-output arc at
+each output, stated against the partition's clock pin with its own clock tree
+inside. In the third layout's slow view, for example, the latest broadcast
+input must reach its pin 0.127 ns before the clock edge at ``core_clk_i``,
+although ``core_clk_i`` reaches the partition's registers only 1.03 to
+1.61 ns after the pin. The top is timed on these arcs, so a top path may use
+more than its 4.0 ns share where the partition uses less than its own. The
+shares bind only when one level is closed again without the other.
+
+The views are written in the constraint mode ``view``, with ``scan_mode_i``
+and ``scan_en_i`` free, because the top reads one view per corner in both of
+its modes. Each view therefore holds the arcs of both modes, the reset bypass
+of ``shift`` among them. The reset bound, ``set_max_delay 8.0`` from the reset
+ports, counts the capture clock's latency at both levels, so that the views'
+reset checks, which keep the partition's latency inside, are compared with
+flat timing on the same terms.
+
+.. list-table:: Partition interfaces on the views and flat (``make boundary-compare``, run 9, views rewritten in mode ``view``)
+   :header-rows: 1
+
+   * - Interface
+     - Setup, func, slow: views, flat
+     - Hold, func, fast: views, flat
+   * - broadcast
+     - +5.201, +5.206 ns
+     - +0.329, +0.324 ns
+   * - record
+     - +0.572, +0.594 ns
+     - +0.417, +0.415 ns
+   * - ring
+     - +33.314, +33.322 ns
+     - +0.156, +0.183 ns
+   * - scan
+     - +0.972, +0.972 ns
+     - +0.288, +0.284 ns
+   * - reset
+     - +2.265, +2.534 ns (shift, slow: +4.668, +4.385 ns)
+     - no path
+
+Timing on estimated views
+-------------------------
+
+The front-end macro's LEF, Liberty and simulation model are written by
+``views/rf_frontend/make_views.py`` from the stated figures, so every path
+through the macro rests on an estimate. The Liberty puts the samples 1.0,
+1.5 and 2.0 ns after ``sample_clk`` at the fast, typical and slow corners with
+0.15 ns of transition, and ``pll_lock`` as far after ``ref_clk``. The clock
+outputs ``core_clk`` and ``sample_clk`` have no arc and no transition, so both
+trees start from an ideal edge at the macro's pins and the PLL's own delay
+from ``ref_clk_i`` is counted nowhere. OpenSTA warns (STA-1214) that the
+sample arcs are timing groups of an output pin, but it reads them, and the
+capture paths carry the 2.0 ns.
+
+In the session of the tracking link window, the sample capture registers kept
++22.403 ns of setup at the slow corner and +0.864 ns of hold at the fast
+corner against the stated delays, so the real macro may present its samples
+up to about 0.8 ns earlier than 1.0 ns and about 20 ns later than 2.0 ns.
+A slower edge at the real clock pins adds to the insertion delay, which has
+1.308 ns left below its limit, and it shifts every sink of the tree alike.
+The ``pll_lock`` path is bounded to 8.0 ns as a crossing.
+
+All three SRAM macros (``RM_IHPSG13_2P_512x32_c2_bm_bist``,
+``RM_IHPSG13_1P_512x32_c2_bm_bist`` and ``RM_IHPSG13_1P_256x32_c2_bm_bist``)
+have slow, typical and fast Liberty views in the kit, so no figure here rests
+on a typical-only SRAM model. Their fast view is characterized at -55 C
+against the standard cells' -40 C, and it is read at the fast corner as it
+is.
+
+At the top, the partitions are timed on their abstract Liberty views. On the
+data interfaces the views agree with flat timing within 27 ps, or are the more
+pessimistic (``make boundary-compare``, run 9).
+
+Open items
+----------
+
+* On run 9 with the rewritten views, the top reads the partitions' reset pins
+  in ``shift`` 0.283 ns more optimistically than flat timing (+4.668 against
+  +4.385 ns), over the comparison's limit of 30 ps, so ``make
+  boundary-compare`` still fails on that row. Flat timing passes it.
+* The tracking link's outputs change 0.100 ns after ``core_clk_o`` at the fast
+  corner. No check of the project covers that window, and it must be agreed
+  with the tracking channels.
+* The worst flat setup path, +0.068 ns in ``func`` at the slow corner, runs
+  from the last flop of top chain 3 in the record forwarding at the east end
+  to ``scan_out_o[3]`` on the west edge (``make flat-timing``, run 9).
+* The core clock skew over both levels is 0.708 ns against 0.8 ns. The tree
+  has no single trunk to the middle of the strip, as the implementation plan
+  describes under RTL freeze.
+* Run 9 and the third layout were built stage by stage in one build folder,
+  not by one ``make signoff`` from a clean checkout, and every figure here
+  will be renewed from the release run.
