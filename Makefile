@@ -35,10 +35,10 @@ corr-gds: $(CORR)/6_final.gds
 # content stamps
 # a stamp is rewritten only when the hashes of its inputs change, so a fresh checkout or a touched file
 # rebuilds nothing that its content does not need
+# the new hash gets a name of its own, since two makes can weigh one stamp at once
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; sha256sum $(filter-out FORCE,$^) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # synthesis

@@ -1,5 +1,6 @@
 source flow/acq_engine/settings.tcl
 source flow/acq_engine/views.tcl
+source flow/acq_engine/reroute.tcl
 
 read_db $build_dir/5_4_eco_shift.odb
 source $platform_dir/setRC.tcl
@@ -24,10 +25,7 @@ read_spef $spef
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set masters [instance_masters]
 
 # the global router follows every change from here on, so that the nets that repair creates get routes as well;
 # started after the repair, it left those nets open (six in the first run of this stage)
@@ -129,56 +127,6 @@ foreach partition $partitions {
     $added [clock_arrival $pin_name] $latest [expr {$stage_delay eq "" ? 0.0 : $stage_delay}]]
 }
 
-# cells that repair added or resized, and their nets
-set changed {}
-set nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    continue
-  }
-  lappend changed $inst
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-puts "[llength $changed] cells added or resized, [dict size $nets] nets to route again"
-
-if {[llength $changed]} {
-  # only the new and resized cells move in legalization
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  # the touched nets lose their wires and are routed again; every other wire stays
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -congestion_report_file $build_dir/reports/5_5_congestion.rpt
-  set antenna_diode sg13g2_antennanp
-  set route_options [list -output_drc $build_dir/reports/5_5_eco_slew_drc.rpt -verbose 1]
-  detailed_route {*}$route_options
-  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas $antenna_diode -ratio_margin 10
-    detailed_route {*}$route_options
-  }
-  check_antennas -report_file $build_dir/reports/5_5_eco_slew_antennas.rpt
-} else {
-  global_route -end_incremental
-}
+reroute_changed $masters $build_dir/reports/5_5_eco_slew
 
 write_db $build_dir/5_5_eco_slew.odb

@@ -54,6 +54,7 @@ set max_wire_length 400
 set setup_margin 0.10
 set hold_margin 0.10
 set eco_hold_margin 0.05
+set close_margin 0.05
 # more setup and hold in the ECO stages on the scan ports of the chains through the partitions, in ns
 set scan_port_margin 0.10
 # buffer beside an SRAM input whose slew on the routed wires is over the last ECO's target
