@@ -11,9 +11,11 @@ TopMetal2. Ports, registers and the behaviour behind them are specified in the
 interface specification, and the floorplan and clocking in the implementation
 plan.
 
-Unless a row says otherwise, the figures come from top run 9 and the
-partition's third layout, which both passed sign-off, and each names the check
-or session that made it. Coordinates are pin centres in um from the die's
+Unless a row says otherwise, the figures come from the release run (``make
+signoff`` from an empty build folder on ``f976d92``), which passed sign-off at
+both levels, and each names the check or session that made it. Where a figure
+still comes from top run 9, whose layout differs from the release run's only
+in the ECO cells of its last stages, the row says so. Coordinates are pin centres in um from the die's
 lower left corner, read from the final DEF of each level.
 
 Pins and keep-outs
@@ -195,7 +197,7 @@ The static drop limit of 3% per rail is shared as 1.0% in the partition and
 2.0% at the top, and the analog rails are held to the top's share. The top
 takes 85% of the measured VDD drop and 90% of the VSS drop.
 
-.. list-table:: Static IR drop (``make drop-split``, run 9 and the third layout)
+.. list-table:: Static IR drop (``make drop-split``, release run)
    :header-rows: 1
 
    * - Rail
@@ -205,12 +207,12 @@ takes 85% of the measured VDD drop and 90% of the VSS drop.
      - Shares
    * - VDD
      - 0.049%
-     - 0.290%
+     - 0.297%
      - 0.340%
      - 1.0% and 2.0%
    * - VSS
      - 0.034%
-     - 0.319%
+     - 0.327%
      - 0.354%
      - 1.0% and 2.0%
    * - VDDA, at 15 mA
@@ -226,12 +228,12 @@ takes 85% of the measured VDD drop and 90% of the VSS drop.
 
 The analog straps carry 1.50 mA per um of width at 15 mA against TopMetal2's
 DC limit of 16 mA/um, with no via between any feed and the macro
-(``make vdda-density``, run 9).
+(``make vdda-density``, release run).
 
 Clocks
 ------
 
-.. list-table:: Clocks (sign-off of run 9 and ``make clock-insertion``, run 9)
+.. list-table:: Clocks (sign-off and ``make clock-insertion``, release run; arrivals at the ports from run 9)
    :header-rows: 1
    :widths: 13 27 10 22 28
 
@@ -250,8 +252,8 @@ Clocks
        mux beside it
      - 8.145 ns
      - every flop and SRAM of both levels, and ``core_clk_o``
-     - insertion at most 3.792 ns (slow) and 1.599 ns (fast), skew 0.708 and
-       0.322 ns, against 5.1 and 0.8 ns
+     - insertion at most 3.906 ns (slow) and 1.607 ns (fast), skew 0.784 and
+       0.315 ns, against 5.1 and 0.8 ns
    * - ``sample_clk``
      - ``u_rf/sample_clk``, through its own test clock mux
      - 24.437 ns
@@ -435,9 +437,11 @@ the ports, not from the clock pin.
      - release within 8.0 ns
      - the bound counts each register's clock latency
 
-The worst setup slack in sign-off of run 9, +0.068 ns (func, slow), is at
+In run 9 the worst setup slack in sign-off, +0.068 ns (func, slow), was at
 ``scan_out_o[3]``, where in ``func`` a functional register drives a port that
-no tester reads. The worst hold slack is +0.080 ns (func, fast).
+no tester reads. In the release run the worst setup slack is +0.102 ns (func,
+slow, a butterfly path of the top's transform) and the worst hold slack
++0.052 ns (func, fast), and the scan ports keep +0.236 ns or more.
 
 The partition's ports are budgeted at 4.0 ns on each side of the boundary
 (18 ns for the ring, and for scan in ``shift``), both sides registered. Its
@@ -459,27 +463,32 @@ ports, counts the capture clock's latency at both levels, so that the views'
 reset checks, which keep the partition's latency inside, are compared with
 flat timing on the same terms.
 
-.. list-table:: Partition interfaces on the views and flat (``make boundary-compare``, run 9, views rewritten in mode ``view``)
+.. list-table:: Partition interfaces on the views and flat (``make boundary-compare``, release run)
    :header-rows: 1
 
    * - Interface
      - Setup, func, slow: views, flat
      - Hold, func, fast: views, flat
    * - broadcast
-     - +5.201, +5.206 ns
-     - +0.329, +0.324 ns
+     - +5.204, +5.210 ns
+     - +0.289, +0.346 ns
    * - record
-     - +0.572, +0.594 ns
-     - +0.417, +0.415 ns
+     - +1.106, +1.109 ns
+     - +0.314, +0.310 ns
    * - ring
-     - +33.314, +33.322 ns
-     - +0.156, +0.183 ns
+     - +33.366, +33.375 ns
+     - +0.205, +0.257 ns
    * - scan
-     - +0.972, +0.972 ns
-     - +0.288, +0.284 ns
+     - +0.236, +0.237 ns
+     - +0.347, +0.342 ns
    * - reset
-     - +2.265, +2.534 ns (shift, slow: +4.668, +4.385 ns)
+     - +1.575, +2.208 ns (shift, slow: +3.888, +3.978 ns)
      - no path
+
+The views' input checks also carry the partition's on-chip variation, which
+``write_timing_model`` leaves out, and a pin slew of 0.40 ns at the slow
+corner on their setup side, so they are the more pessimistic on hold by up to
+57 ps.
 
 Timing on estimated views
 -------------------------
@@ -510,26 +519,19 @@ on a typical-only SRAM model. Their fast view is characterized at -55 C
 against the standard cells' -40 C, and it is read at the fast corner as it
 is.
 
-At the top, the partitions are timed on their abstract Liberty views. On the
-data interfaces the views agree with flat timing within 27 ps, or are the more
-pessimistic (``make boundary-compare``, run 9).
+At the top, the partitions are timed on their abstract Liberty views. On every
+interface the views agree with flat timing within 9 ps, or are the more
+pessimistic (``make boundary-compare``, release run).
 
 Open items
 ----------
 
-* On run 9 with the rewritten views, the top reads the partitions' reset pins
-  in ``shift`` 0.283 ns more optimistically than flat timing (+4.668 against
-  +4.385 ns), over the comparison's limit of 30 ps, so ``make
-  boundary-compare`` still fails on that row. Flat timing passes it.
 * The tracking link's outputs change 0.100 ns after ``core_clk_o`` at the fast
-  corner. No check of the project covers that window, and it must be agreed
-  with the tracking channels.
-* The worst flat setup path, +0.068 ns in ``func`` at the slow corner, runs
-  from the last flop of top chain 3 in the record forwarding at the east end
-  to ``scan_out_o[3]`` on the west edge (``make flat-timing``, run 9).
-* The core clock skew over both levels is 0.708 ns against 0.8 ns. The tree
-  has no single trunk to the middle of the strip, as the implementation plan
-  describes under RTL freeze.
-* Run 9 and the third layout were built stage by stage in one build folder,
-  not by one ``make signoff`` from a clean checkout, and every figure here
-  will be renewed from the release run.
+  corner (run 9). No check of the project covers that window, and it must be
+  agreed with the tracking channels.
+* The core clock skew over both levels is 0.784 ns against 0.8 ns (release
+  run). The tree has no single trunk to the middle of the strip, as the
+  implementation plan describes under RTL freeze.
+* The top's timing models in the hand-off hold only the ring, reset and
+  shift-mode port timing, since the core clock starts inside the level at the
+  front-end macro.

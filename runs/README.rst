@@ -214,6 +214,36 @@ them. Area is the die.
      - 0 router violations, DRC and LVS pass
      - 3567.4 x 1787.9
      - ``closure.rst``
+   * - ``acq_corr`` release run, from an empty build folder
+     - ``2d42782`` and ``f976d92`` (same partition flow)
+     - GDS, ``signoff run`` with every check, then ``--release``: SIGNOFF PASS
+     - +0.746 (sign-off, extracted)
+     - 0
+     - +0.055 (func, fast)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 861.6 x 1239.8
+     - ``release.rst``
+   * - ``acq_engine`` release run, first attempt, from an empty build folder
+     - ``2d42782``
+     - GDS, ``signoff run``: fails slack only
+     - -0.054 (func, slow, butterfly path)
+     - -0.054
+     - -0.017 (shift, fast, ``ring_data_i[3]``)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 3567.4 x 1787.9
+     - ``closure.rst``
+   * - ``acq_engine`` release run, four closing ECO stages, from an empty build folder
+     - ``f976d92``
+     - GDS, ``signoff run`` with every check, then ``--release``: SIGNOFF PASS
+     - +0.102 (sign-off, extracted)
+     - 0
+     - +0.052 (func, fast)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 3567.4 x 1787.9
+     - ``release.rst``
 
 The worst setup path of the partition at 14 bits is a read of a 2P bank into
 its output register (6.9 ns of clock-to-output), and of the top a register-to-register
@@ -222,5 +252,5 @@ worse than -0.41 ns.
 
 The placed layouts are ``acq_engine_placed.png`` and ``acq_corr_placed.png``,
 and the routed layouts ``acq_corr_routed.png`` (partition's third layout) and
-``acq_engine_routed.png`` (top run 9), made by ``make
+``acq_engine_routed.png`` (the release run's top), made by ``make
 top-image`` and ``make corr-image``.

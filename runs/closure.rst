@@ -313,6 +313,44 @@ The views are now more pessimistic than flat on the hold of every data input,
 by up to 89 ps (``u_corr1/bcast_data_i[0]``), since the hold side is taken at
 an input slew of zero.
 
+Release run, first attempt
+--------------------------
+
+``make signoff`` on a clean clone of ``2d42782``, with an empty build folder,
+at 8 threads. The partition came out figure for figure as its third layout
+(setup +0.746 ns, hold +0.055 ns, 16,382 synthesized cells) and passed
+sign-off. The top, rebuilt on the new views, passed every sign-off check but
+one::
+
+    FAIL  slack        37 of 39 items passed
+      fail setup/func/slow_1p08V_125C: -0.05367 ns, u_fft.u_butterfly.wi_q[9]$_DFF_P_/Q to u_fft.u_butterfly.imag_sum_q[19]$_DFF_P_/D
+      fail hold/shift/fast_1p32V_m40C: -0.01676 ns, ring_data_i[3] to u_node.u_port.in_data_q[3]$_DFF_PN0_/D
+    SIGNOFF FAIL acq_engine (not signed off): 29 passed; failed: slack
+
+Flat timing found the same two paths (func slow setup -0.054 ns, shift fast
+hold -0.017 ns). The setup path launches from a register behind one of the
+clock slew buffers that the balancing stage adds on long tree nets, and the
+ECO rounds had read it with positive slack. Two differences between the ECO
+rounds and sign-off hid both misses. The rounds load the slow and fast
+corners together on one nominal extraction, while sign-off times each corner
+alone with the capacitance scaled by 1.12 and 0.88. They also read their
+parasitics after their constraints, and the port delays take their reference
+register (the one nearest the mean clock arrival) when the constraints are
+read: without parasitics the ring ports' reference in shift came out
+``u_fft.u_butterfly.imag_carry_q[2]`` at 1.727 ns instead of sign-off's
+``u_fft.rd_addr0_o[8]`` at 1.655 ns, which hid 68 ps of hold at the port.
+
+Four stages after the slew round now time func and shift at the slow and fast
+corners, one corner a session, with sign-off's capacitance scale and the
+parasitics read first, and repair setup (slow) or hold (fast) with 50 ps of
+margin, routing again only the nets they touch. On this layout they read
+-0.054 and -0.016 ns, as sign-off did, resized one driver on the butterfly
+path and added three hold buffers at the ring port inputs. Sign-off's timing
+on the result::
+
+    PASS  slack        39 of 39 items passed
+    figures: setup_slack_ns=0.10199 hold_slack_ns=0.051984
+
 Baseline from an empty build folder
 -----------------------------------
 
