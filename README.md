@@ -124,8 +124,9 @@ Open, none of them a missed target:
 - The testbench's alignment search covers the first 32 raw samples after the
   start, which holds for the ring clock at 40 ns. Its eight runs take about
   50 s, above the 40 s that sign-off's bench note asks for.
-- CI took 31 minutes for a clean clone of `f976d92` at 4 jobs while the
-  release run shared the cores, above the aim of 20.
+- CI took 20.8 minutes for a clean clone of `115aeae` at 8 jobs on a quiet
+  machine, just above the aim of 20 (31 minutes at 4 jobs beside the release
+  run).
 
 ## Use
 
