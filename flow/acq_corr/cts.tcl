@@ -60,21 +60,29 @@ proc tap_nets {} {
   return $taps
 }
 
-proc move_to_tap {iterm wanted} {
-  global tap_distance
+proc taps_near {iterm reach} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [location $iterm] x y
-  set best ""
-  set best_cost 0
+  set near {}
   foreach tap [tap_nets] {
     lassign $tap net time tap_x tap_y
     if {[llength [$net getITerms]] > 8} {
       continue
     }
     set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-    if {$distance > $tap_distance} {
-      continue
+    if {$distance <= $reach} {
+      lappend near [list $net $time $distance]
     }
+  }
+  return $near
+}
+
+proc move_to_tap {iterm wanted} {
+  global tap_distance
+  set best ""
+  set best_cost 0
+  foreach tap [taps_near $iterm $tap_distance] {
+    lassign $tap net time distance
     set cost [expr {abs($time - $wanted) + 0.0005 * $distance}]
     if {$best eq "" || $cost < $best_cost} {
       set best $net
@@ -123,14 +131,10 @@ set free_sinks [sinks_below [$block findNet core_clk_i_regs]]
 set register_arrival [mean_arrival $free_sinks]
 puts [format "core registers on the free tree: %d, mean arrival %.3f ns" [llength $free_sinks] $register_arrival]
 
-foreach gate $gates {
-  set name [$gate getName]
-  set below [expr {[mean_arrival [sinks_below [[$gate findITerm GCLK] getNet]]] - [arrival $name/CLK]}]
-  set net [move_to_tap [$gate findITerm CLK] [expr {$register_arrival - $below}]]
-  puts [format "%s on %s, %.3f ns from its pin to its registers" $name [$net getName] $below]
-}
-
 # the gates' own tree is left without loads
+foreach gate $gates {
+  [$gate findITerm CLK] disconnect
+}
 set removed 1
 while {$removed} {
   set removed 0
@@ -146,29 +150,6 @@ while {$removed} {
       }
       incr removed
     }
-  }
-}
-estimate_parasitics -placement
-
-# SRAMs ahead of their read registers
-dict for {name pins} $sram_clocks {
-  set inst [$block findInst $name]
-  set registers {}
-  foreach iterm [$inst getITerms] {
-    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      if {[[$load getMTerm] getName] eq "D"} {
-        lappend registers "[[$load getInst] getName]/CLK"
-      }
-    }
-  }
-  set wanted [expr {[mean_arrival $registers] - $sram_clock_early}]
-  foreach iterm $pins {
-    set net [move_to_tap $iterm $wanted]
-    puts [format "%s/%s on %s, wanted %.3f ns, %d read registers at %.3f ns" $name [[$iterm getMTerm] getName] \
-      [$net getName] $wanted [llength $registers] [expr {$wanted + $sram_clock_early}]]
   }
 }
 
@@ -207,6 +188,104 @@ foreach net [$block getNets] {
   $clone setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
   $clone setPlacementStatus PLACED
   puts "[$net getName]: [llength $loads] loads, [llength $moved] moved to [$clone getName]"
+}
+
+# gate taps
+# in release 1.0 the record gate's 59 registers came out 0.29 ns behind the free tree, because the nearest taps
+# within reach were all low in the tree. Each gate now tries the taps up to gate_tap_distance away whose arrival
+# predicts its registers best, and keeps the one at which its registers, measured with the gate's own subtree,
+# come closest to the free tree's mean.
+estimate_parasitics -placement
+foreach gate $gates {
+  set name [$gate getName]
+  set clock_pin [$gate findITerm CLK]
+  set gated [sinks_below [[$gate findITerm GCLK] getNet]]
+  set first [lindex [lsort -real -index 1 [tap_nets]] 0]
+  $clock_pin connect [lindex $first 0]
+  estimate_parasitics -placement
+  set below [expr {[mean_arrival $gated] - [lindex $first 1]}]
+  $clock_pin disconnect
+
+  set candidates [lmap tap [taps_near $clock_pin $gate_tap_distance] {
+    lassign $tap net time distance
+    list $net [expr {abs($time + $below - $register_arrival)}]
+  }]
+  set best ""
+  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 [expr {$gate_tap_trials - 1}]] {
+    set net [lindex $candidate 0]
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    set error [expr {[mean_arrival $gated] - $register_arrival}]
+    if {$best eq "" || abs($error) < abs($best_error)} {
+      set best $net
+      set best_error $error
+    }
+    $clock_pin disconnect
+  }
+  $clock_pin connect $best
+  puts [format "%s on %s, %d registers %+.3f ns from the free tree" $name [$best getName] [llength $gated] $best_error]
+}
+estimate_parasitics -placement
+
+# early leaves
+# the builder hangs a few registers on a net one level above the leaves, 0.17 ns ahead of the rest in release 1.0,
+# so registers that arrive that far early get a buffer of their own level
+set register_arrival [mean_arrival $free_sinks]
+set early_leaves 0
+foreach net [$block getNets] {
+  set driver ""
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm Q] ne "NULL"} {
+      lappend registers "[[$iterm getInst] getName]/CLK"
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf_*core_clk_i_regs* [$driver getName]] || ![llength $registers]} {
+    continue
+  }
+  set lead [expr {$register_arrival - [mean_arrival $registers]}]
+  if {$lead < $early_leaf_limit} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach pin $registers {
+    lassign [[[ord::get_db_block] findInst [file dirname $pin]] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set name early_leaf_$early_leaves
+  insert_buffer -buffer_cell $cts_leaf_buffer -load_pins [lmap pin $registers {get_pins $pin}] \
+    -location [list [expr {$sum_x / [llength $registers] / double($dbu)}] [expr {$sum_y / [llength $registers] / double($dbu)}]] \
+    -buffer_name $name -net_name ${name}_x
+  puts [format "%s: %d registers %.3f ns early, given %s" [$net getName] [llength $registers] $lead $name]
+  incr early_leaves
+}
+estimate_parasitics -placement
+
+# SRAMs ahead of their read registers
+dict for {name pins} $sram_clocks {
+  set inst [$block findInst $name]
+  set registers {}
+  foreach iterm [$inst getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "D"} {
+        lappend registers "[[$load getInst] getName]/CLK"
+      }
+    }
+  }
+  set wanted [expr {[mean_arrival $registers] - $sram_clock_early}]
+  foreach iterm $pins {
+    set net [move_to_tap $iterm $wanted]
+    puts [format "%s/%s on %s, wanted %.3f ns, %d read registers at %.3f ns" $name [[$iterm getMTerm] getName] \
+      [$net getName] $wanted [llength $registers] [expr {$wanted + $sram_clock_early}]]
+  }
 }
 
 # port buffers

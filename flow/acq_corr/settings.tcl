@@ -33,6 +33,10 @@ set cts_buffer_distance 100
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_8
 set tap_distance 150
+set gate_tap_distance 400
+set gate_tap_trials 8
+set early_leaf_limit 0.08
+set cts_leaf_buffer sg13g2_buf_4
 set sram_clock_early 0.3
 
 # timing repair
