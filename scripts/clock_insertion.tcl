@@ -107,6 +107,31 @@ if {![llength $all]} {
   exit 1
 }
 
+# partition clock pins, read at the first cell inside each partition
+set pin_times {}
+foreach partition $partitions {
+  foreach pin [get_pins -of_objects [get_nets $partition/core_clk_i]] {
+    if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set time [insertion_delay $pin]
+    if {$time eq ""} {
+      puts "FAIL $partition/core_clk_i: no core_clk arrival"
+      incr failures
+      continue
+    }
+    lappend pin_times $time
+    puts [format "%-8s pin    %.3f ns at %s" $partition $time [get_full_name $pin]]
+  }
+}
+if {[llength $pin_times] != [llength $partitions]} {
+  puts "FAIL [llength $pin_times] partition clock pins read, [llength $partitions] wanted"
+  incr failures
+} else {
+  puts [format "partition pins within %.3f ns" \
+    [expr {[tcl::mathfunc::max {*}$pin_times] - [tcl::mathfunc::min {*}$pin_times]}]]
+}
+
 set listing [open $report_dir/clock_pins.txt w]
 foreach item [lsort -real -index 0 $all] {
   puts $listing [format "%.4f %s" {*}$item]

@@ -56,6 +56,40 @@ estimate_parasitics -placement
 
 source flow/acq_engine/clock_tree.tcl
 
+# partition clock pin buffers
+# each partition clock pin gets a buffer beside it, whose sharp edge the partition's abstract assumes. They are
+# placed before routing, so that extraction on the routed wires already sees them when the pins are trimmed.
+foreach partition $partitions {
+  foreach pin_name {core_clk_i ring_clk_i} {
+    set pin [$partition findITerm $pin_name]
+    lassign [$pin getAvgXY] found x y
+    delay_chain [list $pin] 1 [list $x $y] partition_clock_pin $partition_clock_buffer
+  }
+}
+
+# branch ends centred
+# the builder leaves each last buffer of the branch near one of its two pins, so that the farther pin came 50 ps
+# later after routing. Each goes midway between the buffers of its pins.
+foreach inst [tree_buffers [[$branch_root findITerm X] getNet]] {
+  set pin_buffers {}
+  set others 0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[string match partition_clock_pin* [[$iterm getInst] getName]]} {
+      lappend pin_buffers [$iterm getInst]
+    } elseif {![$iterm isOutputSignal]} {
+      incr others
+    }
+  }
+  if {$others || ![llength $pin_buffers]} {
+    continue
+  }
+  set xs [lmap buffer $pin_buffers {lindex [$buffer getLocation] 0}]
+  set ys [lmap buffer $pin_buffers {lindex [$buffer getLocation] 1}]
+  $inst setLocation [expr {int(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}] \
+    [expr {int(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2)}]
+}
+estimate_parasitics -placement
+
 proc location {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -240,32 +274,106 @@ puts [format "core_clk_o buffer on %s, %d link registers at %.3f ns" [$net getNa
 estimate_parasitics -placement
 
 # registers on long tree nets
-# the builder hangs some registers and lockup latches on a branch net that spans several hundred microns, where the
-# clock slew at the typical corner came out over 150 ps, so each gets a buffer of its own beside it
+# the builder hangs some registers and lockup latches on a tree net that spans several hundred microns (a cluster
+# with one far member, or a leaf that took an SRAM clock pin), where the clock slew at the typical corner came out
+# over 150 ps. A buffer of their own in series clocked them a stage late, as the latest pins of the tree, so the far
+# ones move to a new leaf beside them instead. It hangs on the net that drives the long leaf, or on the long branch
+# net itself, which keeps them at the depth of the registers around them.
 set branch_span_limit 300.0
-set registers_buffered 0
-set tree_roots [list $core_root [[$block findBTerm ring_clk_i] getNet] \
-  [[[$block findInst u_sample_clock_mux.u_cell] findITerm X] getNet]]
-foreach inst [concat {*}[lmap root $tree_roots {tree_buffers $root}]] {
-  set net [[$inst findITerm X] getNet]
-  set box [$net getTermBBox]
-  if {[$box dx] + [$box dy] < $branch_span_limit * $dbu} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set load [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    if {[$iterm isOutputSignal] || $pin ni {CLK GATE_N} || [[$load getMaster] isBlock]} {
-      continue
+set new_leaves {}
+
+# nets that drive leaves, where a new leaf would sit at the depth of the others
+proc leaf_parents {root} {
+  set found {}
+  foreach inst [tree_buffers $root] {
+    set parent [[$inst findITerm A] getNet]
+    if {[drives_registers [[$inst findITerm X] getNet]] && $parent ni $found} {
+      lappend found $parent
     }
-    lassign [$load getLocation] x y
-    set name clock_slew_buffer_$registers_buffered
-    insert_buffer -buffer_cell $cts_delay_buffer -load_pins [get_pins "[$load getName]/$pin"] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_x
-    incr registers_buffered
+  }
+  return $found
+}
+
+proc load_count {net} {
+  llength [lsearch -all [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 0]
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
   }
 }
-puts "registers on long tree nets given a buffer: $registers_buffered"
+
+foreach root [list $core_root [[$block findBTerm ring_clk_i] getNet] \
+  [[[$block findInst u_sample_clock_mux.u_cell] findITerm X] getNet]] {
+  set parents [leaf_parents $root]
+  foreach inst [tree_buffers $root] {
+    set net [[$inst findITerm X] getNet]
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] < $branch_span_limit * $dbu} {
+      continue
+    }
+    set source $net
+    if {![llength [tree_buffers $net]]} {
+      set source [[$inst findITerm A] getNet]
+    }
+    lassign [$inst getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ni {CLK GATE_N} || [[$load getMaster] isBlock]} {
+        continue
+      }
+      lassign [$load getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) < $branch_span_limit * $dbu / 2} {
+        continue
+      }
+
+      # a new leaf nearby with room, else one more leaf on the source or, when that is full, on the nearest net
+      # that drives leaves
+      set leaf ""
+      foreach candidate $new_leaves {
+        lassign $candidate leaf_net leaf_x leaf_y leaf_root
+        if {$leaf_root eq $root && abs($x - $leaf_x) + abs($y - $leaf_y) < $cts_cluster_diameter * $dbu
+            && [load_count $leaf_net] < $cts_cluster_size} {
+          set leaf $leaf_net
+          break
+        }
+      }
+      if {$leaf eq ""} {
+        set parent $source
+        if {[load_count $source] >= 8} {
+          set parent ""
+          foreach candidate $parents {
+            lassign [driver_location $candidate] parent_x parent_y
+            set distance [expr {abs($x - $parent_x) + abs($y - $parent_y)}]
+            if {[load_count $candidate] < 8 && ($parent eq "" || $distance < $best)} {
+              set parent $candidate
+              set best $distance
+            }
+          }
+        }
+        if {$parent eq ""} {
+          error "no room under the fanout limit for a leaf beside [$load getName]"
+        }
+        set name clock_leaf_[llength $new_leaves]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] $name]
+        set leaf [odb::dbNet_create $block ${name}_x]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm X] connect $leaf
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend new_leaves [list $leaf $x $y $root]
+      }
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+  }
+}
+global_connect
+puts "registers on long tree nets moved to [llength $new_leaves] new leaves"
 estimate_parasitics -placement
 
 detailed_placement

@@ -64,19 +64,11 @@ foreach inst [$block getInsts] {
 }
 
 # partition clock pins
-# each partition clock pin gets a sg13g2_buf_8 beside it, whose sharp edge the partition's abstract assumes; the
-# branch's own leaf had reached the pins with up to 0.43 ns of slew in run 7. The partition branch also reached
-# u_corr3, the farthest from the mux, 0.16 ns after u_corr1, a fifth of the core clock's skew over both levels, so
-# each earlier core clock pin then gets delay buffers until it is within half a buffer's delay of the latest.
+# the balance stage gave each partition clock pin a buffer beside it and centred the branch ends between their pins,
+# so that the four core clock pins arrive together. On the extracted wires each earlier pin then gets delay buffers
+# ahead of its own buffer until it lies within half a buffer's delay of the latest.
 source flow/acq_engine/clock_tree.tcl
 set partitions [lmap index {0 1 2 3} {$block findInst u_corr$index}]
-foreach partition $partitions {
-  foreach pin_name {core_clk_i ring_clk_i} {
-    set pin [$partition findITerm $pin_name]
-    lassign [$pin getAvgXY] found x y
-    delay_chain [list $pin] 1 [list $x $y] partition_clock_pin $partition_clock_buffer
-  }
-}
 set latest [tcl::mathfunc::max {*}[lmap partition $partitions {clock_arrival [$partition getName]/core_clk_i}]]
 set stage_delay ""
 foreach partition $partitions {
@@ -93,7 +85,7 @@ foreach partition $partitions {
   set added 0
   while {$added < 4} {
     set lag [expr {$latest - [clock_arrival $pin_name]}]
-    if {$lag < ($stage_delay eq "" ? 0.03 : $stage_delay / 2)} {
+    if {$lag < ($stage_delay eq "" ? 0.015 : $stage_delay / 2)} {
       break
     }
 
@@ -126,6 +118,57 @@ foreach partition $partitions {
   puts [format "%s at %.3f ns, %d delay buffers, now %.3f ns (latest %.3f ns, a buffer %.3f ns)" $pin_name $before \
     $added [clock_arrival $pin_name] $latest [expr {$stage_delay eq "" ? 0.0 : $stage_delay}]]
 }
+
+# early leaves
+# the last branch level spans up to 1 mm, and after routing its far leaves came 0.12 ns behind its near ones, which
+# the estimate before routing does not show. On the extracted wires every leaf of the top's registers whose registers
+# lead their mean by more than leaf_trim_lead gets a delay buffer ahead of its own buffer, about 0.08 ns, which is
+# more than the largest lead of the release 1.0 run. Leaves with an SRAM or the
+# forwarded clock on them are left alone, since those pins were placed for their own timing.
+set core_root [[[$block findInst u_core_clock_mux.u_cell] findITerm X] getNet]
+set branch [tree_buffers [[[$block findInst core_clk_partitions] findITerm X] getNet]]
+set forward_net [[[[lindex [[[$block findBTerm core_clk_o] getNet] getITerms] 0] getInst] findITerm A] getNet]
+set leaves {}
+set all_registers {}
+foreach inst [tree_buffers $core_root] {
+  set net [[$inst findITerm X] getNet]
+  if {$inst in $branch || $net eq $forward_net} {
+    continue
+  }
+  set registers {}
+  set macros 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      incr macros
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers "[[$iterm getInst] getName]/CLK"
+    }
+  }
+  if {[llength $registers] && !$macros} {
+    lappend leaves [list $inst $registers]
+    lappend all_registers {*}$registers
+  }
+}
+set register_mean [mean_arrival $all_registers]
+set trimmed 0
+foreach leaf $leaves {
+  lassign $leaf inst registers
+  set lead [expr {$register_mean - [mean_arrival $registers]}]
+  if {$lead < $leaf_trim_lead} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set name leaf_trim_$trimmed
+  insert_buffer -buffer_cell $cts_delay_buffer -load_pins [get_pins [$inst getName]/A] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_x
+  puts [format "%s: %d registers %.3f ns ahead of the mean, given %s" [[[$inst findITerm X] getNet] getName] \
+    [llength $registers] $lead $name]
+  incr trimmed
+}
+puts [format "leaves trimmed: %d of %d, register mean %.3f ns" $trimmed [llength $leaves] $register_mean]
 
 reroute_changed $masters $build_dir/reports/5_5_eco_slew
 

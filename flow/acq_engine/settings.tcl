@@ -48,6 +48,7 @@ set ring_delay_cell sg13g2_dlygate4sd3_1
 set tap_distance 200
 set cts_tap_buffer sg13g2_buf_16
 set sram_clock_early 0.3
+set leaf_trim_lead 0.06
 
 # timing repair
 set max_wire_length 400
