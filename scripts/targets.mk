@@ -5,7 +5,7 @@ DROP_CORR ?= build/signoff/acq_corr
 DROP_TOP ?= build/signoff/acq_engine
 
 .PHONY: utilization utilization-negative channels channels-negative drop-split drop-split-negative vdda-density \
-  vdda-density-negative
+  vdda-density-negative stage-cells stage-cells-negative
 
 # the layouts are read as they stand, so these targets never start a rebuild of either level
 
@@ -82,3 +82,30 @@ vdda-density-negative:
 	  | tee $(TARGETS)/vdda_density_negative.log
 	grep -q "^FAIL  VDDA VDDA_2: worst strap 0.80 um on TopMetal2" $(TARGETS)/vdda_density_negative.log
 	grep -q "^FAIL  VSSA VSSA_2: worst via group 1 cuts on TopVia2" $(TARGETS)/vdda_density_negative.log
+
+# cells that each stage adds at both levels
+stage_corr := 2_1_floorplan 2_2_macros 2_3_pins 2_4_scan 2_5_pdn 3_1_global_place 3_2_resize 3_3_detail_place 4_1_cts \
+  5_1_global_route 5_2_detail_route 6_final
+stage_top := 2_1_floorplan 2_2_macros 2_3_pins 2_4_scan 2_5_pdn 3_1_global_place 3_2_resize 3_3_detail_place 4_1_cts \
+  4_2_balance 4_3_shift_hold 5_1_global_route 5_2_detail_route 5_3_eco_func 5_4_eco_shift 5_5_eco_slew \
+  5_6_close_func_slow 5_7_close_func_fast 5_8_close_shift_slow 5_9_close_shift_fast 6_final
+stage_dbs := $(foreach stage,$(stage_corr),partition:$(CORR)/$(stage).odb) $(foreach stage,$(stage_top),top:$(TOP)/$(stage).odb)
+
+stage-cells:
+	@mkdir -p $(TARGETS)
+	STAGE_CELLS_DBS="$(stage_dbs)" STAGE_CELLS_OUT=build/stage_cells.txt $(OPENROAD) scripts/stage_cells.tcl 2>&1 \
+	  | tee $(TARGETS)/stage_cells.log
+
+# the count must refuse a truncated database and a missing one
+stage_negative := $(TARGETS)/negative/stage_cells
+
+stage-cells-negative:
+	rm -rf $(stage_negative)
+	mkdir -p $(stage_negative)
+	head -c 100000 $(CORR)/2_2_macros.odb > $(stage_negative)/2_2_macros.odb
+	! STAGE_CELLS_DBS="partition:$(CORR)/2_1_floorplan.odb partition:$(stage_negative)/2_2_macros.odb \
+	  partition:$(stage_negative)/2_3_pins.odb" STAGE_CELLS_OUT=$(stage_negative)/stage_cells.txt \
+	  $(OPENROAD) scripts/stage_cells.tcl 2>&1 | tee $(TARGETS)/stage_cells_negative.log
+	grep -q "^FAIL  partition 2_2_macros: .* is unreadable" $(TARGETS)/stage_cells_negative.log
+	grep -q "^FAIL  partition 2_3_pins: .* is missing" $(TARGETS)/stage_cells_negative.log
+	test ! -e $(stage_negative)/stage_cells.txt
