@@ -110,3 +110,60 @@ proc delay_chain {loads count location prefix cell} {
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_x
   }
 }
+
+# partition clock pins by resizing
+# a resized cell keeps its extracted wires, so the arrivals read here hold after routing, where the delay buffers put
+# in on the last ECO stage's estimate came out at up to 0.17 ns instead of the 0.10 ns read there. The branch end
+# buffers and the pins' delay buffers take, one after another and over a few passes, the size that brings the four
+# core clock pins closest together.
+proc partition_pin_spread {partitions} {
+  set times [lmap partition $partitions {clock_arrival [$partition getName]/core_clk_i}]
+  expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}
+}
+
+proc trim_partition_pins {partitions end_masters delay_masters} {
+  set cells {}
+  foreach partition $partitions {
+    set net [[$partition findITerm core_clk_i] getNet]
+    while {1} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![is_tree_buffer $driver]} {
+        break
+      }
+      set name [$driver getName]
+      if {[string match partition_clock_delay* $name]} {
+        dict set cells $name [list $driver $delay_masters]
+      } elseif {![string match partition_clock_pin* $name]} {
+        dict set cells $name [list $driver $end_masters]
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  set spread [partition_pin_spread $partitions]
+  puts [format "partition clock pins within %.3f ns before resizing" $spread]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    dict for {name cell} $cells {
+      lassign $cell inst masters
+      set best [[$inst getMaster] getName]
+      foreach master $masters {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        set now [partition_pin_spread $partitions]
+        if {$now < $spread - 0.001} {
+          set spread $now
+          set best $master
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best]
+    }
+  }
+  dict for {name cell} $cells {
+    puts "$name: [[[lindex $cell 0] getMaster] getName]"
+  }
+  puts [format "partition clock pins within %.3f ns after resizing" $spread]
+}

@@ -39,6 +39,12 @@ report_worst_slack -min -digits 3
 # repair
 set masters [instance_masters]
 global_route -start_incremental
+if {$close_mode eq "func" && $close_corner eq "slow" && !$eco_round} {
+  source flow/acq_engine/clock_tree.tcl
+  set block [ord::get_db_block]
+  trim_partition_pins [lmap index {0 1 2 3} {$block findInst u_corr$index}] $partition_end_buffers \
+    $partition_delay_buffers
+}
 # setup at the slow corner, hold at the fast
 if {$close_corner eq "slow"} {
   if {$eco_round} {

@@ -44,6 +44,8 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_8
 set cts_delay_buffer sg13g2_buf_4
 set partition_clock_buffer sg13g2_buf_8
+set partition_end_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set partition_delay_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set ring_delay_cell sg13g2_dlygate4sd3_1
 set tap_distance 200
 set cts_tap_buffer sg13g2_buf_16
@@ -54,7 +56,6 @@ set leaf_trim_lead 0.06
 set max_wire_length 400
 set setup_margin 0.10
 set hold_margin 0.10
-set eco_hold_margin 0.05
 set close_margin 0.05
 # more setup and hold in the ECO stages on the scan ports of the chains through the partitions, in ns
 set scan_port_margin 0.10
