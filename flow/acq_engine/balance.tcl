@@ -245,7 +245,10 @@ dict for {name pins} $sram_clocks {
 }
 
 # forwarded clock
-# the port buffer takes the leaf of the tracking link registers, so the link leaves with its own clock
+# the tracking channels sample the link on core_clk_o, so its edge must leave ahead of the data by their hold. Taken
+# at the link registers' leaf, the outputs changed 0.10 ns after it at the fast corner. The port buffer is therefore
+# fed from the trunk above the valid register's leaf, through a buffer at the tap so that the wire to the east edge
+# does not load the trunk.
 set link_registers {}
 foreach bterm [$block getBTerms] {
   if {![string match trk_*_o* [$bterm getName]]} {
@@ -268,9 +271,54 @@ foreach bterm [$block getBTerms] {
   }
 }
 set link_arrival [mean_arrival $link_registers]
-set net [move_to_tap $forward_input $link_arrival]
-puts [format "core_clk_o buffer on %s, %d link registers at %.3f ns" [$net getName] [llength $link_registers] \
-  $link_arrival]
+
+# climb from the valid register's leaf to the first tree net that leads the link registers by the wanted time
+set forward_lead 1.6
+set valid_register [lindex [[[$block findBTerm trk_valid_o] getNet] getITerms] 0]
+foreach load [[[[$valid_register getInst] findITerm A] getNet] getITerms] {
+  if {[$load isOutputSignal]} {
+    set valid_register [$load getInst]
+  }
+}
+set tap [[$valid_register findITerm CLK] getNet]
+while {1} {
+  set tap_driver ""
+  foreach iterm [$tap getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tap_driver [$iterm getInst]
+    }
+  }
+  if {$tap_driver eq "" || ![is_tree_buffer $tap_driver]} {
+    error "no tree net on the way to [$valid_register getName] leads it by $forward_lead ns"
+  }
+  if {[clock_arrival [$tap_driver getName]/X] <= $link_arrival - $forward_lead} {
+    break
+  }
+  set tap [[$tap_driver findITerm A] getNet]
+}
+$forward_input connect $tap
+estimate_parasitics -placement
+lassign [$tap_driver getLocation] tap_x tap_y
+insert_buffer -buffer_cell $cts_root_buffer -load_pins [get_pins [$forward_buffer getName]/A] \
+  -location [list [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}]] -buffer_name core_clk_forward \
+  -net_name core_clk_forward_x
+estimate_parasitics -placement
+puts [format "core_clk_o buffer on %s at %.3f ns, %d link registers at %.3f ns" [$tap getName] \
+  [clock_arrival [$tap_driver getName]/X] [llength $link_registers] $link_arrival]
+
+# the early edge brings trk_ready_i early as well, so a delay cell behind its port buffer keeps the hold of the
+# registers that take it
+set ready_buffer [[lindex [[[$block findBTerm trk_ready_i] getNet] getITerms] 0] getInst]
+set ready_loads {}
+foreach iterm [[[$ready_buffer findITerm X] getNet] getITerms] {
+  if {![$iterm isOutputSignal]} {
+    lappend ready_loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+}
+lassign [$ready_buffer getLocation] ready_x ready_y
+insert_buffer -buffer_cell $ring_delay_cell -load_pins $ready_loads \
+  -location [list [expr {double($ready_x) / $dbu}] [expr {double($ready_y) / $dbu}]] -buffer_name trk_ready_delay \
+  -net_name trk_ready_delay_x
 estimate_parasitics -placement
 
 # registers on long tree nets
