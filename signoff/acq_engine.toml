@@ -36,6 +36,19 @@ lef = "build/acq_corr/abstract/acq_corr.lef"
 gds = "build/acq_corr/6_final.gds"
 lib = { slow = "build/acq_corr/abstract/acq_corr_slow.lib", typical = "build/acq_corr/abstract/acq_corr_typ.lib", fast = "build/acq_corr/abstract/acq_corr_fast.lib" }
 
+# the forwarded clock is a generated clock on its port, the tracking link's bounds count from it
+[[timing.clock]]
+name = "core_clk_o"
+modes = ["func"]
+period_ns = 8.145
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "core_clk_o"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
 [[timing.analog_port]]
 name = ["rf_in_p", "rf_in_n"]
 reason = "the antenna inputs go straight to the front-end macro's analog pins"

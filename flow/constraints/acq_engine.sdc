@@ -88,11 +88,12 @@ set_output_delay {*}$link_outside -min 0.0 [get_ports {trk_valid_o trk_data_o[*]
 # the tracking channels sample the outputs and launch trk_ready_i on core_clk_o, so the link is also timed against
 # the edge at that port, with the hold that their registers need (interface specification, Tracking link). A session
 # with several corners gives the forwarded clock one corner's latency at the other and would repair misses that are
-# not there, so only sessions with one corner read these bounds, as sign-off and the closing stages do. The
-# forwarded clock has no uncertainty of its own, since it leaves with the data on the same edge of the core clock.
+# not there, so only sessions with one corner read these bounds, as sign-off and the closing stages do.
 if {[llength [get_scenes]] == 1} {
   set link_hold 0.5
   set forward_clock [get_clocks core_clk_o]
+  set_clock_uncertainty -setup 0.25 $forward_clock
+  set_clock_uncertainty -hold 0.05 $forward_clock
   set_input_delay -clock $forward_clock -max 4.0 -add_delay [get_ports trk_ready_i]
   set_input_delay -clock $forward_clock -min 0.0 -add_delay [get_ports trk_ready_i]
   set_output_delay -clock $forward_clock -max 4.0 -add_delay [get_ports {trk_valid_o trk_data_o[*]}]
