@@ -115,7 +115,8 @@ proc delay_chain {loads count location prefix cell} {
 # a resized cell keeps its extracted wires, so the arrivals read here hold after routing, where the delay buffers put
 # in on the last ECO stage's estimate came out at up to 0.17 ns instead of the 0.10 ns read there. The branch end
 # buffers and the pins' delay buffers take, one after another and over a few passes, the size that brings the four
-# core clock pins closest together.
+# core clock pins closest together. A trial size cuts the cell's wires even where the first size is kept in the end
+# (four opens in the first release 1.1 run), so every cell tried is returned to be routed again.
 proc partition_pin_spread {partitions} {
   set times [lmap partition $partitions {clock_arrival [$partition getName]/core_clk_i}]
   expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}
@@ -166,4 +167,5 @@ proc trim_partition_pins {partitions end_masters delay_masters} {
     puts "$name: [[[lindex $cell 0] getMaster] getName]"
   }
   puts [format "partition clock pins within %.3f ns after resizing" $spread]
+  return [dict keys $cells]
 }

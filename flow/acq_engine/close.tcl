@@ -42,8 +42,10 @@ global_route -start_incremental
 if {$close_mode eq "func" && $close_corner eq "slow" && !$eco_round} {
   source flow/acq_engine/clock_tree.tcl
   set block [ord::get_db_block]
-  trim_partition_pins [lmap index {0 1 2 3} {$block findInst u_corr$index}] $partition_end_buffers \
-    $partition_delay_buffers
+  foreach name [trim_partition_pins [lmap index {0 1 2 3} {$block findInst u_corr$index}] $partition_end_buffers \
+    $partition_delay_buffers] {
+    dict unset masters $name
+  }
 }
 # setup at the slow corner, hold at the fast
 if {$close_corner eq "slow"} {
