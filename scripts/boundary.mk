@@ -26,14 +26,14 @@ boundary-compare:
 	  || failed=1; \
 	exit $$failed
 
-# the comparison must refuse a folder without sessions, and a partition Liberty whose rec_valid_o leaves 0.1 ns late
-# at the fast corner, where the record's worst hold path starts on that pin
+# the comparison must refuse a folder without sessions, and a partition Liberty whose record pins look 0.2 ns better
+# for hold at the fast corner (outputs later, inputs needing less hold), whichever record pin the worst path uses
 boundary-compare-negative:
 	@mkdir -p $(BOUNDARY)/negative/empty $(BOUNDARY)/negative/abstract
 	! python3 scripts/boundary_compare.py table $(BOUNDARY)/negative/empty | tee $(BOUNDARY)/negative_empty.log
 	grep -q "^FAIL func slow setup: cannot read the liberty view" $(BOUNDARY)/negative_empty.log
 	python3 scripts/boundary_compare.py slow-arc $(BOUNDARY_ABSTRACT)/acq_corr_fast.lib \
-	  $(BOUNDARY)/negative/abstract/acq_corr_fast.lib rec_valid_o --delay 0.1
+	  $(BOUNDARY)/negative/abstract/acq_corr_fast.lib 'rec_*' --delay 0.2
 	for view in liberty netlist; do \
 	  session=$(BOUNDARY)/negative/$${view}_func_fast; \
 	  rm -rf $$session; \

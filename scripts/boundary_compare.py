@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -122,25 +123,37 @@ def table(arguments):
     return 0
 
 
-# the doctored Liberty for the negative run, one output pin's clock-to-output arcs made slower
+# the doctored Liberty for the negative run: on every pin that matches, the clock-to-output arcs are made slower and
+# the hold checks shorter, so that the view's hold looks better than it is
 def slow_arc(arguments):
-    pin_start = re.compile(r'^\s*pin\("' + re.escape(arguments.pin) + r'"\)\s*\{')
+    pin_start = re.compile(r'^\s*pin\("([^"]+)"\)\s*\{')
     depth = None
     table_kind = ""
+    timing_type = ""
     changed = 0
     lines = []
     with open(arguments.source) as source:
         for line in source:
-            if depth is None and pin_start.match(line):
+            start = pin_start.match(line)
+            if depth is None and start and fnmatch.fnmatchcase(start.group(1), arguments.pin):
                 depth = 0
             if depth is not None:
-                kind = re.match(r"^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(", line)
+                kind = re.match(r"^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(",
+                                line)
                 if kind:
                     table_kind = kind.group(1)
+                check = re.match(r"^\s*timing_type\s*:\s*(\w+)", line)
+                if check:
+                    timing_type = check.group(1)
                 values = re.match(r'^(\s*values\(")([^"]*)("\);.*)$', line, re.S)
-                if values and table_kind in ("cell_rise", "cell_fall"):
-                    slower = ",".join(f"{float(value) + arguments.delay:.5f}" for value in values.group(2).split(","))
-                    line = values.group(1) + slower + values.group(3)
+                offset = 0.0
+                if table_kind in ("cell_rise", "cell_fall"):
+                    offset = arguments.delay
+                elif timing_type.startswith("hold") and table_kind in ("rise_constraint", "fall_constraint"):
+                    offset = -arguments.delay
+                if values and offset:
+                    doctored = ",".join(f"{float(value) + offset:.5f}" for value in values.group(2).split(","))
+                    line = values.group(1) + doctored + values.group(3)
                     changed += 1
                 depth += line.count("{") - line.count("}")
                 if depth == 0:
@@ -148,13 +161,14 @@ def slow_arc(arguments):
             if depth == -1:
                 depth = None
                 table_kind = ""
+                timing_type = ""
             lines.append(line)
     if changed == 0:
-        print(f"FAIL no clock-to-output table of {arguments.pin} in {arguments.source}")
+        print(f"FAIL no clock-to-output or hold table of {arguments.pin} in {arguments.source}")
         return 1
     with open(arguments.target, "w") as target:
         target.writelines(lines)
-    print(f"{arguments.target}: {changed} tables of {arguments.pin} {arguments.delay:+.3f} ns")
+    print(f"{arguments.target}: {changed} tables of {arguments.pin} {arguments.delay:.3f} ns better for hold")
     return 0
 
 
