@@ -11,12 +11,13 @@ TopMetal2. Ports, registers and the behaviour behind them are specified in the
 interface specification, and the floorplan and clocking in the implementation
 plan.
 
-Unless a row says otherwise, the figures come from the release run (``make
-signoff`` from an empty build folder on ``f976d92``), which passed sign-off at
-both levels, and each names the check or session that made it. Where a figure
-still comes from top run 9, whose layout differs from the release run's only
-in the ECO cells of its last stages, the row says so. Coordinates are pin centres in um from the die's
-lower left corner, read from the final DEF of each level.
+The figures come from the release 1.1 run (``make signoff`` from an empty
+build folder on ``7eba501``, and again on ``87a49de`` for the top from its
+ECO rounds on, as recorded in ``runs/release_1_1.rst``), which
+passed sign-off at both levels (``signoff run --release``). Each table or
+figure names the check or session that made it.
+Coordinates are pin centres in um from the die's lower left corner, read from
+the final database of each level's sign-off run.
 
 Pins and keep-outs
 ------------------
@@ -112,8 +113,8 @@ no layer is left for chip-level wiring over the block.
 Partition
 ~~~~~~~~~
 
-Every signal pin of the partition is on its south edge, on Metal4, 0.24 x
-1.00 um, 1.92 um apart with 7.68 um between groups, in a row of 322.56 um
+Every signal pin of the partition is on its south edge, on Metal4, 0.24 x 1.00 um,
+1.92 um apart with 7.68 um between groups, in a row of 322.56 um
 near the middle of the 861.60 um edge. The positions below are from the partition's
 own lower left corner. At the top, each partition's south edge lies at
 y 544.32.
@@ -188,16 +189,17 @@ pin.
 
 VDDA and VSSA are nets of their own, carried from their pins to the macro's
 analog bars on 10 um TopMetal2 straps in the analog corner, which the digital
-straps keep out of. The nearest digital strap, VDD at y 68.78, starts 12 um
-east of the VSSA feed and 20 um above it. The macro's VDD and VSS bars join
+straps keep out of. The lowest digital straps, VDD at y 68.78 and VSS at
+y 88.78, start at x 451.80, 12 um east of the VSSA feed on the south
+edge. The macro's VDD and VSS bars join
 digital straps along its east face, and each partition is fed where its
 TopMetal1 pins lie under the top's TopMetal2 straps.
 
 The static drop limit of 3% per rail is shared as 1.0% in the partition and
 2.0% at the top, and the analog rails are held to the top's share. The top
-takes 85% of the measured VDD drop and 90% of the VSS drop.
+takes 86% of the measured VDD drop and 90% of the VSS drop.
 
-.. list-table:: Static IR drop (``make drop-split``, release run)
+.. list-table:: Static IR drop (``make drop-split``, release 1.1 run)
    :header-rows: 1
 
    * - Rail
@@ -207,13 +209,13 @@ takes 85% of the measured VDD drop and 90% of the VSS drop.
      - Shares
    * - VDD
      - 0.049%
-     - 0.297%
-     - 0.340%
+     - 0.296%
+     - 0.346%
      - 1.0% and 2.0%
    * - VSS
      - 0.034%
-     - 0.327%
-     - 0.354%
+     - 0.313%
+     - 0.347%
      - 1.0% and 2.0%
    * - VDDA, at 15 mA
      -
@@ -228,12 +230,12 @@ takes 85% of the measured VDD drop and 90% of the VSS drop.
 
 The analog straps carry 1.50 mA per um of width at 15 mA against TopMetal2's
 DC limit of 16 mA/um, with no via between any feed and the macro
-(``make vdda-density``, release run).
+(``make vdda-density``, release 1.1 run).
 
 Clocks
 ------
 
-.. list-table:: Clocks (sign-off and ``make clock-insertion``, release run; arrivals at the ports from run 9)
+.. list-table:: Clocks (sign-off and ``make clock-insertion``, release 1.1 run)
    :header-rows: 1
    :widths: 13 27 10 22 28
 
@@ -252,68 +254,93 @@ Clocks
        mux beside it
      - 8.145 ns
      - every flop and SRAM of both levels, and ``core_clk_o``
-     - insertion at most 3.906 ns (slow) and 1.607 ns (fast), skew 0.784 and
-       0.315 ns, against 5.1 and 0.8 ns
+     - insertion at most 3.604 ns (slow) and 1.492 ns (fast), skew 0.443 and
+       0.185 ns, against 5.1 and 0.8 ns
    * - ``sample_clk``
      - ``u_rf/sample_clk``, through its own test clock mux
      - 24.437 ns
      - the sample capture beside the macro
-     - about 0.45 ns from the macro's pin to the sample registers (slow, in
-       the session described under Tracking link)
+     - mean arrival at its registers 0.474 ns (slow) and 0.196 ns (fast) after the
+       macro's pin
    * - ``ring_clk``
      - port ``ring_clk_i``
      - 40 ns
      - the top's ring node and the four partitions, and in shift every
        register
-     - mean arrival at the port registers 3.846 ns (slow) and 1.600 ns (fast)
+     - mean arrival at the top's registers 3.863 ns (slow) and 1.609 ns (fast)
 
 The insertion delay and skew are taken over all 6,972 core clock pins of both
-levels, flat, from the macro's pin. The partitions' registers account for most
-of the skew: they spread over 0.49 ns inside each partition, and their SRAMs
-are clocked about 0.13 ns ahead of them.
+levels, flat, from the macro's pin. The latest pin is ``u_corr2/u_search.lag_word_q[11]$_DFF_P_/CLK`` (3.604 ns at the slow
+corner), and the earliest is ``u_corr0/u_bank0.u_ram/A_CLK`` (3.161 ns). Inside each partition
+the registers spread over 0.146 ns, and the partition's SRAMs are clocked about 0.28 ns
+ahead of its registers on average. The four partition clock pins lie within 0.035 ns
+of each other.
 
 Tracking link
 ~~~~~~~~~~~~~
 
-``core_clk_o`` is driven by a ``sg13g2_buf_1`` from a leaf of the core clock
-tree, and each link output by a ``sg13g2_buf_1`` of its own. The edge at
-``core_clk_o`` follows the edge at ``u_rf/core_clk`` by 3.35 to 3.70 ns at the
-slow corner and 1.39 to 1.53 ns at the fast corner.
+``core_clk_o`` is driven by a ``sg13g2_buf_1``, which a ``sg13g2_buf_8`` feeds from a core
+clock tree net ahead of the link registers' leaves, so that the edge leaves the block
+before the data that it clocks. Each link output is driven by a ``sg13g2_buf_1`` of its own,
+and ``trk_ready_i`` passes two ``sg13g2_dlygate4sd3_1`` delay cells, one on each side of its
+port buffer, to keep its hold.
 
-The window below was measured in an OpenSTA session on the top's run-9
-netlist and parasitics with the partition's views, in ``func``, with the top's
-clock definitions and 5% derates and the pessimism removal that the shared
-tree earns. Each link output was given an output delay of 0 against
-``core_clk_o`` and ``trk_ready_i`` an input delay of 0, with no clock
+.. list-table:: Core clock edge after ``u_rf/core_clk``, early and late with the 5% derates
+   :header-rows: 1
+
+   * - Point
+     - Slow
+     - Fast
+   * - ``core_clk_o``
+     - 1.929 to 2.133 ns
+     - 0.806 to 0.892 ns
+   * - clock pins of the 65 link output registers
+     - 3.439 to 3.463 ns
+     - 1.417 to 1.425 ns
+
+The interface specification bounds the link against the rising edge of
+``core_clk_o`` at the pins, and the top's constraints carry these bounds beside
+the port budget of the link, so sign-off checks them at every corner in both
+modes. The window below was measured in an OpenSTA session on the
+release 1.1 run's netlist and parasitics with the partition's views, in
+``func``, with the top's constraints as sign-off reads them, one corner a
+session, with the pessimism removal of the shared tree, no clock
 uncertainty, 0.020 pF on every output and a ``sg13g2_buf_2`` driving the
-input.
+input. Each figure follows from the slack of a setup or hold check at the
+bound, so it sets the late edge against the early data or the reverse, with
+the 5% derates.
 
 .. list-table:: Tracking link against the rising edge of ``core_clk_o`` at the pins
    :header-rows: 1
 
    * - Figure
+     - Bound
      - Slow
      - Fast
    * - ``trk_valid_o`` and ``trk_data_o`` change after the edge
-     - 0.262 to 0.705 ns
-     - 0.100 to 0.265 ns
+     - at least 0.5 ns
+     - 1.598 to 2.527 ns
+     - 0.616 to 1.149 ns
    * - outputs stable before the next edge
-     - 7.440 ns
-     - 7.880 ns
-   * - latest arrival of ``trk_ready_i`` after the edge
-     - 6.066 ns
-     - 7.270 ns
-   * - hold margin of ``trk_ready_i`` with no delay outside
-     - 1.489 ns
-     - 0.649 ns
+     - at least 4.0 ns
+     - 5.618 ns
+     - 6.996 ns
+   * - latest arrival of ``trk_ready_i`` after the edge that the top accepts
+     - at least 4.0 ns
+     - 6.524 ns
+     - 7.317 ns
+   * - ``trk_ready_i`` hold margin with no delay outside
+     - at least 0 ns
+     - +0.644 ns
+     - +0.271 ns
 
-A receiver that samples the link on the rising edge of ``core_clk_o`` can
-therefore need at most 0.100 ns of hold at the fast corner, less the skew
-that its own wiring adds between clock and data. A load above 0.020 pF slows
-the clock and the data buffers alike. The top's constraints time the link
-against the mean clock arrival at its registers, not against ``core_clk_o``,
-so sign-off does not check this window. In ``shift``, ``core_clk_o`` carries
-``ring_clk``.
+Sign-off's own worst output hold over every output, with both bounds of the
+link, is +0.475 ns at the slow corner and +0.116 ns at the fast corner
+(``func``). A receiver that samples the link on the rising edge of
+``core_clk_o`` therefore sees the outputs change no earlier than 0.616 ns after
+it, less the skew that its own wiring adds between clock and data. A load
+above 0.020 pF slows the clock and the data buffers alike. In ``shift``,
+``core_clk_o`` carries ``ring_clk``.
 
 Resets and start-up
 -------------------
@@ -380,7 +407,7 @@ low captures. Both controls are static in each mode and 0 in functional
 operation. A chain that crosses from one clock tree to another does so through
 a lockup latch, which adds no shift cycle.
 
-.. list-table:: Scan chains of top run 9
+.. list-table:: Scan chains (release 1.1 run)
    :header-rows: 1
    :widths: 10 20 14 56
 
@@ -400,7 +427,7 @@ a lockup latch, which adds no shift cycle.
        ends on one top flop beside the partition, which drives the port
 
 A full load takes 1,518 shift cycles, 60.72 us. The scan shift simulation of
-the routed netlists (``make corr-scan-sim top-scan-sim``, run 9) shifted a
+the routed netlists (``make corr-scan-sim top-scan-sim``, release 1.1 run) shifted a
 256-bit pattern through every chain and out after exactly its length.
 Leaving scan mode requires all three resets, PLL lock and a reload of the
 twiddle RAMs.
@@ -408,8 +435,9 @@ twiddle RAMs.
 Port budgets
 ------------
 
-Every port budget counts from the mean clock arrival at the registers behind
-the ports, not from the clock pin.
+Every port budget counts from the mean arrival of its clock at the top's
+registers, not from the clock pin. The tracking link is bounded against
+``core_clk_o`` as well (see Tracking link).
 
 .. list-table:: Top-level port budgets
    :header-rows: 1
@@ -418,40 +446,39 @@ the ports, not from the clock pin.
    * - Ports
      - Clock
      - Outside, max and min
-     - Mean arrival at the port registers (sign-off, run 9)
+     - Mean clock arrival at the top's registers (sign-off)
    * - ``ring_data_i``, ``ring_frame_i``, ``ring_data_o``, ``ring_frame_o``
      - ``ring_clk``
      - 18.0 and 0.0 ns
-     - 3.846 ns (slow), 1.600 ns (fast) after ``ring_clk_i``
+     - 3.863 ns (slow), 1.609 ns (fast) after ``ring_clk_i``
    * - ``scan_in_i``, ``scan_out_o`` in ``shift``
      - ``ring_clk``
      - 18.0 and 0.0 ns
-     - 3.936 ns (slow), 1.601 ns (fast)
+     - 3.821 ns (slow), 1.555 ns (fast)
    * - ``trk_valid_o``, ``trk_data_o``, ``trk_ready_i``, and the scan ports
        in ``func``
      - ``core_clk``
      - 4.0 and 0.0 ns
-     - 3.360 ns (slow), 1.384 ns (fast) after ``u_rf/core_clk``
+     - 3.272 ns (slow), 1.346 ns (fast) after ``u_rf/core_clk``
    * - ``core_rst_ni``, ``sample_rst_ni``, ``ring_rst_ni``
      - none
      - release within 8.0 ns
      - the bound counts each register's clock latency
 
-In run 9 the worst setup slack in sign-off, +0.068 ns (func, slow), was at
-``scan_out_o[3]``, where in ``func`` a functional register drives a port that
-no tester reads. In the release run the worst setup slack is +0.102 ns (func,
-slow, a butterfly path of the top's transform) and the worst hold slack
-+0.052 ns (func, fast), and the scan ports keep +0.236 ns or more.
+In the release 1.1 run the worst setup slack in sign-off is +0.127 ns (func,
+slow, ``u_corr3/scan_out_o[3]`` to ``u_bcast.g_branch[3].branch_index_q[1]$_DFF_P_/SCD``) and the worst hold slack +0.056 ns (func, fast, ``u_node.u_port.frame_o$_DFF_PN0_/Q`` to ``u_corr0/ring_frame_i``).
+At the ports, the worst output setup slack is +0.364 ns, at ``scan_out_o[7]`` in ``func``,
+where a functional register drives a port that no tester reads.
 
 The partition's ports are budgeted at 4.0 ns on each side of the boundary
 (18 ns for the ring, and for scan in ``shift``), both sides registered. Its
 Liberty views do not hold the budgets. They hold what the routed partition
 uses, as a setup and hold check at each input and a clock-to-output arc at
 each output, stated against the partition's clock pin with its own clock tree
-inside. In the third layout's slow view, for example, the latest broadcast
-input must reach its pin 0.127 ns before the clock edge at ``core_clk_i``,
-although ``core_clk_i`` reaches the partition's registers only 1.03 to
-1.61 ns after the pin. The top is timed on these arcs, so a top path may use
+inside. In the release 1.1 run's slow view, for example, the latest broadcast
+input must reach its pin 0.235 ns before the clock edge at ``core_clk_i``,
+although ``core_clk_i`` reaches the partition's registers only 1.335 to 1.481 ns after the pin
+(``make clock-insertion``). The top is timed on these arcs, so a top path may use
 more than its 4.0 ns share where the partition uses less than its own. The
 shares bind only when one level is closed again without the other.
 
@@ -463,32 +490,32 @@ ports, counts the capture clock's latency at both levels, so that the views'
 reset checks, which keep the partition's latency inside, are compared with
 flat timing on the same terms.
 
-.. list-table:: Partition interfaces on the views and flat (``make boundary-compare``, release run)
+.. list-table:: Partition interfaces on the views and flat (``make boundary-compare``, release 1.1 run)
    :header-rows: 1
 
    * - Interface
      - Setup, func, slow: views, flat
      - Hold, func, fast: views, flat
    * - broadcast
-     - +5.204, +5.210 ns
-     - +0.289, +0.346 ns
+     - +4.901, +4.903 ns
+     - +0.132, +0.185 ns
    * - record
-     - +1.106, +1.109 ns
-     - +0.314, +0.310 ns
+     - +0.615, +0.616 ns
+     - +0.363, +0.422 ns
    * - ring
-     - +33.366, +33.375 ns
-     - +0.205, +0.257 ns
+     - +33.308, +33.319 ns
+     - +0.056, +0.140 ns
    * - scan
-     - +0.236, +0.237 ns
-     - +0.347, +0.342 ns
+     - +0.127, +0.128 ns
+     - +0.273, +0.268 ns
    * - reset
-     - +1.575, +2.208 ns (shift, slow: +3.888, +3.978 ns)
+     - +1.708, +2.366 ns (shift, slow: +4.205, +4.288 ns)
      - no path
 
 The views' input checks also carry the partition's on-chip variation, which
 ``write_timing_model`` leaves out, and a pin slew of 0.40 ns at the slow
 corner on their setup side, so they are the more pessimistic on hold by up to
-57 ps.
+84 ps.
 
 Timing on estimated views
 -------------------------
@@ -505,11 +532,11 @@ sample arcs are timing groups of an output pin, but it reads them, and the
 capture paths carry the 2.0 ns.
 
 In the session of the tracking link window, the sample capture registers kept
-+22.403 ns of setup at the slow corner and +0.864 ns of hold at the fast
++22.152 ns of setup at the slow corner and +0.813 ns of hold at the fast
 corner against the stated delays, so the real macro may present its samples
-up to about 0.8 ns earlier than 1.0 ns and about 20 ns later than 2.0 ns.
+up to about 0.8 ns earlier than 1.0 ns and about 22 ns later than 2.0 ns.
 A slower edge at the real clock pins adds to the insertion delay, which has
-1.308 ns left below its limit, and it shifts every sink of the tree alike.
+1.496 ns left below its limit, and it shifts every sink of the tree alike.
 The ``pll_lock`` path is bounded to 8.0 ns as a crossing.
 
 All three SRAM macros (``RM_IHPSG13_2P_512x32_c2_bm_bist``,
@@ -520,18 +547,20 @@ against the standard cells' -40 C, and it is read at the fast corner as it
 is.
 
 At the top, the partitions are timed on their abstract Liberty views. On every
-interface the views agree with flat timing within 9 ps, or are the more
-pessimistic (``make boundary-compare``, release run).
+interface the views agree with flat timing within 12 ps on setup, or are the more
+pessimistic (``make boundary-compare``, release 1.1 run).
 
 Open items
 ----------
 
-* The tracking link's outputs change 0.100 ns after ``core_clk_o`` at the fast
-  corner (run 9). No check of the project covers that window, and it must be
-  agreed with the tracking channels.
-* The core clock skew over both levels is 0.784 ns against 0.8 ns (release
-  run). The tree has no single trunk to the middle of the strip, as the
-  implementation plan describes under RTL freeze.
+* The tracking link's window at ``core_clk_o`` is now checked by sign-off at
+  every corner, against the bounds of the interface specification. The
+  outputs change 0.616 ns after ``core_clk_o`` at the fast corner and 1.598 ns
+  at the slow corner, against the 0.5 ns that the tracking channels need. The
+  bounds themselves must still be agreed with the tracking channels.
+* The core clock skew over both levels is 0.443 ns against 0.8 ns, 357 ps of
+  margin (release 1.1 run). The tree has no single trunk to the middle of the
+  strip, as the implementation plan describes under RTL freeze.
 * The top's timing models in the hand-off hold only the ring, reset and
   shift-mode port timing, since the core clock starts inside the level at the
   front-end macro.

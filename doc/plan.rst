@@ -316,29 +316,63 @@ Clocks and resets
 Clock trees
 ~~~~~~~~~~~
 
-The core clock leaves the macro's east face, passes the test clock mux beside
-the pin, and runs on a buffered Metal5 trunk with a double-width rule to the
-middle of the strip. There it branches symmetrically to the four partition
-clock pins and to the top's leaf trees.
+The core clock leaves the macro's east face and passes the test clock mux
+beside the pin. The mux drives two trees, both made by the tree builder. The
+register tree clocks the top's flops, latches and SRAMs, and a second tree from
+a root buffer beside the mux clocks the four partition pins. The root nets of
+both trees carry the tree builder's non-default rule of double spacing, 0.42 um
+at the default width of 0.20 um on Metal2 to Metal5.
 
-.. list-table::
+.. list-table:: Core clock at the slow corner, flat, release 1.1 run (``make clock-insertion``)
    :header-rows: 1
 
-   * - Segment
-     - Estimate at the slow corner
-   * - macro pin to the middle of the strip
-     - 1.6 ns
-   * - along a branch to a partition pin
-     - 1.1 ns
-   * - inside a partition
-     - 1.5 ns
-   * - total, against the limit of 5.1 ns
-     - 4.2 ns
+   * - Pins
+     - Arrival (ns)
+   * - partition clock pins (first cell inside)
+     - 2.089 to 2.123
+   * - partition registers
+     - 3.424 to 3.604
+   * - partition SRAMs
+     - 3.161 to 3.326
+   * - top registers
+     - 3.299 to 3.567
+   * - top SRAMs
+     - 3.272 to 3.542
+   * - skew over every flop and SRAM pin, limit 0.8
+     - 0.443
+   * - insertion delay, limit 5.1
+     - 3.604
 
-Each partition pin is clocked earlier than the top's flops by the partition's
-own insertion delay from its routed run. The skew limit of 0.8 ns includes the
-SRAMs' early clocks, so the registers' own spread must stay within about
-0.3 ns.
+The kit's fanout limit of 8 holds on clock nets too, so each tree clusters at
+most 8 registers within 60 um and repeats its branches every 100 um. The skew
+limit of 0.8 ns includes the SRAMs' early clocks, so each level's registers
+should spread over no more than 0.25 ns, which leaves 0.15 ns of the limit
+unused.
+
+Inside a partition the clock gates hang on the free tree at the tap whose
+arrival, measured with the gate's own subtree below it, brings the gated
+registers closest to the free tree's mean. Registers that the tree builder
+hangs one level above the leaves get a leaf buffer of their own.
+
+At the top, the tree builder leaves some clusters with one member a few
+hundred microns away, and a leaf grows where it takes an SRAM clock pin. A
+register on a tree net over 300 um long is moved to a new leaf buffer beside
+it, which hangs on the net that drives the long leaf, so that it keeps the
+depth of the registers around it. The last branch level spans up to 1 mm, and
+its far leaves arrive about 0.12 ns after its near ones once routed, which the
+estimate before routing does not show. On the routed wires, each leaf whose
+registers lead the top's mean by more than 0.06 ns gets a delay buffer ahead
+of its own buffer.
+
+The register tree is delayed at its root by buffers beside the mux, so that
+the partitions' latest registers and the top's mean arrive together. The
+partition tree ends in two buffers that each drive two partition pins. Every
+partition clock pin has a ``sg13g2_buf_8`` beside it, so that the partition
+sees the sharp edge that its abstract assumes, and each end buffer stands
+midway between its two pins. Routing still leaves one half of the branch
+about 70 ps behind the other, so the first closing stage sizes the end buffers
+and the pins' delay buffers on sign-off's slow extraction until the four pins
+are closest together.
 
 The slow-corner clock-to-output of the SRAMs is 6.56 ns for the 2P 512x32,
 6.38 ns for the 1P 512x32 and 5.13 ns for the 1P 256x32. With the 5% derate,
@@ -465,30 +499,12 @@ The top's die is 2.9 um narrower than the 3,570.2 um computed above, since the
 floorplan rounds the core to the rows' site grid. The top's die aspect ratio is
 2.0:1.
 
-As built, the core clock differs from the tree described under Clock trees.
-The tree builder makes the register tree from the test clock mux beside the
-macro pin, and a second tree from a root buffer at the same mux feeds the four
-partition pins; there is no single trunk to the middle of the strip. The root
-levels of both trees (the mux output and the first three levels of the
-register tree, and the partition tree's root nets) carry the tree builder's
-non-default rule of double spacing, 0.42 um at the default width of 0.20 um on
-Metal2 to Metal5, not a double width. The structure was kept because insertion
-delay and skew over both levels meet their limits without the trunk, and a
-trunk of the project's own would have put the balancing of the top's leaf
-trees against the partitions back into hand-placed buffers.
-
-Two steps on the routed top make up for the missing symmetry. Each partition
-clock pin (``core_clk_i`` and ``ring_clk_i``) is driven by a ``sg13g2_buf_8``
-beside it, so that every partition sees the sharp edge that its abstract
-assumes. The partition tree reached ``u_corr3``, the farthest from the mux,
-0.16 ns after ``u_corr1`` in the seventh top, about a fifth of the core clock's
-skew over both levels. The last ECO stage reads the four core clock pins'
-arrivals on the final wires and puts delay buffers ahead of each earlier pin
-until it lies within half a buffer's delay of the latest. In the ninth top
-the pins came within 11 ps of each other behind their own buffers, so none
-was needed, and the skew over both levels fell from 0.772 to 0.708 ns. The spread left
-inside a partition, its registers over 0.49 ns and its SRAMs 0.12 ns ahead of
-them, is the larger part of the skew and is set by the partition's own tree.
+The core clock has no single buffered trunk from the mux to the middle of the
+strip, as an earlier plan had it. The two trees meet the limits on insertion
+delay and skew with margin once balanced as described under Clock trees,
+while a trunk of the project's own would have put the balancing of the top's
+leaf trees against the partitions into hand-placed buffers. The parts of
+release 1.0's skew and their fixes are recorded in ``runs/release_1_1.rst``.
 
 Power
 -----

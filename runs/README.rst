@@ -244,6 +244,56 @@ them. Area is the die.
      - 0 router violations, DRC and LVS pass
      - 3567.4 x 1787.9
      - ``release.rst``
+   * - ``acq_corr`` release 1.1 trial, clock gates at measured taps
+     - ``a45db63``
+     - GDS, ``signoff run --only timing``
+     - +0.473 (sign-off, extracted)
+     - 0
+     - +0.052 (func, fast)
+     - 0
+     - not run
+     - 861.6 x 1239.8
+     - ``release_1_1.rst``
+   * - ``acq_engine`` release 1.1 trial, new leaves, leaf trim, ECO rounds one corner a session
+     - ``27d7585``
+     - GDS, ``signoff run --only timing``
+     - +0.118 (sign-off, extracted)
+     - 0
+     - +0.055
+     - 0
+     - not run
+     - 3567.4 x 1787.9
+     - ``release_1_1.rst``
+   * - ``acq_corr`` release 1.1 run, from an empty build folder
+     - ``7eba501`` (partition flow as in ``87a49de``)
+     - GDS, ``signoff run`` with every check, then ``--release``: SIGNOFF PASS
+     - +0.473 (sign-off, extracted)
+     - 0
+     - +0.052 (func, fast)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 861.6 x 1239.8
+     - ``release_1_1.rst``
+   * - ``acq_engine`` release 1.1 run, first top, from an empty build folder
+     - ``7eba501``
+     - GDS, ``signoff run``: four open clock nets (routing, parasitics, LVS)
+     - timing passed
+     - 0
+     - timing passed
+     - 0
+     - 4 opens
+     - 3567.4 x 1787.9
+     - ``release_1_1.rst``
+   * - ``acq_engine`` release 1.1 run, top from the ECO rounds on, same build folder
+     - ``87a49de``
+     - GDS, ``signoff run`` (record check against release 1.0's figures fails), then ``--record`` and ``--release``: SIGNOFF PASS
+     - +0.127 (sign-off, extracted)
+     - 0
+     - +0.056 (func, fast)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 3567.4 x 1787.9
+     - ``release_1_1.rst``
 
 The worst setup path of the partition at 14 bits is a read of a 2P bank into
 its output register (6.9 ns of clock-to-output), and of the top a register-to-register
@@ -251,6 +301,6 @@ path of the core clock. Both meet the target for this stage, a worst slack no
 worse than -0.41 ns.
 
 The placed layouts are ``acq_engine_placed.png`` and ``acq_corr_placed.png``,
-and the routed layouts ``acq_corr_routed.png`` (partition's third layout) and
-``acq_engine_routed.png`` (the release run's top), made by ``make
+and the routed layouts ``acq_corr_routed.png`` (the release 1.1 run's partition) and
+``acq_engine_routed.png`` (the release 1.1 run's top), made by ``make
 top-image`` and ``make corr-image``.

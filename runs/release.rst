@@ -1,5 +1,8 @@
-Release run
+Release 1.0
 ===========
+
+This is the record of release 1.0, whose records landed at ``115aeae``.
+``runs/release_1_1.rst`` records release 1.1.
 
 ``make signoff`` on a clean clone of ``f976d92``, with an empty build folder,
 at 8 threads, took 140 minutes and ended ``19 passed, 0 failed``. The

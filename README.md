@@ -22,53 +22,65 @@ from a report, a review or a failing test, given in its commit message.
 
 ## Targets and results
 
-Every figure comes from the release run: `make signoff` on a clean clone of
-`f976d92` with an empty build folder (140 minutes), followed by `make handoff`
-(`runs/release.rst`). Sign-off times every mode and corner with extracted
-parasitics. The partitions' timing at the top rests on their abstract
-Liberty, and the flat run checks it with the partitions' own netlist and
-parasitics.
+Every figure comes from the release 1.1 run: `make signoff` on a clean clone
+of `7eba501` with an empty build folder, whose top failed sign-off on four
+open clock nets, then again on the same folder with the clone at `87a49de`,
+which fixed them and redid the top from its ECO rounds on, followed by `make
+handoff` on that clean tree (`runs/release_1_1.rst`). Sign-off times every
+mode and corner with extracted parasitics. The partitions' timing at the top rests on their abstract Liberty, and the flat
+run checks it with the partitions' own netlist and parasitics.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Sustained interval between round starts | at most 8,400 cycles | 8,304 | `signoff`, bench `test=workload` |
-| Round latency, first word to fourth record | about 7,260 cycles | 7,263 | same |
-| Top spectrum read to partition input register | at most 4 cycles | 4 | `make latency` |
-| Butterfly bank read to bank write | at most 6 cycles | 6 | same |
-| Partition sign-off | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 30 checks | `signoff run` |
-| Partition setup and hold, both modes, three corners | no negative slack | +0.746 ns (func, slow), +0.055 ns (func, fast) | same |
-| Top sign-off | SIGNOFF PASS | PASS, 30 checks; `--release` PASS, 31 checks | same |
-| Top setup and hold, both modes, three corners | no negative slack | +0.102 ns (func, slow, butterfly), +0.052 ns (func, fast) | same |
-| Flat timing, both levels, both modes, slow and fast | no negative slack | func +0.102 and +0.052 ns, shift +3.978 and +0.064 ns (setup at slow, hold at fast) | `make flat-timing` |
-| Partition interfaces, top on the views against flat | views no faster than flat by more than 30 ps | pass; within 9 ps on setup, the views up to 57 ps more pessimistic on hold | `make boundary-compare` |
-| Core clock insertion delay, every flop and SRAM pin of both levels | at most 5.1 ns | 3.906 ns (slow) | `make clock-insertion` |
-| Core clock skew over the same pins | at most 0.8 ns | 0.784 ns (slow), 0.315 ns (fast) | same |
-| Utilization with the macros placed, partition | 54% | 53.9% (59.1% routed, sign-off's count) | `make utilization` |
-| Utilization with the macros placed, top (own cells, SRAMs, macro outside the partition row) | 52% | 52.7% (58.9% routed) | same |
-| Outline | 2:1, long side east to west; die at most 1,068,300 and 6,378,300 um2 | top die 3,567.4 x 1,787.9 um, partition 861.6 x 1,239.8 um | sign-off `goals` |
-| Channels between partitions | at most 30 um, no cells or signals | 19.68 um, none | `make channels` |
-| Static IR drop, partition and top shares | 1.0% and 2.0%, 3% in all, VDDA included | VSS 0.034% and 0.327% (VDD 0.049% and 0.297%), VDDA 0.127% at 15 mA | `make drop-split` |
-| VDDA and VSSA current density at 15 mA | technology LEF's DC limits | 1.50 mA/um on 10 um TopMetal2 straps, limit 16 mA/um | `make vdda-density` |
-| Scan shift through every chain | pattern out after exactly the chain's length | 4 partition chains (379, 380, 379, 379) and 8 top chains (483 to 484, and 1,518 through each partition) | `make corr-scan-sim top-scan-sim` |
-| No unknown control output after reset, Icarus | none | none | `scripts/reset_x.sh` |
-| Antennas with the strict deck, top GDS | ratio at most 220 | none over | `make antenna-strict` |
-| Cells in all levels | about 71,000 | 73,207 | sign-off figure `all_levels_cells` |
-| Power on the workload | | 122.6 mW at the top, 23.8 mW in each partition | sign-off `power` |
+| Target | Limit | Measured | Margin | Run |
+|---|---|---|---|---|
+| Sustained interval between round starts | at most 8,400 cycles | 8,304 | 96 cycles | `signoff`, bench `test=workload` |
+| Round latency, first word to fourth record | about 7,260 cycles | 7,263 | | same |
+| Top spectrum read to partition input register | at most 4 cycles | 4 | 0 | `make latency` |
+| Butterfly bank read to bank write | at most 6 cycles | 6 | 0 | same |
+| Partition sign-off | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 30 checks | | `signoff run` |
+| Partition setup and hold, both modes, three corners | no negative slack | +0.473 ns (func, slow), +0.052 ns (func, fast) | | same |
+| Top sign-off | SIGNOFF PASS | `--release` PASS, 31 checks; in `make signoff` 29 passed and the record check failed, against the figures recorded for release 1.0 (2,566 excepted endpoints against 2,564) | | same |
+| Top setup and hold, both modes, three corners | no negative slack | +0.127 ns (func, slow, scan port path from `u_corr3`), +0.056 ns (func and shift, fast) | | same |
+| Tracking link against `core_clk_o`, both modes | outputs valid 4.0 ns before the edge and held 0.5 ns after it; `trk_ready_i` valid 4.0 ns after the edge (`doc/interface.rst`) | outputs change 0.616 ns after the edge at the fast corner and are stable 5.618 ns before the next at the slow corner; `trk_ready_i` hold +0.271 ns (fast), setup +2.524 ns (slow) | | same |
+| Flat timing, both levels, both modes, slow and fast | no negative slack | func +0.128 and +0.052 ns, shift +4.288 and +0.074 ns (setup at slow, hold at fast) | | `make flat-timing` |
+| Partition interfaces, top on the views against flat | views no faster than flat by more than 30 ps | pass; at each interface's worst path the views are within 12 ps of flat on setup (0.658 ns more pessimistic on the func reset bound) and at most 5 ps faster on hold (scan, func), up to 84 ps more pessimistic | | `make boundary-compare` |
+| Core clock insertion delay, every flop and SRAM pin of both levels | at most 5.1 ns | 3.604 ns (slow) | 1.496 ns | `make clock-insertion` |
+| Core clock skew over the same pins | at most 0.8 ns (design aim 0.65 ns) | 0.443 ns (slow), 0.185 ns (fast) | 0.357 ns | same |
+| Utilization with the macros placed, partition | 54% | 53.9% (59.0% routed, sign-off's count) | | `make utilization` |
+| Utilization with the macros placed, top (own cells, SRAMs, macro outside the partition row) | 52% | 52.7% (58.8% routed) | | same |
+| Outline | 2:1, long side east to west; die at most 1,068,300 and 6,378,300 um2 | top die 3,567.4 x 1,787.9 um, partition 861.6 x 1,239.8 um | | sign-off `goals` |
+| Channels between partitions | at most 30 um, no cells or signals | 19.68 um, none | | `make channels` |
+| Static IR drop, partition and top shares | 1.0% and 2.0%, 3% in all, VDDA included | VSS 0.034% and 0.313% (VDD 0.049% and 0.296%), VDDA 0.127% at 15 mA | | `make drop-split` |
+| VDDA and VSSA current density at 15 mA | technology LEF's DC limits | 1.50 mA/um on 10 um TopMetal2 straps, limit 16 mA/um | | `make vdda-density` |
+| Scan shift through every chain | pattern out after exactly the chain's length | 4 partition chains (379, 380, 379, 379) and 8 top chains (483 to 484, and 1,518 through each partition) | | `make corr-scan-sim top-scan-sim` |
+| No unknown control output after reset, Icarus | none | none | | `scripts/reset_x.sh` |
+| Antennas with the strict deck, top GDS | ratio at most 220 | none over | | `make antenna-strict` |
+| Cells in all levels | about 71,000 | 73,207 | | sign-off figure `all_levels_cells` |
+| Power on the workload | | 122.8 mW at the top (clock 7.3 mW), 23.9 mW in each partition (clock 4.8 mW) | | sign-off `power` |
 
 `DATA_WIDTH` is 14 bits, the width whose synthesis came nearest the size
 estimates (`runs/sizing.rst`, and `doc/plan.rst`, section Size).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `release-1.0`, the first to carry this
-section. It contains the RTL frozen at
-`3aa4fa6`, the flow and constraints of `f976d92`, which the release run built
-from an empty folder, the integration notes, and `make handoff`, which writes
-both levels' views into `build/handoff/` (GDS, LEF, Liberty at three corners,
-netlists with and without supplies, SPEF per corner, SDC per mode and corner,
-the front-end macro's views and a manifest) and reads each back.
-`signoff run --release` passed at both levels on the release run's databases
-(30 checks at the partition and 31 at the top, the lock check included). The hand-off folder is built, not committed.
+Release 1.1 is commit `87a49de` for the flow, constraints and checks, built
+by the release 1.1 run, with its records and documents in the commits that
+follow it. It keeps the RTL frozen at `3aa4fa6`. Against release 1.0 it
+takes the core clock skew apart and fixes each part where it arises (the
+partition's clock gates and early leaves, the top's far registers and early
+leaves, the partition pins sized on sign-off's extraction), times the ECO
+rounds one corner a session as sign-off does, and times the tracking link
+also against `core_clk_o`, with the forwarded clock tapped ahead of the link
+registers. `runs/release_1_1.rst` has the table of 1.0 against 1.1.
+
+Release 1.0 is the flow of commit `f976d92`, built by the release 1.0 run,
+with its records at `115aeae` (`runs/release.rst`). A clean clone of
+`f976d92` with `make signoff` and `make handoff` rebuilds it.
+
+`make handoff` writes both levels' views into `build/handoff/` (GDS, LEF,
+Liberty at three corners, netlists with and without supplies, SPEF per corner,
+SDC per mode and corner, the front-end macro's views and a manifest) and
+reads each back. `signoff run --release` passed at both levels on each
+release run's databases. The hand-off folder is built, not committed.
 
 ## Status
 
@@ -78,41 +90,60 @@ Closed:
   and Liberty.
 - Self-checking top-level testbench with eight runs, passing from random starts
   and on the netlists of both levels (sign-off `gatesim`).
-- Both levels taken to GDS by the project's own Tcl stages, from an empty
-  build folder, with SIGNOFF PASS at both levels and every own check passing
-  with its negative run failing (release run, `runs/release.rst`).
+- Both levels taken to GDS by the project's own Tcl stages, with SIGNOFF PASS
+  at both levels (`--release`) and every own check passing with its negative
+  run failing, the boundary comparison's negative run after a fix made in the
+  release run (release 1.1 run, `runs/release_1_1.rst`).
+- The core clock skew over both levels is 0.443 ns at the slow corner, 0.357 ns
+  under the limit of 0.8 ns and 0.207 ns under the design aim of 0.65 ns
+  (0.784 ns in release 1.0). The registers inside a partition spread over
+  0.146 ns (0.486 ns in release 1.0), and no top register is clocked behind a
+  series buffer of the balancing stage (`doc/plan.rst`, section Clock trees).
+- The tracking link is timed at sign-off against `core_clk_o` as well, in
+  both modes, and its outputs change 0.616 ns after the edge at the fast corner
+  against the 0.5 ns that `doc/interface.rst` requires of the receiver.
+- The ECO rounds and the closing stages time each mode and corner as sign-off
+  does; `make stage-cells` records the cells that each stage adds at both
+  levels.
 - The partition's views carry both modes, its on-chip variation and a pin
-  slew allowance at their input checks, and the reset bound counts the clock
-  latency at both levels; the top on the views is no faster than flat timing
-  on any interface (`runs/closure.rst`, section Reset pins on the views).
-- Four closing ECO stages time each mode and corner as sign-off does and
-  repair the last setup and hold misses (`runs/closure.rst`, section Release
-  run, first attempt).
-- Hand-off views with read-back checks (`make handoff`), integration notes,
-  and the size estimate corrected to the measured cells (`doc/plan.rst`,
-  section Size).
+  slew allowance at their input checks, and the top on the views is no faster
+  than flat timing on any interface (`runs/closure.rst`).
+- Hand-off views with read-back checks (`make handoff`) and integration notes
+  (`doc/integration.rst`).
 - Coverage and mutants in CI (99.5% of lines at the partition, 99.0% at the
   top). `signoff/pending` is empty.
 
-Open, none of them a missed target:
-- The core clock skew is 0.784 ns at the slow corner against 0.8 ns, 16 ps
-  of margin (0.708 ns in run 9). The tree is the tree builder's from the test
-  mux, with a second tree for the four partition pins and no single trunk to
-  the middle of the strip (`doc/plan.rst`, RTL freeze). The latest pin is a
-  butterfly register behind a slew buffer of the balancing stage, the
-  earliest a partition bank SRAM.
-- The tracking link's outputs change 0.100 ns after `core_clk_o` at the fast
-  corner (`doc/integration.rst`, run 9 layout). No check of the project covers
-  that window, and it must be agreed with the tracking channels.
+Open. Every limit of the specification is met, and two design aims are not:
+- The top's own flops spread over 0.268 ns at the slow corner, against the
+  aim of 0.25 ns. The earliest are the read registers that share a leaf with
+  an SRAM's clock pin (the twiddle SRAM's, 0.137 ns ahead of the mean), which
+  the trim of early leaves leaves alone, and the latest are on the far leaves
+  of the last branch level (0.131 ns behind). Trimming the SRAM leaves with
+  their SRAM pin moved to keep its lead is the next step.
+- The four partition clock pins arrive within 35 ps of each other, flat at
+  the slow corner, against the aim of 30 ps. The first closing stage sizes
+  the branch to 29 ps at the pins, and the wire inside each partition to its
+  first cell adds the rest. The branch has only two end buffers and one
+  delay buffer per pin to size, so the steps are coarse.
+- The top was not rebuilt from an empty folder after the fix of its four open
+  clock nets: `make signoff` ran again on the release build folder and redid
+  the top from its ECO rounds on (`runs/release_1_1.rst`, section Release
+  run).
+- The tracking link's output hold at the fast corner is the thinnest of its
+  figures (outputs change 0.616 ns after `core_clk_o`, against 0.5 ns), set
+  by the discrete level of the tree that feeds `core_clk_o`. The input's
+  hold at the slow corner rests on the hold repair at the fast corner, since
+  no stage repairs hold at the slow corner. The 0.5 ns requirement must be
+  agreed with the tracking channels.
+- The core clock has no single buffered trunk to the middle of the strip as
+  an earlier plan had it; the two trees are kept and balanced
+  (`doc/plan.rst`).
 - `make handoff` compares each level's Liberty with its netlist at the ports,
   but rows that no Liberty check can state (a clock that starts inside the
   level, a bound that ignores the clock latency or names inner pins) are
   listed as not representable rather than compared; at the top in func that
   is most of the ports. The top's timing models hold only the ring, reset
   and shift-mode port timing.
-- `doc/integration.rst` gives the figures of run 9 and the third partition
-  where the release run did not renew them (the tracking link window, the pin
-  table); the layouts differ from run 9 only in their ECO cells.
 - Mutants that survive, each with its reason in `tests/mutants/README.rst`:
   two proved equivalent (`make mutant-proofs`), the rest argued (the
   saturation of the top's forward transform, the sample clock mux's scan
@@ -124,16 +155,16 @@ Open, none of them a missed target:
 - The testbench's alignment search covers the first 32 raw samples after the
   start, which holds for the ring clock at 40 ns. Its eight runs take about
   50 s, above the 40 s that sign-off's bench note asks for.
-- CI took 20.8 minutes for a clean clone of `115aeae` at 8 jobs on a quiet
-  machine, just above the aim of 20 (31 minutes at 4 jobs beside the release
-  run).
+- CI took 27 minutes at 4 jobs for a clean clone of `87a49de` (12 passed), beside
+  the release run, above the aim of 20 minutes; 20.8 minutes at 8 jobs on a
+  quiet machine for release 1.0.
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks: model self-checks, the four-state reset simulation and its planted fault, the latency check and its planted stage, `signoff run --only lock,design,bench,coverage,mutants` for both levels, the flow checks of both levels through global placement (constraints, clocks, supplies) with a negative run at the top, `signoff run --early` on both levels (the top on the placed partition's abstract), and the floorplan checks with their negative tests |
-| `make signoff` | both levels to GDS, `signoff run` on each, then every own check below; about two and a half hours at 8 threads |
+| `make signoff` | both levels to GDS, `signoff run` on each, then every own check below; about two hours at 8 threads |
 | `make handoff` | after `make signoff`: the hand-off views of both levels and the front-end macro, each read back, and a manifest |
 | `make corr-gds`, `make top-gds` | a level to GDS (`make TOP=build/other top-gds` for a trial top) |
 | `make flat-timing`, `make clock-insertion` | flat timing and the core clock over both levels, from the sign-off runs' netlists and parasitics |
@@ -141,6 +172,7 @@ Open, none of them a missed target:
 | `make corr-ports` | every partition port behind a buffer of its own |
 | `make latency`, `make mutant-proofs` | the two fixed latencies on the RTL; the equivalence proofs of two surviving mutants (about 9 minutes) |
 | `make utilization channels drop-split vdda-density` | the floorplan and supply targets |
+| `make stage-cells` | the cells that each stage of both levels adds, removes and resizes, into `build/stage_cells.txt` |
 | `make corr-scan-sim top-scan-sim`, `make antenna-strict` | scan shift at both levels, the strict antenna deck on the top's GDS |
 | each check with `-negative` | the same check on a bad input, which must fail |
 | `make corr-image`, `make top-image` | placed and routed layout pictures |
