@@ -34,7 +34,19 @@ in the fast view, and the record's worst hold path now ends on
 ``rec_ready_i`` instead. Commit ``f3fd67c`` doctors every record pin of the
 view (0.2 ns better for hold), and ``make boundary-compare-negative`` on the
 release layouts then refused it (views 0.141 ns faster than flat on the
-record interface). ``make handoff`` ran on the clean clone at ``87a49de``.
+record interface). ``make handoff`` ran on the clean clone at ``87a49de``
+(7 minutes, manifest of 65 files naming that commit) and failed its port
+timing read-back on 65 of 2,310 compared rows, all in the top's shift-mode
+Liberty at the fast corner::
+
+    ports acq_engine shift fast: 203 compared, 138 passed, 65 failed, 0 not representable, 11 untimed on the netlist, worst view minus netlist +0.079 ns
+    FAIL acq_engine shift fast trk_valid_o hold: netlist 0.198, view 0.277 (view faster), u_records.trk_valid_o$_DFFE_PN0P_/Q to trk_valid_o
+
+Every failing row is the hold of a tracking link output against
+``core_clk_o``, which in ``shift`` is generated from ``ring_clk``; the bounds
+are new in this release, and release 1.0's hand-off had no such row. The
+slow and typical models agree within 16 ps and the partition's within 23 ps.
+The cause was not found in this release.
 Two earlier starts, on ``97d41b9`` and ``50d04bc``, were stopped during the
 top's layout when CI's early run refused their constraints (section Tracking
 link against ``core_clk_o``).
@@ -328,6 +340,7 @@ Not done or not checked
   corner's repair.
 - The SRAM lead of 0.3 ns was kept at both levels; the trial at 0.2 ns was
   run on the partition only.
-- ``make handoff`` compares each level's Liberty with its netlist at the
-  ports; rows that no Liberty check can state stay listed as not
-  representable, as in release 1.0.
+- ``make handoff`` fails on the 65 rows above; the top's shift-mode fast
+  Liberty reads the link outputs' hold 79 ps better than the netlist. Rows
+  that no Liberty check can state stay listed as not representable (501), as
+  in release 1.0.

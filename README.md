@@ -26,7 +26,8 @@ Every figure comes from the release 1.1 run: `make signoff` on a clean clone
 of `7eba501` with an empty build folder, whose top failed sign-off on four
 open clock nets, then again on the same folder with the clone at `87a49de`,
 which fixed them and redid the top from its ECO rounds on, followed by `make
-handoff` on that clean tree (`runs/release_1_1.rst`). Sign-off times every
+handoff` on that clean tree, which fails on 65 rows (below and
+`runs/release_1_1.rst`). Sign-off times every
 mode and corner with extracted parasitics. The partitions' timing at the top rests on their abstract Liberty, and the flat
 run checks it with the partitions' own netlist and parasitics.
 
@@ -91,9 +92,9 @@ Closed:
 - Self-checking top-level testbench with eight runs, passing from random starts
   and on the netlists of both levels (sign-off `gatesim`).
 - Both levels taken to GDS by the project's own Tcl stages, with SIGNOFF PASS
-  at both levels (`--release`) and every own check passing with its negative
-  run failing, the boundary comparison's negative run after a fix made in the
-  release run (release 1.1 run, `runs/release_1_1.rst`).
+  at both levels (`--release`) and every own check of `make signoff` passing
+  with its negative run failing, the boundary comparison's negative run after
+  a fix made in the release run (release 1.1 run, `runs/release_1_1.rst`).
 - The core clock skew over both levels is 0.443 ns at the slow corner, 0.357 ns
   under the limit of 0.8 ns and 0.207 ns under the design aim of 0.65 ns
   (0.784 ns in release 1.0). The registers inside a partition spread over
@@ -108,8 +109,8 @@ Closed:
 - The partition's views carry both modes, its on-chip variation and a pin
   slew allowance at their input checks, and the top on the views is no faster
   than flat timing on any interface (`runs/closure.rst`).
-- Hand-off views with read-back checks (`make handoff`) and integration notes
-  (`doc/integration.rst`).
+- Hand-off views with read-back checks (`make handoff`, one known failure
+  below) and integration notes (`doc/integration.rst`).
 - Coverage and mutants in CI (99.5% of lines at the partition, 99.0% at the
   top). `signoff/pending` is empty.
 
@@ -125,6 +126,14 @@ Open. Every limit of the specification is met, and two design aims are not:
   the branch to 29 ps at the pins, and the wire inside each partition to its
   first cell adds the rest. The branch has only two end buffers and one
   delay buffer per pin to size, so the steps are coarse.
+- `make handoff` on the release 1.1 run fails its port timing read-back on 65
+  of 2,310 compared rows, every one the hold of a tracking link output in the
+  top's shift-mode Liberty at the fast corner: the model reads 0.079 ns more
+  hold slack than the netlist, against `core_clk_o`, which in `shift` is
+  generated from `ring_clk`. The slow and typical models and every partition
+  row agree within 23 ps. The cause is not yet found; the top's shift-mode
+  fast Liberty must not be used for the link's hold until it is. The other
+  hand-off views were written and read back without failure.
 - The top was not rebuilt from an empty folder after the fix of its four open
   clock nets: `make signoff` ran again on the release build folder and redid
   the top from its ECO rounds on (`runs/release_1_1.rst`, section Release
