@@ -122,9 +122,12 @@ foreach partition $partitions {
 # early leaves
 # the last branch level spans up to 1 mm, and after routing its far leaves came 0.12 ns behind its near ones, which
 # the estimate before routing does not show. On the extracted wires every leaf of the top's registers whose registers
-# lead their mean by more than leaf_trim_lead gets a delay buffer ahead of its own buffer, about 0.08 ns, which is
-# more than the largest lead of the release 1.0 run. Leaves with an SRAM or the
-# forwarded clock on them are left alone, since those pins were placed for their own timing.
+# lead their mean by more than leaf_trim_lead gets a delay buffer, about 0.08 ns, which is more than the largest lead
+# of the release 1.0 run. A leaf without an SRAM gets it ahead of its own buffer. On a leaf with an SRAM clock pin the
+# buffer drives the leaf's other sinks, and the SRAM stays on the leaf buffer and keeps the early clock that its input
+# hold needs; in the release 1.1 run the read registers on the twiddle SRAM's leaf led the mean by 0.137 ns, the
+# earliest top registers. The leaf buffer stays the common point of the SRAM and its read registers. The leaf of the
+# forwarded clock is left alone, since that tap was placed for the tracking link.
 set core_root [[[$block findInst u_core_clock_mux.u_cell] findITerm X] getNet]
 set branch [tree_buffers [[[$block findInst core_clk_partitions] findITerm X] getNet]]
 set forward_net [[[[lindex [[[$block findBTerm core_clk_o] getNet] getITerms] 0] getInst] findITerm A] getNet]
@@ -136,36 +139,49 @@ foreach inst [tree_buffers $core_root] {
     continue
   }
   set registers {}
+  set sinks {}
   set macros 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     if {[[[$iterm getInst] getMaster] isBlock]} {
       incr macros
-    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-      lappend registers "[[$iterm getInst] getName]/CLK"
+      continue
+    }
+    lappend sinks $pin
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $pin
     }
   }
-  if {[llength $registers] && !$macros} {
-    lappend leaves [list $inst $registers]
+  if {[llength $registers]} {
+    lappend leaves [list $inst $registers $macros $sinks]
     lappend all_registers {*}$registers
   }
 }
 set register_mean [mean_arrival $all_registers]
 set trimmed 0
 foreach leaf $leaves {
-  lassign $leaf inst registers
+  lassign $leaf inst registers macros sinks
   set lead [expr {$register_mean - [mean_arrival $registers]}]
   if {$lead < $leaf_trim_lead} {
     continue
   }
   lassign [$inst getLocation] x y
   set name leaf_trim_$trimmed
-  insert_buffer -buffer_cell $cts_delay_buffer -load_pins [get_pins [$inst getName]/A] \
+  if {$macros} {
+    # one name at a time, since a list of names escapes the bus brackets of the register names a second time
+    set load_pins [lmap sink $sinks { get_pins $sink }]
+    set where "beside the leaf buffer, ahead of its [llength $sinks] sinks other than the SRAM"
+  } else {
+    set load_pins [get_pins [$inst getName]/A]
+    set where "ahead of the leaf buffer"
+  }
+  insert_buffer -buffer_cell $cts_delay_buffer -load_pins $load_pins \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_x
-  puts [format "%s: %d registers %.3f ns ahead of the mean, given %s" [[[$inst findITerm X] getNet] getName] \
-    [llength $registers] $lead $name]
+  puts [format "%s: %d registers %.3f ns ahead of the mean, given %s %s" [[[$inst findITerm X] getNet] getName] \
+    [llength $registers] $lead $name $where]
   incr trimmed
 }
 puts [format "leaves trimmed: %d of %d, register mean %.3f ns" $trimmed [llength $leaves] $register_mean]
