@@ -88,14 +88,16 @@ handoff-check: handoff-timing
 
 # the read-back must fail on a partition Liberty whose rec_valid_o leaves 0.2 ns early, and set aside, not pass, the
 # same Liberty's part_id_i[0] with its setup checks 0.5 ns shorter under the crossing bound, a top LEF without the pin
-# trk_valid_o and the south VDDA feed, a partition stream without one inverter and without TopMetal1, a hand-off
-# folder with an empty view, and a flat timing run without reports
+# trk_valid_o and the south VDDA feed, a top shift-mode fast Liberty whose core_clk_o has no arc from ring_clk_i (as
+# write_timing_model writes it), a partition stream without one inverter and without TopMetal1, a hand-off folder with
+# an empty view, and a flat timing run without reports
 handoff_negative = $(handoff_work)/negative
 
 handoff-negative:
 	rm -rf $(handoff_negative)
 	@mkdir -p $(handoff_negative)/liberty/acq_corr $(handoff_negative)/lef/acq_engine $(handoff_negative)/work/acq_corr \
-	  $(handoff_negative)/work/acq_engine $(handoff_negative)/empty
+	  $(handoff_negative)/work/acq_engine $(handoff_negative)/empty $(handoff_negative)/forward/acq_engine \
+	  $(handoff_negative)/forward_work/acq_engine
 	ln -s $(abspath $(HANDOFF))/acq_corr/* $(handoff_negative)/liberty/acq_corr/
 	rm $(handoff_negative)/liberty/acq_corr/acq_corr_slow.lib
 	python3 scripts/boundary_compare.py slow-arc $(HANDOFF)/acq_corr/acq_corr_slow.lib \
@@ -127,6 +129,18 @@ handoff-negative:
 	  $(handoff_openroad) scripts/handoff_layout.tcl 2>&1 | tee $(handoff_negative)/lef_supply.log
 	grep -q "^FAIL acq_engine supply pin VDDA_2 of the database is not in" $(handoff_negative)/lef_supply.log
 	grep -q "^FAIL acq_engine has no VDDA supply pin on its south side" $(handoff_negative)/lef_supply.log
+	ln -s $(abspath $(HANDOFF))/acq_engine/* $(handoff_negative)/forward/acq_engine/
+	rm $(handoff_negative)/forward/acq_engine/acq_engine_shift_fast.lib
+	python3 scripts/handoff.py drop-arc $(HANDOFF)/acq_engine/acq_engine_shift_fast.lib \
+	  $(handoff_negative)/forward/acq_engine/acq_engine_shift_fast.lib core_clk_o ring_clk_i
+	cp $(handoff_work)/acq_engine/acq_engine_wrapper.v $(handoff_work)/acq_engine/netlist_shift_fast.* \
+	  $(handoff_negative)/forward_work/acq_engine/
+	HANDOFF_TASK=liberty HANDOFF_LEVEL=acq_engine HANDOFF_MODE=shift HANDOFF_CORNER=fast \
+	  HANDOFF=$(handoff_negative)/forward HANDOFF_WORK=$(handoff_negative)/forward_work/acq_engine $(handoff_openroad) \
+	  scripts/handoff_timing.tcl > $(handoff_negative)/forward.log 2>&1
+	! python3 scripts/handoff.py ports $(handoff_negative)/forward_work $(handoff_negative)/forward_timing.tsv \
+	  --limit $(HANDOFF_LIMIT) --sessions acq_engine_shift_fast | tee $(handoff_negative)/forward_ports.log
+	grep -q "^FAIL acq_engine shift fast trk_valid_o hold: .*(view faster)" $(handoff_negative)/forward_ports.log
 	python3 scripts/handoff.py drop-cell $(HANDOFF)/acq_corr/acq_corr.gds $(handoff_negative)/acq_corr.gds acq_corr \
 	  sg13g2_inv_8 126/0
 	! python3 scripts/handoff.py gds $(handoff_negative)/acq_corr.gds acq_corr $(handoff_work)/acq_corr/layout.tsv \

@@ -495,6 +495,79 @@ def faster_check(arguments):
     return write_doctored(arguments, text, f"{shifted} setup checks of {arguments.pin} {-arguments.delay:+.3f} ns")
 
 
+def drop_arc(arguments):
+    with open(arguments.source) as source:
+        text = source.read()
+    match = re.search(rf'^([ \t]*)pin\("{re.escape(arguments.pin)}"\) \{{\n(.*?)^\1\}}\n', text, flags=re.S | re.M)
+    if not match:
+        print(f"FAIL no pin {arguments.pin} in {arguments.source}")
+        return 1
+    body, removed = re.subn(rf'^([ \t]*)timing\(\) \{{\n[ \t]*related_pin : "{re.escape(arguments.related)}";\n.*?^\1\}}\n',
+                            "", match.group(2), flags=re.S | re.M)
+    if not removed:
+        print(f"FAIL no arc from {arguments.related} to {arguments.pin} in {arguments.source}")
+        return 1
+    text = text[:match.start(2)] + body + text[match.end(2):]
+    return write_doctored(arguments, text, f"{removed} arcs from {arguments.related} to {arguments.pin} removed")
+
+
+# forwarded clocks in a timing model
+# each line of the table names an output port that carries a generated clock and the clock port that it forwards, or
+# "-" where the clock starts inside the level, with the clock path's delays and slews at the model's loads; the
+# port's arcs from itself are replaced by one combinational arc from that clock port
+def forward_clock(arguments):
+    with open(arguments.model) as source:
+        text = source.read()
+    failures = 0
+    with open(arguments.table) as table:
+        lines = [line.rstrip("\n").split("\t") for line in table if line.strip()]
+    for fields in lines:
+        port, source_port = fields[:2]
+        match = re.search(rf'^([ \t]*)pin\("{re.escape(port)}"\) \{{\n(.*?)^\1\}}\n', text, flags=re.S | re.M)
+        if not match:
+            print(f"FAIL no pin {port} in {arguments.model}")
+            failures += 1
+            continue
+        indent, body = match.group(1), match.group(2)
+        body, removed = re.subn(rf'^([ \t]*)timing\(\) \{{\n[ \t]*related_pin : "{re.escape(port)}";\n.*?^\1\}}\n', "",
+                                body, flags=re.S | re.M)
+        added = "no arc"
+        if source_port != "-":
+            if len(fields) != 6:
+                print(f"FAIL {port}: {len(fields)} fields in {arguments.table}, 6 expected")
+                failures += 1
+                continue
+            if f'pin("{source_port}")' not in text:
+                print(f"FAIL no pin {source_port} in {arguments.model}")
+                failures += 1
+                continue
+            template = re.search(r'lu_table_template\(template_1\) \{\s*variable_1 : total_output_net_capacitance;\s*'
+                                 r'index_1\("([^"]*)"\)', text)
+            if not template or len(template.group(1).split(",")) != len(fields[2].split(",")):
+                print(f"FAIL {arguments.model}: no load table template_1 with {len(fields[2].split(','))} loads")
+                failures += 1
+                continue
+            inner = indent + "  "
+            tables = "".join(
+                f'{inner}  {group}(template_1) {{\n{inner}    index_1("{template.group(1)}");\n'
+                f'{inner}    values("{values}");\n{inner}  }}\n'
+                for group, values in zip(("cell_rise", "rise_transition", "cell_fall", "fall_transition"), fields[2:]))
+            body += (f'{inner}timing() {{\n{inner}  related_pin : "{source_port}";\n'
+                     f'{inner}  timing_sense : positive_unate;\n{inner}  timing_type : combinational;\n{tables}'
+                     f'{inner}}}\n')
+            added = f"an arc from {source_port}, {fields[2].split(',')[0]} ns rising at the smallest load"
+        text = text[:match.start(2)] + body + text[match.end(2):]
+        print(f"{arguments.model}: {port} forwards a clock, {removed} arcs from itself removed, {added}")
+    if not lines:
+        print(f"FAIL no forwarded clock in {arguments.table}")
+        failures += 1
+    if failures:
+        return 1
+    with open(arguments.model, "w") as target:
+        target.write(text)
+    return 0
+
+
 parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(dest="command", required=True)
 for name, run, positional in (
@@ -506,6 +579,8 @@ for name, run, positional in (
     ("drop-cell", drop_cell, "source target level cell layer"),
     ("drop-pins", drop_pins, "source target pins+"),
     ("faster-check", faster_check, "source target pin"),
+    ("forward-clock", forward_clock, "model table"),
+    ("drop-arc", drop_arc, "source target pin related"),
     ("manifest", manifest, "folder"),
 ):
     command = commands.add_parser(name)

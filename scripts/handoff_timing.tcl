@@ -128,6 +128,8 @@ if {$task eq "liberty"} {
 # gives them in the netlist session instead of an ideal edge.
 if {$task eq "model"} {
   proc set_driving_cell {args} {}
+  # kept under another name for the forwarded clocks' arcs below
+  rename set_load sdc_set_load
   proc set_load {args} {}
 }
 set ::clock_tree_built 1
@@ -238,6 +240,80 @@ if {$task eq "model"} {
   }
   close $offsets
   exec python3 flow/acq_corr/fold_ocv.py $model $work/model_$session.ocv >@ stdout
+
+  # forwarded clocks
+  # write_timing_model gives an output port that carries a generated clock (core_clk_o) only arcs from that clock to
+  # itself, and no path from the clock port that the level forwards to it. The shift-mode wrapper of the release 1.1
+  # hand-off then timed the tracking link against core_clk_o at zero latency and read its outputs' hold 0.079 ns better
+  # than the netlist did. A port whose generated clock has its source at a clock port of the level gets a
+  # combinational arc from that port instead, with the clock path's delay and slew at each load of the model's load
+  # table, taken without the derates as the model's other arcs are. A port whose clock starts inside the level (the
+  # front-end macro's core_clk in func) keeps no arc. The arcs from the port to itself are removed in both cases. The
+  # wrapper times such an arc without pessimism removal, so the view is the more pessimistic by the common part of
+  # the two clock paths.
+  set model_channel [open $model]
+  set model_text [read $model_channel]
+  close $model_channel
+  if {![regexp {lu_table_template\(template_1\) \{\s*variable_1 : total_output_net_capacitance;\s*index_1\("([^"]*)"\)} \
+      $model_text -> load_index]} {
+    error "no load table template_1 in $model"
+  }
+  set loads [lmap value [split $load_index ,] { string trim $value }]
+  write_sdc -no_timestamp $work/model_$session.sdc
+  set written [open $work/model_$session.sdc]
+  set sdc_text [string map [list "\\\n" ""] [read $written]]
+  close $written
+  set forward [open $work/model_$session.forward w]
+  foreach line [split $sdc_text "\n"] {
+    if {![regexp {^create_generated_clock } $line]} {
+      continue
+    }
+    if {![regexp {\[get_ports \{([^\}]*)\}\]$} $line -> port] || [get_property [get_ports $port] direction] ne "output"} {
+      continue
+    }
+    if {![regexp {\-source \[get_ports \{([^\}]*)\}\] -master_clock \[get_clocks \{([^\}]*)\}\]} $line -> source master]} {
+      puts $forward "$port\t-"
+      puts "forwarded clock at $port: starts inside the level, no arc"
+      continue
+    }
+    # the arrival at the port is that of the generated clock itself, whose source latency is the path from its master
+    regexp {\-name (\S+) } $line -> generated
+    set vertex [lindex [[sta::get_port_pin_error port $port] vertices] 0]
+    set columns {}
+    foreach edge {rise fall} mark {^ v} {
+      set delays {}
+      set slews {}
+      foreach load $loads {
+        # a generated clock's latency at its own pin is not updated by a new load until the delays are invalidated
+        sdc_set_load $load [get_ports $port]
+        sta::delays_invalid
+        sta::worst_slack_cmd max
+        set found ""
+        set paths [$vertex path_iterator $edge max]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          if {[regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock source_mark] && $clock eq $generated
+              && $source_mark eq $mark} {
+            set time [expr {([$path arrival] - [[sta::find_clock $generated] time $edge]) * 1e9}]
+            if {$found eq "" || $time > $found} {
+              set found $time
+            }
+          }
+        }
+        $paths finish
+        if {$found eq ""} {
+          error "no $edge arrival of $generated at the forwarded clock port $port"
+        }
+        lappend delays [format %.5f $found]
+        lappend slews [format %.5f [expr {[$vertex slew $edge max] * 1e9}]]
+      }
+      lappend columns [join $delays ,] [join $slews ,]
+    }
+    puts $forward [join [concat $port $source $columns] \t]
+    puts "forwarded clock at $port: arc from $source, [lindex [split [lindex $columns 0] ,] 0] ns rising at the smallest load"
+  }
+  close $forward
+  exec python3 scripts/handoff.py forward-clock $model $work/model_$session.forward >@ stdout
   file rename -force $model $level_lib
   puts "wrote $level_lib"
   exit 0
