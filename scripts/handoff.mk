@@ -65,6 +65,7 @@ handoff-timing: handoff-layout
 	      $(call handoff_session,netlist,$${level},$${mode},$${corner},$(HANDOFF),$(handoff_work)); \
 	      if [ $$level = acq_engine ]; then \
 	        $(call handoff_session,model,$${level},$${mode},$${corner},$(HANDOFF),$(handoff_work)); \
+	        $(call handoff_session,link,$${level},$${mode},$${corner},$(HANDOFF),$(handoff_work)); \
 	      fi; \
 	      $(call handoff_session,liberty,$${level},$${mode},$${corner},$(HANDOFF),$(handoff_work)); \
 	    done; \
@@ -83,14 +84,16 @@ handoff-check: handoff-timing
 	  python3 scripts/handoff.py gds $(HANDOFF)/$$level/$$level.gds $$level $(handoff_work)/$$level/layout.tsv \
 	    $(HANDOFF)/gds_$$level.tsv | tee $(handoff_work)/gds_$$level.log || failed=1; \
 	done; \
+	python3 scripts/handoff.py link-window $(handoff_work)/acq_engine $(HANDOFF)/link_window.tsv \
+	  | tee $(handoff_work)/link_window.log || failed=1; \
 	python3 scripts/handoff.py manifest $(HANDOFF) | tee $(handoff_work)/manifest.log || failed=1; \
 	exit $$failed
 
 # the read-back must fail on a partition Liberty whose rec_valid_o leaves 0.2 ns early, and set aside, not pass, the
 # same Liberty's part_id_i[0] with its setup checks 0.5 ns shorter under the crossing bound, a top LEF without the pin
 # trk_valid_o and the south VDDA feed, a top shift-mode fast Liberty whose core_clk_o has no arc from ring_clk_i (as
-# write_timing_model writes it), a partition stream without one inverter and without TopMetal1, a hand-off folder with
-# an empty view, and a flat timing run without reports
+# write_timing_model writes it), a link window without its reports, a partition stream without one inverter and
+# without TopMetal1, a hand-off folder with an empty view, and a flat timing run without reports
 handoff_negative = $(handoff_work)/negative
 
 handoff-negative:
@@ -141,6 +144,9 @@ handoff-negative:
 	! python3 scripts/handoff.py ports $(handoff_negative)/forward_work $(handoff_negative)/forward_timing.tsv \
 	  --limit $(HANDOFF_LIMIT) --sessions acq_engine_shift_fast | tee $(handoff_negative)/forward_ports.log
 	grep -q "^FAIL acq_engine shift fast trk_valid_o hold: .*(view faster)" $(handoff_negative)/forward_ports.log
+	! python3 scripts/handoff.py link-window $(handoff_negative)/empty $(handoff_negative)/link_window.tsv \
+	  | tee $(handoff_negative)/link_window.log
+	grep -q "^FAIL func slow: cannot read" $(handoff_negative)/link_window.log
 	python3 scripts/handoff.py drop-cell $(HANDOFF)/acq_corr/acq_corr.gds $(handoff_negative)/acq_corr.gds acq_corr \
 	  sg13g2_inv_8 126/0
 	! python3 scripts/handoff.py gds $(handoff_negative)/acq_corr.gds acq_corr $(handoff_work)/acq_corr/layout.tsv \

@@ -358,7 +358,7 @@ def expected_files(folder):
     for session in ("func_slow", "func_fast", "shift_slow", "shift_fast"):
         files.append(f"flat_timing/flat_timing_{session}.log")
         files += [f"flat_timing/{session}/{report}.rpt" for report in ("setup", "hold", "boundary", "check_setup")]
-    files += ["port_timing.tsv", "gds_acq_corr.tsv", "gds_acq_engine.tsv"]
+    files += ["port_timing.tsv", "link_window.tsv", "gds_acq_corr.tsv", "gds_acq_engine.tsv"]
     return files
 
 
@@ -381,6 +381,7 @@ def content(path):
         (r"^flat_timing_.*\.log$", "flat timing run log"),
         (r"\.rpt$", "flat timing report"),
         (r"^port_timing\.tsv$", "port timing of the netlists against the LEF and Liberty views"),
+        (r"^link_window\.tsv$", "tracking link window against core_clk_o, each mode and corner"),
         (r"^gds_.*\.tsv$", "stream cells and layers against the database"),
     ]
     for pattern, text in patterns:
@@ -511,6 +512,79 @@ def drop_arc(arguments):
     return write_doctored(arguments, text, f"{removed} arcs from {arguments.related} to {arguments.pin} removed")
 
 
+# tracking link window at core_clk_o
+# from the top's netlist sessions: how long after the core_clk_o edge the outputs change (their hold slack against
+# core_clk_o plus the 0.5 ns that the receiver holds), how long before the next edge they are stable (setup slack plus
+# the 4.0 ns budget), trk_ready_i's slacks against core_clk_o, and the clock arrivals on those paths; the edge counts
+# its uncertainty and the pessimism removal as sign-off does
+def link_window(arguments):
+    failures = 0
+    lines = ["# tracking link against core_clk_o, from the top's netlist, sign-off SPEF and constraints, with the "
+             "5% derates; times in ns",
+             "\t".join(["mode", "corner", "outputs_change_after_edge", "outputs_stable_before_next_edge",
+                        "trk_ready_i_setup_slack", "trk_ready_i_hold_slack", "core_clk_o_edge_early_late",
+                        "link_register_clock_early_late"])]
+    for mode in MODES:
+        for corner in CORNERS:
+            figures = {}
+            def add(key, value):
+                low, high = figures.get(key, (value, value))
+                figures[key] = (min(low, value), max(high, value))
+            for name, endpoint in (("outputs_min", "output port"), ("outputs_max", "output port"),
+                                   ("input_min", None), ("input_max", None)):
+                path = os.path.join(arguments.folder, f"link_{mode}_{corner}_{name}.rpt")
+                try:
+                    with open(path) as report:
+                        blocks = report.read().split("Startpoint:")[1:]
+                except OSError as error:
+                    print(f"FAIL {mode} {corner}: cannot read {path}: {error}")
+                    failures += 1
+                    continue
+                for block in blocks:
+                    slack = re.search(r"^\s+(-?[0-9.]+)\s+slack \(", block, re.M)
+                    if endpoint:
+                        if "(output port clocked by core_clk_o)" not in block:
+                            continue
+                        data, capture = block.split("data arrival time", 1)
+                        edge = re.findall(r"^\s+-?[0-9.]+\s+(-?[0-9.]+) [v^] core_clk_o \(out\)", capture, re.M)
+                        register = re.findall(r"^\s+-?[0-9.]+\s+(-?[0-9.]+) [v^] \S+/CLK \(", data, re.M)
+                        if not (slack and edge and register):
+                            print(f"FAIL {mode} {corner}: unparsed path in {path}")
+                            failures += 1
+                            continue
+                        side = "min" if name.endswith("min") else "max"
+                        period = 0.0
+                        if side == "max":
+                            period = float(re.search(r"^\s+(-?[0-9.]+)\s+-?[0-9.]+\s+clock core_clk_o \(rise edge\)",
+                                                     capture, re.M).group(1))
+                        add(f"edge {side}", float(edge[0]) - period)
+                        add(f"register {side}", float(register[0]))
+                        add("after" if side == "min" else "before",
+                            float(slack.group(1)) + (0.5 if side == "min" else 4.0))
+                    else:
+                        if "(input port clocked by core_clk_o)" not in block:
+                            continue
+                        if not slack:
+                            print(f"FAIL {mode} {corner}: unparsed path in {path}")
+                            failures += 1
+                            continue
+                        add("hold" if name.endswith("min") else "setup", float(slack.group(1)))
+            missing = [key for key in ("after", "before", "setup", "hold", "edge min", "edge max") if key not in figures]
+            if missing:
+                print(f"FAIL {mode} {corner}: no path against core_clk_o for {', '.join(missing)}")
+                failures += 1
+                continue
+            lines.append("\t".join([mode, corner, f"{figures['after'][0]:.3f}", f"{figures['before'][0]:.3f}",
+                                    f"{figures['setup'][0]:.3f}", f"{figures['hold'][0]:.3f}",
+                                    f"{figures['edge max'][0]:.3f} {figures['edge min'][1]:.3f}",
+                                    f"{figures['register min'][0]:.3f} {figures['register max'][1]:.3f}"]))
+    with open(arguments.table, "w") as table:
+        table.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    print(f"link window: {len(lines) - 2} sessions, {failures} failures, table {arguments.table}")
+    return 1 if failures else 0
+
+
 # forwarded clocks in a timing model
 # each line of the table names an output port that carries a generated clock and the clock port that it forwards, or
 # "-" where the clock starts inside the level, with the clock path's delays and slews at the model's loads; the
@@ -581,6 +655,7 @@ for name, run, positional in (
     ("faster-check", faster_check, "source target pin"),
     ("forward-clock", forward_clock, "model table"),
     ("drop-arc", drop_arc, "source target pin related"),
+    ("link-window", link_window, "folder table"),
     ("manifest", manifest, "folder"),
 ):
     command = commands.add_parser(name)

@@ -4,7 +4,7 @@ set mode $::env(HANDOFF_MODE)
 set role $::env(HANDOFF_CORNER)
 set views $::env(HANDOFF)
 set work $::env(HANDOFF_WORK)
-if {$task ni {netlist liberty model}} {
+if {$task ni {netlist liberty model link}} {
   error "no hand-off task $task"
 }
 if {$level ni {acq_corr acq_engine}} {
@@ -176,6 +176,26 @@ foreach clock [all_clocks] {
     }
   }
   dict set clock_kinds [get_name $clock] $kind
+}
+
+# tracking link at the forwarded clock
+# the top's netlist session, reported for the receiver: every path from the link registers to the outputs and from
+# trk_ready_i, each with its clocks, which handoff.py link-window reads against core_clk_o
+if {$task eq "link"} {
+  if {$level ne "acq_engine"} {
+    error "the tracking link is a port of acq_engine"
+  }
+  set outputs [get_ports {trk_valid_o trk_data_o[*]}]
+  foreach {side name} {min outputs_min max outputs_max} {
+    report_checks -path_delay $side -to $outputs -format full_clock_expanded -group_path_count 1000 \
+      -endpoint_path_count 4 -digits 3 > $work/link_${session}_$name.rpt
+  }
+  foreach {side name} {min input_min max input_max} {
+    report_checks -path_delay $side -from [get_ports trk_ready_i] -format full_clock_expanded -group_path_count 100 \
+      -endpoint_path_count 4 -digits 3 > $work/link_${session}_$name.rpt
+  }
+  puts "wrote $work/link_${session}_*.rpt"
+  exit 0
 }
 
 # timing model
