@@ -516,14 +516,15 @@ def drop_arc(arguments):
 # from the top's netlist sessions: how long after the core_clk_o edge the outputs change (their hold slack against
 # core_clk_o plus the 0.5 ns that the receiver holds), how long before the next edge they are stable (setup slack plus
 # the 4.0 ns budget), trk_ready_i's slacks against core_clk_o, and the clock arrivals on those paths; the edge counts
-# its uncertainty and the pessimism removal as sign-off does
+# its uncertainty and the pessimism removal as sign-off does; beside it, the worst slacks of the front-end macro's
+# samples into their capture registers ("-" in shift, where the macro's clocks are held)
 def link_window(arguments):
     failures = 0
     lines = ["# tracking link against core_clk_o, from the top's netlist, sign-off SPEF and constraints, with the "
              "5% derates; times in ns",
              "\t".join(["mode", "corner", "outputs_change_after_edge", "outputs_stable_before_next_edge",
                         "trk_ready_i_setup_slack", "trk_ready_i_hold_slack", "core_clk_o_edge_early_late",
-                        "link_register_clock_early_late"])]
+                        "link_register_clock_early_late", "sample_capture_setup_slack", "sample_capture_hold_slack"])]
     for mode in MODES:
         for corner in CORNERS:
             figures = {}
@@ -569,6 +570,17 @@ def link_window(arguments):
                             failures += 1
                             continue
                         add("hold" if name.endswith("min") else "setup", float(slack.group(1)))
+            for name, key in (("samples_min", "samples hold"), ("samples_max", "samples setup")):
+                path = os.path.join(arguments.folder, f"link_{mode}_{corner}_{name}.rpt")
+                try:
+                    with open(path) as report:
+                        slacks = re.findall(r"^\s+(-?[0-9.]+)\s+slack \(", report.read(), re.M)
+                except OSError as error:
+                    print(f"FAIL {mode} {corner}: cannot read {path}: {error}")
+                    failures += 1
+                    continue
+                for slack in slacks:
+                    add(key, float(slack))
             missing = [key for key in ("after", "before", "setup", "hold", "edge min", "edge max") if key not in figures]
             if missing:
                 print(f"FAIL {mode} {corner}: no path against core_clk_o for {', '.join(missing)}")
@@ -577,7 +589,9 @@ def link_window(arguments):
             lines.append("\t".join([mode, corner, f"{figures['after'][0]:.3f}", f"{figures['before'][0]:.3f}",
                                     f"{figures['setup'][0]:.3f}", f"{figures['hold'][0]:.3f}",
                                     f"{figures['edge max'][0]:.3f} {figures['edge min'][1]:.3f}",
-                                    f"{figures['register min'][0]:.3f} {figures['register max'][1]:.3f}"]))
+                                    f"{figures['register min'][0]:.3f} {figures['register max'][1]:.3f}"]
+                                   + [f"{figures[key][0]:.3f}" if key in figures else "-"
+                                      for key in ("samples setup", "samples hold")]))
     with open(arguments.table, "w") as table:
         table.write("\n".join(lines) + "\n")
     print("\n".join(lines))

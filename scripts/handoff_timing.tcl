@@ -194,6 +194,12 @@ if {$task eq "link"} {
     report_checks -path_delay $side -from [get_ports trk_ready_i] -format full_clock_expanded -group_path_count 100 \
       -endpoint_path_count 4 -digits 3 > $work/link_${session}_$name.rpt
   }
+  # the front-end macro's samples into the capture registers, whose margins say how far the real macro may stray
+  # from the stated sample delays
+  foreach {side name} {min samples_min max samples_max} {
+    report_checks -path_delay $side -through [get_pins {u_rf/sample_i[*] u_rf/sample_q[*]}] -group_path_count 1 \
+      -digits 3 > $work/link_${session}_$name.rpt
+  }
   puts "wrote $work/link_${session}_*.rpt"
   exit 0
 }
