@@ -362,7 +362,10 @@ depth of the registers around it. The last branch level spans up to 1 mm, and
 its far leaves arrive about 0.12 ns after its near ones once routed, which the
 estimate before routing does not show. On the routed wires, each leaf whose
 registers lead the top's mean by more than 0.06 ns gets a delay buffer ahead
-of its own buffer.
+of its own buffer. On a leaf that also clocks an SRAM, the delay buffer drives
+the leaf's other sinks instead, so that the SRAM keeps the early clock that
+its input hold needs and the leaf buffer stays the common point of the SRAM
+and its read registers.
 
 The register tree is delayed at its root by buffers beside the mux, so that
 the partitions' latest registers and the top's mean arrive together. The
