@@ -155,7 +155,8 @@ handoff-negative:
 	  $(handoff_negative)/gds.log
 	grep -q "^FAIL acq_corr layer 126/0 is missing from the stream" $(handoff_negative)/gds.log
 	cp -rs $(abspath $(HANDOFF))/acq_corr $(abspath $(HANDOFF))/acq_engine $(abspath $(HANDOFF))/rf_frontend \
-	  $(abspath $(HANDOFF))/flat_timing $(abspath $(HANDOFF))/port_timing.tsv $(abspath $(HANDOFF))/gds_acq_corr.tsv \
+	  $(abspath $(HANDOFF))/flat_timing $(abspath $(HANDOFF))/port_timing.tsv $(abspath $(HANDOFF))/link_window.tsv \
+	  $(abspath $(HANDOFF))/gds_acq_corr.tsv \
 	  $(abspath $(HANDOFF))/gds_acq_engine.tsv $(handoff_negative)/empty/
 	rm $(handoff_negative)/empty/acq_corr/acq_corr_typ.lib
 	touch $(handoff_negative)/empty/acq_corr/acq_corr_typ.lib
