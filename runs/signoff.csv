@@ -16,7 +16,7 @@ acq_corr,timed_endpoints,7381
 acq_corr,wire_length_um,985400
 acq_engine,bench_round_cycles,8304
 acq_engine,bench_round_latency_cycles,7263
-acq_engine,cell_area_um2,323803
+acq_engine,cell_area_um2,323840
 acq_engine,core_area_um2,6.33416e+06
 acq_engine,die_area_um2,6.37823e+06
 acq_engine,excepted_endpoints,2566
@@ -24,8 +24,8 @@ acq_engine,exceptions,19
 acq_engine,hold_slack_ns,0.05567
 acq_engine,max_delays_ns,24
 acq_engine,period_ns,40
-acq_engine,power_mw,122.829
+acq_engine,power_mw,122.834
 acq_engine,setup_slack_ns,0.126684
 acq_engine,synth_cells,12615
 acq_engine,timed_endpoints,10309
-acq_engine,wire_length_um,1.81978e+06
+acq_engine,wire_length_um,1.81982e+06
