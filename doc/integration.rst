@@ -12,9 +12,14 @@ interface specification, and the floorplan and clocking in the implementation
 plan.
 
 The figures come from the release 1.1 run (``make signoff`` from an empty
-build folder on ``7eba501``, and again on ``87a49de`` for the top from its
-ECO rounds on, as recorded in ``runs/release_1_1.rst``), which
-passed sign-off at both levels (``signoff run --release``). Each table or
+build folder on a clean clone of ``42bf1ad``, then ``make handoff`` on the
+same folder at ``009dcf1``, as recorded in ``runs/release_1_1.rst``), which
+passed sign-off at both levels (``signoff run --release``). The partition
+and the top up to its ECO rounds are the same databases as in the first
+release 1.1 run (``7eba501``, the top from its ECO rounds on at
+``87a49de``) and its repeat on ``4fc31b1``; the release run changed only the
+top's later stages, which trim one more clock leaf. A figure marked "first
+release 1.1 run" was read on that run and not read again. Each table or
 figure names the check or session that made it.
 Coordinates are pin centres in um from the die's lower left corner, read from
 the final database of each level's sign-off run.
@@ -261,13 +266,14 @@ Clocks
      - 24.437 ns
      - the sample capture beside the macro
      - mean arrival at its registers 0.474 ns (slow) and 0.196 ns (fast) after the
-       macro's pin
+       macro's pin (first release 1.1 run)
    * - ``ring_clk``
      - port ``ring_clk_i``
      - 40 ns
      - the top's ring node and the four partitions, and in shift every
        register
      - mean arrival at the top's registers 3.863 ns (slow) and 1.609 ns (fast)
+       (first release 1.1 run)
 
 The insertion delay and skew are taken over all 6,972 core clock pins of both
 levels, flat, from the macro's pin. The latest pin is ``u_corr2/u_search.lag_word_q[11]$_DFF_P_/CLK`` (3.604 ns at the slow
@@ -285,42 +291,38 @@ before the data that it clocks. Each link output is driven by a ``sg13g2_buf_1``
 and ``trk_ready_i`` passes two ``sg13g2_dlygate4sd3_1`` delay cells, one on each side of its
 port buffer, to keep its hold.
 
-.. list-table:: Core clock edge after ``u_rf/core_clk``, early and late with the 5% derates
-   :header-rows: 1
-
-   * - Point
-     - Slow
-     - Fast
-   * - ``core_clk_o``
-     - 1.929 to 2.133 ns
-     - 0.806 to 0.892 ns
-   * - clock pins of the 65 link output registers
-     - 3.439 to 3.463 ns
-     - 1.417 to 1.425 ns
-
 The interface specification bounds the link against the rising edge of
 ``core_clk_o`` at the pins, and the top's constraints carry these bounds beside
 the port budget of the link, so sign-off checks them at every corner in both
-modes. The window below was measured in an OpenSTA session on the
-release 1.1 run's netlist and parasitics with the partition's views, in
-``func``, with the top's constraints as sign-off reads them, one corner a
-session, with the pessimism removal of the shared tree, no clock
-uncertainty, 0.020 pF on every output and a ``sg13g2_buf_2`` driving the
-input. Each figure follows from the slack of a setup or hold check at the
-bound, so it sets the late edge against the early data or the reverse, with
-the 5% derates.
+modes. ``make handoff`` writes the window that the receiver sees into
+``link_window.tsv``, from a session a mode and corner on the top's netlist
+and sign-off parasitics with the partition's views and the constraints as
+sign-off reads them: 0.020 pF on every output, a ``sg13g2_buf_2`` driving
+each input, the 5% derates, and the pessimism removal of the tree that the
+link registers and ``core_clk_o`` share. Each window figure is the slack of a
+setup or hold check at a bound plus that bound, so the edge carries its clock
+uncertainty (0.05 ns for hold, 0.25 ns for setup), and each sets the late edge
+against the early data or the reverse.
 
-.. list-table:: Tracking link against the rising edge of ``core_clk_o`` at the pins
+.. list-table:: Tracking link against the rising edge of ``core_clk_o`` at the pins (``make handoff``, release 1.1 run, ``func``)
    :header-rows: 1
 
    * - Figure
      - Bound
      - Slow
      - Fast
+   * - ``core_clk_o`` after ``u_rf/core_clk``, early and late
+     -
+     - 1.929 to 2.133 ns
+     - 0.806 to 0.892 ns
+   * - clock pins of the link registers, early and late
+     -
+     - 3.110 to 3.463 ns
+     - 1.282 to 1.425 ns
    * - ``trk_valid_o`` and ``trk_data_o`` change after the edge
      - at least 0.5 ns
-     - 1.598 to 2.527 ns
-     - 0.616 to 1.149 ns
+     - 1.598 ns
+     - 0.616 ns
    * - outputs stable before the next edge
      - at least 4.0 ns
      - 5.618 ns
@@ -334,13 +336,20 @@ the 5% derates.
      - +0.644 ns
      - +0.271 ns
 
-Sign-off's own worst output hold over every output, with both bounds of the
-link, is +0.475 ns at the slow corner and +0.116 ns at the fast corner
-(``func``). A receiver that samples the link on the rising edge of
-``core_clk_o`` therefore sees the outputs change no earlier than 0.616 ns after
-it, less the skew that its own wiring adds between clock and data. A load
-above 0.020 pF slows the clock and the data buffers alike. In ``shift``,
-``core_clk_o`` carries ``ring_clk``.
+A receiver that samples the link on the rising edge of ``core_clk_o``
+therefore sees the outputs change no earlier than 0.616 ns after it, less the
+skew that its own wiring adds between clock and data. A load above 0.020 pF
+slows the clock and the data buffers alike. In ``shift``, ``core_clk_o``
+carries ``ring_clk`` and the window is the same after the edge (0.616 ns at
+the fast corner), with 40 ns between edges.
+
+The top's shift-mode Liberty gives ``core_clk_o`` a combinational arc from
+``ring_clk_i`` with the forwarded clock's delay, which ``write_timing_model``
+leaves out. A Liberty cell cannot share a clock path between two arcs, so on
+the views the link's hold against ``core_clk_o`` reads up to 0.084 ns worse
+than on the netlist (``port_timing.tsv``). In ``func`` the core clock starts
+inside the block at the front-end macro, and the models carry no clock path
+to ``core_clk_o``.
 
 Resets and start-up
 -------------------
@@ -503,7 +512,7 @@ flat timing on the same terms.
      - +0.615, +0.616 ns
      - +0.363, +0.422 ns
    * - ring
-     - +33.308, +33.319 ns
+     - +33.308, +33.320 ns
      - +0.056, +0.140 ns
    * - scan
      - +0.127, +0.128 ns
@@ -531,10 +540,11 @@ from ``ref_clk_i`` is counted nowhere. OpenSTA warns (STA-1214) that the
 sample arcs are timing groups of an output pin, but it reads them, and the
 capture paths carry the 2.0 ns.
 
-In the session of the tracking link window, the sample capture registers kept
-+22.152 ns of setup at the slow corner and +0.813 ns of hold at the fast
-corner against the stated delays, so the real macro may present its samples
-up to about 0.8 ns earlier than 1.0 ns and about 22 ns later than 2.0 ns.
+In the link sessions of ``make handoff`` (``link_window.tsv``), the sample
+capture registers keep +22.152 ns of setup at the slow corner and +0.813 ns
+of hold at the fast corner against the stated delays, so the real macro may
+present its samples up to about 0.8 ns earlier than 1.0 ns and about 22 ns
+later than 2.0 ns.
 A slower edge at the real clock pins adds to the insertion delay, which has
 1.496 ns left below its limit, and it shifts every sink of the tree alike.
 The ``pll_lock`` path is bounded to 8.0 ns as a crossing.
@@ -553,7 +563,7 @@ pessimistic (``make boundary-compare``, release 1.1 run).
 Open items
 ----------
 
-* The tracking link's window at ``core_clk_o`` is now checked by sign-off at
+* The tracking link's window at ``core_clk_o`` is checked by sign-off at
   every corner, against the bounds of the interface specification. The
   outputs change 0.616 ns after ``core_clk_o`` at the fast corner and 1.598 ns
   at the slow corner, against the 0.5 ns that the tracking channels need. The
@@ -563,4 +573,4 @@ Open items
   strip, as the implementation plan describes under RTL freeze.
 * The top's timing models in the hand-off hold only the ring, reset and
   shift-mode port timing, since the core clock starts inside the level at the
-  front-end macro.
+  front-end macro; 501 port rows are listed as not representable.

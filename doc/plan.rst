@@ -335,7 +335,7 @@ at the default width of 0.20 um on Metal2 to Metal5.
    * - partition SRAMs
      - 3.161 to 3.326
    * - top registers
-     - 3.299 to 3.567
+     - 3.349 to 3.567
    * - top SRAMs
      - 3.272 to 3.542
    * - skew over every flop and SRAM pin, limit 0.8

@@ -264,7 +264,7 @@ them. Area is the die.
      - not run
      - 3567.4 x 1787.9
      - ``release_1_1.rst``
-   * - ``acq_corr`` release 1.1 run, from an empty build folder
+   * - ``acq_corr`` first release 1.1 run, from an empty build folder
      - ``7eba501`` (partition flow as in ``87a49de``)
      - GDS, ``signoff run`` with every check, then ``--release``: SIGNOFF PASS
      - +0.473 (sign-off, extracted)
@@ -274,7 +274,7 @@ them. Area is the die.
      - 0 router violations, DRC and LVS pass
      - 861.6 x 1239.8
      - ``release_1_1.rst``
-   * - ``acq_engine`` release 1.1 run, first top, from an empty build folder
+   * - ``acq_engine`` first release 1.1 run, first top, from an empty build folder
      - ``7eba501``
      - GDS, ``signoff run``: four open clock nets (routing, parasitics, LVS)
      - timing passed
@@ -284,9 +284,49 @@ them. Area is the die.
      - 4 opens
      - 3567.4 x 1787.9
      - ``release_1_1.rst``
-   * - ``acq_engine`` release 1.1 run, top from the ECO rounds on, same build folder
+   * - ``acq_engine`` first release 1.1 run, top from the ECO rounds on, same build folder
      - ``87a49de``
      - GDS, ``signoff run`` (record check against release 1.0's figures fails), then ``--record`` and ``--release``: SIGNOFF PASS
+     - +0.127 (sign-off, extracted)
+     - 0
+     - +0.056 (func, fast)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 3567.4 x 1787.9
+     - ``release_1_1.rst``
+   * - both levels, repeat of the first release 1.1 run on a replaced machine, from an empty build folder
+     - ``4fc31b1``
+     - GDS, ``make signoff``: ``20 passed, 0 failed``, SIGNOFF PASS at both levels
+     - +0.473 and +0.127 (sign-off, extracted)
+     - 0
+     - +0.052 and +0.056 (func, fast)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - as above
+     - ``release_1_1.rst``
+   * - ``acq_engine`` trial, SRAM leaves trimmed, from the repeat's ECO rounds
+     - ``42bf1ad`` (uncommitted then)
+     - GDS, ``signoff run --only layout,parasitics,corners,slack,electrical``
+     - +0.127 (sign-off, extracted)
+     - 0
+     - +0.056
+     - 0
+     - not run
+     - 3567.4 x 1787.9
+     - ``release_1_1.rst``
+   * - ``acq_corr`` release 1.1 run, from an empty build folder
+     - ``42bf1ad``
+     - GDS, ``signoff run`` with every check, then ``--record`` and ``--release``: SIGNOFF PASS
+     - +0.473 (sign-off, extracted)
+     - 0
+     - +0.052 (func, fast)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 861.6 x 1239.8
+     - ``release_1_1.rst``
+   * - ``acq_engine`` release 1.1 run, from an empty build folder
+     - ``42bf1ad``
+     - GDS, ``signoff run`` with every check, then ``--record`` and ``--release``: SIGNOFF PASS
      - +0.127 (sign-off, extracted)
      - 0
      - +0.056 (func, fast)

@@ -10,46 +10,46 @@ skew apart, fixes each part where it arises, and adds bounds against
 Release run
 -----------
 
-``make signoff`` on a clean clone of ``7eba501``, with an empty build folder,
-at 8 threads, signed off the partition. The top failed sign-off's routing,
-parasitics and LVS checks on four open nets of the partition clock branch
-(``clknet_1_0_4``, ``1_0_5``, ``1_1_4`` and ``1_1_5_core_clk_partitions_x``),
-its timing passing. The first closing stage had tried other sizes on the two
-branch end buffers and kept the first, and the trial swaps had cut the wires
-of both nets of each buffer, which were not routed again because the master
-had not changed. Commit ``87a49de`` routes every tried cell again. The clone
-was brought to ``87a49de`` and ``make signoff`` run again on the same build
-folder. Content stamps redid the balancing stage, whose database came out
-identical, and the top from its ECO rounds on, then every sign-off run and
-check. Sign-off passed at the partition, and at the top failed only
-its record check, which compares the figures recorded for release 1.0 (2,566
-excepted endpoints against 2,564, the two new bounds against ``core_clk_o``).
-``signoff run --record`` then wrote both levels' figures to
-``runs/signoff.csv``, and ``signoff run --release`` passed at both levels (30
-checks at the partition, 31 at the top, the lock included). The second
-``make signoff`` took 94 minutes and ended ``18 passed, 2 failed``: the top's
-sign-off (the record check above) and ``boundary``. The comparison itself
-passed, but its negative run no longer failed: it made ``rec_valid_o`` later
-in the fast view, and the record's worst hold path now ends on
-``rec_ready_i`` instead. Commit ``f3fd67c`` doctors every record pin of the
-view (0.2 ns better for hold), and ``make boundary-compare-negative`` on the
-release layouts then refused it (views 0.141 ns faster than flat on the
-record interface). ``make handoff`` ran on the clean clone at ``87a49de``
-(7 minutes, manifest of 65 files naming that commit) and failed its port
-timing read-back on 65 of 2,310 compared rows, all in the top's shift-mode
-Liberty at the fast corner::
+Release 1.1 is built by ``make signoff`` on a clean clone of ``42bf1ad``
+with an empty build folder, at 8 threads: 88 minutes, ``20 passed, 0
+failed``, SIGNOFF PASS at both levels (29 checks at the partition and 30 at
+the top, where the clone has no lock to compare). ``make handoff`` then ran
+on the same build folder with the clone brought to ``009dcf1``, whose changes
+after ``42bf1ad`` touch only the hand-off scripts, so that no stage was redone:
+it passed in 6 minutes, with a manifest of 66 files naming ``009dcf1`` and
+none of the 2,310 compared port rows faster on the views than on the netlist
+by more than 30 ps (501 not representable, as before), and ``make
+handoff-negative`` failed each doctored input as it should. From the project
+root on the same databases, ``signoff run --record`` wrote both levels'
+figures to ``runs/signoff.csv``, and ``signoff run --release`` passed at both
+levels (30 checks at the partition and 31 at the top, the lock included).
 
-    ports acq_engine shift fast: 203 compared, 138 passed, 65 failed, 0 not representable, 11 untimed on the netlist, worst view minus netlist +0.079 ns
-    FAIL acq_engine shift fast trk_valid_o hold: netlist 0.198, view 0.277 (view faster), u_records.trk_valid_o$_DFFE_PN0P_/Q to trk_valid_o
+Three earlier runs led to it.
 
-Every failing row is the hold of a tracking link output against
-``core_clk_o``, which in ``shift`` is generated from ``ring_clk``; the bounds
-are new in this release, and release 1.0's hand-off had no such row. The
-slow and typical models agree within 16 ps and the partition's within 23 ps.
-The cause was not found in this release.
-Two earlier starts, on ``97d41b9`` and ``50d04bc``, were stopped during the
-top's layout when CI's early run refused their constraints (section Tracking
-link against ``core_clk_o``).
+- The first release 1.1 run: ``make signoff`` on a clean clone of
+  ``7eba501`` with an empty build folder signed off the partition, and the
+  top failed sign-off's routing, parasitics and LVS checks on four open nets
+  of the partition clock branch. The first closing stage had tried other
+  sizes on the two branch end buffers and kept the first, and the trial swaps
+  had cut the wires of both nets of each buffer, which were not routed again
+  because the master had not changed. Commit ``87a49de`` routes every tried
+  cell again, and ``make signoff`` on the same folder redid the top from its
+  ECO rounds on and passed, but for the record check against release 1.0's
+  figures (2,566 excepted endpoints against 2,564, the two new bounds
+  against ``core_clk_o``). The boundary comparison's negative run no longer
+  failed, since its doctored ``rec_valid_o`` was no longer the record's worst
+  hold path; commit ``f3fd67c`` doctors every record pin. ``make handoff``
+  failed its port read-back on 65 of 2,310 rows (section Hand-off).
+- A repeat on a replaced machine: ``make signoff`` on a clean clone of
+  ``4fc31b1`` with an empty build folder, 83 minutes, ``20 passed, 0
+  failed``. Every figure of this record that it reports equals the first
+  run's (the top from its ECO rounds on), so the top's flow is repeatable
+  from an empty folder after the fix of ``87a49de``. ``make handoff`` on it
+  failed the same 65 rows, and its databases served to find their cause and
+  to try the trim of the SRAM leaves from the ECO rounds on (sections
+  Hand-off and Top clock tree).
+- That trial, at 6 threads from the repeat's ``5_4_eco_shift`` database,
+  read the top's flops at 3.349 to 3.567 ns, the figures of the release run.
 
 Skew in release 1.0
 -------------------
@@ -174,10 +174,47 @@ read there at 0.10 ns, came out at up to 0.17 ns, and the pins ended 106 ps
 apart on this change's first top run. The first closing stage now sizes the
 two end buffers of the branch and the pins' delay buffers on sign-off's slow
 extraction, since a resize keeps the extracted wires. On that run's database
-this brought the pins from 0.107 to 0.030 ns. In the release run the ECO
+this brought the pins from 0.107 to 0.030 ns. In the release runs the ECO
 stage's own trim had left them within 29 ps, so the sizing kept every first
-size, and flat timing reads them within 35 ps at the first cell inside each
-partition.
+size.
+
+On the first release 1.1 run the top's flops still spread over 0.268 ns,
+against the aim of 0.25 ns. The earliest were two read registers of the
+twiddle SRAM (``u_fft_twiddle.rd_data_o[1]`` and
+``u_settings.twiddle_data_o[8]``, 3.299 ns), which share
+``clknet_leaf_209`` with the SRAM's clock pin; the trim skipped every leaf
+with an SRAM, so that the SRAM would keep its lead. Commit ``42bf1ad`` gives
+such a leaf its delay buffer ahead of the leaf's other sinks (the two
+registers and a clock load cell) and leaves the SRAM on the leaf buffer, which
+stays the common point of the SRAM and its read registers. The next earliest
+flops are the P-code seed registers on ``clknet_leaf_24`` and ``25`` (3.349
+to 3.355 ns), which the trim does not reach, since at the stage's own
+extraction they lead the mean by less than 0.06 ns. The latest stay the far
+leaves of the last branch level (``u_records`` and ``u_bcast.g_branch[2]``,
+3.567 ns). The top's flops now spread over 0.218 ns at the slow corner, with
+setup and hold at sign-off unchanged (+0.127 and +0.056 ns).
+
+.. list-table:: Top's flops at the slow corner, ``make clock-insertion``
+   :header-rows: 1
+
+   * - Run
+     - Earliest
+     - Latest
+     - Spread
+   * - first release 1.1 run, and its repeat on ``4fc31b1``
+     - 3.299 ns, ``u_fft_twiddle.rd_data_o[1]``
+     - 3.567 ns
+     - 0.268 ns
+   * - release 1.1 run, ``42bf1ad``
+     - 3.349 ns, ``u_ref_port.en0_o``
+     - 3.567 ns
+     - 0.218 ns
+
+The four partition pins arrive within 29 ps of each other at the pins, as the
+first closing stage reads them on sign-off's slow extraction before and after
+sizing (``5_6_close_func_slow`` log), and within 35 ps at the first cell
+inside each partition in flat timing (``make clock-insertion``), where the
+partition's own wire to that cell adds up to 6 ps.
 
 The top keeps its two trees, as described in ``doc/plan.rst``, section Clock
 trees.
@@ -245,7 +282,7 @@ capacitance scale and the parasitics read before the constraints, and route
 again only the nets of the cells they add or resize. ``make stage-cells``
 counts the cells that each stage adds, removes and resizes.
 
-.. list-table:: Cells that the top's stages after detailed routing add (release 1.0 from its databases, release 1.1 from ``make stage-cells``)
+.. list-table:: Cells that the top's stages after detailed routing add (release 1.0 from its databases, release 1.1 from ``make stage-cells`` on the release run)
    :header-rows: 1
 
    * - Stage
@@ -259,10 +296,10 @@ counts the cells that each stage adds, removes and resizes.
      - 14 (3 diodes)
    * - ``5_5_eco_slew``
      - 21
-     - 57 (39 leaf trim buffers)
+     - 61 (3 diodes, 40 leaf trim buffers); 57 on the first run
    * - ``5_6_close_func_slow``
      - 1 resized
-     - 0 (two end buffers routed again)
+     - 1 diode (two end buffers routed again); 0 on the first run
    * - ``5_7_close_func_fast``
      - 0
      - 0
@@ -273,14 +310,15 @@ counts the cells that each stage adds, removes and resizes.
      - 3 hold buffers
      - 0
 
-The closing stages now add nothing. The partition has no stage after
+The closing stages now add one antenna diode, which the router placed when
+the first of them routed the branch's end buffers again. The partition has no stage after
 detailed routing, and its clock tree stage adds 798 cells (60 resized).
 ``build/stage_cells.txt`` holds every stage of both levels.
 
 Release 1.0 against 1.1
 -----------------------
 
-.. list-table:: Both release runs, from ``make clock-insertion``, sign-off and ``scripts/partition_clock.tcl``
+.. list-table:: Both release runs, from ``make clock-insertion``, sign-off, ``scripts/partition_clock.tcl`` and, for the link, ``make handoff`` (``link_window.tsv``)
    :header-rows: 1
 
    * - Figure
@@ -297,10 +335,10 @@ Release 1.0 against 1.1
      - 0.146 ns
    * - top's flops, slow
      - 3.505 to 3.906 ns, 0.401 ns
-     - 3.299 to 3.567 ns, 0.268 ns
-   * - spread between the partition pins, slow
+     - 3.349 to 3.567 ns, 0.218 ns
+   * - spread between the partition pins, slow, at the first cell inside
      - 0.066 ns
-     - 0.035 ns
+     - 0.035 ns (0.029 ns at the pins, first closing stage)
    * - hold buffers, partition and top
      - 329 and 705
      - 254 and 649
@@ -320,27 +358,99 @@ Release 1.0 against 1.1
      - 0.098 ns (hold -0.452 ns against 0.5 ns with 0.05 ns uncertainty)
      - 0.616 ns
 
+Hand-off
+--------
+
+``make handoff`` on the first run failed its port read-back on 65 of 2,310
+compared rows, all in the top's shift-mode Liberty at the fast corner::
+
+    ports acq_engine shift fast: 203 compared, 138 passed, 65 failed, 0 not representable, 11 untimed on the netlist, worst view minus netlist +0.079 ns
+    FAIL acq_engine shift fast trk_valid_o hold: netlist 0.198, view 0.277 (view faster), u_records.trk_valid_o$_DFFE_PN0P_/Q to trk_valid_o
+
+Every failing row was the hold of a tracking link output. On the netlist its
+worst hold path is the new bound against ``core_clk_o``, which in ``shift``
+is generated from ``ring_clk_i``; in the wrapper of the views it was the bound
+against ``ring_clk``, because ``core_clk_o`` reached the wrapper's port with
+no latency at all. ``write_timing_model`` had given the port ``core_clk_o``
+two arcs related to the port itself (``rising_edge`` and ``falling_edge``,
+whose delays are the forwarded clock's latency) and no arc from
+``ring_clk_i``, so the generated clock in the wrapper had no path from its
+source. At the slow and typical corners the link's worst hold on the netlist
+is the bound against ``ring_clk``, which is why only the fast rows failed.
+
+The model session now measures the forwarded clock's delay and output slew
+from ``ring_clk_i`` at each load of the model's table, without the derates as
+for the model's other arcs, and ``handoff.py forward-clock`` replaces the self
+arcs by one combinational arc from ``ring_clk_i`` (commit ``1063f25``). In
+``func`` the clock starts inside the level at the front-end macro, so the
+self arcs are removed and no arc is written; those rows stay not
+representable. A generated clock's latency at its own pin did not follow a
+new load until the delays were invalidated, which the session now does at
+each load. On the repeat's layouts all 2,310 compared rows then passed, the
+link's rows 0.084 ns more pessimistic on the view than on the netlist, since
+the wrapper cannot remove the pessimism of the tree that the data and the
+forwarded clock share. ``make handoff-negative`` now also fails the fast
+shift model with the arc removed (65 rows).
+
+``make handoff`` also writes ``link_window.tsv``, the window that a receiver
+sees at ``core_clk_o``, from a session a mode and corner on the top's
+netlist, sign-off SPEF and constraints (commit ``365ddf5``), with the sample
+capture margins against the front-end macro's stated delays (``009dcf1``).
+These figures had come from a session outside the project before. On the
+release run:
+
+.. list-table:: Tracking link at ``core_clk_o``, release run (``link_window.tsv``); times in ns
+   :header-rows: 1
+
+   * - Mode, corner
+     - Outputs change after the edge (at least 0.5)
+     - Outputs stable before the next edge (at least 4.0)
+     - ``trk_ready_i`` setup and hold slack
+     - ``core_clk_o`` edge, early and late
+     - Sample capture setup and hold slack
+   * - func, slow
+     - 1.598
+     - 5.618
+     - +2.524, +0.644
+     - 1.929, 2.133
+     - +22.152, +1.618
+   * - func, fast
+     - 0.616
+     - 6.996
+     - +3.317, +0.271
+     - 0.806, 0.892
+     - +23.164, +0.813
+   * - shift, slow
+     - 1.598
+     - 37.473
+     - +34.379, +0.644
+     - 2.497, 2.761
+     - not timed (clocks held)
+   * - shift, fast
+     - 0.616
+     - 38.851
+     - +35.172, +0.271
+     - 1.017, 1.125
+     - not timed (clocks held)
+
+Each figure equals the one that the session outside the project had read on
+the first run, and the typical corner lies between the two.
+
 Not done or not checked
 -----------------------
 
-- The top's own flops spread over 0.268 ns, against the aim of 0.25 ns. The
-  earliest (``u_fft_twiddle.rd_data_o[1]``, 3.299 ns) share a leaf with an
-  SRAM's clock pin, which the trim of early leaves leaves alone, and the
-  latest (``u_records`` and ``u_bcast.g_branch[2]``, 3.567 ns) are on the far
-  leaves of the last branch level. The first run of this change, without the
-  tracking link's new tap, read 0.242 ns.
-- The partition pins arrive within 35 ps at the first cell inside each
-  partition, against the aim of 30 ps. The sizing reads 29 ps at the pins.
-- The top was not rebuilt from an empty folder after the fix of its open
-  clock nets (section Release run). Every stage before the ECO rounds came
-  from the empty-folder run, and the balancing stage, redone, gave an
-  identical database.
+- The partition pins arrive within 29 ps of each other at the pins and
+  within 35 ps at the first cell inside each partition; the aim of 30 ps is
+  met at the pins only.
 - No stage repairs hold at the slow corner. The tracking link's input hold
   there was -0.44 ns before the ECO rounds and is met through the fast
   corner's repair.
 - The SRAM lead of 0.3 ns was kept at both levels; the trial at 0.2 ns was
   run on the partition only.
-- ``make handoff`` fails on the 65 rows above; the top's shift-mode fast
-  Liberty reads the link outputs' hold 79 ps better than the netlist. Rows
-  that no Liberty check can state stay listed as not representable (501), as
-  in release 1.0.
+- The hand-off's timing models cannot remove the pessimism of the clock tree
+  that a link output and ``core_clk_o`` share, so they read the link's hold
+  against ``core_clk_o`` up to 0.084 ns worse than the netlist. Rows that no
+  Liberty check can state stay listed as not representable (501), as in
+  release 1.0; in ``func`` the models carry no clock path to ``core_clk_o``.
+- The partition's worst setup path (+0.473 ns, the ``u_ingest`` carry chain's
+  weak drivers) was left as it is, since no check is near it.

@@ -23,11 +23,11 @@ from a report, a review or a failing test, given in its commit message.
 ## Targets and results
 
 Every figure comes from the release 1.1 run: `make signoff` on a clean clone
-of `7eba501` with an empty build folder, whose top failed sign-off on four
-open clock nets, then again on the same folder with the clone at `87a49de`,
-which fixed them and redid the top from its ECO rounds on, followed by `make
-handoff` on that clean tree, which fails on 65 rows (below and
-`runs/release_1_1.rst`). Sign-off times every
+of `42bf1ad` with an empty build folder (88 minutes at 8 threads, `20
+passed, 0 failed`), then `make handoff` on the same folder with the clone at
+`009dcf1`, which changes only the hand-off scripts (passed, manifest naming
+`009dcf1`), and `signoff run --record` and `--release` at both levels
+(`runs/release_1_1.rst`). Sign-off times every
 mode and corner with extracted parasitics. The partitions' timing at the top rests on their abstract Liberty, and the flat
 run checks it with the partitions' own netlist and parasitics.
 
@@ -39,13 +39,15 @@ run checks it with the partitions' own netlist and parasitics.
 | Butterfly bank read to bank write | at most 6 cycles | 6 | 0 | same |
 | Partition sign-off | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 30 checks | | `signoff run` |
 | Partition setup and hold, both modes, three corners | no negative slack | +0.473 ns (func, slow), +0.052 ns (func, fast) | | same |
-| Top sign-off | SIGNOFF PASS | `--release` PASS, 31 checks; in `make signoff` 29 passed and the record check failed, against the figures recorded for release 1.0 (2,566 excepted endpoints against 2,564) | | same |
+| Top sign-off | SIGNOFF PASS | PASS, 30 checks; `--release` PASS, 31 checks | | same |
 | Top setup and hold, both modes, three corners | no negative slack | +0.127 ns (func, slow, scan port path from `u_corr3`), +0.056 ns (func and shift, fast) | | same |
-| Tracking link against `core_clk_o`, both modes | outputs valid 4.0 ns before the edge and held 0.5 ns after it; `trk_ready_i` valid 4.0 ns after the edge (`doc/interface.rst`) | outputs change 0.616 ns after the edge at the fast corner and are stable 5.618 ns before the next at the slow corner; `trk_ready_i` hold +0.271 ns (fast), setup +2.524 ns (slow) | | same |
+| Tracking link against `core_clk_o`, both modes | outputs valid 4.0 ns before the edge and held 0.5 ns after it; `trk_ready_i` valid 4.0 ns after the edge (`doc/interface.rst`) | outputs change 0.616 ns after the edge at the fast corner and are stable 5.618 ns before the next at the slow corner; `trk_ready_i` hold +0.271 ns (fast), setup +2.524 ns (slow) | 0.116 ns (hold), 1.618 ns (setup) | sign-off; figures from `make handoff` (`link_window.tsv`) |
 | Flat timing, both levels, both modes, slow and fast | no negative slack | func +0.128 and +0.052 ns, shift +4.288 and +0.074 ns (setup at slow, hold at fast) | | `make flat-timing` |
 | Partition interfaces, top on the views against flat | views no faster than flat by more than 30 ps | pass; at each interface's worst path the views are within 12 ps of flat on setup (0.658 ns more pessimistic on the func reset bound) and at most 5 ps faster on hold (scan, func), up to 84 ps more pessimistic | | `make boundary-compare` |
 | Core clock insertion delay, every flop and SRAM pin of both levels | at most 5.1 ns | 3.604 ns (slow) | 1.496 ns | `make clock-insertion` |
-| Core clock skew over the same pins | at most 0.8 ns (design aim 0.65 ns) | 0.443 ns (slow), 0.185 ns (fast) | 0.357 ns | same |
+| Core clock skew over the same pins | at most 0.8 ns (design aim 0.65 ns) | 0.443 ns (slow), 0.185 ns (fast) | 0.357 ns (0.207 ns under the aim) | same |
+| Register spread at the slow corner | design aim 0.25 ns in each level | partition 0.146 ns, top 0.218 ns | 0.104 and 0.032 ns | same |
+| Partition clock pins, spread at the slow corner | design aim 30 ps | 29 ps at the pins (top, sign-off's extraction); 35 ps at the first cell inside, flat | 1 ps at the pins; missed by 5 ps inside | first closing stage's log; `make clock-insertion` |
 | Utilization with the macros placed, partition | 54% | 53.9% (59.0% routed, sign-off's count) | | `make utilization` |
 | Utilization with the macros placed, top (own cells, SRAMs, macro outside the partition row) | 52% | 52.7% (58.8% routed) | | same |
 | Outline | 2:1, long side east to west; die at most 1,068,300 and 6,378,300 um2 | top die 3,567.4 x 1,787.9 um, partition 861.6 x 1,239.8 um | | sign-off `goals` |
@@ -63,15 +65,18 @@ estimates (`runs/sizing.rst`, and `doc/plan.rst`, section Size).
 
 ## Releases
 
-Release 1.1 is commit `87a49de` for the flow, constraints and checks, built
-by the release 1.1 run, with its records and documents in the commits that
-follow it. It keeps the RTL frozen at `3aa4fa6`. Against release 1.0 it
-takes the core clock skew apart and fixes each part where it arises (the
-partition's clock gates and early leaves, the top's far registers and early
-leaves, the partition pins sized on sign-off's extraction), times the ECO
-rounds one corner a session as sign-off does, and times the tracking link
-also against `core_clk_o`, with the forwarded clock tapped ahead of the link
-registers. `runs/release_1_1.rst` has the table of 1.0 against 1.1.
+Release 1.1 is commit `42bf1ad` for the flow, constraints and checks, and
+`009dcf1` for the hand-off scripts, built by the release 1.1 run, with its
+records and documents in the commits that follow. It keeps the RTL frozen at
+`3aa4fa6`. Against release 1.0 it takes the core clock skew apart and fixes
+each part where it arises (the partition's clock gates and early leaves, the
+top's far registers and early leaves, those that share a leaf with an SRAM
+among them, the partition pins sized on sign-off's extraction), times the ECO
+rounds one corner a session as sign-off does, times the tracking link also
+against `core_clk_o`, with the forwarded clock tapped ahead of the link
+registers, and gives the top's shift-mode timing models the forwarded clock's
+path from `ring_clk_i`. `runs/release_1_1.rst` has the table of 1.0 against
+1.1 and the runs that led to the release.
 
 Release 1.0 is the flow of commit `f976d92`, built by the release 1.0 run,
 with its records at `115aeae` (`runs/release.rst`). A clean clone of
@@ -91,14 +96,15 @@ Closed:
   and Liberty.
 - Self-checking top-level testbench with eight runs, passing from random starts
   and on the netlists of both levels (sign-off `gatesim`).
-- Both levels taken to GDS by the project's own Tcl stages, with SIGNOFF PASS
-  at both levels (`--release`) and every own check of `make signoff` passing
-  with its negative run failing, the boundary comparison's negative run after
-  a fix made in the release run (release 1.1 run, `runs/release_1_1.rst`).
+- Both levels taken to GDS by the project's own Tcl stages from an empty
+  build folder, with SIGNOFF PASS at both levels (`--release`) and every own
+  check of `make signoff` passing with its negative run failing (release 1.1
+  run, `runs/release_1_1.rst`).
 - The core clock skew over both levels is 0.443 ns at the slow corner, 0.357 ns
   under the limit of 0.8 ns and 0.207 ns under the design aim of 0.65 ns
   (0.784 ns in release 1.0). The registers inside a partition spread over
-  0.146 ns (0.486 ns in release 1.0), and no top register is clocked behind a
+  0.146 ns (0.486 ns in release 1.0) and the top's over 0.218 ns (0.401 ns),
+  both under the aim of 0.25 ns, and no top register is clocked behind a
   series buffer of the balancing stage (`doc/plan.rst`, section Clock trees).
 - The tracking link is timed at sign-off against `core_clk_o` as well, in
   both modes, and its outputs change 0.616 ns after the edge at the fast corner
@@ -109,35 +115,22 @@ Closed:
 - The partition's views carry both modes, its on-chip variation and a pin
   slew allowance at their input checks, and the top on the views is no faster
   than flat timing on any interface (`runs/closure.rst`).
-- Hand-off views with read-back checks (`make handoff`, one known failure
-  below) and integration notes (`doc/integration.rst`).
+- Hand-off views with read-back checks (`make handoff`: 2,310 port rows
+  compared, none failing), the tracking link's window at `core_clk_o` for
+  each mode and corner (`link_window.tsv`), and integration notes
+  (`doc/integration.rst`). The top's shift-mode models carry `core_clk_o` as
+  an arc from `ring_clk_i`, which `write_timing_model` leaves out.
 - Coverage and mutants in CI (99.5% of lines at the partition, 99.0% at the
   top). `signoff/pending` is empty.
 
-Open. Every limit of the specification is met, and two design aims are not:
-- The top's own flops spread over 0.268 ns at the slow corner, against the
-  aim of 0.25 ns. The earliest are the read registers that share a leaf with
-  an SRAM's clock pin (the twiddle SRAM's, 0.137 ns ahead of the mean), which
-  the trim of early leaves leaves alone, and the latest are on the far leaves
-  of the last branch level (0.131 ns behind). Trimming the SRAM leaves with
-  their SRAM pin moved to keep its lead is the next step.
-- The four partition clock pins arrive within 35 ps of each other, flat at
-  the slow corner, against the aim of 30 ps. The first closing stage sizes
-  the branch to 29 ps at the pins, and the wire inside each partition to its
-  first cell adds the rest. The branch has only two end buffers and one
-  delay buffer per pin to size, so the steps are coarse.
-- `make handoff` on the release 1.1 run fails its port timing read-back on 65
-  of 2,310 compared rows, every one the hold of a tracking link output in the
-  top's shift-mode Liberty at the fast corner: the model reads 0.079 ns more
-  hold slack than the netlist, against `core_clk_o`, which in `shift` is
-  generated from `ring_clk`. The slow and typical models and every partition
-  row agree within 23 ps. The cause is not yet found; the top's shift-mode
-  fast Liberty must not be used for the link's hold until it is. The other
-  hand-off views were written and read back without failure.
-- The top was not rebuilt from an empty folder after the fix of its four open
-  clock nets: `make signoff` ran again on the release build folder and redid
-  the top from its ECO rounds on (`runs/release_1_1.rst`, section Release
-  run).
+Open. Every limit of the specification is met; one design aim is met only
+in part:
+- The four partition clock pins arrive within 29 ps of each other at the
+  pins, as the first closing stage reads them on sign-off's slow extraction,
+  and within 35 ps at the first cell inside each partition in flat timing,
+  against the aim of 30 ps. The partition's own wire to that cell adds the
+  rest. The branch has only two end buffers and one delay buffer per pin to
+  size, so the steps are coarse.
 - The tracking link's output hold at the fast corner is the thinnest of its
   figures (outputs change 0.616 ns after `core_clk_o`, against 0.5 ns), set
   by the discrete level of the tree that feeds `core_clk_o`. The input's
@@ -150,9 +143,11 @@ Open. Every limit of the specification is met, and two design aims are not:
 - `make handoff` compares each level's Liberty with its netlist at the ports,
   but rows that no Liberty check can state (a clock that starts inside the
   level, a bound that ignores the clock latency or names inner pins) are
-  listed as not representable rather than compared; at the top in func that
-  is most of the ports. The top's timing models hold only the ring, reset
-  and shift-mode port timing.
+  listed as not representable (501) rather than compared; at the top in func
+  that is most of the ports. The top's timing models hold only the ring,
+  reset and shift-mode port timing, and on them the link's hold against
+  `core_clk_o` reads up to 0.084 ns worse than on the netlist, since a
+  Liberty cell cannot share a clock path between two arcs.
 - Mutants that survive, each with its reason in `tests/mutants/README.rst`:
   two proved equivalent (`make mutant-proofs`), the rest argued (the
   saturation of the top's forward transform, the sample clock mux's scan
@@ -164,17 +159,17 @@ Open. Every limit of the specification is met, and two design aims are not:
 - The testbench's alignment search covers the first 32 raw samples after the
   start, which holds for the ring clock at 40 ns. Its eight runs take about
   50 s, above the 40 s that sign-off's bench note asks for.
-- CI took 27 minutes at 4 jobs for a clean clone of `87a49de` (12 passed), beside
-  the release run, above the aim of 20 minutes; 20.8 minutes at 8 jobs on a
-  quiet machine for release 1.0.
+- CI took 16.6 minutes at 4 jobs for a clean clone of `1063f25` (12 passed),
+  beside the release run, within the aim of 20 minutes on this machine; it
+  took 27 minutes on the machine of the first release 1.1 run.
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks: model self-checks, the four-state reset simulation and its planted fault, the latency check and its planted stage, `signoff run --only lock,design,bench,coverage,mutants` for both levels, the flow checks of both levels through global placement (constraints, clocks, supplies) with a negative run at the top, `signoff run --early` on both levels (the top on the placed partition's abstract), and the floorplan checks with their negative tests |
-| `make signoff` | both levels to GDS, `signoff run` on each, then every own check below; about two hours at 8 threads |
-| `make handoff` | after `make signoff`: the hand-off views of both levels and the front-end macro, each read back, and a manifest |
+| `make signoff` | both levels to GDS, `signoff run` on each, then every own check below; 88 minutes at 8 threads for the release 1.1 run |
+| `make handoff` | after `make signoff`: the hand-off views of both levels and the front-end macro, each read back, the tracking link's window at `core_clk_o`, and a manifest |
 | `make corr-gds`, `make top-gds` | a level to GDS (`make TOP=build/other top-gds` for a trial top) |
 | `make flat-timing`, `make clock-insertion` | flat timing and the core clock over both levels, from the sign-off runs' netlists and parasitics |
 | `make boundary-compare` | the worst path through each partition interface, the top on the partition's Liberty against flat, one table |
