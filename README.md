@@ -137,6 +137,11 @@ in part:
   hold at the slow corner rests on the hold repair at the fast corner, since
   no stage repairs hold at the slow corner. The 0.5 ns requirement must be
   agreed with the tracking channels.
+- The partition's worst setup path (+0.473 ns, +0.746 ns in release 1.0) is a
+  carry chain in `u_ingest` whose last gates drive 74 and 86 fF with slews of
+  0.8 and 1.1 ns; repair left them, and no stage sizes them up.
+- Two figures of `doc/integration.rst` (the mean `sample_clk` and `ring_clk`
+  arrivals) are carried from the first release 1.1 run and marked so.
 - The core clock has no single buffered trunk to the middle of the strip as
   an earlier plan had it; the two trees are kept and balanced
   (`doc/plan.rst`).
@@ -159,9 +164,9 @@ in part:
 - The testbench's alignment search covers the first 32 raw samples after the
   start, which holds for the ring clock at 40 ns. Its eight runs take about
   50 s, above the 40 s that sign-off's bench note asks for.
-- CI took 16.6 minutes at 4 jobs for a clean clone of `1063f25` (12 passed),
-  beside the release run, within the aim of 20 minutes on this machine; it
-  took 27 minutes on the machine of the first release 1.1 run.
+- CI took 16.5 minutes at 4 jobs for a clean clone of `c5eb2d6` (12
+  passed), within the aim of 20 minutes on this machine; it took 27 minutes
+  on the machine of the first release 1.1 run.
 
 ## Use
 
