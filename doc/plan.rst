@@ -582,6 +582,116 @@ load of its pin. The abstract's arcs then describe the port alone, and the top
 sees the same clock-to-output as the flat netlist. ``make corr-ports`` checks
 this on the routed partition.
 
+Design rules
+------------
+
+Every stage repairs to two limits on the largest transition at any corner,
+which the constraints of both levels state and sign-off checks with its own
+extraction.
+
+.. list-table:: Transition limits
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Nets
+     - Limit
+     - Reason
+   * - Data
+     - 0.8 ns
+     - A tenth of the 8.146 ns core period. The cells' delay tables end at
+       2.507 ns with their last knots at 0.641 and 1.263 ns, and the setup
+       tables have a knot only at 0.516 ns between 0.019 and 1.263 ns, so a
+       slower edge is read from a coarse interpolation. A slow edge also spends
+       longer near the switching threshold, where coupling from a neighbour
+       shifts its delay and can make a glitch.
+   * - Clock
+     - 0.4 ns
+     - A twentieth of the period. The register's clock-to-output and setup
+       then stay on the first table intervals, and the tree's skew moves little
+       between corners.
+
+The Liberty limit of 2.507 ns was the only limit before release 1.2. The
+partition's worst setup path then ended in a ``u_ingest`` carry chain whose last
+gates, ``sg13g2_nand4_1`` and ``sg13g2_nor3_1``, drove 74 and 86 fF with edges of
+0.8 and 1.1 ns at the slow corner, and no stage sized them up, because no limit
+was broken. Placement repairs with a 20% margin on the slew limit, global
+routing with 25% in the partition and 20% at the top, and the top's ECO stages
+with 20% on sign-off's extraction.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a functional change after the
+base layers are frozen can be made in the metal layers alone. The partition's
+groups are inside its hard macro and so are the same in all four copies.
+
+.. list-table:: Spare group
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - register with reset, the scan chains' own flop, so that a new register
+       can also join a chain
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 2 each
+     - gating and inversion
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - and-or and or-and terms in one cell
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - a compare or a parity bit
+   * - ``sg13g2_buf_4``
+     - 1
+     - a long or heavy net
+   * - ``sg13g2_tielo``
+     - 4
+     - ties for the 32 inputs, eight each, the kit's fanout limit
+
+A group holds 17 cells and 261 um2. Every input of a spare is tied low by a
+tie cell of its own group, and no output drives a net. A flop's clock, reset,
+scan enable and scan input are tied as well, so no spare is on a clock tree or
+a scan chain until a change connects it.
+
+The groups stand on a staggered grid, rows 160 um apart with every other row
+shifted by half of the 190 um pitch, which leaves no point of the core more
+than about 108 um from a group's centre and, with the group's own outline of
+about 33 by 11 um, within about 100 um of it. A grid point that falls on a
+keep-out moves to the nearest free place within half a row pitch, or is
+dropped. The keep-outs are each macro's halo (the SRAMs' and the front-end
+macro's, and at the top each partition with its channel width around it), the
+partition row, and a band of 40 um along the partition's pin edge on both
+sides of the boundary, where the port buffers stand. A cell that is still more
+than 95 um from a group gets a group at the free place nearest to it. The
+reach is measured from a cell's centre to a group's outline, for every cell
+that has both an input and an output; taps, fill, ties and the diodes beside
+the SRAM pins are left out.
+
+The groups are placed after global placement, ahead of repair and
+legalization. Every spare except the flops is marked do-not-touch at once, and
+the flops once the clock trees are built, since the tree builder stops on an
+untouchable register. After legalization every spare is locked in place and
+listed with its master, location, orientation and ties. No later stage may
+remove, move or resize a spare, and repair and legalization leave them alone
+because of the lock and the mark. ``make spares`` reads the final database of
+each level and fails if a listed spare is missing, resized, moved or unlocked,
+if an input is floating or driven by anything but a tie of its group, if an
+output drives a net, if a spare is on a chain or a clock net, inside a
+keep-out, or if a cell lies beyond the reach. Its negative run removes one
+spare in the partition and disconnects one input at the top.
+
+The grid gives 28 groups in the partition and about 60 at the top, where the
+logic is spread thin over the strip between the SRAMs. The 100 um reach rather
+than the area sets the count, so the spares take more than 2% of the cell area
+at the top. The release record gives both figures at each level.
+
 Background
 ----------
 
