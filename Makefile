@@ -72,13 +72,15 @@ $(eval $(call corr_stage,2_2_macros,macros,$(CORR)/2_1_floorplan.odb))
 $(eval $(call corr_stage,2_3_pins,pins,$(CORR)/2_2_macros.odb))
 $(eval $(call corr_stage,2_4_scan,scan,$(CORR)/2_3_pins.odb))
 $(eval $(call corr_stage,2_5_pdn,pdn,$(CORR)/2_4_scan.odb flow/common/supply_pins.tcl))
-$(eval $(call corr_stage,3_1_global_place,global_place,$(CORR)/2_5_pdn.odb scripts/scan_stitch.tcl))
+$(eval $(call corr_stage,3_1_global_place,global_place,$(CORR)/2_5_pdn.odb scripts/scan_stitch.tcl flow/common/spares.tcl))
 $(eval $(call corr_stage,3_2_resize,resize,$(CORR)/3_1_global_place.odb))
-$(eval $(call corr_stage,3_3_detail_place,detail_place,$(CORR)/3_2_resize.odb))
-$(eval $(call corr_stage,4_1_cts,cts,$(CORR)/3_3_detail_place.odb flow/acq_corr/ports.tcl))
+$(eval $(call corr_stage,3_3_detail_place,detail_place,$(CORR)/3_2_resize.odb flow/common/spare_list.tcl))
+$(eval $(call corr_stage,4_1_cts,cts,$(CORR)/3_3_detail_place.odb flow/acq_corr/ports.tcl flow/common/spare_list.tcl))
 $(eval $(call corr_stage,5_1_global_route,global_route,$(CORR)/4_1_cts.odb flow/acq_corr/ports.tcl))
 $(eval $(call corr_stage,5_2_detail_route,detail_route,$(CORR)/5_1_global_route.odb))
-$(eval $(call corr_stage,6_final,final,$(CORR)/5_2_detail_route.odb))
+$(eval $(call corr_stage,5_3_eco_slew,eco_slew,$(CORR)/5_2_detail_route.odb flow/acq_corr/write_spef.tcl \
+  flow/acq_corr/extract.tcl flow/acq_engine/reroute.tcl flow/common/slow_edges.tcl))
+$(eval $(call corr_stage,6_final,final,$(CORR)/5_3_eco_slew.odb))
 
 # routed timing
 $(CORR)/reports/6_final_timing.rpt: $(CORR)/6_final.odb flow/acq_corr/report_final.tcl flow/acq_corr/extract.tcl

@@ -37,6 +37,8 @@ proc driven {pin} {
   return $found
 }
 
+source flow/common/spare_list.tcl
+
 set unstitched 0
 foreach finding [sta::check_timing_cmd 0 0 0 0 1 0 0] {
   foreach name [lrange $finding 1 end] {
@@ -57,7 +59,15 @@ foreach {kind flags} {
   "generated clock" {0 0 0 0 0 0 1}
 } {
   foreach finding [sta::check_timing_cmd {*}$flags] {
-    lappend failures "$kind: [join [lrange $finding 1 end] {, }]"
+    # a spare register's clock is tied low until a change connects it
+    set names [lmap name [lrange $finding 1 end] {
+      expr {$kind eq "register without a clock" && [tied $name] ? "" : $name}
+    }]
+    set names [lsearch -all -inline -not -exact $names ""]
+    if {![llength $names]} {
+      continue
+    }
+    lappend failures "$kind: [join $names {, }]"
   }
 }
 

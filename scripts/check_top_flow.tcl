@@ -40,6 +40,8 @@ proc driven {pin} {
   return $found
 }
 
+source flow/common/spare_list.tcl
+
 set unstitched 0
 foreach finding [sta::check_timing_cmd 0 0 0 0 1 0 0] {
   foreach name [lrange $finding 1 end] {
@@ -71,9 +73,11 @@ foreach {kind flags} {
   "generated clock" {0 0 0 0 0 0 1}
 } {
   foreach finding [sta::check_timing_cmd {*}$flags] {
-    # in shift the front-end macro's clock outputs are held low, and its view still makes them register clocks
+    # in shift the front-end macro's clock outputs are held low, and its view still makes them register clocks; a
+    # spare register's clock is tied low until a change connects it
     set names [lmap name [lrange $finding 1 end] {
-      expr {$kind eq "register without a clock" && [sta::pin_sim_logic_value [sta::find_pin $name]] in {0 1} ? "" : $name}
+      expr {$kind eq "register without a clock" && ([sta::pin_sim_logic_value [sta::find_pin $name]] in {0 1}
+        || [tied $name]) ? "" : $name}
     }]
     set names [lsearch -all -inline -not -exact $names ""]
     if {[llength $names]} {

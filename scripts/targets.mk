@@ -5,7 +5,8 @@ DROP_CORR ?= build/signoff/acq_corr
 DROP_TOP ?= build/signoff/acq_engine
 
 .PHONY: utilization utilization-negative channels channels-negative drop-split drop-split-negative vdda-density \
-  vdda-density-negative stage-cells stage-cells-negative
+  vdda-density-negative stage-cells stage-cells-negative spares spares-negative slews \
+  spare-images rebuild-compare rebuild-compare-negative
 
 # the layouts are read as they stand, so these targets never start a rebuild of either level
 
@@ -85,7 +86,7 @@ vdda-density-negative:
 
 # cells that each stage adds at both levels
 stage_corr := 2_1_floorplan 2_2_macros 2_3_pins 2_4_scan 2_5_pdn 3_1_global_place 3_2_resize 3_3_detail_place 4_1_cts \
-  5_1_global_route 5_2_detail_route 6_final
+  5_1_global_route 5_2_detail_route 5_3_eco_slew 6_final
 stage_top := 2_1_floorplan 2_2_macros 2_3_pins 2_4_scan 2_5_pdn 3_1_global_place 3_2_resize 3_3_detail_place 4_1_cts \
   4_2_balance 4_3_shift_hold 5_1_global_route 5_2_detail_route 5_3_eco_func 5_4_eco_shift 5_5_eco_slew \
   5_6_close_func_slow 5_7_close_func_fast 5_8_close_shift_slow 5_9_close_shift_fast 6_final
@@ -109,3 +110,60 @@ stage-cells-negative:
 	grep -q "^FAIL  partition 2_2_macros: .* is unreadable" $(TARGETS)/stage_cells_negative.log
 	grep -q "^FAIL  partition 2_3_pins: .* is missing" $(TARGETS)/stage_cells_negative.log
 	test ! -e $(stage_negative)/stage_cells.txt
+
+# spare cells of both levels against their places after legalization
+spares:
+	@mkdir -p $(TARGETS)
+	status=0; \
+	for level in partition top; do \
+	  if [ $$level = partition ]; then dir=$(CORR); final=$(TARGET_CORR_DB); else dir=$(TOP); final=$(TARGET_TOP_DB); fi; \
+	  SPARES_LEVEL=$$level SPARES_DB=$$final SPARES_PLACED=$$dir/spares_placed.tsv $(OPENROAD) scripts/check_spares.tcl \
+	    2>&1 | tee $(TARGETS)/spares_$$level.log || status=1; \
+	done; \
+	exit $$status
+
+# the check must refuse a removed spare and a floating spare input
+spares-negative:
+	@mkdir -p $(TARGETS)
+	! SPARES_LEVEL=partition SPARES_DB=$(TARGET_CORR_DB) SPARES_PLACED=$(CORR)/spares_placed.tsv \
+	  SPARES_DOCTOR=remove:spare_03_nand2_0 $(OPENROAD) scripts/check_spares.tcl 2>&1 | tee $(TARGETS)/spares_removed.log
+	grep -q "^FAIL  spare_03_nand2_0: removed" $(TARGETS)/spares_removed.log
+	! SPARES_LEVEL=top SPARES_DB=$(TARGET_TOP_DB) SPARES_PLACED=$(TOP)/spares_placed.tsv \
+	  SPARES_DOCTOR=float:spare_05_nor2_1/B $(OPENROAD) scripts/check_spares.tcl 2>&1 | tee $(TARGETS)/spares_floating.log
+	grep -q "^FAIL  spare_05_nor2_1/B: floating" $(TARGETS)/spares_floating.log
+
+# worst data and clock slews at the slow corner, on sign-off's parasitics
+slews:
+	@mkdir -p $(TARGETS)
+	SLEW_LEVEL=partition SLEW_DB=$(TARGET_CORR_DB) SLEW_SPEF=$(DROP_CORR)/parasitics/slow_1p08V_125C.spef \
+	  SLEW_OUT=$(TARGETS)/slews_partition.tsv $(OPENROAD) scripts/slew_report.tcl 2>&1 | tee $(TARGETS)/slews_partition.log
+	SLEW_LEVEL=top SLEW_DB=$(TARGET_TOP_DB) SLEW_SPEF=$(DROP_TOP)/parasitics/slow_1p08V_125C.spef \
+	  SLEW_OUT=$(TARGETS)/slews_top.tsv $(OPENROAD) scripts/slew_report.tcl 2>&1 | tee $(TARGETS)/slews_top.log
+
+# both levels with their spare cells highlighted
+spare-images:
+	for level in acq_corr acq_engine; do \
+	  IMAGE_LEVEL=$$level QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/common/spare_image.tcl 2>&1 \
+	    | tee build/$$level/logs/image_spares.log || exit 1; \
+	done
+
+# the final layouts of this build against those of another build of the same commit
+REBUILD ?= build/rebuild
+
+rebuild-compare:
+	status=0; \
+	for level in acq_corr acq_engine; do \
+	  python3 scripts/rebuild_compare.py build/$$level/6_final.def $(REBUILD)/$$level/6_final.def --name $$level \
+	    || status=1; \
+	done; \
+	exit $$status
+
+# the comparison must refuse a layout with one cell moved by a site
+rebuild-compare-negative:
+	@mkdir -p $(TARGETS)/negative
+	awk '/^COMPONENTS/ { inside = 1 } inside && !done && /^ *- .*\( [0-9]+ / { match($$0, /\( [0-9]+ /); \
+	  x = substr($$0, RSTART + 2, RLENGTH - 3); sub("\\( " x " ", "( " x + 480 " "); done = 1 } { print }' \
+	  $(CORR)/6_final.def > $(TARGETS)/negative/moved_cell.def
+	! python3 scripts/rebuild_compare.py $(CORR)/6_final.def $(TARGETS)/negative/moved_cell.def --name acq_corr \
+	  | tee $(TARGETS)/rebuild_compare_negative.log
+	grep -q "^FAIL  acq_corr: section COMPONENTS differs in 1 lines" $(TARGETS)/rebuild_compare_negative.log

@@ -1,7 +1,7 @@
 source flow/acq_corr/settings.tcl
 source flow/common/views.tcl
 
-read_db $build_dir/5_2_detail_route.odb
+read_db $build_dir/5_3_eco_slew.odb
 
 # fill
 # plain fill cells only, since the decap cells break the Metal1 spacing rules beside routed wires

@@ -112,4 +112,11 @@ foreach register $read_registers {
 # chains are stitched in location order once the flops have their places
 source scripts/scan_stitch.tcl
 
+# spare cells
+# none in the SRAM keep-outs, nor in the band along the pin edge where the port buffers stand
+set spare_halos [list [list RM_* $macro_halo $macro_halo]]
+set spare_keepouts [list [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+  [expr {[$core xMax] / double($dbu)}] [expr {[$core yMin] / double($dbu) + $spare_pin_band}]]]
+source flow/common/spares.tcl
+
 write_db $build_dir/3_1_global_place.odb

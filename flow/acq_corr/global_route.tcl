@@ -56,7 +56,7 @@ global_route -congestion_iterations 50 -congestion_report_file $build_dir/report
 estimate_parasitics -global_routing
 
 # repair on routed wires
-repair_design
+repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 global_route -start_incremental

@@ -16,7 +16,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # electrical repair
-repair_design
+repair_design -slew_margin 20
 
 # setup repair
 repair_timing -setup -repair_tns 100

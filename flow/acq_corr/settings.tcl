@@ -26,6 +26,12 @@ set signal_pin_layer Metal4
 set scan_chain_count 4
 set scan_chain_file $build_dir/scan_chains.txt
 
+# spare cells
+set spare_pitch_x 190.0
+set spare_pitch_y 160.0
+set spare_reach 100.0
+set spare_pin_band 40.0
+
 # clock tree
 set cts_cluster_size 8
 set cts_cluster_diameter 60
@@ -56,6 +62,10 @@ set supply_pin_layer TopMetal1
 set top_strap_pitch 80.0
 set top_strap_width 10.0
 set top_strap_offsets {VDD 79.46 VSS 19.46}
+
+# last slew repair on the extracted wires, in ns
+set slow_edge_target 0.72
+set slow_edge_buffer sg13g2_buf_4
 
 # ports
 set port_buffer sg13g2_buf_2

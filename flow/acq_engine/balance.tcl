@@ -442,4 +442,9 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
+# spare flops
+# the tree builder stops on an untouchable register, so the flops are frozen only now
+source flow/common/spare_list.tcl
+freeze_spare_flops
+
 write_db $build_dir/4_2_balance.odb

@@ -47,15 +47,14 @@ if {$close_mode eq "func" && $close_corner eq "slow" && !$eco_round} {
     dict unset masters $name
   }
 }
-# setup at the slow corner, hold at the fast
+# setup at the slow corner, hold at each
 if {$close_corner eq "slow"} {
   if {$eco_round} {
     repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
   }
   repair_timing -setup -setup_margin $close_margin -repair_tns 100
-} else {
-  repair_timing -hold -hold_margin $close_margin -max_buffer_percent [expr {$eco_round ? 5 : 2}]
 }
+repair_timing -hold -hold_margin $close_margin -max_buffer_percent [expr {$eco_round ? 5 : 2}]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 reroute_changed $masters $build_dir/reports/$close_output

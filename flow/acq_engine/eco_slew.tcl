@@ -1,6 +1,7 @@
 source flow/acq_engine/settings.tcl
 source flow/acq_engine/views.tcl
 source flow/acq_engine/reroute.tcl
+source flow/common/slow_edges.tcl
 
 read_db $build_dir/5_4_eco_shift.odb
 source $platform_dir/setRC.tcl
@@ -32,6 +33,7 @@ set masters [instance_masters]
 global_route -start_incremental
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
+repair_slow_edges $slow_edge_target $slow_edge_buffer
 
 # SRAM inputs
 # repair judges a net by its driver's slew, and on a long wire to an SRAM input the slew grows along the wire: the

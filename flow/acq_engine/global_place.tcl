@@ -170,4 +170,13 @@ foreach inst $pinned {
 # chains 0 to 3 are stitched through the top's own flops in location order once they have their places
 source flow/acq_engine/scan_stitch.tcl
 
+# spare cells
+# none in a macro's keep-out, in the partition row and its channels, nor in the band under the row where the
+# partitions' port buffers stand
+set spare_halos [list [list RM_* $sram_halo_x $sram_halo_y] [list $rf_master $rf_halo $rf_halo] \
+  [list $partition_master $channel_width $channel_width]]
+set spare_keepouts [list [list [expr {[$core xMin] / double($dbu)}] [expr {$row_bottom / double($dbu) - $spare_pin_band}] \
+  [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]]
+source flow/common/spares.tcl
+
 write_db $build_dir/3_1_global_place.odb

@@ -21,7 +21,7 @@ buffer_ports -inputs -outputs
 # electrical repair
 # the top's nets cross the strip for up to 3 mm, so every wire longer than 400 um gets repeaters, since a
 # single gate drove 550 um to a slew of 3 ns at sign-off
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length -slew_margin 20
 set_case_analysis 0 [get_ports scan_mode_i]
 
 # setup repair

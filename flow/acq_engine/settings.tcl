@@ -36,6 +36,12 @@ set sram_halo_y 5.0
 set scan_chain_count 4
 set scan_chain_file $build_dir/scan_chains.txt
 
+# spare cells
+set spare_pitch_x 190.0
+set spare_pitch_y 160.0
+set spare_reach 100.0
+set spare_pin_band 40.0
+
 # clock tree
 set cts_cluster_size 8
 set cts_cluster_diameter 60
@@ -59,6 +65,9 @@ set hold_margin 0.10
 set close_margin 0.05
 # more setup and hold in the ECO stages on the scan ports of the chains through the partitions, in ns
 set scan_port_margin 0.10
+# last slew repair on the extracted wires, in ns
+set slow_edge_target 0.72
+set slow_edge_buffer sg13g2_buf_4
 # buffer beside an SRAM input whose slew on the routed wires is over the last ECO's target
 set sram_slew_buffer sg13g2_buf_4
 

@@ -49,6 +49,11 @@ if {$mode eq "shift"} {
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# design rules
+# no data edge slower than a tenth of the core period, and no clock edge slower than a twentieth, at any corner
+set_max_transition 0.8 [current_design]
+set_max_transition 0.4 -clock_path [all_clocks]
+
 # broadcast and record
 set core_outside [at_mean_arrival core_clk]
 set core_inputs [get_ports {bcast_valid_i bcast_round_i bcast_index_i[*] bcast_data_i[*] rec_ready_i}]

@@ -72,6 +72,11 @@ set digital_inputs [get_ports {ref_clk_i core_rst_ni sample_rst_ni ring_rst_ni r
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X $digital_inputs
 set_load 0.020 [all_outputs]
 
+# design rules
+# no data edge slower than a tenth of the core period, and no clock edge slower than a twentieth, at any corner
+set_max_transition 0.8 [current_design]
+set_max_transition 0.4 -clock_path [all_clocks]
+
 # tracking link
 # in shift the core registers run on the ring clock, which then times the link as well
 if {$mode eq "shift"} {

@@ -1,0 +1,33 @@
+source flow/acq_corr/settings.tcl
+set timing_corners slow
+source flow/common/views.tcl
+source flow/acq_engine/reroute.tcl
+source flow/common/slow_edges.tcl
+
+read_db $build_dir/5_2_detail_route.odb
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# electrical repair on the routed wires
+# the estimates of placement and global routing read many slow edges well under sign-off's extraction, and the port
+# buffers come after the last repair, so this stage repairs on the extracted wires of the slow corner and routes
+# again only the nets of the cells that it adds or resizes
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set spef $build_dir/5_2_detail_route.spef
+exec env SPEF_DB=$build_dir/5_2_detail_route.odb SPEF_OUT=$spef \
+  openroad -exit -no_init -threads [thread_count] flow/acq_corr/write_spef.tcl >@ stdout 2>@ stderr
+read_spef $spef
+set_propagated_clock [all_clocks]
+
+set masters [instance_masters]
+global_route -start_incremental
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+repair_design -slew_margin 20 -cap_margin 20
+repair_slow_edges $slow_edge_target $slow_edge_buffer
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+reroute_changed $masters $build_dir/reports/5_3_eco_slew
+
+write_db $build_dir/5_3_eco_slew.odb
