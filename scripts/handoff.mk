@@ -42,12 +42,16 @@ handoff-copy:
 	cp views/rf_frontend/rf_frontend.lef views/rf_frontend/rf_frontend_{slow,typ,fast}.lib views/rf_frontend/rf_frontend.sv \
 	  views/rf_frontend/rf_frontend_model.sv views/rf_frontend/rf_stim_pkg.sv $(HANDOFF)/rf_frontend/
 
-# instance counts and supply pins of each database, and the top's abstract
+# instance counts and supply pins of each database, the top's abstract, and the spare cells as they stand
 handoff-layout: handoff-copy
 	for level in acq_corr acq_engine; do \
+	  database=$$(python3 scripts/handoff.py database signoff/$$level.toml) || exit 1; \
 	  HANDOFF_TASK=write HANDOFF_LEVEL=$$level HANDOFF=$(HANDOFF) HANDOFF_WORK=$(handoff_work)/$$level \
-	    HANDOFF_DB=$$(python3 scripts/handoff.py database signoff/$$level.toml) $(handoff_openroad) \
-	    scripts/handoff_layout.tcl 2>&1 | tee $(handoff_work)/layout_$$level.log || exit 1; \
+	    HANDOFF_DB=$$database $(handoff_openroad) scripts/handoff_layout.tcl 2>&1 | tee $(handoff_work)/layout_$$level.log \
+	    || exit 1; \
+	  SPARES_LEVEL=$$([ $$level = acq_corr ] && echo partition || echo top) SPARES_DB=$$database \
+	    SPARES_PLACED=$$(dirname $$database)/spares_placed.tsv SPARES_OUT=$(HANDOFF)/$$level/$${level}_spares.tsv \
+	    $(handoff_openroad) scripts/check_spares.tcl 2>&1 | tee $(handoff_work)/spares_$$level.log || exit 1; \
 	done
 
 # port timing of each level on its netlist, the top's timing models, and the views in a wrapper
@@ -66,6 +70,9 @@ handoff-timing: handoff-layout
 	      if [ $$level = acq_engine ]; then \
 	        $(call handoff_session,model,$${level},$${mode},$${corner},$(HANDOFF),$(handoff_work)); \
 	        $(call handoff_session,link,$${level},$${mode},$${corner},$(HANDOFF),$(handoff_work)); \
+	        if [ $$mode = func ] && [ $$corner != typ ]; then \
+	          $(call handoff_session,clocks,$${level},$${mode},$${corner},$(HANDOFF),$(handoff_work)); \
+	        fi; \
 	      fi; \
 	      $(call handoff_session,liberty,$${level},$${mode},$${corner},$(HANDOFF),$(handoff_work)); \
 	    done; \
@@ -86,21 +93,24 @@ handoff-check: handoff-timing
 	done; \
 	python3 scripts/handoff.py link-window $(handoff_work)/acq_engine $(HANDOFF)/link_window.tsv \
 	  | tee $(handoff_work)/link_window.log || failed=1; \
+	python3 scripts/handoff.py clock-arrivals $(handoff_work)/acq_engine $(HANDOFF)/clock_arrivals.tsv \
+	  | tee $(handoff_work)/clock_arrivals.log || failed=1; \
 	python3 scripts/handoff.py manifest $(HANDOFF) | tee $(handoff_work)/manifest.log || failed=1; \
 	exit $$failed
 
 # the read-back must fail on a partition Liberty whose rec_valid_o leaves 0.2 ns early, and set aside, not pass, the
 # same Liberty's part_id_i[0] with its setup checks 0.5 ns shorter under the crossing bound, a top LEF without the pin
 # trk_valid_o and the south VDDA feed, a top shift-mode fast Liberty whose core_clk_o has no arc from ring_clk_i (as
-# write_timing_model writes it), a link window without its reports, a partition stream without one inverter and
-# without TopMetal1, a hand-off folder with an empty view, and a flat timing run without reports
+# write_timing_model writes it), a link window without its reports, clock arrivals whose slow report has no
+# sample_clk register and whose fast report is missing, a partition stream without one inverter and without
+# TopMetal1, a hand-off folder with an empty view, and a flat timing run without reports
 handoff_negative = $(handoff_work)/negative
 
 handoff-negative:
 	rm -rf $(handoff_negative)
 	@mkdir -p $(handoff_negative)/liberty/acq_corr $(handoff_negative)/lef/acq_engine $(handoff_negative)/work/acq_corr \
 	  $(handoff_negative)/work/acq_engine $(handoff_negative)/empty $(handoff_negative)/forward/acq_engine \
-	  $(handoff_negative)/forward_work/acq_engine
+	  $(handoff_negative)/forward_work/acq_engine $(handoff_negative)/arrivals
 	ln -s $(abspath $(HANDOFF))/acq_corr/* $(handoff_negative)/liberty/acq_corr/
 	rm $(handoff_negative)/liberty/acq_corr/acq_corr_slow.lib
 	python3 scripts/boundary_compare.py slow-arc $(HANDOFF)/acq_corr/acq_corr_slow.lib \
@@ -147,6 +157,12 @@ handoff-negative:
 	! python3 scripts/handoff.py link-window $(handoff_negative)/empty $(handoff_negative)/link_window.tsv \
 	  | tee $(handoff_negative)/link_window.log
 	grep -q "^FAIL func slow: cannot read" $(handoff_negative)/link_window.log
+	grep -vP "^register\tsample_clk\t" $(handoff_work)/acq_engine/clocks_func_slow.tsv \
+	  > $(handoff_negative)/arrivals/clocks_func_slow.tsv
+	! python3 scripts/handoff.py clock-arrivals $(handoff_negative)/arrivals $(handoff_negative)/clock_arrivals.tsv \
+	  | tee $(handoff_negative)/clock_arrivals.log
+	grep -q "^FAIL func slow: sample_clk reaches no register" $(handoff_negative)/clock_arrivals.log
+	grep -q "^FAIL func fast: cannot read" $(handoff_negative)/clock_arrivals.log
 	python3 scripts/handoff.py drop-cell $(HANDOFF)/acq_corr/acq_corr.gds $(handoff_negative)/acq_corr.gds acq_corr \
 	  sg13g2_inv_8 126/0
 	! python3 scripts/handoff.py gds $(handoff_negative)/acq_corr.gds acq_corr $(handoff_work)/acq_corr/layout.tsv \
@@ -156,7 +172,7 @@ handoff-negative:
 	grep -q "^FAIL acq_corr layer 126/0 is missing from the stream" $(handoff_negative)/gds.log
 	cp -rs $(abspath $(HANDOFF))/acq_corr $(abspath $(HANDOFF))/acq_engine $(abspath $(HANDOFF))/rf_frontend \
 	  $(abspath $(HANDOFF))/flat_timing $(abspath $(HANDOFF))/port_timing.tsv $(abspath $(HANDOFF))/link_window.tsv \
-	  $(abspath $(HANDOFF))/gds_acq_corr.tsv \
+	  $(abspath $(HANDOFF))/clock_arrivals.tsv $(abspath $(HANDOFF))/gds_acq_corr.tsv \
 	  $(abspath $(HANDOFF))/gds_acq_engine.tsv $(handoff_negative)/empty/
 	rm $(handoff_negative)/empty/acq_corr/acq_corr_typ.lib
 	touch $(handoff_negative)/empty/acq_corr/acq_corr_typ.lib

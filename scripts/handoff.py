@@ -348,7 +348,7 @@ def gds(arguments):
 def expected_files(folder):
     files = []
     for level in LEVELS:
-        files += [f"{level}/{level}{suffix}" for suffix in (".gds", ".lef", ".v", ".pg.v")]
+        files += [f"{level}/{level}{suffix}" for suffix in (".gds", ".lef", ".v", ".pg.v", "_spares.tsv")]
         files += [f"{level}/{level}_{corner}.spef" for corner in EXTRACTION]
         files += [f"{level}/{level}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
     files += [f"acq_corr/acq_corr_{corner}.lib" for corner in CORNERS]
@@ -358,7 +358,7 @@ def expected_files(folder):
     for session in ("func_slow", "func_fast", "shift_slow", "shift_fast"):
         files.append(f"flat_timing/flat_timing_{session}.log")
         files += [f"flat_timing/{session}/{report}.rpt" for report in ("setup", "hold", "boundary", "check_setup")]
-    files += ["port_timing.tsv", "link_window.tsv", "gds_acq_corr.tsv", "gds_acq_engine.tsv"]
+    files += ["port_timing.tsv", "link_window.tsv", "clock_arrivals.tsv", "gds_acq_corr.tsv", "gds_acq_engine.tsv"]
     return files
 
 
@@ -382,7 +382,9 @@ def content(path):
         (r"\.rpt$", "flat timing report"),
         (r"^port_timing\.tsv$", "port timing of the netlists against the LEF and Liberty views"),
         (r"^link_window\.tsv$", "tracking link window against core_clk_o, each mode and corner"),
+        (r"^clock_arrivals\.tsv$", "mean, earliest and latest clock arrival at the top's registers, func, slow and fast"),
         (r"^gds_.*\.tsv$", "stream cells and layers against the database"),
+        (r"_spares\.tsv$", "spare cells with master, location, orientation and the ties on their inputs"),
     ]
     for pattern, text in patterns:
         match = re.search(pattern, name)
@@ -599,6 +601,79 @@ def link_window(arguments):
     return 1 if failures else 0
 
 
+# clock arrivals at the top's registers
+# from the top's clocks sessions in func at the slow and fast corners: the registers that each clock reaches, and the
+# mean, earliest and latest of their arrivals
+ARRIVAL_CORNERS = ("slow", "fast")
+ARRIVAL_CLOCKS = ("core_clk", "sample_clk", "ring_clk")
+
+
+def read_arrivals(path, corner):
+    sources = {}
+    arrivals = {}
+    session = None
+    ended = False
+    with open(path) as source:
+        lines = source.read().splitlines()
+    if not lines:
+        raise ValueError("empty report")
+    for number, line in enumerate(lines, 1):
+        fields = line.split("\t")
+        if fields[0] == "session" and len(fields) == 5:
+            session = fields[1:]
+        elif fields[0] == "clock" and len(fields) == 3:
+            sources[fields[1]] = fields[2]
+        elif fields[0] == "register" and len(fields) == 4 and fields[1] in sources:
+            try:
+                arrivals.setdefault(fields[1], []).append(float(fields[3]))
+            except ValueError:
+                raise ValueError(f"line {number}: no arrival in {line!r}")
+        elif fields == ["end"]:
+            ended = True
+        else:
+            raise ValueError(f"line {number}: cannot parse {line!r}")
+    if session is None or session[:3] != ["clocks", "acq_engine", "func"] or not session[3].startswith(f"{corner}_"):
+        raise ValueError(f"no clocks session of acq_engine in func at the {corner} corner")
+    if not ended:
+        raise ValueError("no end line")
+    return sources, arrivals
+
+
+def clock_arrivals(arguments):
+    failures = 0
+    rows = []
+    for corner in ARRIVAL_CORNERS:
+        path = os.path.join(arguments.folder, f"clocks_func_{corner}.tsv")
+        try:
+            sources, arrivals = read_arrivals(path, corner)
+        except (OSError, ValueError) as error:
+            print(f"FAIL func {corner}: cannot read {path}: {error}")
+            failures += 1
+            continue
+        for clock in ARRIVAL_CLOCKS:
+            times = arrivals.get(clock, [])
+            if clock not in sources:
+                print(f"FAIL func {corner}: no clock {clock} in {path}")
+                failures += 1
+                continue
+            if not times:
+                print(f"FAIL func {corner}: {clock} reaches no register in {path}")
+                failures += 1
+                continue
+            rows.append(["acq_engine", "func", corner, clock, sources[clock], str(len(times)),
+                         f"{sum(times) / len(times):.3f}", f"{min(times):.3f}", f"{max(times):.3f}"])
+    lines = ["# clock arrival at the top's own flops and latches after the clock's source, from the top's netlist, "
+             "sign-off SPEF and constraints, each register's active edge midway between its early and late arrival "
+             "with the 5% derates; the mean is the one that the top's port budgets count from; times in ns",
+             "\t".join(["level", "mode", "corner", "clock", "source", "registers", "mean_ns", "min_ns", "max_ns"])]
+    lines += ["\t".join(row) for row in rows]
+    with open(arguments.table, "w") as table:
+        table.write("\n".join(lines) + "\n")
+    print("\n".join(lines[1:]))
+    print(f"clock arrivals: {len(rows)} rows, {failures} failures, table {arguments.table}")
+    return 1 if failures else 0
+
+
 # forwarded clocks in a timing model
 # each line of the table names an output port that carries a generated clock and the clock port that it forwards, or
 # "-" where the clock starts inside the level, with the clock path's delays and slews at the model's loads; the
@@ -670,6 +745,7 @@ for name, run, positional in (
     ("forward-clock", forward_clock, "model table"),
     ("drop-arc", drop_arc, "source target pin related"),
     ("link-window", link_window, "folder table"),
+    ("clock-arrivals", clock_arrivals, "folder table"),
     ("manifest", manifest, "folder"),
 ):
     command = commands.add_parser(name)

@@ -4,7 +4,7 @@ set mode $::env(HANDOFF_MODE)
 set role $::env(HANDOFF_CORNER)
 set views $::env(HANDOFF)
 set work $::env(HANDOFF_WORK)
-if {$task ni {netlist liberty model link}} {
+if {$task ni {netlist liberty model link clocks}} {
   error "no hand-off task $task"
 }
 if {$level ni {acq_corr acq_engine}} {
@@ -201,6 +201,34 @@ if {$task eq "link"} {
       -digits 3 > $work/link_${session}_$name.rpt
   }
   puts "wrote $work/link_${session}_*.rpt"
+  exit 0
+}
+
+# clock arrivals at the registers
+# each register's arrival is the one that the constraints' port budgets average (at_mean_arrival): the active edge at
+# the clock pin of each of the level's own flops and latches, propagated from the clock's source with the 5% derates,
+# midway between its early and late arrival. Macros (the SRAMs, the front-end macro and the partitions) and clock
+# gates are no sinks. handoff.py clock-arrivals takes the mean, min and max of each clock.
+if {$task eq "clocks"} {
+  set arrivals [::clock_arrival::latencies [::clock_arrival::macros]]
+  set table [open $work/clocks_$session.tsv w]
+  puts $table "session\t$task\t$level\t$mode\t$corner"
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    puts $table "clock\t$name\t[join [lmap source [get_property $clock sources] { get_full_name $source }] { }]"
+    if {![dict exists $arrivals $name]} {
+      continue
+    }
+    dict for {pin corners} [dict get $arrivals $name] {
+      if {[dict size $corners] != 1} {
+        error "[get_full_name $pin] has an arrival of $name at [dict size $corners] corners"
+      }
+      puts $table [format "register\t%s\t%s\t%.6f" $name [get_full_name $pin] [expr {[lindex $corners 1] * 1e9}]]
+    }
+  }
+  puts $table end
+  close $table
+  puts "wrote $work/clocks_$session.tsv"
   exit 0
 }
 
