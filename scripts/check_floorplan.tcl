@@ -28,8 +28,10 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 
 # utilization
 # the outline holds the synthesized netlist at the target, and scan flops (about 2.2 points) and repair buffers (1 to
-# 1.5 points) come on top, so the placed partition stands up to 4 points above the target and 1 below for rounding
+# 1.5 points) come on top, so the placed partition stands up to 4 points above the target and 1 below for rounding.
+# The spare cells are a reserve of their own and are counted apart.
 set cell_area 0.0
+set spare_area 0.0
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
@@ -37,7 +39,12 @@ foreach inst [$block getInsts] {
   if {[$master isFiller]} {
     continue
   }
-  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
   if {[$master isBlock]} {
     lappend macros $inst
   } else {
@@ -46,7 +53,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
 verdict utilization [expr {$utilization >= $core_utilization - 1.0 && $utilization <= $core_utilization + 4.0}] \
-  [format "%.1f%% of %.0f um2, target %.0f%% placed, 1 point below to 4 above" $utilization $core_area $core_utilization]
+  [format "%.1f%% of %.0f um2, target %.0f%% placed, 1 point below to 4 above, spare cells %.1f%% more" $utilization \
+    $core_area $core_utilization [expr {100.0 * $spare_area / $core_area}]]
 
 # keep-outs
 set halo [expr {round($macro_halo * $dbu)}]

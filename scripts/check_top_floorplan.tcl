@@ -59,15 +59,21 @@ set row_bottom [tcl::mathfunc::min {*}[lmap inst $partitions {[$inst getBBox] yM
 set row_top [tcl::mathfunc::max {*}[lmap inst $partitions {[$inst getBBox] yMax}]]
 set row_area [expr {[microns [expr {$row_right - $row_left}]] * [microns [expr {$row_top - $row_bottom}]]}]
 set own_area 0.0
+set spare_area 0.0
 foreach inst [concat $cells $srams [list $rf]] {
-  set own_area [expr {$own_area + [box_area [$inst getBBox]]}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + [box_area [$inst getBBox]]}]
+  } else {
+    set own_area [expr {$own_area + [box_area [$inst getBBox]]}]
+  }
 }
 set top_area [expr {[box_area $core] - $row_area}]
 set utilization [expr {100.0 * $own_area / $top_area}]
-# a tie cell for every constant load and repeaters every 400 um add about a point at the top
+# a tie cell for every constant load and repeaters every 400 um add about a point at the top; the spare cells are a
+# reserve of their own and are counted apart
 verdict utilization [expr {$utilization >= $top_utilization - 1.0 && $utilization <= $top_utilization + 5.0}] \
-  [format "%.1f%% of %.0f um2 outside the partition row, target %.0f%%, 1 point below to 5 above" \
-    $utilization $top_area $top_utilization]
+  [format "%.1f%% of %.0f um2 outside the partition row, target %.0f%%, 1 point below to 5 above, spare cells %.1f%% more" \
+    $utilization $top_area $top_utilization [expr {100.0 * $spare_area / $top_area}]]
 
 # partition row
 # four partitions in one row along the north edge, each facing the strip with its pins, plain channels between

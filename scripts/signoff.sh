@@ -37,6 +37,7 @@ layout_checks() {
   step mutant-proofs make mutant-proofs mutant-proofs-negative
   step stage-cells make stage-cells stage-cells-negative
   step spares make spares spares-negative
+  step stage-timing make stage-timing
 }
 in_background $logs/signoff_layout_checks.log layout_checks
 step signoff-acq_engine signoff run signoff/acq_engine.toml -j "$cores"

@@ -60,3 +60,6 @@ foreach kind {data clock} {
     [dict get $pins $kind] pins"
 }
 close $out
+
+# pins over their own limit, the Liberty's or the constraints'
+report_check_types -max_slew -violators -digits 3

@@ -6,7 +6,7 @@ DROP_TOP ?= build/signoff/acq_engine
 
 .PHONY: utilization utilization-negative channels channels-negative drop-split drop-split-negative vdda-density \
   vdda-density-negative stage-cells stage-cells-negative spares spares-negative slews \
-  spare-images rebuild-compare rebuild-compare-negative
+  spare-images rebuild-compare rebuild-compare-negative stage-timing
 
 # the layouts are read as they stand, so these targets never start a rebuild of either level
 
@@ -167,3 +167,21 @@ rebuild-compare-negative:
 	! python3 scripts/rebuild_compare.py $(CORR)/6_final.def $(TARGETS)/negative/moved_cell.def --name acq_corr \
 	  | tee $(TARGETS)/rebuild_compare_negative.log
 	grep -q "^FAIL  acq_corr: section COMPONENTS differs in 1 lines" $(TARGETS)/rebuild_compare_negative.log
+
+# worst setup and hold before and after the closing stages, each corner and mode in a session of its own
+timing_stages := partition:$(CORR)/5_2_detail_route.odb partition:$(TARGET_CORR_DB) top:$(TOP)/5_2_detail_route.odb \
+  top:$(TOP)/5_5_eco_slew.odb top:$(TARGET_TOP_DB)
+
+stage-timing:
+	@mkdir -p $(TARGETS)
+	printf "level\tstage\tmode\tcorner\tsetup_ns\thold_ns\n" > $(TARGETS)/stage_timing.tsv
+	for entry in $(timing_stages); do \
+	  for mode in func shift; do \
+	    for corner in slow fast; do \
+	      TIMING_LEVEL=$${entry%%:*} TIMING_DB=$${entry#*:} TIMING_MODE=$$mode TIMING_CORNER=$$corner \
+	        TIMING_OUT=$(TARGETS)/stage_timing.tsv $(OPENROAD) scripts/stage_timing.tcl > $(TARGETS)/stage_timing.log 2>&1 \
+	        || { tail -5 $(TARGETS)/stage_timing.log; exit 1; }; \
+	    done; \
+	  done; \
+	done
+	cat $(TARGETS)/stage_timing.tsv

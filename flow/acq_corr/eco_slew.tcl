@@ -25,9 +25,23 @@ set masters [instance_masters]
 global_route -start_incremental
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 repair_design -slew_margin 20 -cap_margin 20
-repair_slow_edges $slow_edge_target $slow_edge_buffer
+repair_slow_edges $slow_edge_target $slow_edge_macro_target $slow_edge_buffer
+reroute_changed $masters $build_dir/reports/5_3_eco_slew
+
+# second pass on the new wires
+# repair_design judges the nets that it adds by its own estimate: one of them, from a sg13g2_buf_1 to an SRAM address
+# pin, came out at 0.693 ns against the pin's 0.595 ns on the first trial of this stage
+write_db $build_dir/5_3_eco_slew_first.odb
+set spef $build_dir/5_3_eco_slew_first.spef
+exec env SPEF_DB=$build_dir/5_3_eco_slew_first.odb SPEF_OUT=$spef \
+  openroad -exit -no_init -threads [thread_count] flow/acq_corr/write_spef.tcl >@ stdout 2>@ stderr
+read_spef $spef
+set masters [instance_masters]
+global_route -start_incremental
+repair_slow_edges $slow_edge_target $slow_edge_macro_target $slow_edge_buffer
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-reroute_changed $masters $build_dir/reports/5_3_eco_slew
+reroute_changed $masters $build_dir/reports/5_3_eco_slew_second
 
 write_db $build_dir/5_3_eco_slew.odb

@@ -65,6 +65,7 @@ set top_strap_offsets {VDD 79.46 VSS 19.46}
 
 # last slew repair on the extracted wires, in ns
 set slow_edge_target 0.72
+set slow_edge_macro_target 0.5
 set slow_edge_buffer sg13g2_buf_4
 
 # ports

@@ -33,7 +33,7 @@ set masters [instance_masters]
 global_route -start_incremental
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
-repair_slow_edges $slow_edge_target $slow_edge_buffer
+repair_slow_edges $slow_edge_target $slow_edge_macro_target $slow_edge_buffer
 
 # SRAM inputs
 # repair judges a net by its driver's slew, and on a long wire to an SRAM input the slew grows along the wire: the
@@ -189,5 +189,19 @@ foreach leaf $leaves {
 puts [format "leaves trimmed: %d of %d, register mean %.3f ns" $trimmed [llength $leaves] $register_mean]
 
 reroute_changed $masters $build_dir/reports/5_5_eco_slew
+
+# second pass on the new wires, at the slow corner's extraction
+# repair_design judges the nets that it adds by its own estimate, which in the partition left an SRAM address pin at
+# 0.693 ns against its 0.595 ns
+write_db $build_dir/5_5_eco_slew_first.odb
+set spef $build_dir/5_5_eco_slew_first_slow.spef
+exec env SPEF_DB=$build_dir/5_5_eco_slew_first.odb SPEF_OUT=$spef SPEF_CORNER=slow TOP_BUILD=$build_dir \
+  openroad -exit -no_init -threads [thread_count] flow/acq_engine/write_corner_spef.tcl >@ stdout 2>@ stderr
+read_spef $spef
+set masters [instance_masters]
+global_route -start_incremental
+repair_slow_edges $slow_edge_target $slow_edge_macro_target $slow_edge_buffer
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+reroute_changed $masters $build_dir/reports/5_5_eco_slew_second
 
 write_db $build_dir/5_5_eco_slew.odb

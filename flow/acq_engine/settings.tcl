@@ -67,6 +67,7 @@ set close_margin 0.05
 set scan_port_margin 0.10
 # last slew repair on the extracted wires, in ns
 set slow_edge_target 0.72
+set slow_edge_macro_target 0.5
 set slow_edge_buffer sg13g2_buf_4
 # buffer beside an SRAM input whose slew on the routed wires is over the last ECO's target
 set sram_slew_buffer sg13g2_buf_4

@@ -1,17 +1,26 @@
-# nets whose slowest load edge on the extracted wires is over the target
+# nets whose slowest load edge on the extracted wires is over the target, or over the lower macro target at an SRAM
 # repair_design sizes by its own wire estimate, which reads many of these edges well under the extraction. A buffer
 # that drives such a net takes the next drive strength, and any other driver gets a buffer beside it for all of its
 # loads. Port nets and untouchable nets are left alone.
-proc repair_slow_edges {target buffer_master} {
+proc repair_slow_edges {target macro_target buffer_master} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set macros [[$inst getMaster] getName] 1
+    }
+  }
   set slow {}
   foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] ne "input" || [llength [get_property $pin clocks]]} {
       continue
     }
     set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= $target} {
+    if {$slew eq "" || $slew <= $macro_target} {
+      continue
+    }
+    if {$slew <= $target && ![dict exists $macros [get_property [get_cells -of_objects $pin] ref_name]]} {
       continue
     }
     set net [get_nets -of_objects $pin]
@@ -57,5 +66,6 @@ proc repair_slow_edges {target buffer_master} {
     puts [format "%s: %.3f ns, %d loads given %s" $name $slew [llength $loads] $buffer_name]
     incr buffered
   }
-  puts "slow edges: [dict size $slow] nets over [format %.3f $target] ns, $resized drivers resized, $buffered buffered"
+  puts "slow edges: [dict size $slow] nets over [format %.3f $target] ns, or [format %.3f $macro_target] ns at a macro,\
+    $resized drivers resized, $buffered buffered"
 }

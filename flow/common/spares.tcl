@@ -208,6 +208,7 @@ foreach cell $logic {
   lappend nearest $best
 }
 set added 0
+set unreached {}
 while 1 {
   set worst -1
   set worst_index -1
@@ -223,10 +224,12 @@ while 1 {
     break
   }
   lassign [lindex $logic $worst_index] cx cy
-  set spot [spare_spot $cx $cy [expr {$spare_reach / 2}]]
-  if {$spot eq ""} {
-    error "no free spot for a spare group near [lindex $logic_names $worst_index] at [expr {$cx / double($dbu)}]\
-      [expr {$cy / double($dbu)}]"
+  set spot [spare_spot $cx $cy $spare_reach]
+  if {$spot eq "" || [spare_distance $cx $cy $spot] > $limit} {
+    # left for the check on the final layout, which fails on a cell beyond reach
+    lappend unreached [lindex $logic_names $worst_index]
+    lset nearest $worst_index 0
+    continue
   }
   lappend points $spot
   incr added
@@ -240,7 +243,10 @@ while 1 {
   }
 }
 puts "spare grid: [llength $points] groups, $moved moved off a keep-out, $dropped dropped on one, $idle with no logic in reach,\
-  $added added for cells beyond reach"
+  $added added for cells beyond reach, [llength $unreached] cells beyond reach of any free place"
+if {[llength $unreached]} {
+  puts "beyond reach of any free place: [join $unreached {, }]"
+}
 
 # groups
 # every input is tied low by a tie of its own group; the outputs stay open
