@@ -1,7 +1,7 @@
 name,figure,value
 acq_corr,bench_round_cycles,8304
 acq_corr,bench_round_latency_cycles,7263
-acq_corr,cell_area_um2,268578
+acq_corr,cell_area_um2,278703
 acq_corr,core_area_um2,1.0499e+06
 acq_corr,die_area_um2,1.06825e+06
 acq_corr,excepted_endpoints,1488
