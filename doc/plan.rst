@@ -660,16 +660,18 @@ tie cell of its own group, and no output drives a net. A flop's clock, reset,
 scan enable and scan input are tied as well, so no spare is on a clock tree or
 a scan chain until a change connects it.
 
-The groups stand on a staggered grid, rows 160 um apart with every other row
-shifted by half of the 190 um pitch, which leaves no point of the core more
-than about 108 um from a group's centre and, with the group's own outline of
-about 33 by 11 um, within about 100 um of it. A grid point that falls on a
-keep-out moves to the nearest free place within half a row pitch, or is
-dropped. The keep-outs are each macro's halo (the SRAMs' and the front-end
-macro's, and at the top each partition with its channel width around it), the
-partition row, and a band of 40 um along the partition's pin edge on both
-sides of the boundary, where the port buffers stand. A cell that is still more
-than 95 um from a group gets a group at the free place nearest to it. The
+The groups stand on a staggered grid, rows 150 um apart with every other row
+shifted by half of the 180 um pitch, which leaves no point of the core more
+than about 102 um from a group's centre and, with the group's outline of about
+21 by 19 um in five rows, within about 92 um of the outline. The outline is
+nearly square so that a group fits the 40 um strips beside the front-end macro
+and between the SRAMs. A grid point that falls on a keep-out, or within two
+rows and 5 um of one, moves to the nearest free place within half a row pitch,
+or is dropped. The keep-outs are each macro's halo (the SRAMs' and the
+front-end macro's, and at the top each partition with its channel width around
+it), the partition row, and a band of 40 um along the partition's pin edge on
+both sides of the boundary, where the port buffers stand. A cell that is still
+more than 95 um from a group gets a group at the free place nearest to it. The
 reach is measured from a cell's centre to a group's outline, for every cell
 that has both an input and an output; taps, fill, ties and the diodes beside
 the SRAM pins are left out.
@@ -687,10 +689,10 @@ output drives a net, if a spare is on a chain or a clock net, inside a
 keep-out, or if a cell lies beyond the reach. Its negative run removes one
 spare in the partition and disconnects one input at the top.
 
-The grid gives 28 groups in the partition and about 60 at the top, where the
-logic is spread thin over the strip between the SRAMs. The 100 um reach rather
-than the area sets the count, so the spares take more than 2% of the cell area
-at the top. The release record gives both figures at each level.
+The grid gives 34 groups in the partition and 56 at the top, where the logic
+is spread thin over the strip between the SRAMs. The 100 um reach rather than
+the area sets the count, so the spares take more than 2% of the cell area at
+both levels. The release record gives the figures.
 
 Background
 ----------

@@ -16,7 +16,7 @@ acq_corr,timed_endpoints,7381
 acq_corr,wire_length_um,985400
 acq_engine,bench_round_cycles,8304
 acq_engine,bench_round_latency_cycles,7263
-acq_engine,cell_area_um2,323840
+acq_engine,cell_area_um2,344284
 acq_engine,core_area_um2,6.33416e+06
 acq_engine,die_area_um2,6.37823e+06
 acq_engine,excepted_endpoints,2566

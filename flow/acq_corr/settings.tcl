@@ -27,8 +27,8 @@ set scan_chain_count 4
 set scan_chain_file $build_dir/scan_chains.txt
 
 # spare cells
-set spare_pitch_x 190.0
-set spare_pitch_y 160.0
+set spare_pitch_x 180.0
+set spare_pitch_y 150.0
 set spare_reach 100.0
 set spare_pin_band 40.0
 

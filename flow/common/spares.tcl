@@ -44,7 +44,8 @@ foreach blockage [$block getBlockages] {
   lappend spare_blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# group footprint, three rows of cells
+# group footprint, five rows of cells
+# nearly square, so that a group fits the 40 um strips beside the front-end macro and between the SRAMs
 set spare_cells {}
 foreach {kind master count} $spare_mix {
   for {set index 0} {$index < $count} {incr index} {
@@ -69,18 +70,23 @@ foreach cell $spare_cells {
 }
 set row_height_dbu [[lindex [$block getRows] 0] getBBox]
 set row_height_dbu [expr {[$row_height_dbu yMax] - [$row_height_dbu yMin]}]
-set footprint_x [expr {$spare_width / 3 + 10 * $dbu}]
-set footprint_y [expr {3 * $row_height_dbu}]
+set spare_rows 5
+set widest 0
+foreach cell $spare_cells {
+  set widest [expr {max($widest, [[[ord::get_db] findMaster [lindex $cell 1]] getWidth])}]
+}
+set footprint_x [expr {max($widest, $spare_width / $spare_rows) + 4 * $dbu}]
+set footprint_y [expr {$spare_rows * $row_height_dbu}]
 
-# legalization can shift a cell by a row, so the keep-outs are kept a row and a few sites further off
+# legalization can shift a cell by a row or two, so the keep-outs are kept two rows and a few sites further off
 proc spare_free {x y} {
-  global spare_blocked footprint_x footprint_y block row_height_dbu dbu
+  global spare_blocked footprint_x footprint_y block row_height_dbu dbu spare_rows
   set x1 [expr {$x - $footprint_x / 2}]
   set y1 [expr {$y - $footprint_y / 2}]
   set x2 [expr {$x + $footprint_x / 2}]
   set y2 [expr {$y + $footprint_y / 2}]
   set gap_x [expr {5 * $dbu}]
-  set gap_y $row_height_dbu
+  set gap_y [expr {2 * $row_height_dbu}]
   foreach box $spare_blocked {
     lassign $box bx1 by1 bx2 by2
     if {$x1 - $gap_x < $bx2 && $bx1 < $x2 + $gap_x && $y1 - $gap_y < $by2 && $by1 < $y2 + $gap_y} {
@@ -95,7 +101,7 @@ proc spare_free {x y} {
       incr covered
     }
   }
-  expr {$covered >= 3}
+  expr {$covered >= $spare_rows}
 }
 
 # the nearest free spot within a search radius, on a 5 um spiral of squares
