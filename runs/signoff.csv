@@ -16,10 +16,10 @@ acq_corr,timed_endpoints,7381
 acq_corr,wire_length_um,985400
 acq_engine,bench_round_cycles,8304
 acq_engine,bench_round_latency_cycles,7263
-acq_engine,cell_area_um2,344284
+acq_engine,cell_area_um2,344876
 acq_engine,core_area_um2,6.33416e+06
 acq_engine,die_area_um2,6.37823e+06
-acq_engine,excepted_endpoints,2566
+acq_engine,excepted_endpoints,2564
 acq_engine,exceptions,19
 acq_engine,hold_slack_ns,0.05567
 acq_engine,max_delays_ns,24
