@@ -34,6 +34,42 @@ def sections(path):
     return digest.hexdigest(), found
 
 
+def stream_digest(path):
+    # the library and each structure carry the dates they were written, which are blanked
+    try:
+        with open(path, "rb") as handle:
+            data = handle.read()
+    except OSError as error:
+        print(f"FAIL  {arguments.name}: cannot read {path}: {error}")
+        sys.exit(1)
+    digest = hashlib.sha256()
+    position = 0
+    structures = 0
+    while position + 4 <= len(data):
+        length = int.from_bytes(data[position:position + 2], "big")
+        if length < 4:
+            break
+        record = data[position:position + length]
+        if record[2] in (0x01, 0x05):
+            record = record[:4] + bytes(length - 4)
+            structures += record[2] == 0x05
+        digest.update(record)
+        position += length
+    return digest.hexdigest(), structures
+
+
+if arguments.first.endswith(".gds"):
+    first_digest, first_structures = stream_digest(arguments.first)
+    second_digest, _ = stream_digest(arguments.second)
+    if not first_structures:
+        print(f"FAIL  {arguments.name}: {arguments.first} holds no structure")
+        sys.exit(1)
+    if first_digest == second_digest:
+        print(f"PASS  {arguments.name}: identical but for dates, sha256 {first_digest}, {first_structures} structures")
+        sys.exit(0)
+    print(f"FAIL  {arguments.name}: sha256 {first_digest} against {second_digest}, dates blanked")
+    sys.exit(1)
+
 first_digest, first = sections(arguments.first)
 second_digest, second = sections(arguments.second)
 components = sum(1 for line in first.get("COMPONENTS", []) if line.lstrip().startswith("- "))

@@ -155,10 +155,12 @@ rebuild-compare:
 	for level in acq_corr acq_engine; do \
 	  python3 scripts/rebuild_compare.py build/$$level/6_final.def $(REBUILD)/$$level/6_final.def --name $$level \
 	    || status=1; \
+	  python3 scripts/rebuild_compare.py build/$$level/6_final.gds $(REBUILD)/$$level/6_final.gds \
+	    --name "$$level stream" || status=1; \
 	done; \
 	exit $$status
 
-# the comparison must refuse a layout with one cell moved by a site
+# the comparison must refuse a layout with one cell moved by a site, and one stream against another
 rebuild-compare-negative:
 	@mkdir -p $(TARGETS)/negative
 	awk '/^COMPONENTS/ { inside = 1 } inside && !done && /^ *- .*\( [0-9]+ / { match($$0, /\( [0-9]+ /); \
@@ -167,6 +169,9 @@ rebuild-compare-negative:
 	! python3 scripts/rebuild_compare.py $(CORR)/6_final.def $(TARGETS)/negative/moved_cell.def --name acq_corr \
 	  | tee $(TARGETS)/rebuild_compare_negative.log
 	grep -q "^FAIL  acq_corr: section COMPONENTS differs in 1 lines" $(TARGETS)/rebuild_compare_negative.log
+	! python3 scripts/rebuild_compare.py $(CORR)/6_final.gds $(TOP)/6_final.gds --name streams \
+	  | tee -a $(TARGETS)/rebuild_compare_negative.log
+	grep -q "^FAIL  streams: sha256 " $(TARGETS)/rebuild_compare_negative.log
 
 # worst setup and hold before and after the closing stages, each corner and mode in a session of its own
 timing_stages := partition:$(CORR)/5_2_detail_route.odb partition:$(TARGET_CORR_DB) top:$(TOP)/5_2_detail_route.odb \
