@@ -42,16 +42,16 @@ handoff-copy:
 	cp views/rf_frontend/rf_frontend.lef views/rf_frontend/rf_frontend_{slow,typ,fast}.lib views/rf_frontend/rf_frontend.sv \
 	  views/rf_frontend/rf_frontend_model.sv views/rf_frontend/rf_stim_pkg.sv $(HANDOFF)/rf_frontend/
 
-# instance counts and supply pins of each database, the top's abstract, and the spare cells as they stand
+# instance counts and supply pins of each database, the top's abstract, and the spare cells as they stand; make
+# spares judges them
 handoff-layout: handoff-copy
 	for level in acq_corr acq_engine; do \
 	  database=$$(python3 scripts/handoff.py database signoff/$$level.toml) || exit 1; \
 	  HANDOFF_TASK=write HANDOFF_LEVEL=$$level HANDOFF=$(HANDOFF) HANDOFF_WORK=$(handoff_work)/$$level \
 	    HANDOFF_DB=$$database $(handoff_openroad) scripts/handoff_layout.tcl 2>&1 | tee $(handoff_work)/layout_$$level.log \
 	    || exit 1; \
-	  SPARES_LEVEL=$$([ $$level = acq_corr ] && echo partition || echo top) SPARES_DB=$$database \
-	    SPARES_PLACED=$$(dirname $$database)/spares_placed.tsv SPARES_OUT=$(HANDOFF)/$$level/$${level}_spares.tsv \
-	    $(handoff_openroad) scripts/check_spares.tcl 2>&1 | tee $(handoff_work)/spares_$$level.log || exit 1; \
+	  SPARES_DB=$$database SPARES_OUT=$(HANDOFF)/$$level/$${level}_spares.tsv $(handoff_openroad) scripts/write_spares.tcl \
+	    2>&1 | tee $(handoff_work)/spares_$$level.log || exit 1; \
 	done
 
 # port timing of each level on its netlist, the top's timing models, and the views in a wrapper
