@@ -44,9 +44,17 @@ proc group_of {name} {
 if {[info exists ::env(SPARES_DOCTOR)]} {
   foreach fault $::env(SPARES_DOCTOR) {
     lassign [split $fault :] kind target
+    # the spares and their tie nets are untouchable in the database, so the mark comes off first
+    set inst [$block findInst [lindex [split $target /] 0]]
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+      }
+    }
     switch -- $kind {
       remove {
-        odb::dbInst_destroy [$block findInst $target]
+        odb::dbInst_destroy $inst
       }
       float {
         [$block findITerm $target] disconnect
