@@ -11,16 +11,12 @@ TopMetal2. Ports, registers and the behaviour behind them are specified in the
 interface specification, and the floorplan and clocking in the implementation
 plan.
 
-The figures come from the release 1.1 run (``make signoff`` from an empty
-build folder on a clean clone of ``42bf1ad``, then ``make handoff`` on the
-same folder at ``009dcf1``, as recorded in ``runs/release_1_1.rst``), which
-passed sign-off at both levels (``signoff run --release``). The partition
-and the top up to its ECO rounds are the same databases as in the first
-release 1.1 run (``7eba501``, the top from its ECO rounds on at
-``87a49de``) and its repeat on ``4fc31b1``; the release run changed only the
-top's later stages, which trim one more clock leaf. A figure marked "first
-release 1.1 run" was read on that run and not read again. Each table or
-figure names the check or session that made it.
+The figures come from the release 1.2 run (``make signoff`` from an empty
+build folder on a clean clone of ``c547bd3``, then ``make handoff`` on the
+same folder at ``aef0d5d``, as recorded in ``runs/release_1_2.rst``), which
+passed sign-off at both levels (``signoff run --release``). A second build of
+the same commit from another empty folder gave the same final layout at both
+levels. Each table or figure names the check or session that made it.
 Coordinates are pin centres in um from the die's lower left corner, read from
 the final database of each level's sign-off run.
 
@@ -202,9 +198,9 @@ TopMetal1 pins lie under the top's TopMetal2 straps.
 
 The static drop limit of 3% per rail is shared as 1.0% in the partition and
 2.0% at the top, and the analog rails are held to the top's share. The top
-takes 86% of the measured VDD drop and 90% of the VSS drop.
+takes 89% of the measured VDD drop and 90% of the VSS drop.
 
-.. list-table:: Static IR drop (``make drop-split``, release 1.1 run)
+.. list-table:: Static IR drop (``make drop-split``, release 1.2 run)
    :header-rows: 1
 
    * - Rail
@@ -213,14 +209,14 @@ takes 86% of the measured VDD drop and 90% of the VSS drop.
      - Both levels
      - Shares
    * - VDD
-     - 0.049%
-     - 0.296%
-     - 0.346%
+     - 0.036%
+     - 0.291%
+     - 0.326%
      - 1.0% and 2.0%
    * - VSS
-     - 0.034%
-     - 0.313%
-     - 0.347%
+     - 0.037%
+     - 0.323%
+     - 0.360%
      - 1.0% and 2.0%
    * - VDDA, at 15 mA
      -
@@ -229,18 +225,18 @@ takes 86% of the measured VDD drop and 90% of the VSS drop.
      - 2.0%
    * - VSSA, at 15 mA
      -
-     - 0.134%
-     - 0.134%
+     - 0.135%
+     - 0.135%
      - 2.0%
 
 The analog straps carry 1.50 mA per um of width at 15 mA against TopMetal2's
 DC limit of 16 mA/um, with no via between any feed and the macro
-(``make vdda-density``, release 1.1 run).
+(``make vdda-density``, release 1.2 run).
 
 Clocks
 ------
 
-.. list-table:: Clocks (sign-off and ``make clock-insertion``, release 1.1 run)
+.. list-table:: Clocks (sign-off, ``make clock-insertion`` and ``make handoff``, release 1.2 run)
    :header-rows: 1
    :widths: 13 27 10 22 28
 
@@ -259,28 +255,38 @@ Clocks
        mux beside it
      - 8.145 ns
      - every flop and SRAM of both levels, and ``core_clk_o``
-     - insertion at most 3.604 ns (slow) and 1.492 ns (fast), skew 0.443 and
-       0.185 ns, against 5.1 and 0.8 ns
+     - insertion at most 3.677 ns (slow) and 1.548 ns (fast), skew 0.526 and
+       0.224 ns, against 5.1 and 0.8 ns; mean arrival at the top's registers
+       3.243 ns (slow) and 1.356 ns (fast)
    * - ``sample_clk``
      - ``u_rf/sample_clk``, through its own test clock mux
      - 24.437 ns
      - the sample capture beside the macro
-     - mean arrival at its registers 0.474 ns (slow) and 0.196 ns (fast) after the
-       macro's pin (first release 1.1 run)
+     - mean arrival at its registers 0.473 ns (slow) and 0.197 ns (fast) after the
+       macro's pin
    * - ``ring_clk``
      - port ``ring_clk_i``
      - 40 ns
      - the top's ring node and the four partitions, and in shift every
        register
-     - mean arrival at the top's registers 3.863 ns (slow) and 1.609 ns (fast)
-       (first release 1.1 run)
+     - mean arrival at the top's registers 3.754 ns (slow) and 1.593 ns (fast)
 
 The insertion delay and skew are taken over all 6,972 core clock pins of both
-levels, flat, from the macro's pin. The latest pin is ``u_corr2/u_search.lag_word_q[11]$_DFF_P_/CLK`` (3.604 ns at the slow
-corner), and the earliest is ``u_corr0/u_bank0.u_ram/A_CLK`` (3.161 ns). Inside each partition
-the registers spread over 0.146 ns, and the partition's SRAMs are clocked about 0.28 ns
-ahead of its registers on average. The four partition clock pins lie within 0.035 ns
-of each other.
+levels, flat, from the macro's pin. The latest pin is
+``u_corr2/u_bank1.rd_data_o[5]$_DFF_P_/CLK`` (3.677 ns at the slow corner), and
+the earliest is ``u_sig_spec0.u_ram/A_CLK`` (3.152 ns). Inside each partition
+the registers spread over 0.187 ns, and the partition's SRAMs are clocked
+about 0.22 ns ahead of its registers on average. The top's registers spread
+over 0.210 ns, and the four partition clock pins lie within 0.012 ns of each
+other at the first cell inside.
+
+The mean arrivals come from ``clock_arrivals.tsv`` of ``make handoff``: the
+mean over the clock pins of the top's own flops and latches that the clock
+reaches (the SRAMs, the front-end macro, the partitions and the clock gates
+left out) of each pin's active-edge arrival from the clock's source, taken
+midway between its early and late arrival with the 5% derates, on the top's
+netlist with sign-off's parasitics and constraints in ``func``. This is the
+mean from which the top's port budgets count.
 
 Tracking link
 ~~~~~~~~~~~~~
@@ -304,7 +310,7 @@ setup or hold check at a bound plus that bound, so the edge carries its clock
 uncertainty (0.05 ns for hold, 0.25 ns for setup), and each sets the late edge
 against the early data or the reverse.
 
-.. list-table:: Tracking link against the rising edge of ``core_clk_o`` at the pins (``make handoff``, release 1.1 run, ``func``)
+.. list-table:: Tracking link against the rising edge of ``core_clk_o`` at the pins (``make handoff``, release 1.2 run, ``func``)
    :header-rows: 1
 
    * - Figure
@@ -313,43 +319,46 @@ against the early data or the reverse.
      - Fast
    * - ``core_clk_o`` after ``u_rf/core_clk``, early and late
      -
-     - 1.929 to 2.133 ns
-     - 0.806 to 0.892 ns
+     - 1.776 to 1.963 ns
+     - 0.753 to 0.833 ns
    * - clock pins of the link registers, early and late
      -
-     - 3.110 to 3.463 ns
-     - 1.282 to 1.425 ns
+     - 3.024 to 3.427 ns
+     - 1.269 to 1.448 ns
    * - ``trk_valid_o`` and ``trk_data_o`` change after the edge
      - at least 0.5 ns
-     - 1.598 ns
-     - 0.616 ns
+     - 1.684 ns
+     - 0.698 ns
    * - outputs stable before the next edge
      - at least 4.0 ns
-     - 5.618 ns
-     - 6.996 ns
+     - 4.962 ns
+     - 6.707 ns
    * - latest arrival of ``trk_ready_i`` after the edge that the top accepts
      - at least 4.0 ns
-     - 6.524 ns
-     - 7.317 ns
+     - 6.616 ns
+     - 7.401 ns
    * - ``trk_ready_i`` hold margin with no delay outside
      - at least 0 ns
-     - +0.644 ns
-     - +0.271 ns
+     - +0.562 ns
+     - +0.190 ns
 
 A receiver that samples the link on the rising edge of ``core_clk_o``
-therefore sees the outputs change no earlier than 0.616 ns after it, less the
+therefore sees the outputs change no earlier than 0.698 ns after it, less the
 skew that its own wiring adds between clock and data. A load above 0.020 pF
 slows the clock and the data buffers alike. In ``shift``, ``core_clk_o``
-carries ``ring_clk`` and the window is the same after the edge (0.616 ns at
+carries ``ring_clk`` and the window is the same after the edge (0.698 ns at
 the fast corner), with 40 ns between edges.
 
 The top's shift-mode Liberty gives ``core_clk_o`` a combinational arc from
 ``ring_clk_i`` with the forwarded clock's delay, which ``write_timing_model``
 leaves out. A Liberty cell cannot share a clock path between two arcs, so on
-the views the link's hold against ``core_clk_o`` reads up to 0.084 ns worse
-than on the netlist (``port_timing.tsv``). In ``func`` the core clock starts
-inside the block at the front-end macro, and the models carry no clock path
-to ``core_clk_o``.
+the views the link's timing reads up to 0.08 ns worse on hold and 0.19 ns
+worse on setup than on the netlist (``port_timing.tsv``, ``shift``). In
+``func`` the core clock starts inside the block at the front-end macro, and
+the models carry no clock path to ``core_clk_o``. The hand-off compares one
+worst path per port and check, which at the link outputs is now the ring
+clock's port budget rather than the bound at ``core_clk_o``, so a model that
+lacked the arc from ``ring_clk_i`` would no longer fail that comparison.
 
 Resets and start-up
 -------------------
@@ -416,7 +425,7 @@ low captures. Both controls are static in each mode and 0 in functional
 operation. A chain that crosses from one clock tree to another does so through
 a lockup latch, which adds no shift cycle.
 
-.. list-table:: Scan chains (release 1.1 run)
+.. list-table:: Scan chains (release 1.2 run)
    :header-rows: 1
    :widths: 10 20 14 56
 
@@ -436,10 +445,62 @@ a lockup latch, which adds no shift cycle.
        ends on one top flop beside the partition, which drives the port
 
 A full load takes 1,518 shift cycles, 60.72 us. The scan shift simulation of
-the routed netlists (``make corr-scan-sim top-scan-sim``, release 1.1 run) shifted a
+the routed netlists (``make corr-scan-sim top-scan-sim``, release 1.2 run) shifted a
 256-bit pattern through every chain and out after exactly its length.
 Leaving scan mode requires all three resets, PLL lock and a reload of the
 twiddle RAMs.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for changes in the metal layers
+alone. Each group holds two ``sg13g2_sdfrbpq_1`` (the scan chains' flop), two
+each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and ``sg13g2_inv_1``, one each of
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_xnor2_1``
+and ``sg13g2_buf_4``, and four ``sg13g2_tielo`` that hold its 32 inputs low,
+eight each. No spare output drives a net, and no spare is on a scan chain or a
+clock tree. The grid and its keep-outs are described in the implementation
+plan, section Spare cells.
+
+.. list-table:: Spare cells (``make spares``, release 1.2 run)
+   :header-rows: 1
+   :widths: 16 12 12 14 22 24
+
+   * - Level
+     - Groups
+     - Cells
+     - Area
+     - Share of the other standard cells' area
+     - Farthest logic cell from a group
+   * - ``acq_corr``
+     - 34
+     - 578
+     - 8,883 um2
+     - 3.32% of 267,417 um2
+     - 88.8 um
+   * - ``acq_engine``
+     - 57
+     - 969
+     - 14,893 um2
+     - 4.66% of 319,309 um2
+     - 198.5 um (``wire14064``, one cell over 100 um)
+
+The groups take 1.27% of the partition's core outside its SRAMs and 1.30% of
+the top's core outside the partition row and the macros. One repeater at the
+top, ``wire14064``, stands at the south end of the 40 um strip east of the
+front-end macro, 198.5 um from the nearest group. Global routing's repair put
+it there after the groups were placed, where no logic had stood, so a change
+at that net needs a longer wire.
+
+``make handoff`` lists every spare in ``acq_corr/acq_corr_spares.tsv`` and
+``acq_engine/acq_engine_spares.tsv``: instance, master, lower left corner in
+um in the level's own coordinates, orientation, and the tie cells on its
+inputs. The partition's spares lie inside its hard macro, so each of
+``u_corr0`` to ``u_corr3`` holds the same groups at the same offsets from its
+origin, and a change to one copy is made in all four. In the databases the
+spares are locked in place and marked do-not-touch. A change cuts the tie
+connection of each input that it uses and routes the new net to it, and the
+group's ties keep every other input low.
 
 Port budgets
 ------------
@@ -455,29 +516,33 @@ registers, not from the clock pin. The tracking link is bounded against
    * - Ports
      - Clock
      - Outside, max and min
-     - Mean clock arrival at the top's registers (sign-off)
+     - Mean clock arrival at the top's registers (``clock_arrivals.tsv``)
    * - ``ring_data_i``, ``ring_frame_i``, ``ring_data_o``, ``ring_frame_o``
      - ``ring_clk``
      - 18.0 and 0.0 ns
-     - 3.863 ns (slow), 1.609 ns (fast) after ``ring_clk_i``
+     - 3.754 ns (slow), 1.593 ns (fast) after ``ring_clk_i``
    * - ``scan_in_i``, ``scan_out_o`` in ``shift``
      - ``ring_clk``
      - 18.0 and 0.0 ns
-     - 3.821 ns (slow), 1.555 ns (fast)
+     - 3.821 ns (slow), 1.555 ns (fast) (release 1.1 run; the hand-off
+       reads ``func`` only)
    * - ``trk_valid_o``, ``trk_data_o``, ``trk_ready_i``, and the scan ports
        in ``func``
      - ``core_clk``
      - 4.0 and 0.0 ns
-     - 3.272 ns (slow), 1.346 ns (fast) after ``u_rf/core_clk``
+     - 3.243 ns (slow), 1.356 ns (fast) after ``u_rf/core_clk``
    * - ``core_rst_ni``, ``sample_rst_ni``, ``ring_rst_ni``
      - none
      - release within 8.0 ns
      - the bound counts each register's clock latency
 
-In the release 1.1 run the worst setup slack in sign-off is +0.127 ns (func,
-slow, ``u_corr3/scan_out_o[3]`` to ``u_bcast.g_branch[3].branch_index_q[1]$_DFF_P_/SCD``) and the worst hold slack +0.056 ns (func, fast, ``u_node.u_port.frame_o$_DFF_PN0_/Q`` to ``u_corr0/ring_frame_i``).
-At the ports, the worst output setup slack is +0.364 ns, at ``scan_out_o[7]`` in ``func``,
-where a functional register drives a port that no tester reads.
+In the release 1.2 run the worst setup slack in sign-off is +0.142 ns (func,
+slow, ``u_corr3/scan_out_o[3]`` to
+``u_bcast.g_branch[3].branch_index_q[1]$_DFF_P_/SCD``) and the worst hold slack
++0.080 ns (shift, fast, ``u_node.u_cdc.ack_q$_DFFE_PN0P_/Q`` to
+``u_node.u_cdc.u_ack_sync.stage1_q$_DFF_PN0_/D``). At the ports, the worst
+output setup slack is +0.587 ns, at ``scan_out_o[7]`` in ``func``, where a
+functional register drives a port that no tester reads.
 
 The partition's ports are budgeted at 4.0 ns on each side of the boundary
 (18 ns for the ring, and for scan in ``shift``), both sides registered. Its
@@ -499,32 +564,32 @@ ports, counts the capture clock's latency at both levels, so that the views'
 reset checks, which keep the partition's latency inside, are compared with
 flat timing on the same terms.
 
-.. list-table:: Partition interfaces on the views and flat (``make boundary-compare``, release 1.1 run)
+.. list-table:: Partition interfaces on the views and flat (``make boundary-compare``, release 1.2 run)
    :header-rows: 1
 
    * - Interface
      - Setup, func, slow: views, flat
      - Hold, func, fast: views, flat
    * - broadcast
-     - +4.901, +4.903 ns
-     - +0.132, +0.185 ns
+     - +5.116, +5.131 ns
+     - +0.225, +0.242 ns
    * - record
-     - +0.615, +0.616 ns
-     - +0.363, +0.422 ns
+     - +1.668, +1.695 ns
+     - +0.238, +0.251 ns
    * - ring
-     - +33.308, +33.320 ns
-     - +0.056, +0.140 ns
+     - +33.025, +33.043 ns
+     - +0.128, +0.170 ns
    * - scan
-     - +0.127, +0.128 ns
-     - +0.273, +0.268 ns
+     - +0.142, +0.158 ns
+     - +0.359, +0.351 ns
    * - reset
-     - +1.708, +2.366 ns (shift, slow: +4.205, +4.288 ns)
+     - +2.323, +3.090 ns (shift, slow: +4.510, +4.583 ns)
      - no path
 
 The views' input checks also carry the partition's on-chip variation, which
 ``write_timing_model`` leaves out, and a pin slew of 0.40 ns at the slow
 corner on their setup side, so they are the more pessimistic on hold by up to
-84 ps.
+42 ps.
 
 Timing on estimated views
 -------------------------
@@ -541,12 +606,12 @@ sample arcs are timing groups of an output pin, but it reads them, and the
 capture paths carry the 2.0 ns.
 
 In the link sessions of ``make handoff`` (``link_window.tsv``), the sample
-capture registers keep +22.152 ns of setup at the slow corner and +0.813 ns
+capture registers keep +22.151 ns of setup at the slow corner and +0.815 ns
 of hold at the fast corner against the stated delays, so the real macro may
 present its samples up to about 0.8 ns earlier than 1.0 ns and about 22 ns
 later than 2.0 ns.
 A slower edge at the real clock pins adds to the insertion delay, which has
-1.496 ns left below its limit, and it shifts every sink of the tree alike.
+1.423 ns left below its limit, and it shifts every sink of the tree alike.
 The ``pll_lock`` path is bounded to 8.0 ns as a crossing.
 
 All three SRAM macros (``RM_IHPSG13_2P_512x32_c2_bm_bist``,
@@ -557,19 +622,20 @@ against the standard cells' -40 C, and it is read at the fast corner as it
 is.
 
 At the top, the partitions are timed on their abstract Liberty views. On every
-interface the views agree with flat timing within 12 ps on setup, or are the more
-pessimistic (``make boundary-compare``, release 1.1 run).
+interface the views agree with flat timing within 27 ps on setup, or are the more
+pessimistic, and are at most 8 ps faster on hold (``make boundary-compare``,
+release 1.2 run).
 
 Open items
 ----------
 
 * The tracking link's window at ``core_clk_o`` is checked by sign-off at
   every corner, against the bounds of the interface specification. The
-  outputs change 0.616 ns after ``core_clk_o`` at the fast corner and 1.598 ns
+  outputs change 0.698 ns after ``core_clk_o`` at the fast corner and 1.684 ns
   at the slow corner, against the 0.5 ns that the tracking channels need. The
   bounds themselves must still be agreed with the tracking channels.
-* The core clock skew over both levels is 0.443 ns against 0.8 ns, 357 ps of
-  margin (release 1.1 run). The tree has no single trunk to the middle of the
+* The core clock skew over both levels is 0.526 ns against 0.8 ns, 274 ps of
+  margin (release 1.2 run). The tree has no single trunk to the middle of the
   strip, as the implementation plan describes under RTL freeze.
 * The top's timing models in the hand-off hold only the ring, reset and
   shift-mode port timing, since the core clock starts inside the level at the

@@ -615,8 +615,18 @@ partition's worst setup path then ended in a ``u_ingest`` carry chain whose last
 gates, ``sg13g2_nand4_1`` and ``sg13g2_nor3_1``, drove 74 and 86 fF with edges of
 0.8 and 1.1 ns at the slow corner, and no stage sized them up, because no limit
 was broken. Placement repairs with a 20% margin on the slew limit, global
-routing with 25% in the partition and 20% at the top, and the top's ECO stages
-with 20% on sign-off's extraction.
+routing with 25% in the partition and 20% at the top. A last slew stage at
+each level then reads the extracted wires of the slow corner twice, before and
+after its own reroute, and resizes the driver or adds a buffer on every net
+still over 0.72 ns, or over 0.5 ns at an SRAM pin, whose Liberty limit is
+0.595 ns. Placement's and routing's repair judge a wire by their own
+estimate, which reads many slow edges well under the extraction.
+
+Hold is repaired at both corners at which it can bind. The stages before
+routing load the slow and fast corners together, and the top's ECO rounds and
+closing stages, which work one corner a session on sign-off's extraction,
+repair setup and then hold in the slow session and hold in the fast one. No
+stage repairs at the typical corner, whose delays lie between the other two.
 
 Spare cells
 -----------

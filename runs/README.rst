@@ -334,13 +334,65 @@ them. Area is the die.
      - 0 router violations, DRC and LVS pass
      - 3567.4 x 1787.9
      - ``release_1_1.rst``
+   * - both levels, first release 1.2 trial, from an empty build folder
+     - ``0e0f481``
+     - GDS, ``make signoff``: ``18 passed, 3 failed``; partition sign-off failed (one SRAM pin's slew, recorded cell area), top failed ``make spares``
+     - +0.738 and +0.083 (sign-off, extracted)
+     - 0
+     - +0.088 and +0.053 (func, fast)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - as above
+     - ``release_1_2.rst``
+   * - both levels, second release 1.2 trial, from an empty build folder
+     - ``8cb6653``
+     - stopped at the top's detailed routing
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - as above
+     - ``release_1_2.rst``
+   * - ``acq_corr`` release 1.2 run, from an empty build folder
+     - ``c547bd3``
+     - GDS, ``signoff run`` with every check, then ``--record`` and ``--release``: SIGNOFF PASS
+     - +0.712 (sign-off, extracted)
+     - 0
+     - +0.083 (func, fast)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 861.6 x 1239.8
+     - ``release_1_2.rst``
+   * - ``acq_engine`` release 1.2 run, from an empty build folder
+     - ``c547bd3``
+     - GDS, ``signoff run`` with every check, then ``--record`` and ``--release``: SIGNOFF PASS; ``make spares`` fails on one cell
+     - +0.142 (sign-off, extracted)
+     - 0
+     - +0.080 (shift, fast)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 3567.4 x 1787.9
+     - ``release_1_2.rst``
+   * - both levels, second build of ``c547bd3`` from another empty build folder
+     - ``c547bd3``
+     - GDS (layout only); final DEFs identical to the release run's
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - as above
+     - ``release_1_2.rst``
 
 The worst setup path of the partition at 14 bits is a read of a 2P bank into
 its output register (6.9 ns of clock-to-output), and of the top a register-to-register
 path of the core clock. Both meet the target for this stage, a worst slack no
 worse than -0.41 ns.
 
-The placed layouts are ``acq_engine_placed.png`` and ``acq_corr_placed.png``,
-and the routed layouts ``acq_corr_routed.png`` (the release 1.1 run's partition) and
-``acq_engine_routed.png`` (the release 1.1 run's top), made by ``make
-top-image`` and ``make corr-image``.
+The placed and routed layouts of both levels (``acq_corr_placed.png``,
+``acq_corr_routed.png``, ``acq_engine_placed.png``, ``acq_engine_routed.png``)
+are the release 1.2 run's, made by ``make corr-image`` and ``make
+top-image``, and ``acq_corr_spares.png`` and ``acq_engine_spares.png`` show the
+same layouts' cells with the spare cells highlighted, made by ``make
+spare-images``.
