@@ -70,9 +70,10 @@ estimates (`runs/sizing.rst`, and `doc/plan.rst`, section Size).
 
 ## Releases
 
-Release 1.2 is commit `c547bd3` for the flow, constraints and checks, and
-`aef0d5d` for the hand-off and comparison scripts, built by the release 1.2
-run, with its records and documents in the commits that follow. It keeps the
+Release 1.2 is commit `c547bd3` for the flow, constraints and checks,
+`aef0d5d` for the hand-off and comparison scripts, and `499d582` for the spare
+check's negative run, built by the release 1.2 run, with its records and
+documents in the commits that follow. It keeps the
 RTL frozen at `3aa4fa6`. Against release 1.1 it adds spare cell groups at both
 levels on a staggered grid, locked after legalization and checked on the final
 databases (`make spares`), shows that two builds from empty folders give the
