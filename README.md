@@ -204,11 +204,9 @@ run is no longer caught:
 - The testbench's alignment search covers the first 32 raw samples after the
   start, which holds for the ring clock at 40 ns. Its eight runs take about
   50 s, above the 40 s that sign-off's bench note asks for.
-- CI (`.ci/run`) on a clean clone of `1260e74` with an empty HOME passed
-  (12 passed) in 21.5 minutes at 3 jobs, at low priority beside the top's
-  release sign-off run; on a quiet machine it took 16.5 minutes at 4 jobs
-  for `c5eb2d6`. The commits after `1260e74` change documents and the spare
-  check's negative run only.
+- CI (`.ci/run`) on a clean clone of `58cde65` with an empty HOME passed
+  (12 passed) in 19.6 minutes at 4 jobs on a quiet machine, just under the
+  aim of 20 minutes; the commits after it change the README only.
 
 ## Use
 
