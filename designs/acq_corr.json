@@ -49,7 +49,7 @@
       "+test=ring +case=tests/cases/acq_strong",
       "+test=reset_core +case=tests/cases/acq_strong",
       "+test=reset_ring +case=tests/cases/acq_weak",
-      "+test=reset_sample +case=tests/cases/acq_weak +seed=1",
+      "+test=reset_sample +case=tests/cases/extremes +seed=1",
       "+test=stall +case=tests/cases/acq_strong +extremes=tests/cases/extremes",
       "+test=ring_gaps",
       "+test=reset_busy"

@@ -13,8 +13,13 @@ SIGNAL_HALVING = tuple(range(fixed_fft.STAGES - (16 - fixed_fft.DATA_WIDTH), fix
 PRODUCT_SHIFT = fixed_fft.DATA_WIDTH - 11
 CORRELATION_HALVING = (1, 3, 5, 7, 9)
 POWER_BITS = 2 * fixed_fft.DATA_WIDTH - 1
+SUM_BITS = 2 * fixed_fft.DATA_WIDTH + 8
 PEAK_SHIFT = POWER_BITS - 13
-SUM_SHIFT = 2 * fixed_fft.DATA_WIDTH - 5
+# the record's sum field is the power sum shifted by the revision's shift, where the revision code is
+# the one in bits 7:4 of the ID registers
+SUM_SHIFTS = {0: 2 * fixed_fft.DATA_WIDTH - 5, 1: 2 * fixed_fft.DATA_WIDTH - 8}
+REVISION = 1
+SUM_LIMIT = 4095
 LAGS = 512
 PARTITIONS = 4
 ROUNDS = 2
@@ -107,7 +112,11 @@ def two_peaks(power):
     return first_lag, first_power, second_lag, second_power
 
 
-def record(partition, round_number, slot, power):
+def sum_field(power_sum, revision=REVISION):
+    return min(power_sum >> SUM_SHIFTS[revision], SUM_LIMIT)
+
+
+def record(partition, round_number, slot, power, revision=REVISION):
     first_lag, first_power, second_lag, second_power = two_peaks(power)
     power_sum = int(power.sum())
     return (partition << 62
@@ -117,7 +126,7 @@ def record(partition, round_number, slot, power):
             | second_lag << 38
             | (first_power >> PEAK_SHIFT) << 25
             | (second_power >> PEAK_SHIFT) << 12
-            | min(power_sum >> SUM_SHIFT, 4095))
+            | sum_field(power_sum, revision))
 
 
 FIELDS = (
@@ -136,17 +145,36 @@ def decode(word):
     return {name: (word >> low) & ((1 << width) - 1) for name, low, width in FIELDS}
 
 
-def dwell_records(raw_bytes, alignment, slot, reference, offsets):
+# lines whose sum field is not the one that the revision gives for the line's power sum
+def sum_mismatches(words, sums, revision=REVISION):
+    if len(words) != len(sums):
+        raise ValueError(f"{len(words)} records against {len(sums)} power sums")
+    return [line for line, (word, power_sum) in enumerate(zip(words, sums))
+            if decode(word)["sum"] != sum_field(power_sum, revision)]
+
+
+# each record with the full power sum that its sum field is taken from
+def dwell_results(raw_bytes, alignment, slot, reference, offsets, revision=REVISION):
     signal = signal_spectrum(*capture(raw_bytes, alignment, slot))
     offsets = np.asarray(offsets, dtype=np.int64).reshape(ROUNDS, PARTITIONS)
     real, imag = correlation(signal, reference, offsets)
     power = powers(real, imag)
-    return [record(partition, round_number, slot, power[round_number, partition])
+    return [(record(partition, round_number, slot, power[round_number, partition], revision),
+             int(power[round_number, partition].sum()))
             for round_number in range(ROUNDS) for partition in range(PARTITIONS)]
 
 
-def search_records(raw_bytes, seed_state, offsets, slots=3, alignments=range(32)):
+def dwell_records(raw_bytes, alignment, slot, reference, offsets, revision=REVISION):
+    return [word for word, _ in dwell_results(raw_bytes, alignment, slot, reference, offsets, revision)]
+
+
+def search_results(raw_bytes, seed_state, offsets, slots=3, alignments=range(32), revision=REVISION):
     references = [reference_spectrum(window) for window in reference_windows(seed_state, slots)]
-    return [[word for slot in range(slots)
-             for word in dwell_records(raw_bytes, alignment, slot, references[slot], offsets)]
+    return [[result for slot in range(slots)
+             for result in dwell_results(raw_bytes, alignment, slot, references[slot], offsets, revision)]
             for alignment in alignments]
+
+
+def search_records(raw_bytes, seed_state, offsets, slots=3, alignments=range(32), revision=REVISION):
+    return [[word for word, _ in results]
+            for results in search_results(raw_bytes, seed_state, offsets, slots, alignments, revision)]

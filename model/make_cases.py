@@ -11,6 +11,7 @@ CASES_DIR = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 ALIGNMENTS = 32
 SLOTS = 3
 NOISE_RMS = 2.5
+SUM_DIGITS = (engine.SUM_BITS + 3) // 4
 
 CASES = {
     "acq_weak": dict(
@@ -69,8 +70,10 @@ def build(case):
         raw = raw_bytes(*noisy_samples(case))
     seed_state = pcode.state_at(case["time"], case["prn"])
     offsets = [offset % fixed_fft.POINTS for offset in case["offsets"]]
-    records = engine.search_records(raw, seed_state, offsets, SLOTS, range(ALIGNMENTS))
-    return raw, seed_state, offsets, records
+    results = engine.search_results(raw, seed_state, offsets, SLOTS, range(ALIGNMENTS))
+    records = [[word for word, _ in words] for words in results]
+    sums = [power_sum for words in results for _, power_sum in words]
+    return raw, seed_state, offsets, records, sums
 
 
 def check_detection(name, case, offsets, records):
@@ -109,7 +112,7 @@ def text(lines):
 
 
 def case_files(name, case):
-    raw, seed_state, offsets, records = build(case)
+    raw, seed_state, offsets, records, sums = build(case)
     check_detection(name, case, offsets, records)
     check_week_end(name, case, seed_state)
     return {
@@ -118,6 +121,7 @@ def case_files(name, case):
         "seed.hex": text(f"{word:08x}" for word in pcode.seed_words(seed_state)),
         "offsets.hex": text(f"{offset:03x}" for offset in offsets),
         "expected.hex": text(f"{word:016x}" for words in records for word in words),
+        "sums.hex": text(f"{power_sum:0{SUM_DIGITS}x}" for power_sum in sums),
     }
 
 

@@ -92,7 +92,7 @@ def test_record_fields():
     power[500] = 3 << 14
     word = engine.record(3, 1, 33, power)
     fields = engine.decode(word)
-    assert fields == dict(partition=3, round=1, slot=1, lag1=10, lag2=500, peak1=8191, peak2=3, sum=16)
+    assert fields == dict(partition=3, round=1, slot=1, lag1=10, lag2=500, peak1=8191, peak2=3, sum=128)
     power[:] = (1 << 27) - 1
     assert engine.decode(engine.record(0, 0, 0, power))["sum"] == 4095
 

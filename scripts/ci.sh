@@ -12,6 +12,7 @@ step reset-x-negative bash scripts/reset_x_negative.sh
 step latency make latency latency-negative
 step bench-acq_corr signoff run signoff/acq_corr.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_acq_corr
 step bench-acq_engine signoff run signoff/acq_engine.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_acq_engine
+step bench-revision make bench-revision bench-revision-negative
 step flow-acq_corr make ci-corr
 step early-acq_corr make corr-early
 step floorplan-acq_corr make corr-check-floorplan corr-check-floorplan-negative

@@ -1,4 +1,5 @@
-.PHONY: latency latency-negative mutant-proofs mutant-proofs-negative
+.PHONY: latency latency-negative mutant-proofs mutant-proofs-negative bench-revision bench-revision-negative bench-gate \
+  bench-gate-negative
 
 LATENCY_OUT ?= build/latency
 
@@ -19,3 +20,26 @@ mutant-proofs:
 # the same proof on a mutant that does change an output, which must end in a counterexample
 mutant-proofs-negative:
 	PROOF_OUT=$(PROOF_OUT) bash scripts/mutant_proofs.sh negative
+
+# the bench's workload on the rtl built at revision 0, expecting that code and the sum field of 2W - 5
+bench-revision:
+	bash scripts/bench_revision.sh 0 +revision=0
+
+# the rtl at its default revision, 1, run with +revision=0, which must fail on the revision code
+bench-revision-negative:
+	bash scripts/bench_revision_negative.sh
+
+GATE_NETLISTS ?= build
+GATE_REVISION ?= 1
+GATE_STAGE ?= 7_eco
+
+# the bench's workload on the final netlists of both levels in GATE_NETLISTS, expecting GATE_REVISION
+bench-gate:
+	BENCH_STAGE=$(GATE_STAGE) bash scripts/bench_gate.sh $(GATE_NETLISTS) $(GATE_REVISION)
+
+# the same netlists run expecting revision 0, which must fail on netlists that read code 1
+bench-gate-negative:
+	@mkdir -p build/bench_gate/negative
+	rm -f build/bench_gate/negative/run.log
+	! BENCH_OUT=build/bench_gate/negative BENCH_STAGE=$(GATE_STAGE) bash scripts/bench_gate.sh $(GATE_NETLISTS) 0 > build/bench_gate/negative/check.log 2>&1
+	grep "^BENCH FAIL at [0-9.]* ns: revision code 1 read, +revision=0 expected$$" build/bench_gate/negative/run.log

@@ -115,6 +115,7 @@ module acq_tb;
   logic [31:0] seed_words [5];
   logic [9:0] offsets [8];
   logic [63:0] expected [AllAlignments * 24];
+  logic [63:0] sums [AllAlignments * 24];
 
   task automatic load_case(input string argument);
     if (!$value$plusargs({argument, "=%s"}, case_dir))
@@ -122,11 +123,14 @@ module acq_tb;
     twiddle[255] = '1;
     seed_words[4] = '1;
     expected[AllAlignments * 24 - 1] = '1;
+    sums[AllAlignments * 24 - 1] = '1;
     $readmemh({case_dir, "/twiddle.hex"}, twiddle);
     $readmemh({case_dir, "/seed.hex"}, seed_words);
     $readmemh({case_dir, "/offsets.hex"}, offsets);
     $readmemh({case_dir, "/expected.hex"}, expected);
-    if (twiddle[255] == '1 || seed_words[4] == '1 || expected[AllAlignments * 24 - 1] == '1)
+    $readmemh({case_dir, "/sums.hex"}, sums);
+    if (twiddle[255] == '1 || seed_words[4] == '1 || expected[AllAlignments * 24 - 1] == '1
+        || sums[AllAlignments * 24 - 1] == '1)
       fail($sformatf("the case %s is missing or short", case_dir));
     rf_stim_pkg::sample_file = {case_dir, "/samples.hex"};
     $display("case %s", case_dir);
@@ -148,10 +152,31 @@ module acq_tb;
   // position of the case, under its own partition and round fields
   int same_bin = -1;
 
+  // revision code read from the ID registers, and the one that +revision asks for; the sum field is
+  // judged at the asked revision's scale, else at the one read
+  int revision = -1;
+  int wanted_revision = -1;
+
+  function automatic int sum_revision();
+    if (wanted_revision >= 0)
+      return wanted_revision;
+    return revision;
+  endfunction
+
+  // an unknown code has already failed, and its records are then judged at the scale of revision 1
+  function automatic logic [11:0] sum_field(logic [63:0] power_sum);
+    int shift = sum_revision() == 0 ? SumShift[0] : SumShift[1];
+    logic [63:0] field = power_sum >> shift;
+    return field > 64'(SumLimit) ? 12'(SumLimit) : field[11:0];
+  endfunction
+
+  // every field but the sum from expected.hex, and the sum field from the power sum of sums.hex
   function automatic logic [63:0] expected_record(int alignment, int slot, int round, int partition);
+    int line = alignment * 24 + slot * 8 + (same_bin < 0 ? round * 4 + partition : same_bin);
+    logic [63:0] word = {expected[line][63:12], sum_field(sums[line])};
     if (same_bin < 0)
-      return expected[alignment * 24 + slot * 8 + round * 4 + partition];
-    return {2'(partition), 1'(round), expected[alignment * 24 + slot * 8 + same_bin][60:0]};
+      return word;
+    return {2'(partition), 1'(round), word[60:0]};
   endfunction
 
   function automatic int first_alignment(bit [AllAlignments-1:0] mask);
@@ -311,7 +336,35 @@ module acq_tb;
     ring.idle(8);
     ring.check_enable = 1'b1;
     track.judge = 1'b1;
+    read_revision();
   endtask
+
+  // revision code
+  task automatic read_revision();
+    logic [31:0] value;
+    int codes [5];
+
+    for (int node = 0; node <= TargetTop; node++) begin
+      read(node, AddrId, value);
+      codes[node] = int'(value[7:4]);
+      expect_equal($sformatf("ID of %s outside the revision code", target_name(node)), value & IdConstant,
+                   node == TargetTop ? TopId : PartId + 32'(node));
+    end
+    revision = codes[TargetTop];
+    for (int node = 0; node < 4; node++)
+      if (codes[node] != revision)
+        fail($sformatf("revision code %0d in u_corr%0d differs from the top's %0d", codes[node], node, revision));
+    if (!(revision inside {0, 1}))
+      fail($sformatf("unknown revision code %0d", revision));
+    if (wanted_revision >= 0 && revision != wanted_revision)
+      fail($sformatf("revision code %0d read, +revision=%0d expected", revision, wanted_revision));
+    $display("revision code %0d, sum field judged at a shift of %0d", revision,
+             sum_revision() == 0 ? SumShift[0] : SumShift[1]);
+  endtask
+
+  function automatic logic [31:0] id_value(int node);
+    return (node == TargetTop ? TopId : PartId + 32'(node)) | 32'(revision[3:0]) << 4;
+  endfunction
 
   task automatic wait_lock();
     logic [31:0] status;
@@ -627,9 +680,9 @@ module acq_tb;
     scan_shift_and_leave();
 
     // identity and reset values
-    expect_register(TargetTop, AddrId, '1, TopId);
+    expect_register(TargetTop, AddrId, '1, id_value(TargetTop));
     for (int p = 0; p < 4; p++)
-      expect_register(p, AddrId, '1, PartId + 32'(p));
+      expect_register(p, AddrId, '1, id_value(p));
     expect_ring_reset_values();
     for (int target = 6; target < 8; target++) begin
       read(target, AddrId, value);
@@ -697,8 +750,8 @@ module acq_tb;
     write(0, 8'h05, 32'hffff_ffff);
     write(6, AddrTwiddleAddr, 32'h11);
     write(7, AddrTwiddleAddr, 32'h12);
-    expect_register(TargetTop, AddrId, '1, TopId);
-    expect_register(2, AddrId, '1, PartId + 2);
+    expect_register(TargetTop, AddrId, '1, id_value(TargetTop));
+    expect_register(2, AddrId, '1, id_value(2));
     expect_register(TargetTop, AddrTopStatus, 32'h0000_ff1f, CoreReset);
     expect_register(1, AddrPartStatus, 32'h0000_ff06, CoreReset);
     expect_register(TargetTop, 8'h04, '1, 32'h0);
@@ -923,8 +976,8 @@ module acq_tb;
     #(1);
     ring_rst_n = 1'b1;
     ring.idle(2);
-    expect_register(3, AddrId, '1, PartId + 3);
-    expect_register(TargetTop, AddrId, '1, TopId);
+    expect_register(3, AddrId, '1, id_value(3));
+    expect_register(TargetTop, AddrId, '1, id_value(TargetTop));
     expect_ring_reset_values();
     expect_no_record("while the PLL is off");
     enable_pll(PllConfig);
@@ -1089,9 +1142,9 @@ module acq_tb;
         send_burst(burst);
       end
     ring.idle(16);
-    expect_register(TargetTop, AddrId, '1, TopId);
+    expect_register(TargetTop, AddrId, '1, id_value(TargetTop));
     for (int p = 0; p < 4; p++)
-      expect_register(p, AddrId, '1, PartId + 32'(p));
+      expect_register(p, AddrId, '1, id_value(p));
     $display("read bursts of 2 to 5 bytes to every node: zeros passed between packets");
   endtask
 
@@ -1149,6 +1202,7 @@ module acq_tb;
   initial begin
     $timeformat(-9, 1, " ns", 10);
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("revision=%d", wanted_revision));
     error_count = 0;
     check_count = 0;
     new_search();

@@ -16,8 +16,15 @@ package acq_tb_pkg;
   localparam logic [7:0] AddrTwiddleAddr = 8'h10;
   localparam logic [7:0] AddrTwiddleData = 8'h11;
 
+  // ID registers with the revision code in bits 7:4 cleared
   localparam logic [31:0] TopId = 32'h4143_5100;
   localparam logic [31:0] PartId = 32'h4143_5200;
+  localparam logic [31:0] IdConstant = 32'hffff_ff0f;
+
+  // the sum field's shift for each known revision code, at the data width of the test cases
+  localparam int DataWidth = 14;
+  localparam int SumShift [2] = '{2 * DataWidth - 5, 2 * DataWidth - 8};
+  localparam int SumLimit = 4095;
 
   localparam logic [31:0] Locked = 32'h0000_0001;
   localparam logic [31:0] Busy = 32'h0000_0002;

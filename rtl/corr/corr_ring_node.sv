@@ -149,9 +149,12 @@ module corr_ring_node (
   assign core_reset_flag_o = core_reset_q;
 
   // read data
+  // the revision code in bits 7:4 tells software the scale of the record's sum field
+  localparam logic [31:0] ID_BASE = 32'h4143_5200 | (32'(acq_pkg::REVISION) << 4);
+
   always_comb begin
     case (address)
-      ID_ADDRESS:           read_data = 32'h4143_5200 | 32'(part_id_i);
+      ID_ADDRESS:           read_data = ID_BASE | 32'(part_id_i);
       OFFSET0_ADDRESS:      read_data = 32'(offset0_q);
       OFFSET1_ADDRESS:      read_data = 32'(offset1_q);
       STATUS_ADDRESS:       read_data = {16'd0, dropped_q, 5'd0, core_reset_q, busy, 1'b0};

@@ -141,7 +141,14 @@ module corr_search
   end
 
   // record fields
-  assign done_o   = last_q[4];
-  assign fields_o = {lag1_q, lag2_q, peak1_q[POWER-1 -: 13], peak2_q[POWER-1 -: 13], sum_high_q[HIGH-1] ? 12'hfff : sum_high_q[HIGH-2 -: 12]};
+  // the sum field is the power sum shifted right by 2W - 8 and limited to 4,095 (bits 35:32 of the sum
+  // saturate it); revision 0 shifted it by 2W - 5, where only bit 35 saturates it
+  assign done_o = last_q[4];
+
+  if (REVISION == 0) begin : g_sum_revision0
+    assign fields_o = {lag1_q, lag2_q, peak1_q[POWER-1 -: 13], peak2_q[POWER-1 -: 13], sum_high_q[HIGH-1] ? 12'hfff : sum_high_q[HIGH-2 -: 12]};
+  end else begin : g_sum
+    assign fields_o = {lag1_q, lag2_q, peak1_q[POWER-1 -: 13], peak2_q[POWER-1 -: 13], |sum_high_q[HIGH-1 -: 4] ? 12'hfff : sum_high_q[HIGH-5 -: 12]};
+  end
 
 endmodule

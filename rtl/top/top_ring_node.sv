@@ -22,7 +22,7 @@ module top_ring_node (
   input  logic        core_accept_i
 );
 
-  localparam logic [31:0] NODE_ID = 32'h41435100;
+  localparam logic [31:0] NODE_ID = 32'h41435100 | (32'(acq_pkg::REVISION) << 4);  // bits 7:4, the revision code
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_PLL = 8'h01;
