@@ -704,6 +704,180 @@ is spread thin over the strip between the SRAMs. The 100 um reach rather than
 the area sets the count, so the spares take more than 2% of the cell area at
 both levels. The release record gives the figures.
 
+Release 1.3 change in metal only
+--------------------------------
+
+Release 1.3 changes the record's sum field to the power sum shifted right by
+``2W - 8`` and sets the revision code in bits 7:4 of every ``ID`` register to
+1 (interface specification, sections Records and Revision code). The change is
+made on release 1.2's layouts in the metal and via layers alone, as a block
+takes a fix once its base masks exist: the partition's change reaches all four
+copies through its one hard macro.
+
+Base
+~~~~
+
+``make signoff`` first builds each level's base as release 1.2 built it. The
+RTL takes the revision from the macro ``ACQ_REVISION``, 1 by default; the
+flow's synthesis of the base defines it as 0 (``flow/acq_corr/config.mk`` and
+``flow/acq_engine/config.mk``), which gives netlists equal to release 1.2's
+byte for byte at both levels. The base's stages are release 1.2's, with one
+change that leaves their layouts alone: the incremental global route that ends
+a stage with nothing left to place now names its congestion report, which it
+wrote under a garbage name in the working folder before.
+``flow/base_release_1_2.tsv`` records the sha256 of release 1.2's final DEF,
+database and netlist at each level and of its stream with the dates blanked;
+``make base-compare`` checks the rebuilt base against them, and its negative
+run offers the changed layouts as the base.
+
+Logic that the change alters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cells were found by reading each level's final netlist of the base, which
+is the synthesized netlist with the scan, clock tree and repair cells added,
+and by a truth table of every net that depends only on the ring node's address
+register.
+
+*Partition, sum field.* The power sum's upper half ``u_search.sum_high_q``
+holds bits 35 to 18 of the sum, and the record register
+``u_control.rec_data_o[11:0]`` takes field bit ``i`` as sum bit ``23 + i`` OR
+sum bit 35: twelve cells, each a ``nand2`` of the inverted sum bit and the
+inverted saturation or a ``nand2b`` of the sum bit itself and the inverted
+saturation. The inverted saturation is ``_07816_``, which the ``inv_4``
+``_15025_`` forms from ``sum_high_q[17]``, directly for bits 0 to 5 and
+through the buffer ``place5196`` for bits 6 to 11. Release 1.3 takes sum bit
+``20 + i`` (``sum_high_q[2 + i]``) and saturates when any of sum bits 35 to 32
+(``sum_high_q[17:14]``) is set.
+
+*Partition, ID.* ``u_ring_node.u_port.rdata_q[4]`` loads bit 4 of the read
+word. The ``a21oi`` ``_28075_`` forms it: its A1 AND A2 is NOT read data bit 4
+(offsets and twiddle address), and in release 1.2 the ``ID`` register reads 0
+there. The ``ID`` select, address 0x00, is NOT (``_09760_`` OR ``_09765_``),
+which the ``nor2`` ``_17307_`` forms as ``_09812_``.
+
+*Top, ID.* ``u_node.u_port.rdata_q[4]`` takes its next state from the
+``o21ai`` ``_19725_``, whose A2 is ``_03212_``, NOT read data bit 4 of release
+1.2. The ``ID`` select is ``_05995_`` AND ``_06068_`` (two ``nor2`` outputs
+of the address decoder). No other top register changes: the top forwards the
+partitions' records as they come.
+
+Spares and pins
+~~~~~~~~~~~~~~~
+
+The patch is a readable file a level, ``flow/acq_corr/eco_revision1.tsv`` and
+``flow/acq_engine/eco_revision1.tsv``: each row names a pin, the net that it is
+on in the base, the net that it goes to, its part in the change and the
+registers that it serves. The stage checks every row's present net before it
+changes anything.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 36 30
+
+   * - Level
+     - Spares
+     - Function
+     - Distance (cell origins)
+   * - partition
+     - group 13: ``nor2`` x 2, ``nand2``
+     - saturation, NOR of sum bits 33:32 and 35:34, then NAND: it now drives
+       the ``inv_4`` ``_15025_``, so ``_07816_`` and the buffer's net carry
+       NOT saturation to all twelve field cells without a rewired load
+     - 54 um to ``_15025_``, up to 81 um to the sum registers
+   * - partition
+     - group 13: ``nand2`` with both inputs on ``sum_high_q[17]``
+     - NOT sum bit 35 for the adder's ``nor3`` ``_29203_``, which ``_15025_``
+       fed before
+     - up to 82 um
+   * - partition
+     - group 13: ``inv`` x 2
+     - NOT ``sum_high_q[11]`` and NOT ``sum_high_q[13]`` for field bits 9 and
+       11, whose ``nand2`` cells take an inverted bit that the base does not
+       have
+     - up to 75 um
+   * - partition
+     - group 10: ``nand2``, ``nor2`` x 2
+     - read data bit 4 of release 1.2, the ``ID`` select formed again from
+       ``_09760_`` and ``_09765_``, and NOT (read data bit 4 OR select), which
+       goes to ``_28075_``'s A2
+     - 32 to 93 um
+   * - top
+     - group 13: ``inv``, ``a21oi``
+     - read data bit 4 of release 1.2, and NOT (select OR read data bit 4)
+       with the select's two ``nor2`` outputs as the AND terms, which goes to
+       ``_19725_``'s A2
+     - 53 to 73 um
+
+The partition uses 9 of its 578 spares in two of its 34 groups, the top 2 of
+969 in one of 57. Rewired pins besides the spares': in the partition the
+twelve field cells' data inputs (``sum_high_q[5 + i]`` or its inverse to
+``sum_high_q[2 + i]`` or its inverse; the existing inverters of bits 2 to 5
+and 7 serve), ``_15025_``'s input, ``_29203_``'s B and ``_28075_``'s A2; at
+the top ``_19725_``'s A2. The first trial took the partition's select from
+``_09812_`` itself: its ``nor2_1`` then drove one more load 100 um away and
+its transition read 0.798 ns at the slow corner against the 0.8 ns limit, so
+the select is formed again beside the spare group.
+
+The top's one cell beyond the spares' reach in release 1.2, the repeater
+``wire14064`` at (482, 4) um on the south edge, lies about 700 um from the top's
+change at (1,070 to 1,130, 378 to 480) um; the change needs no cell near it, and
+it stays a miss of the base.
+
+Routing and masks
+~~~~~~~~~~~~~~~~~
+
+The stage ``7_eco`` of each level (``flow/acq_corr/eco_revision.tcl``,
+``flow/acq_engine/eco_revision.tcl``, ``flow/common/eco_patch.tcl``) reads the
+base's final database, makes the patch's connections, destroys the wires of
+every net whose pins changed, and routes them again with an incremental
+global route and the detailed router. No cell is added, removed, moved or
+resized, and no fill, tie or diode is added; antennas would be repaired by a
+change of layer on the wire (``repair_antennas -jumper_only``) and none was
+found on the trials. The global router gets no capacity above Metal4, so the new
+routes stay on Metal2 to Metal4 and the masks from Metal5 up keep the base's.
+The routing range itself stays the base's, since the detailed router refuses
+the untouched nets' old guides above Metal4 otherwise (DRT-0155).
+
+Expected changes: Metal1 to Metal4 and Via1 to Via3. Metal5 changes only where
+a rewired net had a Metal5 segment in the base, which its new route loses (one
+net in the partition on the trial, ``_06736_``). No layer below Metal1 changes.
+The detailed router also moves a few neighbours' segments and the pin access
+of the clock nets with a non-default rule, which it reworks on every run: on
+the trial, 8 signal nets and 28 clock nets in the partition and 12 nets at the
+top, by a few segments each (``make eco-nets`` lists them). The clock tree's
+cells, places and sinks stay the base's.
+
+Timing expected
+~~~~~~~~~~~~~~~
+
+From ``scripts/eco_timing.tcl`` on the trial's databases (this flow's
+extraction, sign-off's capacitance scale), through every net that the patch
+makes or rewires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup, slow
+     - Hold, fast
+     - Largest transition, slow
+   * - partition, sum registers to record register (core clock, 8.145 ns)
+     - +3.82 ns
+     - +0.215 ns
+     - 0.267 ns
+   * - partition, address and read word to ``rdata_q[4]`` (ring clock, 40 ns)
+     - +35.07 ns
+     - +0.452 ns
+     - 0.327 ns
+   * - top, address and read word to ``rdata_q[4]`` (ring clock)
+     - +33.79 ns
+     - +0.414 ns
+     - 0.520 ns
+
+Shift mode gives the same or more. Hold and transition repair are therefore not
+expected; if sign-off found a miss, the repair would use spares and wiring
+only. Sign-off times the changed layouts in full.
+
 Background
 ----------
 
