@@ -19,8 +19,10 @@ proc reroute_changed {masters report_prefix} {
   }
   puts "[llength $changed] cells added or resized, [dict size $nets] nets to route again"
 
+  # the incremental route is ended with a report name in both branches: without one, the global router wrote its
+  # congestion report under a garbage name in the working folder
   if {![llength $changed]} {
-    global_route -end_incremental
+    global_route -end_incremental -congestion_report_file ${report_prefix}_congestion.rpt
     return
   }
   set locked {}
