@@ -64,6 +64,31 @@ if {[info exists ::env(SPARES_DOCTOR)]} {
   }
 }
 
+# spares that a metal-only change has put to use (SPARES_PATCH, the change's patch): their patched pins must be on
+# the patch's nets, and they no longer carry the do-not-touch mark; every other spare is judged as placed
+set used {}
+if {[info exists ::env(SPARES_PATCH)] && $::env(SPARES_PATCH) ne ""} {
+  set in [open $::env(SPARES_PATCH)]
+  set number 0
+  while {[gets $in line] >= 0} {
+    incr number
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [split $line \t]
+    if {[llength $fields] != 6} {
+      verdict 0 "$::env(SPARES_PATCH) line $number: unparsed"
+      continue
+    }
+    lassign $fields inst_name pin_name from to
+    if {[string match spare_* $inst_name]} {
+      dict set used $inst_name $pin_name $to
+    }
+  }
+  close $in
+  verdict [expr {[dict size $used] > 0}] "[dict size $used] spare cells used by the patch $::env(SPARES_PATCH)"
+}
+
 # placed list
 set listed {}
 set in [open $placed_list]
@@ -108,7 +133,7 @@ dict for {name fields} $listed {
   if {[$inst getPlacementStatus] ni {LOCKED FIRM}} {
     lappend problems "placement [$inst getPlacementStatus], not fixed"
   }
-  if {![$inst isDoNotTouch]} {
+  if {![$inst isDoNotTouch] && ![dict exists $used $name]} {
     lappend problems "not marked do not touch"
   }
   if {[llength $problems]} {
@@ -139,6 +164,7 @@ if {[file exists $scan_chain_file]} {
 }
 set tied 0
 set open 0
+set connected 0
 dict for {name inst} $spares {
   set group [group_of $name]
   set tie [string match *_tie_* $name]
@@ -152,6 +178,15 @@ dict for {name inst} $spares {
     }
     set pin $name/[$mterm getName]
     set net [$iterm getNet]
+    if {[dict exists $used $name [$mterm getName]]} {
+      set wanted [dict get $used $name [$mterm getName]]
+      if {$net eq "NULL" || [$net getName] ne $wanted} {
+        verdict 0 "$pin: on [expr {$net eq "NULL" ? "nothing" : [$net getName]}], the patch wants $wanted"
+      } else {
+        incr connected
+      }
+      continue
+    }
     if {[$mterm getIoType] eq "INPUT"} {
       if {$net eq "NULL"} {
         verdict 0 "$pin: floating"
@@ -170,8 +205,12 @@ dict for {name inst} $spares {
         incr tied
       }
     } elseif {$tie} {
-      if {$net eq "NULL"} {
-        verdict 0 "$pin: tie drives nothing"
+      if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
+        # a tie whose every load the patch took is left open
+        set freed [llength [lsearch -all -glob [dict keys $used] ${group}_*]]
+        if {!$freed} {
+          verdict 0 "$pin: tie drives nothing"
+        }
         continue
       }
       foreach load [$net getITerms] {
@@ -189,7 +228,7 @@ dict for {name inst} $spares {
     }
   }
 }
-verdict 1 "$tied spare inputs tied within their groups, $open spare outputs open"
+verdict 1 "$tied spare inputs tied within their groups, $open spare outputs open, $connected pins of used spares on the patch's nets"
 
 # keep-outs
 set blocked {}
@@ -305,6 +344,14 @@ verdict [expr {$beyond == 0 && $logic > 0}] [format "%d of %d logic cells beyond
 # summary
 puts [format "spare groups %d, cells %d, area %.0f um2, %.2f%% of the other standard cells' %.0f um2" [dict size $groups] \
   [dict size $spares] $spare_area [expr {100.0 * $spare_area / max($cell_area, 1)}] $cell_area]
+set left {}
+dict for {name inst} $spares {
+  if {![dict exists $used $name] && ![string match *_tie_* $name]} {
+    dict incr left [[$inst getMaster] getName]
+  }
+}
+puts "spare cells used by the patch: [dict size $used] ([join [lsort [dict keys $used]] {, }])"
+puts "spare cells left, ties aside: [tcl::mathop::+ 0 {*}[dict values $left]] ([join [lmap {master count} [lsort -stride 2 $left] {string cat $master " " $count}] {, }])"
 if {[info exists ::env(SPARES_OUT)]} {
   write_spares $::env(SPARES_OUT)
   puts "written $::env(SPARES_OUT)"

@@ -6,7 +6,7 @@ import sys
 
 parser = argparse.ArgumentParser(description="compare the final layouts of two builds")
 parser.add_argument("first", help="DEF of the first build")
-parser.add_argument("second", help="DEF of the second build")
+parser.add_argument("second", help="DEF of the second build, or sha256:HEX, a recorded digest of the same kind")
 parser.add_argument("--name", required=True)
 arguments = parser.parse_args()
 
@@ -58,9 +58,15 @@ def stream_digest(path):
     return digest.hexdigest(), structures
 
 
+# a recorded digest in place of the second build: the file's sha256, or for a stream the digest with dates blanked
+recorded = arguments.second[len("sha256:"):] if arguments.second.startswith("sha256:") else None
+if recorded is not None and not re.fullmatch(r"[0-9a-f]{64}", recorded):
+    print(f"FAIL  {arguments.name}: {arguments.second} is not a full sha256 digest")
+    sys.exit(1)
+
 if arguments.first.endswith(".gds"):
     first_digest, first_structures = stream_digest(arguments.first)
-    second_digest, _ = stream_digest(arguments.second)
+    second_digest = recorded if recorded is not None else stream_digest(arguments.second)[0]
     if not first_structures:
         print(f"FAIL  {arguments.name}: {arguments.first} holds no structure")
         sys.exit(1)
@@ -70,8 +76,28 @@ if arguments.first.endswith(".gds"):
     print(f"FAIL  {arguments.name}: sha256 {first_digest} against {second_digest}, dates blanked")
     sys.exit(1)
 
+if not arguments.first.endswith(".def"):
+    # any other file, a database or a netlist, by its digest alone
+    if recorded is None:
+        print(f"FAIL  {arguments.name}: {arguments.first} is compared only with a recorded digest")
+        sys.exit(1)
+    try:
+        with open(arguments.first, "rb") as handle:
+            first_digest = hashlib.sha256(handle.read()).hexdigest()
+    except OSError as error:
+        print(f"FAIL  {arguments.name}: cannot read {arguments.first}: {error}")
+        sys.exit(1)
+    if first_digest == recorded:
+        print(f"PASS  {arguments.name}: identical, sha256 {first_digest}")
+        sys.exit(0)
+    print(f"FAIL  {arguments.name}: sha256 {first_digest} against {recorded}")
+    sys.exit(1)
+
 first_digest, first = sections(arguments.first)
-second_digest, second = sections(arguments.second)
+if recorded is not None:
+    second_digest, second = recorded, {}
+else:
+    second_digest, second = sections(arguments.second)
 components = sum(1 for line in first.get("COMPONENTS", []) if line.lstrip().startswith("- "))
 nets = sum(1 for line in first.get("NETS", []) if line.lstrip().startswith("- "))
 if not components or not nets:
@@ -80,7 +106,7 @@ if not components or not nets:
 if first_digest == second_digest:
     print(f"PASS  {arguments.name}: identical, sha256 {first_digest}, {components} components, {nets} nets")
     sys.exit(0)
-for section in sorted(set(first) | set(second)):
+for section in sorted(set(first) | set(second)) if recorded is None else []:
     a = first.get(section, [])
     b = second.get(section, [])
     if a != b:

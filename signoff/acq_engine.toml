@@ -2,10 +2,17 @@ include = "signoff/acq_engine.limits.toml"
 design = "designs/acq_engine.json"
 patience = 4
 
+# release 1.3: release 1.2's base, rebuilt byte for byte, changed in metal only by the stage 7_eco; equiv compares the
+# changed layout with the RTL of release 1.3 synthesized at revision 1
 [files]
-synth = "build/acq_engine/1_synth.v"
-odb = "build/acq_engine/6_final.odb"
-gds = "build/acq_engine/6_final.gds"
+synth = "build/acq_engine/1_synth_revision1.v"
+odb = "build/acq_engine/7_eco.odb"
+gds = "build/acq_engine/7_eco.gds"
+
+[frozen]
+start = "build/acq_engine/6_final.odb"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+reason = "release 1.3 changes release 1.2's base in the metal and via layers alone: the same cells in the same places, the same pins and outline, and the same clock tree"
 
 [[mode]]
 name = "func"
@@ -32,9 +39,10 @@ model = ["views/rf_frontend/rf_stim_pkg.sv", "views/rf_frontend/rf_frontend_mode
 
 [[macro]]
 name = "acq_corr"
-lef = "build/acq_corr/abstract/acq_corr.lef"
-gds = "build/acq_corr/6_final.gds"
-lib = { slow = "build/acq_corr/abstract/acq_corr_slow.lib", typical = "build/acq_corr/abstract/acq_corr_typ.lib", fast = "build/acq_corr/abstract/acq_corr_fast.lib" }
+# the partition as release 1.3 changed it in metal only: its stream and the views written from that database
+lef = "build/acq_corr/abstract_eco/acq_corr.lef"
+gds = "build/acq_corr/7_eco.gds"
+lib = { slow = "build/acq_corr/abstract_eco/acq_corr_slow.lib", typical = "build/acq_corr/abstract_eco/acq_corr_typ.lib", fast = "build/acq_corr/abstract_eco/acq_corr_fast.lib" }
 
 # the forwarded clock is a generated clock on its port, the tracking link's bounds count from it
 [[timing.clock]]
