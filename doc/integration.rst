@@ -285,8 +285,12 @@ mean over the clock pins of the top's own flops and latches that the clock
 reaches (the SRAMs, the front-end macro, the partitions and the clock gates
 left out) of each pin's active-edge arrival from the clock's source, taken
 midway between its early and late arrival with the 5% derates, on the top's
-netlist with sign-off's parasitics and constraints in ``func``. This is the
-mean from which the top's port budgets count.
+netlist with sign-off's parasitics and constraints. The file holds both modes
+at the slow and fast corners. In ``func`` it has one row for each of
+``core_clk``, ``sample_clk`` and ``ring_clk``. In ``shift`` it has one row,
+for ``ring_clk``, which the test clock muxes then send to every register of
+the top. Each mode's rows give the mean from which that mode's port budgets
+count.
 
 Tracking link
 ~~~~~~~~~~~~~
@@ -518,14 +522,15 @@ registers, not from the clock pin. The tracking link is bounded against
      - Outside, max and min
      - Mean clock arrival at the top's registers (``clock_arrivals.tsv``)
    * - ``ring_data_i``, ``ring_frame_i``, ``ring_data_o``, ``ring_frame_o``
+       in ``func``
      - ``ring_clk``
      - 18.0 and 0.0 ns
      - 3.754 ns (slow), 1.593 ns (fast) after ``ring_clk_i``
    * - ``scan_in_i``, ``scan_out_o`` in ``shift``
      - ``ring_clk``
      - 18.0 and 0.0 ns
-     - 3.821 ns (slow), 1.555 ns (fast) (release 1.1 run; the hand-off
-       reads ``func`` only)
+     - 3.729 ns (slow), 1.560 ns (fast) after ``ring_clk_i``
+       (``make handoff`` of 7c8626a on the release 1.2 databases)
    * - ``trk_valid_o``, ``trk_data_o``, ``trk_ready_i``, and the scan ports
        in ``func``
      - ``core_clk``
@@ -535,6 +540,9 @@ registers, not from the clock pin. The tracking link is bounded against
      - none
      - release within 8.0 ns
      - the bound counts each register's clock latency
+
+In ``shift`` the ring ports and the tracking link keep the budgets above but
+count from the shift-mode mean of ``ring_clk``, as the scan ports do.
 
 In the release 1.2 run the worst setup slack in sign-off is +0.142 ns (func,
 slow, ``u_corr3/scan_out_o[3]`` to

@@ -1,5 +1,7 @@
 HANDOFF ?= build/handoff
 HANDOFF_CORR ?= build/acq_corr
+# the partition's views of the release, written from its database as release 1.3 changed it in metal only
+HANDOFF_ABSTRACT ?= $(HANDOFF_CORR)/abstract_eco
 HANDOFF_SIGNOFF ?= build/signoff
 HANDOFF_FLAT ?= build/flat
 HANDOFF_LIMIT ?= 0.030
@@ -37,8 +39,8 @@ handoff-copy:
 	    done; \
 	  done; \
 	done
-	cp $(HANDOFF_CORR)/abstract/acq_corr.lef $(HANDOFF)/acq_corr/
-	for corner in $(handoff_corners); do cp $(HANDOFF_CORR)/abstract/acq_corr_$$corner.lib $(HANDOFF)/acq_corr/ || exit 1; done
+	cp $(HANDOFF_ABSTRACT)/acq_corr.lef $(HANDOFF)/acq_corr/
+	for corner in $(handoff_corners); do cp $(HANDOFF_ABSTRACT)/acq_corr_$$corner.lib $(HANDOFF)/acq_corr/ || exit 1; done
 	cp views/rf_frontend/rf_frontend.lef views/rf_frontend/rf_frontend_{slow,typ,fast}.lib views/rf_frontend/rf_frontend.sv \
 	  views/rf_frontend/rf_frontend_model.sv views/rf_frontend/rf_stim_pkg.sv $(HANDOFF)/rf_frontend/
 
@@ -70,7 +72,7 @@ handoff-timing: handoff-layout
 	      if [ $$level = acq_engine ]; then \
 	        $(call handoff_session,model,$${level},$${mode},$${corner},$(HANDOFF),$(handoff_work)); \
 	        $(call handoff_session,link,$${level},$${mode},$${corner},$(HANDOFF),$(handoff_work)); \
-	        if [ $$mode = func ] && [ $$corner != typ ]; then \
+	        if [ $$corner != typ ]; then \
 	          $(call handoff_session,clocks,$${level},$${mode},$${corner},$(HANDOFF),$(handoff_work)); \
 	        fi; \
 	      fi; \
@@ -101,9 +103,10 @@ handoff-check: handoff-timing
 # the read-back must fail on a partition Liberty whose rec_valid_o leaves 0.2 ns early, and set aside, not pass, the
 # same Liberty's part_id_i[0] with its setup checks 0.5 ns shorter under the crossing bound, a top LEF without the pin
 # trk_valid_o and the south VDDA feed, a top shift-mode fast Liberty whose core_clk_o has no arc from ring_clk_i (as
-# write_timing_model writes it), a link window without its reports, clock arrivals whose slow report has no
-# sample_clk register and whose fast report is missing, a partition stream without one inverter and without
-# TopMetal1, a hand-off folder with an empty view, and a flat timing run without reports
+# write_timing_model writes it), at the link's hold against core_clk_o, a link window without its reports, clock
+# arrivals whose func slow report has no sample_clk register, whose func fast report is missing, whose shift slow
+# report has no ring_clk register and whose shift fast report is a func session's, a partition stream without one
+# inverter and without TopMetal1, a hand-off folder with an empty view, and a flat timing run without reports
 handoff_negative = $(handoff_work)/negative
 
 handoff-negative:
@@ -123,10 +126,10 @@ handoff-negative:
 	  > $(handoff_negative)/liberty.log 2>&1
 	! python3 scripts/handoff.py ports $(handoff_negative)/work $(handoff_negative)/port_timing.tsv --limit $(HANDOFF_LIMIT) \
 	  --sessions acq_corr_func_slow | tee $(handoff_negative)/ports.log
-	grep -q "^FAIL acq_corr func slow rec_valid_o setup: .*(view faster)" $(handoff_negative)/ports.log
-	grep -q "^not representable acq_corr func slow part_id_i\[0\] setup: .*-ignore_clock_latency" \
+	grep -q "^FAIL acq_corr func slow rec_valid_o setup against core_clk: .*(view faster)" $(handoff_negative)/ports.log
+	grep -q "^not representable acq_corr func slow part_id_i\[0\] setup against core_clk: .*-ignore_clock_latency" \
 	  $(handoff_negative)/ports.log
-	grep -qP "^acq_corr\tfunc\tslow\tpart_id_i\[0\]\tinput\tsetup\t([^\t]+\t){3}not representable\t" \
+	grep -qP "^acq_corr\tfunc\tslow\tpart_id_i\[0\]\tinput\tsetup\tcore_clk\t([^\t]+\t){3}not representable\t" \
 	  $(handoff_negative)/port_timing.tsv
 	ln -s $(abspath $(HANDOFF))/acq_engine/* $(handoff_negative)/lef/acq_engine/
 	rm $(handoff_negative)/lef/acq_engine/acq_engine.lef
@@ -153,16 +156,23 @@ handoff-negative:
 	  scripts/handoff_timing.tcl > $(handoff_negative)/forward.log 2>&1
 	! python3 scripts/handoff.py ports $(handoff_negative)/forward_work $(handoff_negative)/forward_timing.tsv \
 	  --limit $(HANDOFF_LIMIT) --sessions acq_engine_shift_fast | tee $(handoff_negative)/forward_ports.log
-	grep -q "^FAIL acq_engine shift fast trk_valid_o hold: .*(view faster)" $(handoff_negative)/forward_ports.log
+	grep -q "^FAIL acq_engine shift fast trk_valid_o hold against core_clk_o: .*(view faster)" \
+	  $(handoff_negative)/forward_ports.log
 	! python3 scripts/handoff.py link-window $(handoff_negative)/empty $(handoff_negative)/link_window.tsv \
 	  | tee $(handoff_negative)/link_window.log
 	grep -q "^FAIL func slow: cannot read" $(handoff_negative)/link_window.log
 	grep -vP "^register\tsample_clk\t" $(handoff_work)/acq_engine/clocks_func_slow.tsv \
 	  > $(handoff_negative)/arrivals/clocks_func_slow.tsv
+	grep -vP "^register\tring_clk\t" $(handoff_work)/acq_engine/clocks_shift_slow.tsv \
+	  > $(handoff_negative)/arrivals/clocks_shift_slow.tsv
+	sed 's/^session\tclocks\tacq_engine\tshift\t/session\tclocks\tacq_engine\tfunc\t/' \
+	  $(handoff_work)/acq_engine/clocks_shift_fast.tsv > $(handoff_negative)/arrivals/clocks_shift_fast.tsv
 	! python3 scripts/handoff.py clock-arrivals $(handoff_negative)/arrivals $(handoff_negative)/clock_arrivals.tsv \
 	  | tee $(handoff_negative)/clock_arrivals.log
 	grep -q "^FAIL func slow: sample_clk reaches no register" $(handoff_negative)/clock_arrivals.log
 	grep -q "^FAIL func fast: cannot read" $(handoff_negative)/clock_arrivals.log
+	grep -q "^FAIL shift slow: ring_clk reaches no register" $(handoff_negative)/clock_arrivals.log
+	grep -q "^FAIL shift fast: cannot read .*no clocks session of acq_engine in shift" $(handoff_negative)/clock_arrivals.log
 	python3 scripts/handoff.py drop-cell $(HANDOFF)/acq_corr/acq_corr.gds $(handoff_negative)/acq_corr.gds acq_corr \
 	  sg13g2_inv_8 126/0
 	! python3 scripts/handoff.py gds $(handoff_negative)/acq_corr.gds acq_corr $(handoff_work)/acq_corr/layout.tsv \

@@ -43,32 +43,42 @@ def wrapper(arguments):
 
 
 # port timing of the netlist against the views
+# one row for each port, check and clock of the port's delay, so that a port timed against two clocks (the tracking
+# link at its registers' clock and at core_clk_o) is compared at each of them
+CHECKS = ("setup", "hold")
+
+
 def read_ports(path):
     clocks = {}
     ports = {}
+    paths = {}
     unchecked = None
     ended = False
     with open(path) as source:
-        for line in source:
+        for number, line in enumerate(source, 1):
             fields = line.rstrip("\n").split("\t")
-            if fields[0] == "clock":
+            if fields[0] == "clock" and len(fields) == 3:
                 clocks[fields[1]] = fields[2]
-            elif fields[0] == "port":
+            elif fields[0] == "port" and len(fields) == 4:
                 ports[fields[1]] = fields[2:]
-            elif fields[0] == "unchecked":
+            elif fields[0] == "path" and len(fields) == 9 and fields[1] in ports and fields[2] in CHECKS:
+                paths[tuple(fields[1:4])] = fields[4:]
+            elif fields[0] == "unchecked" and len(fields) == 3:
                 unchecked = f"{fields[1]} ({fields[2]})" if fields[1] != "0" else "none"
             elif fields[0] == "end":
                 ended = True
+            elif fields[0] not in ("session", "worst"):
+                raise ValueError(f"line {number}: cannot parse {line.strip()!r}")
     if not ended:
         raise ValueError("no end line")
-    return clocks, ports, unchecked
+    return clocks, ports, paths, unchecked
 
 
-def compare(netlist, view, clock_kind, bound, limit):
+def compare(netlist, view, clock_kinds, bound, limit):
     # a row that no port model can carry is set aside with its reason, before the view's figure is looked at
     if netlist == "none":
         return ("unconstrained" if view == "none" else "view only"), ""
-    if clock_kind == "inside":
+    if "inside" in clock_kinds:
         return "not representable", "its clock starts inside the level"
     if bound.startswith("inside "):
         return "not representable", f"bounded by {bound[7:]}"
@@ -101,39 +111,46 @@ def ports(arguments):
                         failures += 1
                 if len(tables) < 2:
                     continue
-                clocks, netlist, unchecked = tables["netlist"]
-                liberty = tables["liberty"][1]
+                clocks, netlist_ports, netlist, unchecked = tables["netlist"]
+                _, view_ports, liberty, _ = tables["liberty"]
                 if unchecked is None:
                     print(f"FAIL {session}: the netlist table has no count of the endpoints without a timing check")
                     failures += 1
                 counts = dict.fromkeys(("ok", "FAIL", "not representable", "unconstrained", "view only"), 0)
                 worst = None
-                for port, fields in sorted(netlist.items()):
-                    if fields[1] == "clock":
+                for port, (direction, kind) in sorted(netlist_ports.items()):
+                    if kind == "clock":
                         continue
-                    if port not in liberty:
+                    if port not in view_ports:
                         print(f"FAIL {session} {port}: not timed on the view")
                         failures += 1
                         continue
-                    for offset, check in ((1, "setup"), (6, "hold")):
-                        slack, clock, start, end, bound = fields[offset:offset + 5]
-                        view_slack = liberty[port][offset]
-                        status, reason = compare(slack, view_slack, clocks.get(clock), bound, arguments.limit)
+                    keys = {key[1:] for key in list(netlist) + list(liberty) if key[0] == port}
+                    # a side with no path at all has one row without a clock, which the other side's clocks replace
+                    keys -= {(check, "-") for check, port_clock in keys if port_clock != "-"
+                             and all(side.get((port, check, "-"), ["none"])[0] == "none" for side in (netlist, liberty))}
+                    for check, port_clock in sorted(keys, key=lambda key: (CHECKS.index(key[0]), key[1])):
+                        slack, clock, start, end, bound = netlist.get((port, check, port_clock),
+                                                                      ["none", "-", "-", "-", "-"])
+                        view_slack = liberty.get((port, check, port_clock), ["none"])[0]
+                        kinds = (clocks.get(clock), clocks.get(port_clock))
+                        status, reason = compare(slack, view_slack, kinds, bound, arguments.limit)
                         difference = ""
                         if "none" not in (slack, view_slack):
                             difference = f"{float(view_slack) - float(slack):+.3f}"
                         counts[status] += 1
                         if status in ("ok", "FAIL") and difference:
                             worst = max(worst or difference, difference, key=float)
+                        against = "no clock" if port_clock == "-" else port_clock
                         if status == "FAIL":
-                            print(f"FAIL {session} {port} {check}: netlist {slack}, view {view_slack} ({reason}), "
-                                  f"{start} to {end}")
+                            print(f"FAIL {session} {port} {check} against {against}: netlist {slack}, view "
+                                  f"{view_slack} ({reason}), {start} to {end}")
                             failures += 1
                         elif status == "not representable":
-                            print(f"not representable {session} {port} {check}: netlist {slack}, view {view_slack}, "
-                                  f"{reason}")
-                        rows.append([level, mode, corner, port, fields[0], check, slack, view_slack, difference,
-                                     status, reason or "-", clock, start, end, bound])
+                            print(f"not representable {session} {port} {check} against {against}: netlist {slack}, "
+                                  f"view {view_slack}, {reason}")
+                        rows.append([level, mode, corner, port, direction, check, port_clock, slack, view_slack,
+                                     difference, status, reason or "-", clock, start, end, bound])
                 compared = counts["ok"] + counts["FAIL"]
                 print(f"ports {session}: {compared} compared, {counts['ok']} passed, {counts['FAIL']} failed, "
                       f"{counts['not representable']} not representable, "
@@ -143,14 +160,16 @@ def ports(arguments):
                 for key, value in counts.items():
                     totals[key] = totals.get(key, 0) + value
     with open(arguments.table, "w") as table:
-        table.write(f"# netlist: the level's final netlist and sign-off SPEF; view: its LEF and Liberty in a wrapper; "
-                    f"both on the level's constraints; a view may be faster by {arguments.limit:.3f} ns at most; a row "
-                    f"whose clock starts inside the level, or whose worst path an exception on inner objects or one "
-                    f"that ignores the clock latency bounds, is not representable; the netlist's paths leave out "
-                    f"endpoints without a timing check\n")
-        table.write("\t".join(["level", "mode", "corner", "port", "direction", "check", "netlist_ns", "view_ns",
-                               "view_minus_netlist_ns", "status", "reason", "clock", "startpoint", "endpoint",
-                               "bound"]) + "\n")
+        table.write(f"# written by scripts/handoff.py ports; netlist: the level's final netlist and sign-off SPEF; "
+                    f"view: its LEF and Liberty in a wrapper; both on the level's constraints; one row for each port, "
+                    f"check and clock of the port's delay (port_clock), with the worst path at that clock; a view may "
+                    f"be faster by {arguments.limit:.3f} ns at most; a row whose register or port clock starts inside "
+                    f"the level, or whose worst path an exception on inner objects or one that ignores the clock "
+                    f"latency bounds, is not representable; the netlist's paths leave out endpoints without a timing "
+                    f"check\n")
+        table.write("\t".join(["level", "mode", "corner", "port", "direction", "check", "port_clock", "netlist_ns",
+                               "view_ns", "view_minus_netlist_ns", "status", "reason", "register_clock", "startpoint",
+                               "endpoint", "bound"]) + "\n")
         for row in rows:
             table.write("\t".join(row) + "\n")
     if not totals.get("ok"):
@@ -382,7 +401,8 @@ def content(path):
         (r"\.rpt$", "flat timing report"),
         (r"^port_timing\.tsv$", "port timing of the netlists against the LEF and Liberty views"),
         (r"^link_window\.tsv$", "tracking link window against core_clk_o, each mode and corner"),
-        (r"^clock_arrivals\.tsv$", "mean, earliest and latest clock arrival at the top's registers, func, slow and fast"),
+        (r"^clock_arrivals\.tsv$", "mean, earliest and latest clock arrival at the top's registers, func and shift, "
+                                   "slow and fast"),
         (r"^gds_.*\.tsv$", "stream cells and layers against the database"),
         (r"_spares\.tsv$", "spare cells with master, location, orientation and the ties on their inputs"),
     ]
@@ -602,13 +622,14 @@ def link_window(arguments):
 
 
 # clock arrivals at the top's registers
-# from the top's clocks sessions in func at the slow and fast corners: the registers that each clock reaches, and the
-# mean, earliest and latest of their arrivals
+# from the top's clocks sessions at the slow and fast corners: the registers that each clock reaches, and the mean,
+# earliest and latest of their arrivals. In shift the test clock muxes put ring_clk on the core and sample trees, so
+# it is the only clock at the registers.
 ARRIVAL_CORNERS = ("slow", "fast")
-ARRIVAL_CLOCKS = ("core_clk", "sample_clk", "ring_clk")
+ARRIVAL_CLOCKS = {"func": ("core_clk", "sample_clk", "ring_clk"), "shift": ("ring_clk",)}
 
 
-def read_arrivals(path, corner):
+def read_arrivals(path, mode, corner):
     sources = {}
     arrivals = {}
     session = None
@@ -632,8 +653,8 @@ def read_arrivals(path, corner):
             ended = True
         else:
             raise ValueError(f"line {number}: cannot parse {line!r}")
-    if session is None or session[:3] != ["clocks", "acq_engine", "func"] or not session[3].startswith(f"{corner}_"):
-        raise ValueError(f"no clocks session of acq_engine in func at the {corner} corner")
+    if session is None or session[:3] != ["clocks", "acq_engine", mode] or not session[3].startswith(f"{corner}_"):
+        raise ValueError(f"no clocks session of acq_engine in {mode} at the {corner} corner")
     if not ended:
         raise ValueError("no end line")
     return sources, arrivals
@@ -642,29 +663,32 @@ def read_arrivals(path, corner):
 def clock_arrivals(arguments):
     failures = 0
     rows = []
-    for corner in ARRIVAL_CORNERS:
-        path = os.path.join(arguments.folder, f"clocks_func_{corner}.tsv")
-        try:
-            sources, arrivals = read_arrivals(path, corner)
-        except (OSError, ValueError) as error:
-            print(f"FAIL func {corner}: cannot read {path}: {error}")
-            failures += 1
-            continue
-        for clock in ARRIVAL_CLOCKS:
-            times = arrivals.get(clock, [])
-            if clock not in sources:
-                print(f"FAIL func {corner}: no clock {clock} in {path}")
+    for mode, clocks in ARRIVAL_CLOCKS.items():
+        for corner in ARRIVAL_CORNERS:
+            path = os.path.join(arguments.folder, f"clocks_{mode}_{corner}.tsv")
+            try:
+                sources, arrivals = read_arrivals(path, mode, corner)
+            except (OSError, ValueError) as error:
+                print(f"FAIL {mode} {corner}: cannot read {path}: {error}")
                 failures += 1
                 continue
-            if not times:
-                print(f"FAIL func {corner}: {clock} reaches no register in {path}")
-                failures += 1
-                continue
-            rows.append(["acq_engine", "func", corner, clock, sources[clock], str(len(times)),
-                         f"{sum(times) / len(times):.3f}", f"{min(times):.3f}", f"{max(times):.3f}"])
-    lines = ["# clock arrival at the top's own flops and latches after the clock's source, from the top's netlist, "
-             "sign-off SPEF and constraints, each register's active edge midway between its early and late arrival "
-             "with the 5% derates; the mean is the one that the top's port budgets count from; times in ns",
+            for clock in clocks:
+                times = arrivals.get(clock, [])
+                if clock not in sources:
+                    print(f"FAIL {mode} {corner}: no clock {clock} in {path}")
+                    failures += 1
+                    continue
+                if not times:
+                    print(f"FAIL {mode} {corner}: {clock} reaches no register in {path}")
+                    failures += 1
+                    continue
+                rows.append(["acq_engine", mode, corner, clock, sources[clock], str(len(times)),
+                             f"{sum(times) / len(times):.3f}", f"{min(times):.3f}", f"{max(times):.3f}"])
+    lines = ["# written by scripts/handoff.py clock-arrivals; clock arrival at the top's own flops and latches after "
+             "the clock's source, from the top's netlist, sign-off SPEF and constraints of each mode, each register's "
+             "active edge midway between its early and late arrival with the 5% derates; in shift ring_clk reaches "
+             "every register through the test clock muxes; the mean is the one that the top's port budgets of that "
+             "mode count from; times in ns",
              "\t".join(["level", "mode", "corner", "clock", "source", "registers", "mean_ns", "min_ns", "max_ns"])]
     lines += ["\t".join(row) for row in rows]
     with open(arguments.table, "w") as table:

@@ -178,6 +178,27 @@ foreach clock [all_clocks] {
   dict set clock_kinds [get_name $clock] $kind
 }
 
+# clocks of the arrivals at an input
+proc arrival_clocks {port side} {
+  set clocks {}
+  set vertex [lindex [[sta::get_port_pin_error port [get_full_name $port]] vertices] 0]
+  foreach edge {rise fall} {
+    set paths [$vertex path_iterator $edge $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ \S+ \S+ (\S+) [v^] } [$path tag] -> clock] && [get_clocks -quiet $clock] ne ""} {
+        lappend clocks $clock
+      }
+    }
+    $paths finish
+  }
+  return [lsort -unique $clocks]
+}
+
+proc clock_name {clock} {
+  return [expr {$clock in {NULL {}} ? "-" : [get_name $clock]}]
+}
+
 # tracking link at the forwarded clock
 # the top's netlist session, reported for the receiver: every path from the link registers to the outputs and from
 # trk_ready_i, each with its clocks, which handoff.py link-window reads against core_clk_o
@@ -235,7 +256,8 @@ if {$task eq "clocks"} {
 # timing model
 # write_timing_model takes every delay without the derates and at an input slew of zero, as for the partition's
 # views, so each check at a data port gets the difference between its worst slack with the derates and the port's
-# slew in the netlist session, and its worst slack without either
+# slew in the netlist session, and its worst slack without either. A port that arrives on several clocks takes the
+# largest difference of any of its clocks.
 if {$task eq "model"} {
   set data_slews {}
   set slews [open $port_slews]
@@ -252,15 +274,50 @@ if {$task eq "model"} {
   set model $level_lib.new
   write_timing_model -library_name ${level}_${mode}_$role -cell_name $level $model
 
+  # worst slack of each startpoint clock
+  # an input that arrives on several clocks (trk_ready_i on ring_clk and core_clk_o in shift) gets every path to
+  # each endpoint, so that its check can be made to hold for the clock that needs the most
+  proc clock_slacks {from port clock side} {
+    if {[llength [dict get $::port_clocks [get_full_name $port] $side]] < 2} {
+      set end [lindex [sta::find_timing_paths $from $port -to $clock -path_delay $side -group_path_count 1] 0]
+      if {$end eq ""} {
+        return {}
+      }
+      return [dict create [clock_name [get_property $end startpoint_clock]] [$end slack]]
+    }
+    foreach count {16 256} {
+      set ends [sta::find_timing_paths $from $port -to $clock -path_delay $side -group_path_count 1000 \
+        -endpoint_path_count $count]
+      set slacks {}
+      set endpoints {}
+      foreach end $ends {
+        dict incr endpoints [get_full_name [get_property $end endpoint]]
+        set start [clock_name [get_property $end startpoint_clock]]
+        if {![dict exists $slacks $start]} {
+          dict set slacks $start [$end slack]
+        }
+      }
+      set full [expr {[llength $ends] >= 1000}]
+      dict for {finish number} $endpoints {
+        if {$number >= $count} {
+          set full 1
+        }
+      }
+      if {!$full} {
+        return $slacks
+      }
+    }
+    error "cannot tell the worst $side path of each clock from [get_full_name $port] to [get_name $clock]"
+  }
+
   proc check_slacks {clock_ports} {
     set slacks {}
     dict for {clock_port clock} $clock_ports {
       foreach port [all_inputs -no_clocks] {
         foreach {edge from} {rise -rise_from fall -fall_from} {
           foreach {check side} {setup max hold min} {
-            set end [lindex [sta::find_timing_paths $from $port -to $clock -path_delay $side -group_path_count 1] 0]
             dict set slacks [join [list [get_full_name $port] $clock_port $check $edge] \t] \
-              [expr {$end eq "" ? "none" : [$end slack]}]
+              [clock_slacks $from $port $clock $side]
           }
         }
       }
@@ -274,6 +331,14 @@ if {$task eq "model"} {
     set_input_transition -max $slew [get_ports $port]
     set_input_transition -min 0.0 [get_ports $port]
   }
+  # the clocks of each input's arrivals, which the derates leave as they are
+  sta::worst_slack_cmd max
+  set port_clocks {}
+  foreach port [all_inputs -no_clocks] {
+    foreach side {max min} {
+      dict set port_clocks [get_full_name $port] $side [arrival_clocks $port $side]
+    }
+  }
   set derated [check_slacks $input_clocks]
   set_input_transition 0.0 [all_inputs -no_clocks]
   foreach side {-early -late} {
@@ -284,13 +349,22 @@ if {$task eq "model"} {
   set plain [check_slacks $input_clocks]
 
   set offsets [open $work/model_$session.ocv w]
-  dict for {key slack} $derated {
-    set plain_slack [dict get $plain $key]
-    if {"none" in [list $slack $plain_slack]} {
+  dict for {key slacks} $derated {
+    if {[dict size $slacks] == 0 || [dict size [dict get $plain $key]] == 0} {
       puts $offsets "$key\tnone"
-    } else {
-      puts $offsets [format "%s\t%.5f" $key [expr {($plain_slack - $slack) * 1e9}]]
+      continue
     }
+    set offset ""
+    dict for {start slack} $slacks {
+      if {![dict exists $plain $key $start]} {
+        error "no path of $start without the derates for [join $key { }]"
+      }
+      set difference [expr {([dict get $plain $key $start] - $slack) * 1e9}]
+      if {$offset eq "" || $difference > $offset} {
+        set offset $difference
+      }
+    }
+    puts $offsets [format "%s\t%.5f" $key $offset]
   }
   close $offsets
   exec python3 flow/acq_corr/fold_ocv.py $model $work/model_$session.ocv >@ stdout
@@ -595,44 +669,100 @@ proc holds_check {pin} {
   return [dict get $::checked_ports $key]
 }
 
-# worst paths at each port
+# worst paths at each port, one for each clock of the port's delays
+# the port's clock is the one at its delay: an input's startpoint clock, an output's capture clock. A search keeps
+# the worst path of each endpoint in each group, and groups follow the capture clock, so an input that arrives on
+# several clocks (trk_ready_i on ring_clk and core_clk_o in shift) and every output, whose bounded paths share one
+# group whatever their clock, are searched for more paths at each endpoint until no path left out can be worse than
+# the worst one kept for its clock. The search stops the session where that takes too many paths.
 # the timer frees the paths that one search returns when the next search starts, so each is read at once
-proc port_path {side direction port} {
-  set to_port [expr {$direction eq "input" ? "-from" : "-to"}]
-  set end ""
-  foreach count {1 1000} {
-    set ends [sta::find_timing_paths $to_port $port -path_delay $side -sort_by_slack -group_path_count $count \
-      -endpoint_path_count 1]
+proc port_paths {side direction port} {
+  set clocks {}
+  if {$direction eq "input"} {
+    set clocks [arrival_clocks $port $side]
+    set search [list -from $port]
+  } else {
+    set search [list -to $port]
+  }
+  # an input on one clock: the worst endpoint that holds a check, each group searched deeper where a worse one holds
+  # none
+  set single [expr {$direction eq "input" && [llength $clocks] < 2}]
+  if {$single} {
+    set counts {{1 1} {1000 1}}
+  } else {
+    set counts {{1000 1} {1000 4} {1000 16} {1000 64} {1000 256}}
+  }
+  foreach pair $counts {
+    lassign $pair group_count endpoint_count
+    set ends [sta::find_timing_paths {*}$search -path_delay $side -sort_by_slack -group_path_count $group_count \
+      -endpoint_path_count $endpoint_count]
+    set group_full [expr {[llength $ends] >= $group_count}]
+    set hidden 0
+    set paths {}
+    set endpoints {}
     foreach candidate $ends {
-      if {$::task ne "netlist" || [holds_check [get_property $candidate endpoint]]} {
-        set end $candidate
-        break
+      set slack [format %.3f [expr {[$candidate slack] * 1e9}]]
+      set finish [get_full_name [get_property $candidate endpoint]]
+      dict lappend endpoints $finish $slack
+      if {$::task eq "netlist" && ![holds_check [get_property $candidate endpoint]]} {
+        if {[dict size $paths] == 0} {
+          set hidden 1
+        }
+        continue
+      }
+      set start_clock [clock_name [get_property $candidate startpoint_clock]]
+      set end_clock [clock_name [$candidate target_clk]]
+      set port_clock [expr {$direction eq "input" ? $start_clock : $end_clock}]
+      if {[dict exists $paths $port_clock]} {
+        continue
+      }
+      set start [get_full_name [get_property $candidate startpoint]]
+      set bound -
+      if {$::task eq "netlist"} {
+        set bound [path_bound $candidate $side $start $finish $start_clock $end_clock]
+      }
+      # the row's register clock is the one at the level's registers
+      set clock [expr {$direction eq "input" ? $end_clock : $start_clock}]
+      dict set paths $port_clock [list $slack $clock $start $finish $bound]
+    }
+    if {$single} {
+      set exact [expr {!$hidden || !$group_full}]
+    } else {
+      # a path left out at an endpoint that returned as many paths as asked for is no better than the last of them
+      set left_out ""
+      dict for {finish slacks} $endpoints {
+        if {[llength $slacks] >= $endpoint_count} {
+          set last [lindex [lsort -real $slacks] [expr {$endpoint_count - 1}]]
+          if {$left_out eq "" || $last < $left_out} {
+            set left_out $last
+          }
+        }
+      }
+      set exact [expr {!$group_full && $left_out eq ""}]
+      if {!$group_full && !$exact && $direction eq "input"} {
+        set exact 1
+        foreach clock $clocks {
+          if {![dict exists $paths $clock] || [lindex [dict get $paths $clock] 0] > $left_out} {
+            set exact 0
+          }
+        }
       }
     }
-    if {$end ne "" || [llength $ends] < $count} {
+    if {$exact} {
       break
     }
   }
-  if {$end eq "" && [llength $ends] >= $count} {
-    error "more than $count endpoints without a timing check on the $side paths of [get_full_name $port]"
+  if {!$exact && $single} {
+    error "more than $group_count endpoints without a timing check on the $side paths of [get_full_name $port]"
   }
-  if {$end eq ""} {
-    return [list none - - - -]
+  if {!$exact} {
+    error "cannot tell the worst $side path of each clock at [get_full_name $port] from $endpoint_count paths an\
+      endpoint"
   }
-  set slack [format %.3f [expr {[$end slack] * 1e9}]]
-  set start [get_full_name [get_property $end startpoint]]
-  set finish [get_full_name [get_property $end endpoint]]
-  set clocks {}
-  foreach clock [list [get_property $end startpoint_clock] [$end target_clk]] {
-    lappend clocks [expr {$clock in {NULL {}} ? "-" : [get_name $clock]}]
+  if {[dict size $paths] == 0} {
+    dict set paths - [list none - - - -]
   }
-  set bound -
-  if {$::task eq "netlist"} {
-    set bound [path_bound $end $side $start $finish {*}$clocks]
-  }
-  # the row's clock is the one at the level's registers
-  set clock [lindex $clocks [expr {$direction eq "input"}]]
-  return [list $slack $clock $start $finish $bound]
+  return $paths
 }
 
 set table [open $work/${task}_$session.tsv w]
@@ -649,11 +779,12 @@ foreach port [lsort [lmap object [get_ports *] { get_full_name $object }]] {
     puts $table "port\t$port\t$direction\tclock"
     continue
   }
-  set row "port\t$port\t$direction"
-  foreach side {max min} {
-    append row \t[join [port_path $side $direction [get_ports $port]] \t]
+  puts $table "port\t$port\t$direction\tdata"
+  foreach side {max min} check {setup hold} {
+    dict for {port_clock path} [port_paths $side $direction [get_ports $port]] {
+      puts $table [join [concat path $port $check $port_clock $path] \t]
+    }
   }
-  puts $table $row
   incr timed
 }
 set kinds [lsort [dict values $unchecked]]
