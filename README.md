@@ -70,6 +70,17 @@ estimates (`runs/sizing.rst`, and `doc/plan.rst`, section Size).
 
 ## Releases
 
+Release 1.3 is being built. It changes the record's sum field to the power
+sum shifted right by `2W - 8` and adds a revision code in bits 7:4 of every
+`ID` register (`doc/interface.rst`, sections Records and Revision code), in the
+metal and via layers alone on release 1.2's base: `make signoff` rebuilds the
+base as release 1.2 built it and checks it against release 1.2's recorded
+checksums (`make base-compare`), then the stage `7_eco` of each level connects
+spare cells and routes only the changed nets (`doc/plan.rst`, section Release
+1.3 change in metal only), and sign-off judges the changed layouts with a
+`[frozen]` section that keeps the base layers, pins, outline and clock tree.
+Until its release run lands, every figure in this README is release 1.2's.
+
 Release 1.2 is commit `c547bd3` for the flow, constraints and checks,
 `aef0d5d` for the hand-off and comparison scripts, and `499d582` for the spare
 check's negative run, built by the release 1.2 run, with its records and
@@ -153,6 +164,9 @@ Closed:
   leaves out.
 - Coverage and mutants in CI (99.5% of lines at the partition, 99.0% at the
   top). `signoff/pending` is empty.
+- The testbench reads the revision code of all five `ID` registers and judges
+  the sum field at that revision's scale, on the RTL at revision 1 and 0 and
+  on the release 1.2 netlists (`runs/bench_revision_code.rst`).
 
 Open. Every limit of the specification is met; one requirement of the spare
 cells is missed at one cell, and one planted fault of the hand-off's negative
@@ -206,19 +220,27 @@ run is no longer caught:
   50 s, above the 40 s that sign-off's bench note asks for.
 - CI (`.ci/run`) on a clean clone of `58cde65` with an empty HOME passed
   (12 passed) in 19.6 minutes at 4 jobs on a quiet machine, just under the
-  aim of 20 minutes; the commits after it change the README only.
+  aim of 20 minutes. The revision 0 run and its negative run add about a
+  minute, and CI has not been timed again with them.
+- The release 1.3 netlists have not been run on the testbench.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: model self-checks, the four-state reset simulation and its planted fault, the latency check and its planted stage, `signoff run --only lock,design,bench,coverage,mutants` for both levels, the flow checks of both levels through global placement (constraints, clocks, supplies) with a negative run at the top, `signoff run --early` on both levels (the top on the placed partition's abstract), and the floorplan checks with their negative tests |
+| `make ci` | the landing checks: model self-checks, the four-state reset simulation and its planted fault, the latency check and its planted stage, `signoff run --only lock,design,bench,coverage,mutants` for both levels, the testbench's workload on the RTL at revision 0 and its negative run, the flow checks of both levels through global placement (constraints, clocks, supplies) with a negative run at the top, `signoff run --early` on both levels (the top on the placed partition's abstract), and the floorplan checks with their negative tests |
 | `make signoff` | both levels to GDS, `signoff run` on each, then every own check below; about 100 minutes at 8 threads for the release 1.2 run beside a second build |
 | `make handoff` | after `make signoff`: the hand-off views of both levels and the front-end macro, each read back, the tracking link's window at `core_clk_o`, and a manifest |
 | `make corr-gds`, `make top-gds` | a level to GDS (`make TOP=build/other top-gds` for a trial top) |
+| `make corr-eco`, `make top-eco` | release 1.3's change in metal only on a level's base (stage `7_eco`): database, DEF, netlist, stream, the partition's renewed views, and the revision 1 netlist for sign-off's equivalence check |
+| `make base-compare` | the rebuilt base of both levels against release 1.2's recorded checksums (`flow/base_release_1_2.tsv`) |
+| `make masks` | layer-by-layer XOR of the base and changed streams of both levels and of the top with its partitions: fails on any layer below Metal1, flags Metal5 and above |
+| `make eco-nets`, `make eco-timing`, `make eco-images`, `make corr-lef-pins` | the nets that the change routed again with their lengths; slack and transitions through the patched nets; pictures of the change; the renewed LEF's pins against the base's |
 | `make flat-timing`, `make clock-insertion` | flat timing and the core clock over both levels, from the sign-off runs' netlists and parasitics |
 | `make boundary-compare` | the worst path through each partition interface, the top on the partition's Liberty against flat, one table |
 | `make corr-ports` | every partition port behind a buffer of its own |
+| `make bench-revision` | the testbench's workload on the RTL built with `ACQ_REVISION=0`, run with `+revision=0`; its negative run gives the RTL at its default revision `+revision=0` and must fail on the revision code |
+| `make bench-gate GATE_NETLISTS=DIR GATE_REVISION=N` | the testbench's workload on the changed netlists `DIR/acq_engine/7_eco.v` and `DIR/acq_corr/7_eco.v` (`GATE_STAGE=6_final` for a base or release 1.2), expecting revision code `N` |
 | `make latency`, `make mutant-proofs` | the two fixed latencies on the RTL; the equivalence proofs of two surviving mutants (about 9 minutes) |
 | `make utilization channels drop-split vdda-density` | the floorplan and supply targets |
 | `make stage-cells` | the cells that each stage of both levels adds, removes and resizes, into `build/stage_cells.txt` |
