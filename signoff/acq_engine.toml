@@ -2,6 +2,11 @@ include = "signoff/acq_engine.limits.toml"
 design = "designs/acq_engine.json"
 patience = 4
 
+# the partition's views: the release's, written from its database as release 1.3 changed it in metal only; the early
+# run before routing takes the base's views of the placed partition (make top-early)
+[vars]
+corr_views = "build/acq_corr/abstract_eco"
+
 # release 1.3: release 1.2's base, rebuilt byte for byte, changed in metal only by the stage 7_eco; equiv compares the
 # changed layout with the RTL of release 1.3 synthesized at revision 1
 [files]
@@ -40,9 +45,9 @@ model = ["views/rf_frontend/rf_stim_pkg.sv", "views/rf_frontend/rf_frontend_mode
 [[macro]]
 name = "acq_corr"
 # the partition as release 1.3 changed it in metal only: its stream and the views written from that database
-lef = "build/acq_corr/abstract_eco/acq_corr.lef"
+lef = "$corr_views/acq_corr.lef"
 gds = "build/acq_corr/7_eco.gds"
-lib = { slow = "build/acq_corr/abstract_eco/acq_corr_slow.lib", typical = "build/acq_corr/abstract_eco/acq_corr_typ.lib", fast = "build/acq_corr/abstract_eco/acq_corr_fast.lib" }
+lib = { slow = "$corr_views/acq_corr_slow.lib", typical = "$corr_views/acq_corr_typ.lib", fast = "$corr_views/acq_corr_fast.lib" }
 
 # the forwarded clock is a generated clock on its port, the tracking link's bounds count from it
 [[timing.clock]]

@@ -146,7 +146,7 @@ ci-top-negative: $(TOP)/3_1_global_place.odb
 	grep -q "^FAIL unconstrained endpoint u_corr.*_rst_ni" $(TOP)/logs/ci_negative.log
 
 top-early: $(TOP)/3_1_global_place.odb
-	signoff run signoff/acq_engine.toml --early $<
+	signoff run signoff/acq_engine.toml --early $< -D corr_views=$(CORR)/abstract
 
 top-check-floorplan: $(TOP)/3_3_detail_place.odb
 	CHECK_DB=$< $(OPENROAD) scripts/check_top_floorplan.tcl 2>&1 | tee $(TOP)/logs/check_floorplan.log
