@@ -8,9 +8,6 @@ if {![file exists $patch]} {
 source scripts/timing_session.tcl
 source flow/common/eco_patch.tcl
 
-proc sta_quote {name} {
-  return [string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} $name]
-}
 # the nets after the patch: every net that a row's pin goes to
 set names {}
 foreach row [eco_read_patch $patch] {
@@ -22,7 +19,8 @@ foreach row [eco_read_patch $patch] {
 set out [open $::env(TIMING_OUT) a]
 set missing 0
 foreach name $names {
-  set net [get_nets -quiet [sta_quote $name]]
+  # the database's names escape their brackets, which is how the timing graph's patterns want them
+  set net [get_nets -quiet $name]
   if {$net eq ""} {
     puts "FAIL  $name: not found in the timing graph"
     incr missing
@@ -43,5 +41,7 @@ foreach name $names {
 }
 close $out
 if {$missing} {
+  puts "eco timing: $missing of [llength $names] nets not found"
   exit 1
 }
+puts "eco timing: [llength $names] nets, $mode, $corner"
