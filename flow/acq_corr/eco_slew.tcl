@@ -22,7 +22,7 @@ read_spef $spef
 set_propagated_clock [all_clocks]
 
 set masters [instance_masters]
-global_route -start_incremental
+global_route -start_incremental -congestion_report_file $build_dir/reports/5_3_eco_slew_congestion.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 repair_design -slew_margin 20 -cap_margin 20
 repair_slow_edges $slow_edge_target $slow_edge_macro_target $slow_edge_buffer
@@ -37,7 +37,7 @@ exec env SPEF_DB=$build_dir/5_3_eco_slew_first.odb SPEF_OUT=$spef \
   openroad -exit -no_init -threads [thread_count] flow/acq_corr/write_spef.tcl >@ stdout 2>@ stderr
 read_spef $spef
 set masters [instance_masters]
-global_route -start_incremental
+global_route -start_incremental -congestion_report_file $build_dir/reports/5_3_eco_slew_second_congestion.rpt
 repair_slow_edges $slow_edge_target $slow_edge_macro_target $slow_edge_buffer
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 report_worst_slack -max -digits 3

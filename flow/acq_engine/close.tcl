@@ -38,7 +38,7 @@ report_worst_slack -min -digits 3
 
 # repair
 set masters [instance_masters]
-global_route -start_incremental
+global_route -start_incremental -congestion_report_file $build_dir/reports/${close_output}_congestion.rpt
 if {$close_mode eq "func" && $close_corner eq "slow" && !$eco_round} {
   source flow/acq_engine/clock_tree.tcl
   set block [ord::get_db_block]

@@ -30,7 +30,7 @@ set masters [instance_masters]
 
 # the global router follows every change from here on, so that the nets that repair creates get routes as well;
 # started after the repair, it left those nets open (six in the first run of this stage)
-global_route -start_incremental
+global_route -start_incremental -congestion_report_file $build_dir/reports/5_5_eco_slew_congestion.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
 repair_slow_edges $slow_edge_target $slow_edge_macro_target $slow_edge_buffer
@@ -199,7 +199,7 @@ exec env SPEF_DB=$build_dir/5_5_eco_slew_first.odb SPEF_OUT=$spef SPEF_CORNER=sl
   openroad -exit -no_init -threads [thread_count] flow/acq_engine/write_corner_spef.tcl >@ stdout 2>@ stderr
 read_spef $spef
 set masters [instance_masters]
-global_route -start_incremental
+global_route -start_incremental -congestion_report_file $build_dir/reports/5_5_eco_slew_second_congestion.rpt
 repair_slow_edges $slow_edge_target $slow_edge_macro_target $slow_edge_buffer
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 reroute_changed $masters $build_dir/reports/5_5_eco_slew_second

@@ -19,8 +19,9 @@ proc reroute_changed {masters report_prefix} {
   }
   puts "[llength $changed] cells added or resized, [dict size $nets] nets to route again"
 
-  # the incremental route is ended with a report name in both branches: without one, the global router wrote its
-  # congestion report under a garbage name in the working folder
+  # the global router writes the congestion report of an incremental route under the name that -start_incremental
+  # was given, whatever -end_incremental is given: each script names it there (a start without a name left a file
+  # with a garbage name in the checkout's root, or an error, when an overflow remained)
   if {![llength $changed]} {
     global_route -end_incremental -congestion_report_file ${report_prefix}_congestion.rpt
     return
