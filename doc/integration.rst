@@ -11,14 +11,41 @@ TopMetal2. Ports, registers and the behaviour behind them are specified in the
 interface specification, and the floorplan and clocking in the implementation
 plan.
 
-The figures come from the release 1.2 run (``make signoff`` from an empty
-build folder on a clean clone of ``c547bd3``, then ``make handoff`` on the
-same folder at ``aef0d5d``, as recorded in ``runs/release_1_2.rst``), which
-passed sign-off at both levels (``signoff run --release``). A second build of
-the same commit from another empty folder gave the same final layout at both
-levels. Each table or figure names the check or session that made it.
-Coordinates are pin centres in um from the die's lower left corner, read from
-the final database of each level's sign-off run.
+The figures come from the release 1.3 run (``make signoff`` from an empty
+build folder on a clean clone of ``d69e2fe``, then ``make handoff`` on the
+same folder, as recorded in ``runs/release_1_3.rst``), which passed sign-off
+at both levels on the layouts that release 1.3 changed in metal only. Tables
+that name the release 1.2 run hold figures that the change does not move
+(pins, the scan chains' lengths); release 1.2's layouts are the base of
+release 1.3, byte for byte. Each table or figure names the check or session
+that made it. Coordinates are pin centres in um from the die's lower left
+corner, read from the final database of each level's sign-off run.
+
+Release 1.3
+-----------
+
+What changes for the integrator against release 1.2:
+
+* Function. The record's sum field is the power sum shifted right by
+  ``2W - 8`` (20) instead of ``2W - 5`` (23), still limited to 4,095, and bits
+  7:4 of every ``ID`` register hold a revision code, 1 in release 1.3 and 0
+  before: the top reads 0x41435110 and a partition 0x41435210 +
+  ``part_id_i`` (interface specification, sections Records and Revision
+  code). Software reads the code before it interprets a sum.
+* Layout. Both levels keep release 1.2's cells in release 1.2's places; only
+  metal and via shapes changed, Metal1 to Metal4 and Via1 to Via4, with one
+  Metal5 stretch and two Via4 cuts on one net of the partition (so four in the
+  top's stream); no layer below Metal1 and nothing from TopVia1 up changed
+  (``make masks``, release 1.3 run). The partition's stream changed in metal
+  only, and since its four copies are one hard macro, each copy changed alike.
+* Views. The partition's LEF is unchanged, pin for pin (``make
+  corr-lef-pins``), and its ports, pin shapes and size with it; its Liberty
+  views at the three corners were written again from the changed layout and
+  differ from release 1.2's by a few picoseconds. The top's views were
+  written again as well; their ports are unchanged.
+* Spares. The change uses 9 of the partition's 578 spare cells and 2 of the
+  top's 969; the hand-off's spare lists mark each spare free or used (section
+  Spare cells).
 
 Pins and keep-outs
 ------------------
@@ -200,7 +227,7 @@ The static drop limit of 3% per rail is shared as 1.0% in the partition and
 2.0% at the top, and the analog rails are held to the top's share. The top
 takes 89% of the measured VDD drop and 90% of the VSS drop.
 
-.. list-table:: Static IR drop (``make drop-split``, release 1.2 run)
+.. list-table:: Static IR drop (``make drop-split``, release 1.3 run)
    :header-rows: 1
 
    * - Rail
@@ -209,14 +236,14 @@ takes 89% of the measured VDD drop and 90% of the VSS drop.
      - Both levels
      - Shares
    * - VDD
-     - 0.036%
-     - 0.291%
-     - 0.326%
+     - 0.035%
+     - 0.289%
+     - 0.324%
      - 1.0% and 2.0%
    * - VSS
      - 0.037%
-     - 0.323%
-     - 0.360%
+     - 0.321%
+     - 0.358%
      - 1.0% and 2.0%
    * - VDDA, at 15 mA
      -
@@ -225,18 +252,18 @@ takes 89% of the measured VDD drop and 90% of the VSS drop.
      - 2.0%
    * - VSSA, at 15 mA
      -
-     - 0.135%
-     - 0.135%
+     - 0.134%
+     - 0.134%
      - 2.0%
 
 The analog straps carry 1.50 mA per um of width at 15 mA against TopMetal2's
 DC limit of 16 mA/um, with no via between any feed and the macro
-(``make vdda-density``, release 1.2 run).
+(``make vdda-density``, release 1.3 run).
 
 Clocks
 ------
 
-.. list-table:: Clocks (sign-off, ``make clock-insertion`` and ``make handoff``, release 1.2 run)
+.. list-table:: Clocks (sign-off, ``make clock-insertion`` and ``make handoff``, release 1.3 run)
    :header-rows: 1
    :widths: 13 27 10 22 28
 
@@ -255,14 +282,14 @@ Clocks
        mux beside it
      - 8.145 ns
      - every flop and SRAM of both levels, and ``core_clk_o``
-     - insertion at most 3.677 ns (slow) and 1.548 ns (fast), skew 0.526 and
+     - insertion at most 3.678 ns (slow) and 1.548 ns (fast), skew 0.526 and
        0.224 ns, against 5.1 and 0.8 ns; mean arrival at the top's registers
        3.243 ns (slow) and 1.356 ns (fast)
    * - ``sample_clk``
      - ``u_rf/sample_clk``, through its own test clock mux
      - 24.437 ns
      - the sample capture beside the macro
-     - mean arrival at its registers 0.473 ns (slow) and 0.197 ns (fast) after the
+     - mean arrival at its registers 0.474 ns (slow) and 0.197 ns (fast) after the
        macro's pin
    * - ``ring_clk``
      - port ``ring_clk_i``
@@ -270,14 +297,16 @@ Clocks
      - the top's ring node and the four partitions, and in shift every
        register
      - mean arrival at the top's registers 3.754 ns (slow) and 1.593 ns (fast)
+       in ``func``; in ``shift``, where it reaches every register, 3.729 ns and
+       1.560 ns
 
 The insertion delay and skew are taken over all 6,972 core clock pins of both
 levels, flat, from the macro's pin. The latest pin is
-``u_corr2/u_bank1.rd_data_o[5]$_DFF_P_/CLK`` (3.677 ns at the slow corner), and
+``u_corr2/u_bank1.rd_data_o[5]$_DFF_P_/CLK`` (3.678 ns at the slow corner), and
 the earliest is ``u_sig_spec0.u_ram/A_CLK`` (3.152 ns). Inside each partition
-the registers spread over 0.187 ns, and the partition's SRAMs are clocked
+the registers spread over 0.189 ns, and the partition's SRAMs are clocked
 about 0.22 ns ahead of its registers on average. The top's registers spread
-over 0.210 ns, and the four partition clock pins lie within 0.012 ns of each
+over 0.209 ns, and the four partition clock pins lie within 0.012 ns of each
 other at the first cell inside.
 
 The mean arrivals come from ``clock_arrivals.tsv`` of ``make handoff``: the
@@ -314,7 +343,7 @@ setup or hold check at a bound plus that bound, so the edge carries its clock
 uncertainty (0.05 ns for hold, 0.25 ns for setup), and each sets the late edge
 against the early data or the reverse.
 
-.. list-table:: Tracking link against the rising edge of ``core_clk_o`` at the pins (``make handoff``, release 1.2 run, ``func``)
+.. list-table:: Tracking link against the rising edge of ``core_clk_o`` at the pins (``make handoff``, release 1.3 run, ``func``; the same figures as release 1.2's)
    :header-rows: 1
 
    * - Figure
@@ -355,14 +384,17 @@ the fast corner), with 40 ns between edges.
 
 The top's shift-mode Liberty gives ``core_clk_o`` a combinational arc from
 ``ring_clk_i`` with the forwarded clock's delay, which ``write_timing_model``
-leaves out. A Liberty cell cannot share a clock path between two arcs, so on
-the views the link's timing reads up to 0.08 ns worse on hold and 0.19 ns
-worse on setup than on the netlist (``port_timing.tsv``, ``shift``). In
-``func`` the core clock starts inside the block at the front-end macro, and
-the models carry no clock path to ``core_clk_o``. The hand-off compares one
-worst path per port and check, which at the link outputs is now the ring
-clock's port budget rather than the bound at ``core_clk_o``, so a model that
-lacked the arc from ``ring_clk_i`` would no longer fail that comparison.
+leaves out. A Liberty cell cannot share a clock path between two arcs, and an
+input timed against two clocks takes the larger of its two on-chip variation
+corrections, so on the views the link's timing reads up to 0.38 ns worse on
+hold and 0.36 ns worse on setup than on the netlist, both at ``trk_ready_i``
+against ``core_clk_o`` (``port_timing.tsv``, ``shift``, release 1.3 run): its
+hold there reads 0.182, 0.090 and 0.032 ns at the slow, typical and fast
+corners against the netlist's 0.562, 0.326 and 0.190 ns. In ``func`` the core
+clock starts inside the block at the front-end macro, and the models carry no
+clock path to ``core_clk_o``. The hand-off compares the worst path of each
+port, check and clock, so a model without the arc from ``ring_clk_i`` fails
+at the link outputs' hold against ``core_clk_o``.
 
 Resets and start-up
 -------------------
@@ -449,7 +481,7 @@ a lockup latch, which adds no shift cycle.
        ends on one top flop beside the partition, which drives the port
 
 A full load takes 1,518 shift cycles, 60.72 us. The scan shift simulation of
-the routed netlists (``make corr-scan-sim top-scan-sim``, release 1.2 run) shifted a
+the routed netlists (``make corr-scan-sim top-scan-sim``, release 1.3 run) shifted a
 256-bit pattern through every chain and out after exactly its length.
 Leaving scan mode requires all three resets, PLL lock and a reload of the
 twiddle RAMs.
@@ -466,7 +498,7 @@ eight each. No spare output drives a net, and no spare is on a scan chain or a
 clock tree. The grid and its keep-outs are described in the implementation
 plan, section Spare cells.
 
-.. list-table:: Spare cells (``make spares``, release 1.2 run)
+.. list-table:: Spare cells (``make spares``, release 1.3 run; the groups are release 1.2's)
    :header-rows: 1
    :widths: 16 12 12 14 22 24
 
@@ -496,13 +528,23 @@ front-end macro, 198.5 um from the nearest group. Global routing's repair put
 it there after the groups were placed, where no logic had stood, so a change
 at that net needs a longer wire.
 
+Release 1.3's change uses 9 of the partition's spares in groups 13 and 10
+(``spare_13_nor2_0``, ``spare_13_nor2_1``, ``spare_13_nand2_0``,
+``spare_13_nand2_1``, ``spare_13_inv_0``, ``spare_13_inv_1``,
+``spare_10_nand2_0``, ``spare_10_nor2_0``, ``spare_10_nor2_1``) and 2 of the
+top's in group 13 (``spare_13_inv_0``, ``spare_13_aoi21_0``). 433 spares of the
+partition and 739 of the top are left, ties aside. The patch files
+``flow/acq_corr/eco_revision1.tsv`` and ``flow/acq_engine/eco_revision1.tsv``
+give each used spare's pins and nets.
+
 ``make handoff`` lists every spare in ``acq_corr/acq_corr_spares.tsv`` and
 ``acq_engine/acq_engine_spares.tsv``: instance, master, lower left corner in
-um in the level's own coordinates, orientation, and the tie cells on its
-inputs. The partition's spares lie inside its hard macro, so each of
+um in the level's own coordinates, orientation, whether it is free (every
+input on its group's ties, its output open), used or a tie, and the nets on
+its pins. The partition's spares lie inside its hard macro, so each of
 ``u_corr0`` to ``u_corr3`` holds the same groups at the same offsets from its
 origin, and a change to one copy is made in all four. In the databases the
-spares are locked in place and marked do-not-touch. A change cuts the tie
+spares are locked in place, and those still free are marked do-not-touch. A change cuts the tie
 connection of each input that it uses and routes the new net to it, and the
 group's ties keep every other input low.
 
@@ -530,7 +572,7 @@ registers, not from the clock pin. The tracking link is bounded against
      - ``ring_clk``
      - 18.0 and 0.0 ns
      - 3.729 ns (slow), 1.560 ns (fast) after ``ring_clk_i``
-       (``make handoff`` of 7c8626a on the release 1.2 databases)
+       (``clock_arrivals.tsv``, release 1.3 run)
    * - ``trk_valid_o``, ``trk_data_o``, ``trk_ready_i``, and the scan ports
        in ``func``
      - ``core_clk``
@@ -544,7 +586,7 @@ registers, not from the clock pin. The tracking link is bounded against
 In ``shift`` the ring ports and the tracking link keep the budgets above but
 count from the shift-mode mean of ``ring_clk``, as the scan ports do.
 
-In the release 1.2 run the worst setup slack in sign-off is +0.142 ns (func,
+In the release 1.3 run, as in release 1.2's, the worst setup slack in sign-off is +0.142 ns (func,
 slow, ``u_corr3/scan_out_o[3]`` to
 ``u_bcast.g_branch[3].branch_index_q[1]$_DFF_P_/SCD``) and the worst hold slack
 +0.080 ns (shift, fast, ``u_node.u_cdc.ack_q$_DFFE_PN0P_/Q`` to
@@ -572,26 +614,26 @@ ports, counts the capture clock's latency at both levels, so that the views'
 reset checks, which keep the partition's latency inside, are compared with
 flat timing on the same terms.
 
-.. list-table:: Partition interfaces on the views and flat (``make boundary-compare``, release 1.2 run)
+.. list-table:: Partition interfaces on the views and flat (``make boundary-compare``, release 1.3 run)
    :header-rows: 1
 
    * - Interface
      - Setup, func, slow: views, flat
      - Hold, func, fast: views, flat
    * - broadcast
-     - +5.116, +5.131 ns
-     - +0.225, +0.242 ns
+     - +5.099, +5.113 ns
+     - +0.224, +0.246 ns
    * - record
-     - +1.668, +1.695 ns
-     - +0.238, +0.251 ns
+     - +1.664, +1.691 ns
+     - +0.238, +0.252 ns
    * - ring
-     - +33.025, +33.043 ns
+     - +33.026, +33.043 ns
      - +0.128, +0.170 ns
    * - scan
-     - +0.142, +0.158 ns
-     - +0.359, +0.351 ns
+     - +0.142, +0.157 ns
+     - +0.359, +0.350 ns
    * - reset
-     - +2.323, +3.090 ns (shift, slow: +4.510, +4.583 ns)
+     - +2.329, +3.090 ns (shift, slow: +4.515, +4.589 ns)
      - no path
 
 The views' input checks also carry the partition's on-chip variation, which
@@ -631,8 +673,8 @@ is.
 
 At the top, the partitions are timed on their abstract Liberty views. On every
 interface the views agree with flat timing within 27 ps on setup, or are the more
-pessimistic, and are at most 8 ps faster on hold (``make boundary-compare``,
-release 1.2 run).
+pessimistic, and are at most 9 ps faster on hold (``make boundary-compare``,
+release 1.3 run).
 
 Open items
 ----------
@@ -643,8 +685,9 @@ Open items
   at the slow corner, against the 0.5 ns that the tracking channels need. The
   bounds themselves must still be agreed with the tracking channels.
 * The core clock skew over both levels is 0.526 ns against 0.8 ns, 274 ps of
-  margin (release 1.2 run). The tree has no single trunk to the middle of the
+  margin (release 1.3 run, as in release 1.2). The tree has no single trunk to the middle of the
   strip, as the implementation plan describes under RTL freeze.
 * The top's timing models in the hand-off hold only the ring, reset and
   shift-mode port timing, since the core clock starts inside the level at the
-  front-end macro; 501 port rows are listed as not representable.
+  front-end macro; 897 of 3,792 port rows, compared per port, check and
+  clock, are listed as not representable.

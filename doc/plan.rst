@@ -838,9 +838,11 @@ routes stay on Metal2 to Metal4 and the masks from Metal5 up keep the base's.
 The routing range itself stays the base's, since the detailed router refuses
 the untouched nets' old guides above Metal4 otherwise (DRT-0155).
 
-Expected changes: Metal1 to Metal4 and Via1 to Via3. Metal5 changes only where
-a rewired net had a Metal5 segment in the base, which its new route loses (one
-net in the partition on the trial, ``_06736_``). No layer below Metal1 changes.
+Expected changes: Metal1 to Metal4 and Via1 to Via3. No layer below Metal1
+changes. On the trial one rewired net of the partition,
+``u_search.sum_high_q[14]``, took a Metal5 stretch with two Via4 cuts, which
+the detailed router chose although the global router had no capacity there;
+the release run gave the same (``runs/release_1_3.rst``).
 The detailed router also moves a few neighbours' segments and the pin access
 of the clock nets with a non-default rule, which it reworks on every run: on
 the trial, 8 signal nets and 28 clock nets in the partition and 12 nets at the

@@ -384,15 +384,49 @@ them. Area is the die.
      - not run
      - as above
      - ``release_1_2.rst``
+   * - ``acq_corr`` release 1.3 run, from an empty build folder: release 1.2's base, then its change in metal only
+     - ``d69e2fe``
+     - base identical to release 1.2's; ``7_eco``, GDS, ``signoff run`` with every check, then ``--record`` and ``--release`` at ``ad5836a``: SIGNOFF PASS
+     - +0.710 (sign-off, extracted)
+     - 0
+     - +0.083 (func, fast)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 861.6 x 1239.8
+     - ``release_1_3.rst``
+   * - ``acq_engine`` release 1.3 run, from an empty build folder: release 1.2's base, then its change in metal only
+     - ``d69e2fe``
+     - base identical to release 1.2's; ``7_eco``, GDS, ``signoff run`` with every check, then ``--record`` and ``--release`` at ``ad5836a``: SIGNOFF PASS; ``make spares`` fails on the base's one cell
+     - +0.142 (sign-off, extracted)
+     - 0
+     - +0.080 (shift, fast)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 3567.4 x 1787.9
+     - ``release_1_3.rst``
+   * - both levels' later base stages, from a copy of the release 1.3 run's folder
+     - ``ad5836a``
+     - partition ``5_3_eco_slew`` and ``6_final``, top ``5_3_eco_func`` to ``6_final``; layouts identical to release 1.2's
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - as above
+     - ``release_1_3.rst``
 
 The worst setup path of the partition at 14 bits is a read of a 2P bank into
 its output register (6.9 ns of clock-to-output), and of the top a register-to-register
 path of the core clock. Both meet the target for this stage, a worst slack no
 worse than -0.41 ns.
 
-The placed and routed layouts of both levels (``acq_corr_placed.png``,
-``acq_corr_routed.png``, ``acq_engine_placed.png``, ``acq_engine_routed.png``)
-are the release 1.2 run's, made by ``make corr-image`` and ``make
-top-image``, and ``acq_corr_spares.png`` and ``acq_engine_spares.png`` show the
-same layouts' cells with the spare cells highlighted, made by ``make
-spare-images``.
+The routed layouts of both levels (``acq_corr_routed.png``,
+``acq_engine_routed.png``) are the release 1.3 run's, changed in metal only,
+made by ``make corr-image`` and ``make top-image``; the placed ones
+(``acq_corr_placed.png``, ``acq_engine_placed.png``) are its base, release
+1.2's placement. ``acq_corr_spares.png`` and ``acq_engine_spares.png`` show the
+same layouts' cells with the spare cells highlighted (``make spare-images``),
+and ``acq_corr_eco.png`` and ``acq_engine_eco.png`` the neighbourhood of
+release 1.3's change, with the used spares and the patched nets in the first
+colour and the nets that the router moved beside them in the second (``make
+eco-images``).
