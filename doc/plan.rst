@@ -845,7 +845,7 @@ the detailed router chose although the global router had no capacity there;
 the release run gave the same (``runs/release_1_3.rst``).
 The detailed router also moves a few neighbours' segments and the pin access
 of the clock nets with a non-default rule, which it reworks on every run: on
-the trial, 8 signal nets and 28 clock nets in the partition and 12 nets at the
+the trial, 11 signal nets and 25 clock nets in the partition and 12 nets at the
 top, by a few segments each (``make eco-nets`` lists them). The clock tree's
 cells, places and sinks stay the base's.
 

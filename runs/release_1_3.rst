@@ -128,13 +128,13 @@ unchanged at both levels; ``cells_added``, ``cells_removed``,
      - Shapes changed per layer
    * - ``acq_corr``
      - 75 (sign-off ``nets_rerouted``: 74)
-     - 36: 8 signal nets by a few segments, and 28 clock nets whose pin access
+     - 36: 11 signal nets by a few segments, and 25 clock nets whose pin access
        the detailed router reworks on every run
      - +1,296.6 um
      - Metal1 230, Metal2 940, Metal3 338, Metal4 52, Metal5 1
    * - ``acq_engine``
      - 18 (sign-off: 18)
-     - 12, of which 10 clock nets
+     - 12, all of them clock nets
      - +259.1 um
      - Metal1 56, Metal2 173, Metal3 67, Metal4 7
 
@@ -409,8 +409,8 @@ Not done or not met
   Holding other wires fixed would need the changed nets routed in a session
   of their own with every other net's wiring made special, which was not
   built.
-- The detailed router also moved 8 signal nets and 28 clock nets of the
-  partition, and 2 signal nets and 10 clock nets of the top, by a few segments
+- The detailed router also moved 11 signal nets and 25 clock nets of the
+  partition, and 12 clock nets of the top, by a few segments
   each, far from the change as well: it reworks the pin access of the nets
   with a non-default rule on every run. A trial that cleared the rules before
   routing moved more clock nets; one that cleared the untouched nets' guides

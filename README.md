@@ -192,8 +192,8 @@ cells is missed at one cell, and one aim of release 1.3 at one net:
   (`u_search.sum_high_q[14]`, one Metal5 shape and two Via4 cuts, so four in
   the top with its copies), against the aim of leaving Metal5 and above
   alone: the detailed router took it although the global router had no
-  capacity there. The detailed router also moved a few segments of 10 signal
-  nets and 38 clock nets that the patch did not touch, as it does on every run
+  capacity there. The detailed router also moved a few segments of 11 signal
+  nets and 37 clock nets that the patch did not touch, as it does on every run
   on a routed database; the clock tree's cells, places and sinks are the
   base's.
 - The release run predates `966dd59`, `c9f835d` and `ad5836a`. `ad5836a`
