@@ -398,6 +398,19 @@ partitions, which synchronize them again. In ``shift`` each domain's reset
 comes straight from its port. The effects and minimum lengths are in the
 interface specification.
 
+Each end of a crossing takes the other domain's reset through a two-stage
+synchronizer of its own clock (``link_reset_sync``), and its own domain's reset
+at once. Every register that the crossing's state enables, and that the
+crossing's reset does not clear (the ring copies of the settings, ``DROPPED``,
+``TWIDDLE_ADDR``, the core's settings), then changes only on a clock edge. The
+registers that drive a twiddle RAM have no reset, so that no reset moves its
+pins between edges, and a twiddle write is decided on one edge and loaded on
+the next. The core end registers its valid pulse, as the ring end registers
+its done pulse, so that a toggle left behind by the other domain's reset is
+cleared one edge before it could take effect. The sample link counts as up
+from the first averaged sample after a sample reset, so a capture never starts
+ahead of the new pairing.
+
 The minimum length of each reset is three cycles of the slowest clock among
 the domains that it clears. A core reset also clears the ring end of every
 ring-to-core crossing, so its minimum is counted in ring cycles.

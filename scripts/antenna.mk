@@ -1,5 +1,5 @@
 ANTENNA := build/antenna
-ANTENNA_GDS ?= $(TOP)/7_eco.gds
+ANTENNA_GDS ?= $(TOP)/6_final.gds
 strict_antenna := python3 scripts/strict_antenna.py
 
 .PHONY: antenna-strict antenna-strict-negative

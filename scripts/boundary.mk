@@ -1,4 +1,4 @@
-BOUNDARY_ABSTRACT ?= build/acq_corr/abstract_eco
+BOUNDARY_ABSTRACT ?= build/acq_corr/abstract
 BOUNDARY_LIMIT ?= 0.030
 BOUNDARY := build/boundary
 boundary_sta := sta -no_init -no_splash -threads 4 -exit

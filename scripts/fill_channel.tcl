@@ -2,7 +2,7 @@ source flow/acq_engine/settings.tcl
 
 # a copy of the final top with a wide channel, a buffer in another and a wire across the third, which the channel
 # check must refuse
-read_db $build_dir/7_eco.odb
+read_db $build_dir/6_final.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

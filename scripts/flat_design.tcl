@@ -42,7 +42,7 @@ set sdc flow/constraints/acq_engine.sdc
 # partition view
 # the liberty view reads the partition's abstract in place of its netlist and parasitics, as the top's sign-off does
 if {$view eq "liberty"} {
-  set abstract_dir build/acq_corr/abstract_eco
+  set abstract_dir build/acq_corr/abstract
   if {[info exists ::env(FLAT_ABSTRACT)]} {
     set abstract_dir $::env(FLAT_ABSTRACT)
   }

@@ -1,8 +1,6 @@
 #!/usr/bin/env bash
 # every level from its sources to GDS, then the sign-off runs and the project's own checks; a failed step does
 # not stop the later ones, except where a level's layout is missing
-# release 1.3: each level's base is built as release 1.2 built it, then changed in metal only by its stage 7_eco;
-# sign-off and the project's checks judge the changed layouts
 set -uo pipefail
 
 source scripts/steps.sh
@@ -15,12 +13,8 @@ mkdir -p $logs
 # partition
 step layout-acq_corr make NUM_CORES="$cores" corr-final corr-gds corr-abstract
 
-# the partition's change and its checks read only its finished base, so they run beside the top's base, which takes
-# the base's views; the change takes well under the top's base time, so its stream and views are there for the top's
-# change
+# the partition's checks read only its finished layout, so they run beside the top's
 partition_checks() {
-  step eco-acq_corr make NUM_CORES=4 corr-eco
-  step lef-pins-acq_corr make corr-lef-pins corr-lef-pins-negative
   step signoff-acq_corr signoff run signoff/acq_corr.toml -j 4
   step scan-acq_corr make corr-scan-sim corr-scan-sim-negative
   step ports-acq_corr make corr-ports corr-ports-negative
@@ -29,7 +23,6 @@ in_background $logs/signoff_partition_checks.log partition_checks
 
 # top
 step layout-acq_engine make NUM_CORES="$cores" top-final top-gds
-step eco-acq_engine make NUM_CORES="$cores" top-eco
 wait_background
 
 # checks that need no sign-off output, beside the top's sign-off run
@@ -43,13 +36,7 @@ layout_checks() {
   step latency make latency latency-negative
   step mutant-proofs make mutant-proofs mutant-proofs-negative
   step stage-cells make stage-cells stage-cells-negative
-  step spares make spares
-  step spares-negative make spares-negative
-  step base-compare make base-compare base-compare-negative
-  step eco-nets make eco-nets eco-nets-negative
-  step eco-timing make eco-timing
-  step masks make masks
-  step masks-negative make masks-negative
+  step spares make spares spares-negative
   step stage-timing make stage-timing
 }
 in_background $logs/signoff_layout_checks.log layout_checks

@@ -2,7 +2,7 @@ source flow/acq_engine/settings.tcl
 
 # a copy of the final top whose VDDA and VSSA feeds from the south are too weak for 15 mA, which the current density
 # check must refuse
-read_db $build_dir/7_eco.odb
+read_db $build_dir/6_final.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]

@@ -6,10 +6,8 @@ set timing_corners [list $corner]
 source flow/common/views.tcl
 
 set stage $::env(ABSTRACT_STAGE)
-# the base's views go to abstract, the views of release 1.3's metal-only change to a folder of their own
-set abstract_dir $build_dir/[expr {[info exists ::env(ABSTRACT_DIR)] ? $::env(ABSTRACT_DIR) : "abstract"}]
 read_db $build_dir/$stage.odb
-if {$stage in {6_final 7_eco}} {
+if {$stage eq "6_final"} {
   # capacitance scaled by corner as sign-off extracts it
   set extract_cap_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
   source flow/acq_corr/extract.tcl
@@ -32,8 +30,8 @@ read_sdc $sdc_file
 set clock_slew [dict get {slow 0.09 typ 0.06 fast 0.04} $corner]
 set_input_transition $clock_slew [get_ports {core_clk_i ring_clk_i}]
 
-file mkdir $abstract_dir
-write_timing_model -library_name ${design}_$corner -cell_name $design $abstract_dir/${design}_$corner.lib
+file mkdir $build_dir/abstract
+write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/abstract/${design}_$corner.lib
 
 # on-chip variation inside the partition
 # write_timing_model reads every delay without the derates, so a check at an input pin leaves out the variation of the
@@ -76,7 +74,7 @@ foreach side {-early -late} {
 }
 set plain [worst_slacks]
 
-set offsets_file $abstract_dir/${design}_$corner.ocv
+set offsets_file $build_dir/abstract/${design}_$corner.ocv
 set offsets [open $offsets_file w]
 dict for {key slack} $derated {
   set plain_slack [dict get $plain $key]
@@ -87,8 +85,8 @@ dict for {key slack} $derated {
   }
 }
 close $offsets
-exec python3 flow/acq_corr/fold_ocv.py $abstract_dir/${design}_$corner.lib $offsets_file >@ stdout
+exec python3 flow/acq_corr/fold_ocv.py $build_dir/abstract/${design}_$corner.lib $offsets_file >@ stdout
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $abstract_dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $build_dir/abstract/$design.lef
 }

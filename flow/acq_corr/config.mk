@@ -7,10 +7,6 @@ sram_macros := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # sources
 export SYNTH_HDL_FRONTEND = slang
-# revision code (interface specification, section Revision code); the release 1.2 base that the metal-only
-# change of release 1.3 is made on is synthesized at revision 0, and the release 1.3 netlist at 1
-ACQ_REVISION ?= 0
-export VERILOG_DEFINES = -D ACQ_REVISION=$(ACQ_REVISION)
 export VERILOG_FILES = $(project_dir)/rtl/acq_pkg.sv \
                        $(sort $(wildcard $(project_dir)/rtl/common/*.sv)) \
                        $(sort $(wildcard $(project_dir)/rtl/fft/*.sv)) \

@@ -9,7 +9,7 @@ gui::set_display_controls "Misc/Instances/*" visible true
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
-set image [file normalize $build_dir/acq_corr_[dict get {3_3_detail_place placed 6_final routed 7_eco routed} $stage].png]
+set image [file normalize $build_dir/acq_corr_[dict get {3_3_detail_place placed 6_final routed} $stage].png]
 save_image -area $area -width 800 $image
 if {![file exists $image]} {
   error "no image written to $image"

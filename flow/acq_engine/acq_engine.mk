@@ -7,7 +7,7 @@ top_views := views/rf_frontend/rf_frontend.lef $(foreach corner,slow typ fast,vi
   $(corr_views)
 
 .PHONY: ci-top-negative top-synth top-floorplan top-place top-image ci-top top-early top-check-floorplan \
-  top-check-floorplan-negative top-cts top-route top-final top-gds top-eco
+  top-check-floorplan-negative top-cts top-route top-final top-gds
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_5_pdn.odb
@@ -17,17 +17,14 @@ top-cts: $(TOP)/4_3_shift_hold.odb
 top-route: $(TOP)/5_2_detail_route.odb
 top-final: $(TOP)/6_final.odb $(TOP)/reports/6_final_timing.rpt
 top-gds: $(TOP)/6_final.gds
-# release 1.3: the base's final database changed in metal only, and its stream with the changed partition
-top-eco: $(TOP)/7_eco.odb $(TOP)/7_eco.gds $(TOP)/1_synth_revision1.v
 
 # synthesis
 # the partitions are black boxes, so the top's netlist waits for their abstract
-# synthesis by the stock flow in a work folder of its own, at a revision code: $(call orfs_top_in,FOLDER,REVISION)
-orfs_top_in = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/acq_engine/config.mk) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) ACQ_REVISION=$(2) \
-  WORK_HOME=$(abspath $(1)) RESULTS_DIR=$(abspath $(1)/results) LOG_DIR=$(abspath $(1)/logs) \
-  REPORTS_DIR=$(abspath $(1)/reports) OBJECTS_DIR=$(abspath $(1)/objects)
-orfs_top = $(call orfs_top_in,$(TOP)/orfs,0)
+orfs_top = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/acq_engine/config.mk) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+  WORK_HOME=$(abspath $(TOP)/orfs) RESULTS_DIR=$(abspath $(TOP)/orfs/results) \
+  LOG_DIR=$(abspath $(TOP)/orfs/logs) REPORTS_DIR=$(abspath $(TOP)/orfs/reports) \
+  OBJECTS_DIR=$(abspath $(TOP)/orfs/objects)
 
 $(TOP)/stamps/1_synth: $(top_rtl) $(top_sdc) flow/acq_engine/config.mk $(top_views) FORCE
 	$(stamp)
@@ -36,18 +33,6 @@ $(TOP)/1_synth.v: $(TOP)/stamps/1_synth
 	rm -rf $(TOP)/orfs
 	$(orfs_top) $(abspath $(TOP)/orfs/results/1_2_yosys.v)
 	cp $(TOP)/orfs/results/1_2_yosys.v $@
-
-# release 1.3's RTL at revision 1, for sign-off's equivalence check on the changed layout; the base is synthesized
-# at revision 0 (flow/acq_engine/config.mk)
-orfs_top_revision1 = $(call orfs_top_in,$(TOP)/orfs_revision1,1)
-
-$(TOP)/stamps/1_synth_revision1: $(top_rtl) $(top_sdc) flow/acq_engine/config.mk $(top_views) FORCE
-	$(stamp)
-
-$(TOP)/1_synth_revision1.v: $(TOP)/stamps/1_synth_revision1
-	rm -rf $(TOP)/orfs_revision1
-	$(orfs_top_revision1) $(abspath $(TOP)/orfs_revision1/results/1_2_yosys.v)
-	cp $(TOP)/orfs_revision1/results/1_2_yosys.v $@
 
 # own stages
 # top_stage: database, script, input
@@ -88,11 +73,6 @@ $(eval $(call top_stage,6_final,final,$(TOP)/5_9_close_shift_fast.odb))
 
 $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
 
-# release 1.3 in metal only on the base's final database (doc/plan.rst, section Release 1.3 change in metal only)
-$(eval $(call top_stage,7_eco,eco_revision,$(TOP)/6_final.odb flow/acq_engine/eco_revision1.tsv flow/common/eco_patch.tcl))
-
-$(TOP)/7_eco.def $(TOP)/7_eco.v: $(TOP)/7_eco.odb
-
 # routed timing and clock tree
 $(TOP)/reports/6_final_timing.rpt: $(TOP)/6_final.odb flow/acq_engine/report_final.tcl
 	$(OPENROAD) flow/acq_engine/report_final.tcl 2>&1 | tee $(TOP)/logs/6_report.log
@@ -105,13 +85,6 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP)/6_final.odb flow/acq_engine/stream
 	klayout -zz -rd design=acq_engine -rd in_def=$< -rd out_gds=$@ -rd partition_gds=$(CORR)/6_final.gds \
 	  -rd partition_lef=$(CORR)/abstract/acq_corr.lef -rd front_end_lef=views/rf_frontend/rf_frontend.lef \
 	  -r flow/acq_engine/stream.py 2>&1 | tee $(TOP)/logs/6_stream.log
-
-# the release's stream: the changed top with the changed partition under its renewed abstract
-$(TOP)/7_eco.gds: $(TOP)/7_eco.def $(TOP)/7_eco.odb flow/acq_engine/stream.py $(CORR)/7_eco.gds \
-  $(CORR)/abstract_eco/acq_corr.lef
-	klayout -zz -rd design=acq_engine -rd in_def=$< -rd out_gds=$@ -rd partition_gds=$(CORR)/7_eco.gds \
-	  -rd partition_lef=$(CORR)/abstract_eco/acq_corr.lef -rd front_end_lef=views/rf_frontend/rf_frontend.lef \
-	  -r flow/acq_engine/stream.py 2>&1 | tee $(TOP)/logs/7_stream.log
 
 # placement timing
 $(TOP)/stamps/3_4_report: $(TOP)/3_3_detail_place.odb flow/acq_engine/report_place.tcl $(top_common) $(top_views) \
@@ -126,9 +99,8 @@ $(TOP)/acq_engine_placed.png: $(TOP)/3_3_detail_place.odb flow/acq_engine/image.
 	IMAGE_STAGE=3_3_detail_place QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/acq_engine/image.tcl 2>&1 \
 	  | tee $(TOP)/logs/image_placed.log
 
-# the release's routed layout, the base changed in metal only
-$(TOP)/acq_engine_routed.png: $(TOP)/7_eco.odb flow/acq_engine/image.tcl
-	IMAGE_STAGE=7_eco QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/acq_engine/image.tcl 2>&1 \
+$(TOP)/acq_engine_routed.png: $(TOP)/6_final.odb flow/acq_engine/image.tcl
+	IMAGE_STAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/acq_engine/image.tcl 2>&1 \
 	  | tee $(TOP)/logs/image_routed.log
 
 # checks
@@ -146,7 +118,7 @@ ci-top-negative: $(TOP)/3_1_global_place.odb
 	grep -q "^FAIL unconstrained endpoint u_corr.*_rst_ni" $(TOP)/logs/ci_negative.log
 
 top-early: $(TOP)/3_1_global_place.odb
-	signoff run signoff/acq_engine.toml --early $< -D corr_views=$(CORR)/abstract
+	signoff run signoff/acq_engine.toml --early $<
 
 top-check-floorplan: $(TOP)/3_3_detail_place.odb
 	CHECK_DB=$< $(OPENROAD) scripts/check_top_floorplan.tcl 2>&1 | tee $(TOP)/logs/check_floorplan.log

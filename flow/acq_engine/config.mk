@@ -10,10 +10,6 @@ corr_dir := $(project_dir)/build/acq_corr/abstract
 # sources
 # the partition's RTL stays out, so acq_corr is a black box taken from its abstract's Liberty
 export SYNTH_HDL_FRONTEND = slang
-# revision code (interface specification, section Revision code); the release 1.2 base that the metal-only
-# change of release 1.3 is made on is synthesized at revision 0, and the release 1.3 netlist at 1
-ACQ_REVISION ?= 0
-export VERILOG_DEFINES = -D ACQ_REVISION=$(ACQ_REVISION)
 export VERILOG_FILES = $(project_dir)/rtl/acq_pkg.sv \
                        $(sort $(wildcard $(project_dir)/rtl/common/*.sv)) \
                        $(sort $(wildcard $(project_dir)/rtl/fft/*.sv)) \

@@ -1,6 +1,6 @@
 set level $::env(IMAGE_LEVEL)
 source flow/$level/settings.tcl
-read_db $build_dir/7_eco.odb
+read_db $build_dir/6_final.odb
 
 # cell outlines without wires, the spare cells highlighted
 gui::set_display_controls "Tracks/*" visible false

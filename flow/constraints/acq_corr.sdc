@@ -94,7 +94,9 @@ set_input_delay {*}$core_outside -max 4.0 [get_ports {part_id_i[*]}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {part_id_i[*]}]
 
 # resets
-# both resets assert asynchronously and are released through synchronizers, so only their spread is bounded
+# both resets reach only the reset synchronizers: their clear pins, and the first stage of the synchronizer that
+# takes a crossing's reset on the other clock. Every other register sees them through a synchronizer, so only
+# their spread is bounded
 set reset_ports [get_ports {core_rst_ni ring_rst_ni}]
 # the resets count from the ring clock, as at the top, so that check_timing finds them clocked. The bound below
 # replaces every check that this delay starts, and the arrivals stay as they were. It bounds the release against the

@@ -147,8 +147,9 @@ if {$mode eq "flow"} {
 }
 
 # resets and lock
-# the three resets and the macro's lock assert asynchronously and are released through synchronizers, so only their
-# spread is bounded
+# the three resets and the macro's lock reach only the reset synchronizers (their clear pins, and the first stage of
+# each synchronizer that takes a crossing's reset on the other clock), the lock's status synchronizer and the
+# partitions' reset pins. Every other register sees them through a synchronizer, so only their spread is bounded
 set reset_ports [get_ports {core_rst_ni sample_rst_ni ring_rst_ni}]
 # the partitions' views check their reset pins against both partition clocks, and check_timing counts such a check
 # as unconstrained while every arrival at it is unclocked, so the resets count from the ring clock. The bound below

@@ -25,17 +25,24 @@ module ring_cdc #(
 
   logic             request_sync;
   logic             request_seen_q;
+  logic             arrived;
+  logic             valid_q;
   logic             verdict_q;
   logic             answer_q;
   logic             ack_q;
 
   // ring side
+  // the held word has no reset, so a reset at either end never changes a word that the core side is still loading
+  always_ff @(posedge ring_clk_i) begin
+    if (send_i) begin
+      word_q <= word_i;
+    end
+  end
+
   always_ff @(posedge ring_clk_i or negedge ring_rst_ni) begin
     if (!ring_rst_ni) begin
-      word_q    <= '0;
       request_q <= 1'b0;
     end else if (send_i) begin
-      word_q    <= word_i;
       request_q <= !request_q;
     end
   end
@@ -75,20 +82,25 @@ module ring_cdc #(
     .q_o    (request_sync)
   );
 
-  assign valid_o = request_sync ^ request_seen_q;
+  assign arrived = request_sync ^ request_seen_q;
+  assign valid_o = valid_q;
   assign word_o  = word_q;
 
+  // the valid pulse is registered, as done is on the ring side, so that a toggle that the other domain's reset leaves
+  // behind is cleared by the crossing's reset one edge before it could reach the core
   // the verdict is registered one cycle before the acknowledge flips, so it is settled when the ring side sees the toggle
   always_ff @(posedge core_clk_i or negedge core_rst_ni) begin
     if (!core_rst_ni) begin
       request_seen_q <= 1'b0;
+      valid_q        <= 1'b0;
       verdict_q      <= 1'b0;
       answer_q       <= 1'b0;
       ack_q          <= 1'b0;
     end else begin
       request_seen_q <= request_sync;
-      answer_q       <= valid_o;
-      if (valid_o) begin
+      valid_q        <= arrived;
+      answer_q       <= valid_q;
+      if (valid_q) begin
         verdict_q <= accept_i;
       end
       if (answer_q) begin

@@ -8,12 +8,24 @@ module sram_1p_256x32 (
   output logic [31:0] rd_data_o
 );
 
+  logic        ram_enable;
   logic [31:0] ram_rd_data;
   logic [31:0] rd_data_q;
 
+  assign ram_enable = en_i & ~scan_mode_i;
+
+  // the contents outlive every reset, so no reset may move the controls between edges
+  edge_check #(
+    .WIDTH (10)
+  ) u_control_check (
+    .clk_i   (clk_i),
+    .rst_ni  (1'b1),
+    .value_i ({ram_enable, we_i, addr_i})
+  );
+
   RM_IHPSG13_1P_256x32_c2_bm_bist u_ram (
     .A_CLK       (clk_i),
-    .A_MEN       (en_i & ~scan_mode_i),
+    .A_MEN       (ram_enable),
     .A_WEN       (we_i),
     .A_REN       (~we_i),
     .A_ADDR      (addr_i),

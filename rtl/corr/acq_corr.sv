@@ -50,17 +50,20 @@ module acq_corr (
     .rst_no      (ring_rst_n)
   );
 
-  reset_sync u_core_crossing_reset (
+  // each end of the crossing takes the other domain's reset on its own edges
+  link_reset_sync u_core_crossing_reset (
     .clk_i       (core_clk_i),
-    .arst_ni     (either_rst_n),
+    .rst_ni      (core_rst_ni),
+    .link_rst_ni (either_rst_n),
     .scan_mode_i (scan_mode_i),
     .scan_rst_ni (core_rst_ni),
     .rst_no      (core_crossing_rst_n)
   );
 
-  reset_sync u_ring_crossing_reset (
+  link_reset_sync u_ring_crossing_reset (
     .clk_i       (ring_clk_i),
-    .arst_ni     (either_rst_n),
+    .rst_ni      (ring_rst_ni),
+    .link_rst_ni (either_rst_n),
     .scan_mode_i (scan_mode_i),
     .scan_rst_ni (ring_rst_ni),
     .rst_no      (ring_crossing_rst_n)

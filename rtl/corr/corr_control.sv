@@ -61,6 +61,7 @@ module corr_control (
   logic        twiddle_clock;
   logic [9:0]  offset0_q;
   logic [9:0]  offset1_q;
+  logic        twiddle_load_q;
   logic        twiddle_write_q;
   logic [7:0]  twiddle_address_q;
   logic [31:0] twiddle_data_q;
@@ -85,9 +86,16 @@ module corr_control (
     .clk_o     (offset1_clock)
   );
 
+  // the twiddle write is decided on one edge and loaded on the next, so that address, data and strobe load as one
+  // even when a core reset clears the decision's inputs close to an edge; none of its registers has a reset, so the
+  // ram's pins never move between edges, and the crossing's word is held well past both edges
+  always_ff @(posedge clk_i) begin
+    twiddle_load_q <= twiddle_load;
+  end
+
   clock_gate u_twiddle_gate (
     .clk_i     (clk_i),
-    .en_i      (twiddle_load),
+    .en_i      (twiddle_load_q),
     .test_en_i (scan_mode_i),
     .clk_o     (twiddle_clock)
   );
@@ -108,22 +116,13 @@ module corr_control (
     end
   end
 
-  always_ff @(posedge twiddle_clock or negedge rst_ni) begin
-    if (!rst_ni) begin
-      twiddle_address_q <= 8'd0;
-      twiddle_data_q    <= 32'd0;
-    end else begin
-      twiddle_address_q <= setting_word_i[39:32];
-      twiddle_data_q    <= setting_word_i[31:0];
-    end
+  always_ff @(posedge twiddle_clock) begin
+    twiddle_address_q <= setting_word_i[39:32];
+    twiddle_data_q    <= setting_word_i[31:0];
   end
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
-    if (!rst_ni) begin
-      twiddle_write_q <= 1'b0;
-    end else begin
-      twiddle_write_q <= twiddle_load;
-    end
+  always_ff @(posedge clk_i) begin
+    twiddle_write_q <= twiddle_load_q;
   end
 
   assign twiddle_write_o   = twiddle_write_q;

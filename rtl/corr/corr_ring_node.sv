@@ -79,6 +79,14 @@ module corr_ring_node (
   assign drop          = core_write && (busy || core_in_reset);
   assign refused       = done && !accepted;
 
+  edge_check #(
+    .WIDTH (2)
+  ) u_decision_check (
+    .clk_i   (ring_clk_i),
+    .rst_ni  (ring_rst_ni),
+    .value_i ({send, drop})
+  );
+
   ring_cdc #(
     .WIDTH (42)
   ) u_crossing (

@@ -97,12 +97,15 @@ module fft_engine (
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
-      rd_en_q <= 1'b0;
       valid_q <= 6'd0;
     end else begin
-      rd_en_q <= reading;
       valid_q <= {valid_q[4:0], reading};
     end
+  end
+
+  // the read enable also enables the twiddle ram, whose pins no reset may move between edges
+  always_ff @(posedge clk_i) begin
+    rd_en_q <= reading;
   end
 
   always_ff @(posedge clk_i) begin

@@ -104,7 +104,6 @@ module acq_engine (
     .sample_i_i         (rf_sample_i),
     .sample_q_i         (rf_sample_q),
     .core_clk_i         (core_clk),
-    .core_rst_ni        (core_rst_n),
     .core_link_rst_ni   (core_sample_rst_n),
     .valid_o            (sample_valid),
     .data_i_o           (sample_i),

@@ -58,17 +58,20 @@ module acq_reset (
   );
 
   // crossing resets, held at both ends while either domain is in reset
-  reset_sync u_ring_link_sync (
+  // the ends that decide writes or start captures take the other domain's reset on their own edges
+  link_reset_sync u_ring_link_sync (
     .clk_i       (ring_clk_i),
-    .arst_ni     (ring_core_raw_rst_n),
+    .rst_ni      (ring_rst_ni),
+    .link_rst_ni (ring_core_raw_rst_n),
     .scan_mode_i (scan_mode_i),
     .scan_rst_ni (ring_rst_ni),
     .rst_no      (ring_link_rst_no)
   );
 
-  reset_sync u_core_link_sync (
+  link_reset_sync u_core_link_sync (
     .clk_i       (core_clk_i),
-    .arst_ni     (ring_core_raw_rst_n),
+    .rst_ni      (core_raw_rst_n),
+    .link_rst_ni (ring_core_raw_rst_n),
     .scan_mode_i (scan_mode_i),
     .scan_rst_ni (core_rst_ni),
     .rst_no      (core_link_rst_no)
@@ -82,9 +85,10 @@ module acq_reset (
     .rst_no      (sample_link_rst_no)
   );
 
-  reset_sync u_core_sample_sync (
+  link_reset_sync u_core_sample_sync (
     .clk_i       (core_clk_i),
-    .arst_ni     (sample_core_raw_rst_n),
+    .rst_ni      (core_raw_rst_n),
+    .link_rst_ni (sample_core_raw_rst_n),
     .scan_mode_i (scan_mode_i),
     .scan_rst_ni (core_rst_ni),
     .rst_no      (core_sample_rst_no)

@@ -99,16 +99,18 @@ module core_settings (
   end
 
   // twiddle write, registered at the ram pins
-  always_ff @(posedge clk_i or negedge rst_ni) begin
-    if (!rst_ni) begin
-      twiddle_we_o <= 1'b0;
-    end else begin
-      twiddle_we_o <= twiddle && idle_i;
-    end
+  // none of these registers has a reset, so that a core reset never moves the ram's pins between edges. The write is
+  // decided on one edge and loaded on the next, so that address, data and strobe load as one even when the reset
+  // clears the decision's inputs close to an edge; the crossing's word is held well past both edges.
+  logic twiddle_load_q;
+
+  always_ff @(posedge clk_i) begin
+    twiddle_load_q <= twiddle && idle_i;
+    twiddle_we_o   <= twiddle_load_q;
   end
 
   always_ff @(posedge clk_i) begin
-    if (twiddle) begin
+    if (twiddle_load_q) begin
       twiddle_addr_o <= twiddle_addr;
       twiddle_data_o <= data;
     end

@@ -5,7 +5,6 @@ module sample_capture (
   input  logic [3:0] sample_i_i,
   input  logic [3:0] sample_q_i,
   input  logic       core_clk_i,
-  input  logic       core_rst_ni,
   input  logic       core_link_rst_ni,
   output logic       valid_o,
   output logic [4:0] data_i_o,
@@ -89,12 +88,18 @@ module sample_capture (
     end
   end
 
-  sync_2ff u_link_sync (
-    .clk_i  (core_clk_i),
-    .rst_ni (core_rst_ni),
-    .d_i    (core_link_rst_ni),
-    .q_o    (link_up_o)
-  );
+  // the link is up from the first word after the release, so that no capture starts ahead of the new pairing
+  logic link_up_q;
+
+  always_ff @(posedge core_clk_i or negedge core_link_rst_ni) begin
+    if (!core_link_rst_ni) begin
+      link_up_q <= 1'b0;
+    end else if (toggle_sync ^ toggle_seen_q) begin
+      link_up_q <= 1'b1;
+    end
+  end
+
+  assign link_up_o = link_up_q;
 
   assign valid_o  = valid_q;
   assign data_i_o = data_q[9:5];

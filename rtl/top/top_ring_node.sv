@@ -109,6 +109,14 @@ module top_ring_node (
   assign send          = wr && core_register && !refuse && !drop;
   assign failed        = done && !accepted;
 
+  edge_check #(
+    .WIDTH (2)
+  ) u_decision_check (
+    .clk_i   (ring_clk_i),
+    .rst_ni  (ring_rst_ni),
+    .value_i ({send, drop})
+  );
+
   ring_cdc #(
     .WIDTH (48)
   ) u_cdc (
