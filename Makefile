@@ -11,12 +11,8 @@ corr_sdc := flow/constraints/acq_corr.sdc
 corr_common := flow/acq_corr/settings.tcl flow/common/views.tcl
 
 corr_views := $(CORR)/abstract/acq_corr.lef $(foreach corner,slow typ fast,$(CORR)/abstract/acq_corr_$(corner).lib)
-# the release's partition views, from the metal-only change of release 1.3 on the base; the base's top is built on
-# the base's views above, and the release's top is signed off on these
-corr_eco_views := $(CORR)/abstract_eco/acq_corr.lef \
-  $(foreach corner,slow typ fast,$(CORR)/abstract_eco/acq_corr_$(corner).lib)
 
-.PHONY: corr-eco corr-lef-pins corr-lef-pins-negative corr-ports corr-ports-negative corr-image ci signoff corr-synth corr-floorplan corr-place corr-abstract ci-corr corr-early corr-check-floorplan \
+.PHONY: corr-ports corr-ports-negative corr-image ci signoff corr-synth corr-floorplan corr-place corr-abstract ci-corr corr-early corr-check-floorplan \
   corr-check-floorplan-negative corr-cts corr-route corr-final corr-gds corr-scan-sim corr-scan-sim-negative FORCE
 
 # continuous integration
@@ -35,8 +31,6 @@ corr-cts: $(CORR)/4_1_cts.odb
 corr-route: $(CORR)/5_2_detail_route.odb
 corr-final: $(CORR)/6_final.odb $(CORR)/reports/6_final_timing.rpt
 corr-gds: $(CORR)/6_final.gds
-# release 1.3: the base's final database changed in metal only, its stream and its views
-corr-eco: $(CORR)/7_eco.odb $(CORR)/7_eco.gds $(corr_eco_views) $(CORR)/1_synth_revision1.v
 
 # content stamps
 # a stamp is rewritten only when the hashes of its inputs change, so a fresh checkout or a touched file
@@ -48,12 +42,11 @@ define stamp
 endef
 
 # synthesis
-# synthesis by the stock flow in a work folder of its own, at a revision code: $(call orfs_corr_in,FOLDER,REVISION)
-orfs_corr_in = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/acq_corr/config.mk) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) ACQ_REVISION=$(2) \
-  WORK_HOME=$(abspath $(1)) RESULTS_DIR=$(abspath $(1)/results) LOG_DIR=$(abspath $(1)/logs) \
-  REPORTS_DIR=$(abspath $(1)/reports) OBJECTS_DIR=$(abspath $(1)/objects)
-orfs_corr = $(call orfs_corr_in,$(CORR)/orfs,0)
+orfs_corr = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/acq_corr/config.mk) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+  WORK_HOME=$(abspath $(CORR)/orfs) RESULTS_DIR=$(abspath $(CORR)/orfs/results) \
+  LOG_DIR=$(abspath $(CORR)/orfs/logs) REPORTS_DIR=$(abspath $(CORR)/orfs/reports) \
+  OBJECTS_DIR=$(abspath $(CORR)/orfs/objects)
 
 $(CORR)/stamps/1_synth: $(corr_rtl) flow/acq_corr/config.mk FORCE
 	$(stamp)
@@ -62,18 +55,6 @@ $(CORR)/1_synth.v: $(CORR)/stamps/1_synth
 	rm -rf $(CORR)/orfs
 	$(orfs_corr) $(abspath $(CORR)/orfs/results/1_2_yosys.v)
 	cp $(CORR)/orfs/results/1_2_yosys.v $@
-
-# the base is synthesized at revision 0 (flow/acq_corr/config.mk), as release 1.2 was; release 1.3's RTL at revision 1
-# gives the netlist that sign-off's equivalence check compares the changed layout with
-orfs_corr_revision1 = $(call orfs_corr_in,$(CORR)/orfs_revision1,1)
-
-$(CORR)/stamps/1_synth_revision1: $(corr_rtl) flow/acq_corr/config.mk FORCE
-	$(stamp)
-
-$(CORR)/1_synth_revision1.v: $(CORR)/stamps/1_synth_revision1
-	rm -rf $(CORR)/orfs_revision1
-	$(orfs_corr_revision1) $(abspath $(CORR)/orfs_revision1/results/1_2_yosys.v)
-	cp $(CORR)/orfs_revision1/results/1_2_yosys.v $@
 
 # own stages
 # corr_stage: database, script, input
@@ -100,32 +81,28 @@ $(eval $(call corr_stage,5_2_detail_route,detail_route,$(CORR)/5_1_global_route.
 $(eval $(call corr_stage,5_3_eco_slew,eco_slew,$(CORR)/5_2_detail_route.odb flow/acq_corr/write_spef.tcl \
   flow/acq_corr/extract.tcl flow/acq_engine/reroute.tcl flow/common/slow_edges.tcl))
 $(eval $(call corr_stage,6_final,final,$(CORR)/5_3_eco_slew.odb))
-# release 1.3 in metal only on the base's final database (doc/plan.rst, section Release 1.3 change in metal only)
-$(eval $(call corr_stage,7_eco,eco_revision,$(CORR)/6_final.odb flow/acq_corr/eco_revision1.tsv flow/common/eco_patch.tcl))
-
-$(CORR)/7_eco.def $(CORR)/7_eco.v: $(CORR)/7_eco.odb
 
 # routed timing
 $(CORR)/reports/6_final_timing.rpt: $(CORR)/6_final.odb flow/acq_corr/report_final.tcl flow/acq_corr/extract.tcl
 	$(OPENROAD) flow/acq_corr/report_final.tcl 2>&1 | tee $(CORR)/logs/6_report.log
 
 # scan shift through every chain of the routed netlist
-corr-scan-sim: $(CORR)/7_eco.odb
-	python3 scripts/scan_shift_sim.py $(CORR)/7_eco.v $(CORR)/scan_chains.txt $(CORR)/scan_sim 2>&1 | tee $(CORR)/logs/scan_sim.log
+corr-scan-sim: $(CORR)/6_final.odb
+	python3 scripts/scan_shift_sim.py $(CORR)/6_final.v $(CORR)/scan_chains.txt $(CORR)/scan_sim 2>&1 | tee $(CORR)/logs/scan_sim.log
 
 # the shift must fail on a chain that is one flop short
-corr-scan-sim-negative: $(CORR)/7_eco.odb
-	! python3 scripts/scan_shift_sim.py $(CORR)/7_eco.v $(CORR)/scan_chains.txt $(CORR)/scan_sim_negative --bypass 2 2>&1 \
+corr-scan-sim-negative: $(CORR)/6_final.odb
+	! python3 scripts/scan_shift_sim.py $(CORR)/6_final.v $(CORR)/scan_chains.txt $(CORR)/scan_sim_negative --bypass 2 2>&1 \
 	  | tee $(CORR)/logs/scan_sim_negative.log
 	grep -q "^FAIL chain 2: " $(CORR)/logs/scan_sim_negative.log
 
 # port isolation of the routed partition
-corr-ports: $(CORR)/7_eco.odb
+corr-ports: $(CORR)/6_final.odb
 	CHECK_PORTS_DB=$< $(OPENROAD) scripts/check_ports.tcl 2>&1 | tee $(CORR)/logs/ports.log
 	grep -q "^port isolation: pass$$" $(CORR)/logs/ports.log
 
 # the check must fail where an internal load shares the net ahead of a port buffer
-corr-ports-negative: $(CORR)/7_eco.odb
+corr-ports-negative: $(CORR)/6_final.odb
 	! CHECK_PORTS_DB=$< CHECK_PORTS_DOCTOR='scan_out_o[3]' $(OPENROAD) scripts/check_ports.tcl 2>&1 \
 	  | tee $(CORR)/logs/ports_negative.log
 	grep -q "^FAIL scan_out_o\[3\]: port buffer .* shares its input" $(CORR)/logs/ports_negative.log
@@ -134,9 +111,6 @@ corr-ports-negative: $(CORR)/7_eco.odb
 # layout stream
 $(CORR)/6_final.gds: $(CORR)/6_final.odb flow/acq_corr/stream.py
 	klayout -zz -rd design=acq_corr -rd in_def=$(CORR)/6_final.def -rd out_gds=$@ -r flow/acq_corr/stream.py 2>&1 | tee $(CORR)/logs/6_stream.log
-
-$(CORR)/7_eco.gds: $(CORR)/7_eco.odb flow/acq_corr/stream.py
-	klayout -zz -rd design=acq_corr -rd in_def=$(CORR)/7_eco.def -rd out_gds=$@ -r flow/acq_corr/stream.py 2>&1 | tee $(CORR)/logs/7_stream.log
 
 # placement timing
 $(CORR)/stamps/3_4_report: $(CORR)/3_3_detail_place.odb flow/acq_corr/report_place.tcl $(corr_common) $(corr_sdc) FORCE
@@ -152,9 +126,8 @@ $(CORR)/acq_corr_placed.png: $(CORR)/3_3_detail_place.odb flow/acq_corr/image.tc
 	IMAGE_STAGE=3_3_detail_place QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/acq_corr/image.tcl 2>&1 \
 	  | tee $(CORR)/logs/image_placed.log
 
-# the release's routed layout, the base changed in metal only
-$(CORR)/acq_corr_routed.png: $(CORR)/7_eco.odb flow/acq_corr/image.tcl
-	IMAGE_STAGE=7_eco QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/acq_corr/image.tcl 2>&1 \
+$(CORR)/acq_corr_routed.png: $(CORR)/6_final.odb flow/acq_corr/image.tcl
+	IMAGE_STAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/acq_corr/image.tcl 2>&1 \
 	  | tee $(CORR)/logs/image_routed.log
 
 # abstract for the top
@@ -169,30 +142,6 @@ $(CORR)/abstract/acq_corr_%.lib: $(CORR)/stamps/abstract
 	  | tee $(CORR)/logs/abstract_$*.log
 
 $(CORR)/abstract/acq_corr.lef: $(CORR)/abstract/acq_corr_slow.lib
-
-# the release's views, from the changed database, each corner in a session of its own
-$(CORR)/stamps/abstract_eco: $(CORR)/7_eco.odb flow/acq_corr/abstract.tcl flow/acq_corr/fold_ocv.py flow/acq_corr/extract.tcl \
-  $(corr_common) $(corr_sdc) FORCE
-	$(stamp)
-
-$(CORR)/abstract_eco/acq_corr_%.lib: $(CORR)/stamps/abstract_eco
-	ABSTRACT_STAGE=7_eco ABSTRACT_DIR=abstract_eco ABSTRACT_CORNER=$* $(OPENROAD) flow/acq_corr/abstract.tcl 2>&1 \
-	  | tee $(CORR)/logs/abstract_eco_$*.log
-
-$(CORR)/abstract_eco/acq_corr.lef: $(CORR)/abstract_eco/acq_corr_slow.lib
-
-# the renewed views keep the base's pins: size, and every pin's direction, use and shapes in the LEF
-corr-lef-pins: $(CORR)/abstract/acq_corr.lef $(CORR)/abstract_eco/acq_corr.lef
-	python3 scripts/lef_pins_compare.py $^ --macro acq_corr 2>&1 | tee $(CORR)/logs/lef_pins.log
-
-# the comparison must refuse a pin moved by one site
-corr-lef-pins-negative: $(CORR)/abstract_eco/acq_corr.lef
-	@mkdir -p $(CORR)/negative
-	awk '!done && /RECT/ { $$2 = sprintf("%.2f", $$2 + 0.48); $$4 = sprintf("%.2f", $$4 + 0.48); done = 1 } { print }' $< \
-	  > $(CORR)/negative/moved_pin.lef
-	! python3 scripts/lef_pins_compare.py $< $(CORR)/negative/moved_pin.lef --macro acq_corr 2>&1 \
-	  | tee $(CORR)/logs/lef_pins_negative.log
-	grep -q "^FAIL  acq_corr pin .* differs in 1 lines" $(CORR)/logs/lef_pins_negative.log
 
 # checks
 ci-corr: $(CORR)/3_1_global_place.odb
@@ -213,4 +162,4 @@ corr-check-floorplan-negative: $(CORR)/3_3_detail_place.odb
 	  | tee $(CORR)/logs/check_floorplan_negative.log
 	grep -q "^FAIL  orientation .* faces west, wanted on the west edge facing east" $(CORR)/logs/check_floorplan_negative.log
 include flow/acq_engine/acq_engine.mk
-include scripts/scan.mk scripts/flat.mk scripts/boundary.mk scripts/targets.mk scripts/antenna.mk scripts/tests.mk scripts/handoff.mk scripts/masks.mk
+include scripts/scan.mk scripts/flat.mk scripts/boundary.mk scripts/targets.mk scripts/antenna.mk scripts/tests.mk scripts/handoff.mk

@@ -1,15 +1,14 @@
 #!/usr/bin/env bash
 # the testbench's workload on the final netlists of both levels, the partition's in its four places at the top
 # usage: bench_gate.sh NETLIST_DIR REVISION [PLUSARG ...], with NETLIST_DIR/acq_engine/STAGE.v and
-# NETLIST_DIR/acq_corr/STAGE.v, STAGE from BENCH_STAGE: 7_eco (release 1.3's change, the default) or 6_final (the base,
-# which is release 1.2's layout)
+# NETLIST_DIR/acq_corr/STAGE.v, STAGE from BENCH_STAGE (default 6_final)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 netlists=$(realpath "${1:?usage: bench_gate.sh NETLIST_DIR REVISION [PLUSARG ...]}")
 revision=${2:?usage: bench_gate.sh NETLIST_DIR REVISION [PLUSARG ...]}
 shift 2
-stage=${BENCH_STAGE:-7_eco}
+stage=${BENCH_STAGE:-6_final}
 for level in acq_engine acq_corr; do
   [ -f "$netlists/$level/$stage.v" ] || { echo "no netlist $netlists/$level/$stage.v"; exit 1; }
 done

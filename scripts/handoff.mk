@@ -1,7 +1,6 @@
 HANDOFF ?= build/handoff
 HANDOFF_CORR ?= build/acq_corr
-# the partition's views of the release, written from its database as release 1.3 changed it in metal only
-HANDOFF_ABSTRACT ?= $(HANDOFF_CORR)/abstract_eco
+HANDOFF_ABSTRACT ?= $(HANDOFF_CORR)/abstract
 HANDOFF_SIGNOFF ?= build/signoff
 HANDOFF_FLAT ?= build/flat
 HANDOFF_LIMIT ?= 0.030

@@ -36,7 +36,8 @@ layout_checks() {
   step latency make latency latency-negative
   step mutant-proofs make mutant-proofs mutant-proofs-negative
   step stage-cells make stage-cells stage-cells-negative
-  step spares make spares spares-negative
+  step spares make spares
+  step spares-negative make spares-negative
   step stage-timing make stage-timing
 }
 in_background $logs/signoff_layout_checks.log layout_checks
@@ -48,6 +49,7 @@ step flat-timing make flat-timing flat-timing-negative
 step boundary make boundary-compare boundary-compare-negative
 step clock-insertion make clock-insertion clock-insertion-negative
 step drop-split make drop-split drop-split-negative
+step slews make slews slews-negative
 step vdda-density make vdda-density vdda-density-negative
 
 summary

@@ -1,14 +1,12 @@
 TARGETS := build/targets
-# the release's layouts: release 1.2's base changed in metal only by release 1.3
-TARGET_CORR_DB ?= $(CORR)/7_eco.odb
-TARGET_TOP_DB ?= $(TOP)/7_eco.odb
+TARGET_CORR_DB ?= $(CORR)/6_final.odb
+TARGET_TOP_DB ?= $(TOP)/6_final.odb
 DROP_CORR ?= build/signoff/acq_corr
 DROP_TOP ?= build/signoff/acq_engine
 
 .PHONY: utilization utilization-negative channels channels-negative drop-split drop-split-negative vdda-density \
   vdda-density-negative stage-cells stage-cells-negative spares spares-negative slews \
-  spare-images rebuild-compare rebuild-compare-negative stage-timing base-compare base-compare-negative eco-nets \
-  eco-nets-negative eco-images eco-timing
+  spare-images rebuild-compare rebuild-compare-negative stage-timing
 
 # the layouts are read as they stand, so these targets never start a rebuild of either level
 
@@ -88,10 +86,10 @@ vdda-density-negative:
 
 # cells that each stage adds at both levels
 stage_corr := 2_1_floorplan 2_2_macros 2_3_pins 2_4_scan 2_5_pdn 3_1_global_place 3_2_resize 3_3_detail_place 4_1_cts \
-  5_1_global_route 5_2_detail_route 5_3_eco_slew 6_final 7_eco
+  5_1_global_route 5_2_detail_route 5_3_eco_slew 6_final
 stage_top := 2_1_floorplan 2_2_macros 2_3_pins 2_4_scan 2_5_pdn 3_1_global_place 3_2_resize 3_3_detail_place 4_1_cts \
   4_2_balance 4_3_shift_hold 5_1_global_route 5_2_detail_route 5_3_eco_func 5_4_eco_shift 5_5_eco_slew \
-  5_6_close_func_slow 5_7_close_func_fast 5_8_close_shift_slow 5_9_close_shift_fast 6_final 7_eco
+  5_6_close_func_slow 5_7_close_func_fast 5_8_close_shift_slow 5_9_close_shift_fast 6_final
 stage_dbs := $(foreach stage,$(stage_corr),partition:$(CORR)/$(stage).odb) $(foreach stage,$(stage_top),top:$(TOP)/$(stage).odb)
 
 stage-cells:
@@ -113,38 +111,26 @@ stage-cells-negative:
 	grep -q "^FAIL  partition 2_3_pins: .* is missing" $(TARGETS)/stage_cells_negative.log
 	test ! -e $(stage_negative)/stage_cells.txt
 
-# spare cells of both levels against their places after legalization; the spares that release 1.3's patch uses are
-# judged by the patch's nets
-SPARES_CORR_PATCH ?= flow/acq_corr/eco_revision1.tsv
-SPARES_TOP_PATCH ?= flow/acq_engine/eco_revision1.tsv
-
+# spare cells of both levels against their places after legalization
 spares:
 	@mkdir -p $(TARGETS)
 	status=0; \
 	for level in partition top; do \
-	  if [ $$level = partition ]; then dir=$(CORR); final=$(TARGET_CORR_DB); patch=$(SPARES_CORR_PATCH); \
-	  else dir=$(TOP); final=$(TARGET_TOP_DB); patch=$(SPARES_TOP_PATCH); fi; \
-	  SPARES_LEVEL=$$level SPARES_DB=$$final SPARES_PLACED=$$dir/spares_placed.tsv SPARES_PATCH=$$patch \
-	    $(OPENROAD) scripts/check_spares.tcl \
+	  if [ $$level = partition ]; then dir=$(CORR); final=$(TARGET_CORR_DB); else dir=$(TOP); final=$(TARGET_TOP_DB); fi; \
+	  SPARES_LEVEL=$$level SPARES_DB=$$final SPARES_PLACED=$$dir/spares_placed.tsv $(OPENROAD) scripts/check_spares.tcl \
 	    2>&1 | tee $(TARGETS)/spares_$$level.log || status=1; \
 	done; \
 	exit $$status
 
-# the check must refuse a removed spare, a floating spare input and a used spare off the patch's net
+# the check must refuse a removed spare and a floating spare input
 spares-negative:
 	@mkdir -p $(TARGETS)
 	! SPARES_LEVEL=partition SPARES_DB=$(TARGET_CORR_DB) SPARES_PLACED=$(CORR)/spares_placed.tsv \
-	  SPARES_PATCH=$(SPARES_CORR_PATCH) SPARES_DOCTOR=remove:spare_03_nand2_0 $(OPENROAD) scripts/check_spares.tcl 2>&1 \
-	  | tee $(TARGETS)/spares_removed.log
+	  SPARES_DOCTOR=remove:spare_03_nand2_0 $(OPENROAD) scripts/check_spares.tcl 2>&1 | tee $(TARGETS)/spares_removed.log
 	grep -q "^FAIL  spare_03_nand2_0: removed" $(TARGETS)/spares_removed.log
 	! SPARES_LEVEL=top SPARES_DB=$(TARGET_TOP_DB) SPARES_PLACED=$(TOP)/spares_placed.tsv \
-	  SPARES_PATCH=$(SPARES_TOP_PATCH) SPARES_DOCTOR=float:spare_05_nor2_1/B $(OPENROAD) scripts/check_spares.tcl 2>&1 \
-	  | tee $(TARGETS)/spares_floating.log
+	  SPARES_DOCTOR=float:spare_05_nor2_1/B $(OPENROAD) scripts/check_spares.tcl 2>&1 | tee $(TARGETS)/spares_floating.log
 	grep -q "^FAIL  spare_05_nor2_1/B: floating" $(TARGETS)/spares_floating.log
-	! SPARES_LEVEL=top SPARES_DB=$(TARGET_TOP_DB) SPARES_PLACED=$(TOP)/spares_placed.tsv \
-	  SPARES_PATCH=$(SPARES_TOP_PATCH) SPARES_DOCTOR=float:spare_13_inv_0/A $(OPENROAD) scripts/check_spares.tcl 2>&1 \
-	  | tee $(TARGETS)/spares_used_floating.log
-	grep -q "^FAIL  spare_13_inv_0/A: on nothing, the patch wants _03212_" $(TARGETS)/spares_used_floating.log
 
 # worst data and clock slews at the slow corner, on sign-off's parasitics
 slews:
@@ -153,46 +139,6 @@ slews:
 	  SLEW_OUT=$(TARGETS)/slews_partition.tsv $(OPENROAD) scripts/slew_report.tcl 2>&1 | tee $(TARGETS)/slews_partition.log
 	SLEW_LEVEL=top SLEW_DB=$(TARGET_TOP_DB) SLEW_SPEF=$(DROP_TOP)/parasitics/slow_1p08V_125C.spef \
 	  SLEW_OUT=$(TARGETS)/slews_top.tsv $(OPENROAD) scripts/slew_report.tcl 2>&1 | tee $(TARGETS)/slews_top.log
-
-# nets that release 1.3's change routed again at each level, with their wire lengths, against the base
-eco-nets:
-	@mkdir -p $(TARGETS)
-	python3 scripts/eco_report.py $(CORR)/6_final.def $(CORR)/7_eco.def $(SPARES_CORR_PATCH) $(TARGETS)/eco_nets_partition.tsv \
-	  --name partition 2>&1 | tee $(TARGETS)/eco_nets.log
-	python3 scripts/eco_report.py $(TOP)/6_final.def $(TOP)/7_eco.def $(SPARES_TOP_PATCH) $(TARGETS)/eco_nets_top.tsv \
-	  --name top 2>&1 | tee -a $(TARGETS)/eco_nets.log
-
-# the report must refuse a changed layout with a cell moved by one site
-eco-nets-negative:
-	@mkdir -p $(TARGETS)/negative
-	$(call move_first_cell,$(CORR)/7_eco.def,$(TARGETS)/negative/eco_moved_cell.def)
-	! python3 scripts/eco_report.py $(CORR)/6_final.def $(TARGETS)/negative/eco_moved_cell.def $(SPARES_CORR_PATCH) \
-	  $(TARGETS)/negative/eco_nets.tsv --name partition 2>&1 | tee $(TARGETS)/eco_nets_negative.log
-	grep -q "^FAIL  partition: 1 cells differ in name, master, place or orientation" $(TARGETS)/eco_nets_negative.log
-
-# setup, hold and transition on the paths through the nets that the change made or rewired, each level, mode and
-# corner in a session of its own
-eco-timing:
-	@mkdir -p $(TARGETS)
-	printf "level\tnet\tmode\tcorner\tsetup_ns\thold_ns\tslew_ns\n" > $(TARGETS)/eco_timing.tsv
-	for entry in partition:$(TARGET_CORR_DB):$(SPARES_CORR_PATCH) top:$(TARGET_TOP_DB):$(SPARES_TOP_PATCH); do \
-	  IFS=: read -r level database patch <<< "$$entry"; \
-	  for mode in func shift; do \
-	    for corner in slow fast; do \
-	      TIMING_LEVEL=$$level TIMING_DB=$$database TIMING_PATCH=$$patch TIMING_MODE=$$mode TIMING_CORNER=$$corner \
-	        TIMING_OUT=$(TARGETS)/eco_timing.tsv $(OPENROAD) scripts/eco_timing.tcl > $(TARGETS)/eco_timing.log 2>&1 \
-	        || { tail -5 $(TARGETS)/eco_timing.log; exit 1; }; \
-	    done; \
-	  done; \
-	done
-	cat $(TARGETS)/eco_timing.tsv
-
-# both levels around the change, with the used spares and the nets routed again highlighted
-eco-images: eco-nets
-	IMAGE_LEVEL=acq_corr IMAGE_NETS=$(TARGETS)/eco_nets_partition.tsv QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui \
-	  flow/common/eco_image.tcl 2>&1 | tee $(CORR)/logs/image_eco.log
-	IMAGE_LEVEL=acq_engine IMAGE_NETS=$(TARGETS)/eco_nets_top.tsv QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui \
-	  flow/common/eco_image.tcl 2>&1 | tee $(TOP)/logs/image_eco.log
 
 # both levels with their spare cells highlighted
 spare-images:
@@ -230,8 +176,8 @@ rebuild-compare-negative:
 	grep -q "^FAIL  streams: sha256 " $(TARGETS)/rebuild_compare_negative.log
 
 # worst setup and hold before and after the closing stages, each corner and mode in a session of its own
-timing_stages := partition:$(CORR)/5_2_detail_route.odb partition:$(CORR)/6_final.odb partition:$(TARGET_CORR_DB) \
-  top:$(TOP)/5_2_detail_route.odb top:$(TOP)/5_5_eco_slew.odb top:$(TOP)/6_final.odb top:$(TARGET_TOP_DB)
+timing_stages := partition:$(CORR)/5_2_detail_route.odb partition:$(TARGET_CORR_DB) top:$(TOP)/5_2_detail_route.odb \
+  top:$(TOP)/5_5_eco_slew.odb top:$(TARGET_TOP_DB)
 
 stage-timing:
 	@mkdir -p $(TARGETS)
@@ -246,30 +192,3 @@ stage-timing:
 	  done; \
 	done
 	cat $(TARGETS)/stage_timing.tsv
-
-# the base of release 1.3 against release 1.2's recorded layouts: DEF, database and netlist byte for byte, streams but
-# for their dates
-BASE_RECORD ?= flow/base_release_1_2.tsv
-
-base-compare:
-	@mkdir -p $(TARGETS)
-	rm -f $(TARGETS)/base_compare.log
-	status=0; \
-	while IFS=$$'\t' read -r level file digest; do \
-	  case "$$level" in '#'*|level|'') continue;; esac; \
-	  python3 scripts/rebuild_compare.py build/$$level/$$file sha256:$$digest --name "$$level $$file" \
-	    >> $(TARGETS)/base_compare.log 2>&1 || status=1; \
-	done < $(BASE_RECORD); \
-	cat $(TARGETS)/base_compare.log; \
-	test "$$(grep -c '^PASS ' $(TARGETS)/base_compare.log)" -eq 8 \
-	  || { echo "FAIL  base-compare: not all 8 recorded files passed"; status=1; }; \
-	exit $$status
-
-# the comparison must refuse the changed layouts of release 1.3 as the base
-base-compare-negative:
-	@mkdir -p $(TARGETS)/negative
-	sed 's/\t6_final\./\t7_eco./' $(BASE_RECORD) > $(TARGETS)/negative/base_as_eco.tsv
-	! $(MAKE) --no-print-directory base-compare BASE_RECORD=$(TARGETS)/negative/base_as_eco.tsv TARGETS=$(TARGETS)/negative \
-	  2>&1 | tee $(TARGETS)/base_compare_negative.log
-	grep -q "^FAIL  acq_corr 7_eco.def: sha256 " $(TARGETS)/base_compare_negative.log
-	grep -q "^FAIL  acq_engine 7_eco.gds: sha256 " $(TARGETS)/base_compare_negative.log

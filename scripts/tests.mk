@@ -31,7 +31,7 @@ bench-revision-negative:
 
 GATE_NETLISTS ?= build
 GATE_REVISION ?= 1
-GATE_STAGE ?= 7_eco
+GATE_STAGE ?= 6_final
 
 # the bench's workload on the final netlists of both levels in GATE_NETLISTS, expecting GATE_REVISION
 bench-gate:

@@ -1,17 +1,10 @@
 include = "signoff/acq_corr.limits.toml"
 design = "designs/acq_corr.json"
 
-# release 1.3: release 1.2's base, rebuilt byte for byte, changed in metal only by the stage 7_eco; equiv compares the
-# changed layout with the RTL of release 1.3 synthesized at revision 1
 [files]
-synth = "build/acq_corr/1_synth_revision1.v"
-odb = "build/acq_corr/7_eco.odb"
-gds = "build/acq_corr/7_eco.gds"
-
-[frozen]
-start = "build/acq_corr/6_final.odb"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-reason = "release 1.3 changes release 1.2's base in the metal and via layers alone: the same cells in the same places, the same pins and outline, and the same clock tree"
+synth = "build/acq_corr/1_synth.v"
+odb = "build/acq_corr/6_final.odb"
+gds = "build/acq_corr/6_final.gds"
 
 [[mode]]
 name = "func"

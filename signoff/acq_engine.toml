@@ -2,22 +2,14 @@ include = "signoff/acq_engine.limits.toml"
 design = "designs/acq_engine.json"
 patience = 4
 
-# the partition's views: the release's, written from its database as release 1.3 changed it in metal only; the early
-# run before routing takes the base's views of the placed partition (make top-early)
+# the partition's views, of the routed partition; CI's early run of the top takes those of the placed partition
 [vars]
-corr_views = "build/acq_corr/abstract_eco"
+corr_views = "build/acq_corr/abstract"
 
-# release 1.3: release 1.2's base, rebuilt byte for byte, changed in metal only by the stage 7_eco; equiv compares the
-# changed layout with the RTL of release 1.3 synthesized at revision 1
 [files]
-synth = "build/acq_engine/1_synth_revision1.v"
-odb = "build/acq_engine/7_eco.odb"
-gds = "build/acq_engine/7_eco.gds"
-
-[frozen]
-start = "build/acq_engine/6_final.odb"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-reason = "release 1.3 changes release 1.2's base in the metal and via layers alone: the same cells in the same places, the same pins and outline, and the same clock tree"
+synth = "build/acq_engine/1_synth.v"
+odb = "build/acq_engine/6_final.odb"
+gds = "build/acq_engine/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -44,9 +36,8 @@ model = ["views/rf_frontend/rf_stim_pkg.sv", "views/rf_frontend/rf_frontend_mode
 
 [[macro]]
 name = "acq_corr"
-# the partition as release 1.3 changed it in metal only: its stream and the views written from that database
 lef = "$corr_views/acq_corr.lef"
-gds = "build/acq_corr/7_eco.gds"
+gds = "build/acq_corr/6_final.gds"
 lib = { slow = "$corr_views/acq_corr_slow.lib", typical = "$corr_views/acq_corr_typ.lib", fast = "$corr_views/acq_corr_fast.lib" }
 
 # the forwarded clock is a generated clock on its port, the tracking link's bounds count from it
