@@ -81,12 +81,29 @@ module corr_control_miter (
   );
 
   // both copies start in reset, from any state, and must then agree in every cycle
+  // the twiddle write registers have no reset, so their strobe is compared from the second edge on, and their
+  // address and data while the strobe is high
+  logic [1:0] edges_q = 2'd0;
+
   initial begin
     assume (!rst_ni);
   end
 
+  always @(posedge clk_i) begin
+    if (edges_q != 2'd2) begin
+      edges_q <= edges_q + 2'd1;
+    end
+  end
+
   always @(*) begin
-    assert (original == mutant);
+    assert (original[15:0] == mutant[15:0]);
+    assert (original[OUTPUTS-1:57] == mutant[OUTPUTS-1:57]);
+    if (edges_q == 2'd2) begin
+      assert (original[16] == mutant[16]);
+      if (original[16]) begin
+        assert (original[56:17] == mutant[56:17]);
+      end
+    end
   end
 
 endmodule
