@@ -6,7 +6,7 @@ DROP_CORR ?= build/signoff/acq_corr
 DROP_TOP ?= build/signoff/acq_engine
 
 .PHONY: utilization utilization-negative channels channels-negative drop-split drop-split-negative vdda-density \
-  vdda-density-negative stage-cells stage-cells-negative spares spares-negative slews \
+  vdda-density-negative stage-cells stage-cells-negative spares spares-negative slews slews-negative \
   spare-images rebuild-compare rebuild-compare-negative stage-timing base-compare base-compare-negative eco-nets \
   eco-nets-negative eco-images eco-timing
 
@@ -146,13 +146,63 @@ spares-negative:
 	  | tee $(TARGETS)/spares_used_floating.log
 	grep -q "^FAIL  spare_13_inv_0/A: on nothing, the patch wants _03212_" $(TARGETS)/spares_used_floating.log
 
-# worst data and clock slews at the slow corner, on sign-off's parasitics
+# transitions on every pin of both levels' clock trees against the constraints' clock limit, with the worst data pin
+# beside them, each mode and corner in a session of its own on sign-off's extraction of that corner; the top reads
+# the partition's views that sign-off gives it
+slew_corners := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+SLEW_ABSTRACT ?= $(CORR)/abstract_eco
+
 slews:
 	@mkdir -p $(TARGETS)
-	SLEW_LEVEL=partition SLEW_DB=$(TARGET_CORR_DB) SLEW_SPEF=$(DROP_CORR)/parasitics/slow_1p08V_125C.spef \
-	  SLEW_OUT=$(TARGETS)/slews_partition.tsv $(OPENROAD) scripts/slew_report.tcl 2>&1 | tee $(TARGETS)/slews_partition.log
-	SLEW_LEVEL=top SLEW_DB=$(TARGET_TOP_DB) SLEW_SPEF=$(DROP_TOP)/parasitics/slow_1p08V_125C.spef \
-	  SLEW_OUT=$(TARGETS)/slews_top.tsv $(OPENROAD) scripts/slew_report.tcl 2>&1 | tee $(TARGETS)/slews_top.log
+	printf "level\tmode\tcorner\tkind\tpins\theld\tunread\tworst_ns\tlimit_ns\tpin\n" > $(TARGETS)/slews.tsv
+	failed=0; \
+	for level in partition top; do \
+	  if [ $$level = partition ]; then database=$(TARGET_CORR_DB); drop=$(DROP_CORR); \
+	  else database=$(TARGET_TOP_DB); drop=$(DROP_TOP); fi; \
+	  for entry in $(slew_corners); do \
+	    corner=$${entry%%:*}; \
+	    for mode in func shift; do \
+	      SLEW_LEVEL=$$level SLEW_MODE=$$mode SLEW_CORNER=$$corner SLEW_DB=$$database \
+	        SLEW_PARASITICS=$$drop/parasitics/$${entry#*:}.spef SLEW_ABSTRACT=$(SLEW_ABSTRACT) \
+	        SLEW_OUT=$(TARGETS)/slews.tsv $(OPENROAD) scripts/slew_report.tcl 2>&1 \
+	        | tee $(TARGETS)/slews_$${level}_$${mode}_$$corner.log || failed=$$((failed + 1)); \
+	    done; \
+	  done; \
+	done; \
+	cat $(TARGETS)/slews.tsv; \
+	rows=$$(tail -n +2 $(TARGETS)/slews.tsv | wc -l); \
+	if [ $$rows -ne 24 ]; then echo "FAIL  slews: $$rows rows in $(TARGETS)/slews.tsv, wanted 24"; failed=$$((failed + 1)); fi; \
+	if [ $$failed -ne 0 ]; then echo "FAIL  slews: $$failed of 12 sessions"; exit 1; fi; \
+	echo "PASS  slews: 12 sessions"
+
+# the check must fail on an edge forced over the limit at the sample clock mux's output in shift at the typical
+# corner and at a clock gate's output in shift at the fast corner, on the partition's tree buffer with the slowest
+# edge swapped for the smallest buffer, and on the top read with the partition's parasitics
+slew_negative := $(TARGETS)/negative/slews
+
+slews-negative:
+	rm -rf $(slew_negative)
+	mkdir -p $(slew_negative)
+	! SLEW_LEVEL=top SLEW_MODE=shift SLEW_CORNER=typ SLEW_DB=$(TARGET_TOP_DB) \
+	  SLEW_PARASITICS=$(DROP_TOP)/parasitics/typ_1p20V_25C.spef SLEW_ABSTRACT=$(SLEW_ABSTRACT) \
+	  SLEW_DOCTOR=transition:u_sample_clock_mux.u_cell/X:0.45 SLEW_OUT=$(slew_negative)/slews.tsv \
+	  $(OPENROAD) scripts/slew_report.tcl 2>&1 | tee $(slew_negative)/forced_mux.log
+	grep -q "^FAIL  top shift typ u_sample_clock_mux.u_cell/X: 0.450 ns, limit 0.400 ns" $(slew_negative)/forced_mux.log
+	! SLEW_LEVEL=partition SLEW_MODE=shift SLEW_CORNER=fast SLEW_DB=$(TARGET_CORR_DB) \
+	  SLEW_PARASITICS=$(DROP_CORR)/parasitics/fast_1p32V_m40C.spef \
+	  SLEW_DOCTOR=transition:u_control.u_record_gate.u_cell/GCLK:0.41 SLEW_OUT=$(slew_negative)/slews.tsv \
+	  $(OPENROAD) scripts/slew_report.tcl 2>&1 | tee $(slew_negative)/forced_gate.log
+	grep -q "^FAIL  partition shift fast u_control.u_record_gate.u_cell/GCLK: 0.410 ns, limit 0.400 ns" \
+	  $(slew_negative)/forced_gate.log
+	! SLEW_LEVEL=partition SLEW_MODE=func SLEW_CORNER=slow SLEW_DB=$(TARGET_CORR_DB) \
+	  SLEW_PARASITICS=$(DROP_CORR)/parasitics/slow_1p08V_125C.spef SLEW_DOCTOR=weaken:sg13g2_buf_1 \
+	  SLEW_OUT=$(slew_negative)/slews.tsv $(OPENROAD) scripts/slew_report.tcl 2>&1 | tee $(slew_negative)/weakened.log
+	buffer=$$(sed -n 's/^doctored: \([^ ]*\) changed from .*/\1/p' $(slew_negative)/weakened.log); \
+	  test -n "$$buffer" && grep -qF "FAIL  partition func slow $$buffer/X: " $(slew_negative)/weakened.log
+	! SLEW_LEVEL=top SLEW_MODE=func SLEW_CORNER=fast SLEW_DB=$(TARGET_TOP_DB) \
+	  SLEW_PARASITICS=$(DROP_CORR)/parasitics/fast_1p32V_m40C.spef SLEW_ABSTRACT=$(SLEW_ABSTRACT) \
+	  SLEW_OUT=$(slew_negative)/slews.tsv $(OPENROAD) scripts/slew_report.tcl 2>&1 | tee $(slew_negative)/foreign_spef.log
+	grep -q "^FAIL  top func fast: [0-9]* loaded drivers have no parasitics in " $(slew_negative)/foreign_spef.log
 
 # nets that release 1.3's change routed again at each level, with their wire lengths, against the base
 eco-nets:
