@@ -88,24 +88,28 @@ module ring_cdc #(
 
   // the valid pulse is registered, as done is on the ring side, so that a toggle that the other domain's reset leaves
   // behind is cleared by the crossing's reset one edge before it could reach the core
-  // the verdict is registered one cycle before the acknowledge flips, so it is settled when the ring side sees the toggle
   always_ff @(posedge core_clk_i or negedge core_rst_ni) begin
     if (!core_rst_ni) begin
       request_seen_q <= 1'b0;
       valid_q        <= 1'b0;
-      verdict_q      <= 1'b0;
       answer_q       <= 1'b0;
       ack_q          <= 1'b0;
     end else begin
       request_seen_q <= request_sync;
       valid_q        <= arrived;
       answer_q       <= valid_q;
-      if (valid_q) begin
-        verdict_q <= accept_i;
-      end
       if (answer_q) begin
         ack_q <= !ack_q;
       end
+    end
+  end
+
+  // the verdict is registered one cycle before the acknowledge flips, so it is settled when the ring side sees the
+  // toggle. It has no reset: the ring side takes the other domain's reset a few edges late, and an acknowledge still in
+  // its synchronizer must read the verdict that it carries, not a cleared one.
+  always_ff @(posedge core_clk_i) begin
+    if (valid_q) begin
+      verdict_q <= accept_i;
     end
   end
 
