@@ -28,7 +28,15 @@ CASES = {
         prn=5, time=pcode.WEEK - 100, week_end=100, delay=130, doppler_bin=0, amplitude=None,
         offsets=(0, 1, 1023, 512, 0, 2, 3, 4),
     ),
+    "acq_long": dict(
+        prn=29, time=1_234_567_890, delay=211, doppler_bin=1, amplitude=0.9,
+        noise=NOISE_RMS, phase=0.4, seed=41,
+        offsets=(-4, -3, -2, -1, 0, 1, 2, 3), slots=22,
+    ),
 }
+
+# the captures of later slots wrap around the sample file, where the signal no longer lines up with the reference
+DETECTED_SLOTS = 3
 
 
 # the signal takes every chip from the jump to its time, not from the stepped
@@ -70,7 +78,7 @@ def build(case):
         raw = raw_bytes(*noisy_samples(case))
     seed_state = pcode.state_at(case["time"], case["prn"])
     offsets = [offset % fixed_fft.POINTS for offset in case["offsets"]]
-    results = engine.search_results(raw, seed_state, offsets, SLOTS, range(ALIGNMENTS))
+    results = engine.search_results(raw, seed_state, offsets, case.get("slots", SLOTS), range(ALIGNMENTS))
     records = [[word for word, _ in words] for words in results]
     sums = [power_sum for words in results for _, power_sum in words]
     return raw, seed_state, offsets, records, sums
@@ -81,7 +89,7 @@ def check_detection(name, case, offsets, records):
         return
     bin_position = offsets.index(case["doppler_bin"] % fixed_fft.POINTS)
     round_number, partition = divmod(bin_position, engine.PARTITIONS)
-    for slot in range(SLOTS):
+    for slot in range(DETECTED_SLOTS):
         for alignment in range(0, ALIGNMENTS, 2):
             word = records[alignment][slot * 8 + round_number * 4 + partition]
             fields = engine.decode(word)

@@ -37,10 +37,10 @@ def test_sum_field_revision1():
 
 # the committed records are at revision 1, and their power sums give every sum field at that shift
 def test_committed_sums_match_records():
-    for name in make_cases.CASES:
+    for name, case in make_cases.CASES.items():
         words = case_lines(name, "expected.hex")
         sums = case_lines(name, "sums.hex")
-        assert len(words) == len(sums) == make_cases.ALIGNMENTS * make_cases.SLOTS * 8
+        assert len(words) == len(sums) == make_cases.ALIGNMENTS * case.get("slots", make_cases.SLOTS) * 8
         assert max(sums) < 1 << engine.SUM_BITS
         assert engine.sum_mismatches(words, sums) == [], name
 

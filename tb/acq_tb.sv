@@ -110,30 +110,41 @@ module acq_tb;
       default: trk_ready <= 1'b1;
     endcase
 
-  // case files
+  // case files, with three slots of records or more
+  localparam int MaxCaseSlots = 24;
+  localparam int CaseLines = AllAlignments * MaxCaseSlots * 8;
+
   logic [31:0] twiddle [256];
   logic [31:0] seed_words [5];
   logic [9:0] offsets [8];
-  logic [63:0] expected [AllAlignments * 24];
-  logic [63:0] sums [AllAlignments * 24];
+  logic [63:0] expected [CaseLines];
+  logic [63:0] sums [CaseLines];
+  int case_slots = 3;
 
   task automatic load_case(input string argument);
+    int lines = 0;
+
     if (!$value$plusargs({argument, "=%s"}, case_dir))
       fail($sformatf("no case given with +%s=", argument));
     twiddle[255] = '1;
     seed_words[4] = '1;
-    expected[AllAlignments * 24 - 1] = '1;
-    sums[AllAlignments * 24 - 1] = '1;
+    foreach (expected[line]) begin
+      expected[line] = '1;
+      sums[line] = '1;
+    end
     $readmemh({case_dir, "/twiddle.hex"}, twiddle);
     $readmemh({case_dir, "/seed.hex"}, seed_words);
     $readmemh({case_dir, "/offsets.hex"}, offsets);
     $readmemh({case_dir, "/expected.hex"}, expected);
     $readmemh({case_dir, "/sums.hex"}, sums);
-    if (twiddle[255] == '1 || seed_words[4] == '1 || expected[AllAlignments * 24 - 1] == '1
-        || sums[AllAlignments * 24 - 1] == '1)
+    while (lines < CaseLines && expected[lines] != '1)
+      lines++;
+    case_slots = lines / (AllAlignments * 8);
+    if (twiddle[255] == '1 || seed_words[4] == '1 || case_slots < 3 || lines % (AllAlignments * 8) != 0
+        || sums[lines - 1] == '1)
       fail($sformatf("the case %s is missing or short", case_dir));
     rf_stim_pkg::sample_file = {case_dir, "/samples.hex"};
-    $display("case %s", case_dir);
+    $display("case %s, %0d slots", case_dir, case_slots);
   endtask
 
   // record checks
@@ -172,7 +183,7 @@ module acq_tb;
 
   // every field but the sum from expected.hex, and the sum field from the power sum of sums.hex
   function automatic logic [63:0] expected_record(int alignment, int slot, int round, int partition);
-    int line = alignment * 24 + slot * 8 + (same_bin < 0 ? round * 4 + partition : same_bin);
+    int line = (alignment * case_slots + slot) * 8 + (same_bin < 0 ? round * 4 + partition : same_bin);
     logic [63:0] word = {expected[line][63:12], sum_field(sums[line])};
     if (same_bin < 0)
       return word;
@@ -225,7 +236,7 @@ module acq_tb;
         round_last[slot][round] = at_cycle;
     end
 
-    if (slot > 2)
+    if (slot >= case_slots)
       return;
     check_count++;
     for (int a = 0; a < AllAlignments; a++)
