@@ -56,7 +56,8 @@
       "+test=reset_sample +case=tests/cases/extremes +seed=1",
       "+test=stall +case=tests/cases/acq_strong +extremes=tests/cases/extremes",
       "+test=ring_gaps",
-      "+test=reset_busy"
+      "+test=reset_busy",
+      "+test=sample_release +case=tests/cases/acq_long"
     ]
   },
   "spec": "doc/interface.rst",

@@ -159,6 +159,9 @@ module acq_tb;
   longint unsigned round_last [64][2];
   longint unsigned search_start;
 
+  bit per_slot_alignment = 1'b0;
+  bit [AllAlignments-1:0] slot_alignments [64];
+
   // with same_bin at 0 or more, every partition and round is expected to give the record of that
   // position of the case, under its own partition and round fields
   int same_bin = -1;
@@ -239,6 +242,16 @@ module acq_tb;
     if (slot >= case_slots)
       return;
     check_count++;
+
+    // a sample reset may move the place of later slots, so each slot keeps the alignments that its own records allow
+    if (per_slot_alignment) begin
+      for (int a = 0; a < AllAlignments; a++)
+        if (expected_record(a, slot, round, partition) == record)
+          matching[a] = 1'b1;
+      slot_alignments[slot] &= matching;
+      return;
+    end
+
     for (int a = 0; a < AllAlignments; a++)
       if (candidates[a] && expected_record(a, slot, round, partition) == record)
         matching[a] = 1'b1;
@@ -259,6 +272,8 @@ module acq_tb;
 
   function automatic void new_search();
     candidates = '1;
+    foreach (slot_alignments[slot])
+      slot_alignments[slot] = '1;
     search_records = 0;
     last_partition = 3;
     last_round = 1;
@@ -1202,10 +1217,166 @@ module acq_tb;
     $display("core reset 5 ns before each node sampled STATUS behind a core write: BUSY clear in every node");
   endtask
 
+  // timed events. The ring clock never stops, so its rising edge n comes at a known time. The core clock is
+  // exactly periodic while the PLL stays locked, so later core edges follow from the latest one, whose number and
+  // time are read on a falling core edge to stay clear of the counter's update.
+  realtime core_rise_time [8];
+
+  always @(posedge core_clk)
+    core_rise_time[track.cycle % 8] = $realtime;
+
+  function automatic realtime ring_edge_time(input longint unsigned edge_number);
+    return ring_phase + ring_period / 2.0 + real'(edge_number) * ring_period;
+  endfunction
+
+  function automatic realtime core_edge_time(input longint unsigned edge_number);
+    longint unsigned latest = track.cycle - 1;
+    return core_rise_time[latest % 8] + (real'(edge_number) - real'(latest)) * CorePeriod;
+  endfunction
+
+  function automatic longint unsigned core_edge_after(input realtime after);
+    longint unsigned latest = track.cycle - 1;
+    return longint'(real'(latest) + $floor((after - core_rise_time[latest % 8]) / CorePeriod) + 1.0);
+  endfunction
+
+  task automatic wait_until(input realtime moment);
+    if (moment < $realtime)
+      fail($sformatf("a timed event at %0.3f ns was planned too late", moment));
+    else
+      #(moment - $realtime);
+  endtask
+
+  task automatic wait_after_core_edge(input longint unsigned edge_number, input real delay);
+    do
+      @(negedge core_clk);
+    while (track.cycle + 32 < edge_number);
+    wait_until(core_edge_time(edge_number) + delay);
+  endtask
+
+  // the ring edge at which the top's node took the last byte of a request
+  task automatic wait_last_byte(input longint unsigned ticket, output longint unsigned edge_number);
+    do
+      @(negedge ring_clk);
+    while (ring.edge_of(ticket * 16 + 5) == 0);
+    edge_number = ring.edge_of(ticket * 16 + 5);
+  endtask
+
+  // sends a start and returns the number of the rising core edge after which slot 0 begins. The start leaves the
+  // top's node on the third ring edge after the node took its last byte, and the core accepts it three core edges
+  // after the first core edge that follows. That is the RTL's latency, since the specification gives the crossing
+  // only as about six ring cycles.
+  localparam int StartRingEdges = 3;
+  localparam int StartCoreEdges = 3;
+
+  task automatic start_counted(input int dwells, output longint unsigned slot_edge);
+    longint unsigned ticket;
+    longint unsigned last_edge;
+
+    ticket = ring.post(OpWrite, TargetTop, AddrCommand, {16'h0, 8'(dwells), 8'h01}, '1);
+    wait_last_byte(ticket, last_edge);
+    @(negedge core_clk);
+    slot_edge = core_edge_after(ring_edge_time(last_edge + StartRingEdges)) + StartCoreEdges;
+    wait (ring.served >= ticket);
+    search_start = slot_edge;
+  endtask
+
+  // sample resets of the minimum length, released in the middle of each core cycle from ReleaseEarliest to
+  // ReleaseLatest cycles before a slot begins, one slot each. The first averaged sample of the new pairing reaches
+  // the core 12 to 15 core cycles after the release, and a slot is captured if it begins after that sample and
+  // skipped if it begins before it.
+  localparam int ReleaseLatest = 5;
+  localparam int ReleaseEarliest = 25;
+  localparam int FirstSampleEarliest = 12;
+  localparam int FirstSampleLatest = 15;
+
+  task automatic test_sample_release();
+    int lead [$];
+    int place [64];
+    longint unsigned slot_edge;
+    int swept;
+    int captured = 0;
+    int lowest = AllAlignments;
+    int highest = -1;
+
+    load_case("case");
+    boot();
+    per_slot_alignment = 1'b1;
+
+    // six core cycles are two sample cycles, so releases of one phase modulo six give one pairing, and each phase
+    // runs from the latest release to the earliest, so that the later slots of a phase give its place
+    lead.push_back(0);
+    for (int phase = 0; phase < 6; phase++)
+      for (int cycles = ReleaseLatest + phase; cycles <= ReleaseEarliest; cycles += 6)
+        lead.push_back(cycles);
+    swept = lead.size() - 1;
+    if (case_slots < swept + 1)
+      fail($sformatf("the case has %0d slots of records, the sweep needs %0d", case_slots, swept + 1));
+
+    // the sample file restarts a few ring cycles ahead of the start, which puts slot 0 well inside the alignments
+    // of the case
+    new_search();
+    rf_stim_pkg::restart++;
+    ring.idle(6);
+    start_counted(0, slot_edge);
+    for (int slot = 1; slot <= swept; slot++) begin
+      wait_after_core_edge(slot_edge + longint'(slot) * SlotCycles - longint'(lead[slot]),
+                           CorePeriod / 2.0 + 1.0 - 75.0);
+      sample_rst_n = 1'b0;
+      #(75);
+      sample_rst_n = 1'b1;
+    end
+
+    // the last swept slot has begun its rounds one slot later, and a stop then discards only the slot after it
+    wait_from_start(longint'(swept + 1) * SlotCycles + 2000);
+    write(TargetTop, AddrCommand, 32'h2);
+    wait_idle(200000.0);
+    wait_core(2000);
+
+    for (int slot = 0; slot <= swept; slot++) begin
+      place[slot] = -1;
+      if (dwell_pairs[slot] == 8'hff && $countones(slot_alignments[slot]) == 1) begin
+        place[slot] = first_alignment(slot_alignments[slot]);
+        lowest = place[slot] < lowest ? place[slot] : lowest;
+        highest = place[slot] > highest ? place[slot] : highest;
+        captured += slot > 0;
+      end else if (dwell_pairs[slot] == 8'hff) begin
+        fail($sformatf("the records of slot %0d match no one alignment", slot));
+      end else if (dwell_pairs[slot] != 0 || slot == 0) begin
+        fail($sformatf("slot %0d gave the records 0b%08b", slot, dwell_pairs[slot]));
+      end
+    end
+
+    // a capture one averaged sample late shows as a place two raw samples after the one of the later slots of
+    // its phase, and every place lies on one of the two neighbouring alignments of the two pairings
+    for (int slot = 1; slot <= swept; slot++) begin
+      if (place[slot] >= 0 && lead[slot] <= FirstSampleEarliest)
+        fail($sformatf("slot %0d is captured, but begins %0d core cycles after a release", slot, lead[slot]));
+      if (dwell_pairs[slot] == 0 && lead[slot] > FirstSampleLatest)
+        fail($sformatf("slot %0d is skipped, but begins %0d core cycles after a release", slot, lead[slot]));
+      for (int later = slot + 1; later <= swept && place[slot] >= 0; later++)
+        if ((lead[later] - lead[slot]) % 6 == 0 && place[later] >= 0) begin
+          if (place[later] != place[slot])
+            fail($sformatf("slot %0d, released %0d cycles ahead, lies at alignment %0d, slot %0d of its phase at %0d",
+                           slot, lead[slot], place[slot], later, place[later]));
+          break;
+        end
+      $display("sample reset released %0d core cycles before slot %0d: %s", lead[slot], slot,
+               place[slot] < 0 ? "skipped" : $sformatf("captured at alignment %0d", place[slot]));
+    end
+    if (highest - lowest > 1)
+      fail($sformatf("the captured slots lie on alignments %0d to %0d, more than the two of the two pairings",
+                     lowest, highest));
+    $display("sample resets before %0d slots: %0d captured on alignments %0d to %0d, %0d skipped", swept, captured,
+             lowest, highest, swept - captured);
+    per_slot_alignment = 1'b0;
+    search_records = 0;
+  endtask
+
   // watchdog
   initial begin
-    #(4ms);
-    fail("watchdog: the run did not end within 4 ms");
+    #(1);
+    #(test_name == "sample_release" ? 4.5ms : 4ms);
+    fail($sformatf("watchdog: the run did not end within %0.1f ms", $realtime / 1.0e6));
     $finish;
   end
 
@@ -1219,7 +1390,7 @@ module acq_tb;
     new_search();
     $display("test %s", test_name);
     if (!(test_name inside {"workload", "ring", "reset_core", "reset_ring", "reset_sample", "stall", "ring_gaps",
-                            "reset_busy"})) begin
+                            "reset_busy", "sample_release"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1296,6 +1467,14 @@ module acq_tb;
     #(1);
     if (test_name == "reset_busy") begin
       test_reset_busy();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(1);
+    if (test_name == "sample_release") begin
+      test_sample_release();
       finish_run();
     end
   end
