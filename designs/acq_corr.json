@@ -52,7 +52,8 @@
       "+test=reset_sample +case=tests/cases/extremes +seed=1",
       "+test=stall +case=tests/cases/acq_strong +extremes=tests/cases/extremes",
       "+test=ring_gaps",
-      "+test=reset_busy"
+      "+test=reset_busy",
+      "+test=reset_writes +case=tests/cases/acq_strong"
     ]
   },
   "spec": "doc/interface.rst",

@@ -57,6 +57,7 @@
       "+test=stall +case=tests/cases/acq_strong +extremes=tests/cases/extremes",
       "+test=ring_gaps",
       "+test=reset_busy",
+      "+test=reset_writes +case=tests/cases/acq_strong",
       "+test=sample_release +case=tests/cases/acq_long"
     ]
   },

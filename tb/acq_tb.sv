@@ -1372,6 +1372,289 @@ module acq_tb;
     search_records = 0;
   endtask
 
+  // ring copies of the core registers, as the writes of test_reset_writes leave them
+  logic [31:0] ring_seed [5];
+  logic [9:0] ring_offset [8];
+  logic [7:0] ring_twiddle_address [5];
+  int core_write_count = 0;
+
+  // a partition's node takes a byte two ring edges after the node before it, and the first one two after the top's
+  function automatic int node_delay(input int node);
+    return node == TargetTop ? 0 : 2 + 2 * node;
+  endfunction
+
+  function automatic logic [7:0] status_address(input int node);
+    return node == TargetTop ? AddrTopStatus : AddrPartStatus;
+  endfunction
+
+  task automatic clear_flags();
+    write(TargetTop, AddrTopStatus, CoreReset | Refused | DroppedClear);
+    write(TargetAll, AddrPartStatus, CoreReset | DroppedClear);
+  endtask
+
+  task automatic expect_ring_copies(input string when);
+    for (int i = 0; i < 5; i++)
+      expect_register(TargetTop, AddrSeed + 8'(i), SeedMask[i], ring_seed[i]);
+    for (int i = 0; i < 8; i++)
+      expect_register(i % 4, i < 4 ? AddrOffset0 : AddrOffset1, 32'h3ff, 32'(ring_offset[i]));
+    for (int node = 0; node <= TargetTop; node++)
+      expect_register(node, AddrTwiddleAddr, 32'hff, 32'(ring_twiddle_address[node]));
+    $display("ring copies of the settings kept %s", when);
+  endtask
+
+  // a write is taken, with its ring copy changed and nothing counted, or dropped, with its ring copy kept and one
+  // drop counted; after a core reset or a loss of lock every node shows CORE_RESET and no transfer pending
+  task automatic expect_taken_or_dropped(input int node, input logic [7:0] address, input logic [31:0] value,
+                                         input string what);
+    int copy = node == TargetTop ? int'(address - AddrSeed) : node + (address == AddrOffset1 ? 4 : 0);
+    logic [31:0] mask = node == TargetTop ? SeedMask[copy] : 32'h3ff;
+    logic [31:0] kept = node == TargetTop ? ring_seed[copy] : 32'(ring_offset[copy]);
+    logic [31:0] seen;
+    logic [31:0] status;
+    bit taken;
+
+    read(node, address, seen);
+    read(node, status_address(node), status);
+    taken = (seen & mask) == (value & mask);
+    if (!(taken && status[15:8] == 0) && !((seen & mask) == (kept & mask) && status[15:8] == 1))
+      fail($sformatf("%s register 0x%02h is 0x%0h with DROPPED %0d after %s, written 0x%0h over 0x%0h",
+                     target_name(node), address, seen & mask, status[15:8], what, value & mask, kept & mask));
+    if (taken && node == TargetTop)
+      ring_seed[copy] = value;
+    else if (taken)
+      ring_offset[copy] = value[9:0];
+    if (status[1] || !status[2])
+      fail($sformatf("STATUS of %s is 0x%08h after %s", target_name(node), status, what));
+  endtask
+
+  // a twiddle write is taken, with its address advanced and nothing counted, or dropped, with its address kept and
+  // one drop counted. A node that took the write before it saw the reset may have lost it without a count, so the
+  // entry is written again in either case, as software must.
+  task automatic expect_twiddle_outcome(input int node, input int entry, input string what, inout int outcomes [2]);
+    logic [31:0] address;
+    logic [31:0] status;
+
+    read(node, AddrTwiddleAddr, address);
+    read(node, status_address(node), status);
+    if (address[7:0] == 8'(entry + 1) && status[15:8] == 0)
+      outcomes[0]++;
+    else if (address[7:0] == 8'(entry) && status[15:8] == 1)
+      outcomes[1]++;
+    else
+      fail($sformatf("TWIDDLE_ADDR of %s is %0d with DROPPED %0d after %s, written at %0d",
+                     target_name(node), address[7:0], status[15:8], what, entry));
+    if (status[1] || !status[2])
+      fail($sformatf("STATUS of %s is 0x%08h after %s", target_name(node), status, what));
+    write(node, AddrTwiddleAddr, 32'(entry));
+    write(node, AddrTwiddleData, twiddle[entry]);
+    ring_twiddle_address[node] = 8'(entry + 1);
+  endtask
+
+  // a value that differs from every ring copy of the register, so that a write that was taken shows
+  function automatic logic [31:0] fresh_value(input logic [7:0] address);
+    logic [31:0] value;
+    bit same;
+    do begin
+      value = $urandom();
+      same = 1'b0;
+      if (address >= AddrSeed)
+        same = ((value ^ ring_seed[address - AddrSeed]) & SeedMask[address - AddrSeed]) == 0;
+      for (int p = 0; p < 4 && address < AddrSeed; p++)
+        same |= value[9:0] == ring_offset[p + (address == AddrOffset1 ? 4 : 0)];
+    end while (same);
+    return value;
+  endfunction
+
+  task automatic pulse_core_reset(input realtime moment);
+    wait_until(moment);
+    core_rst_n = 1'b0;
+    #(120);
+    core_rst_n = 1'b1;
+  endtask
+
+  // a core write whose decision in a node meets a core reset that falls a number of ring cycles after the node took
+  // the packet's last byte, in the middle of a ring cycle
+  task automatic core_write_under_reset(input int node, input int cycles, input real part);
+    logic [7:0] address = node == TargetTop ? AddrSeed + 8'(core_write_count % 5)
+                                            : (core_write_count % 2 == 0 ? AddrOffset0 : AddrOffset1);
+    logic [31:0] value = fresh_value(address);
+    longint unsigned ticket;
+    longint unsigned last_edge;
+
+    core_write_count++;
+    ticket = ring.post(OpWrite, node, address, value, '1);
+    wait_last_byte(ticket, last_edge);
+    pulse_core_reset(ring_edge_time(last_edge + longint'(node_delay(node) + cycles)) + part * ring_period);
+    wait (ring.served >= ticket);
+    ring.idle(4);
+    expect_taken_or_dropped(node, address, value, $sformatf("a core reset %0.2f ring cycles after %s took a write",
+                                                            real'(cycles) + part, target_name(node)));
+    clear_flags();
+  endtask
+
+  // a twiddle write whose word reaches the RAM around a core reset in the middle of a core cycle, counted from the
+  // first core edge after the ring edge at which the node sends it to the core, which is the third after the node
+  // took the last byte
+  localparam int TwiddleSendEdges = 3;
+
+  task automatic twiddle_write_under_reset(input int node, input int cycles, input int entry,
+                                           inout int outcomes [2]);
+    longint unsigned ticket;
+    longint unsigned last_edge;
+    longint unsigned first_edge;
+
+    write(node, AddrTwiddleAddr, 32'(entry));
+    ticket = ring.post(OpWrite, node, AddrTwiddleData, twiddle[entry], '1);
+    wait_last_byte(ticket, last_edge);
+    @(negedge core_clk);
+    first_edge = core_edge_after(ring_edge_time(last_edge + longint'(node_delay(node) + TwiddleSendEdges)));
+    pulse_core_reset(core_edge_time(first_edge + longint'(cycles)) + CorePeriod / 2.0 + 0.7);
+    wait (ring.served >= ticket);
+    ring.idle(4);
+    expect_twiddle_outcome(node, entry, $sformatf("a core reset %0d core cycles into its twiddle write", cycles),
+                           outcomes);
+    clear_flags();
+  endtask
+
+  // a change of pll_cfg unlocks the PLL on the ring edge at which the top's node takes it. Core and twiddle writes
+  // to every node just ahead of it meet it in their decisions or their transfers, and idle ring cycles between them
+  // move it from one partition to the next. Each partition takes two writes, so its DROPPED counts those of the two
+  // that kept their ring copies.
+  task automatic writes_under_unlock(input int idle_cycles, input int entry, input logic [7:0] pll_config,
+                                     inout int outcomes [2]);
+    logic [7:0] seed_address = AddrSeed + 8'(core_write_count % 5);
+    logic [7:0] offset_address = core_write_count % 2 == 0 ? AddrOffset0 : AddrOffset1;
+    logic [31:0] seed_value = fresh_value(seed_address);
+    logic [31:0] offset_value = fresh_value(offset_address);
+    string what = $sformatf("a loss of lock %0d idle ring cycles behind the writes", idle_cycles + 1);
+    logic [31:0] offset;
+    logic [31:0] address;
+    logic [31:0] status;
+    int copy;
+    int kept;
+
+    core_write_count++;
+    write(TargetTop, seed_address, seed_value);
+    write(TargetAll, offset_address, offset_value);
+    write(TargetAll, AddrTwiddleAddr, 32'(entry));
+    write(TargetAll, AddrTwiddleData, twiddle[entry]);
+    ring.idle(idle_cycles);
+    write(TargetTop, AddrPll, {23'h0, 1'b1, pll_config});
+    wait_lock();
+    expect_taken_or_dropped(TargetTop, seed_address, seed_value, what);
+
+    for (int p = 0; p < 4; p++) begin
+      copy = p + (offset_address == AddrOffset1 ? 4 : 0);
+      read(p, offset_address, offset);
+      read(p, AddrTwiddleAddr, address);
+      read(p, AddrPartStatus, status);
+      kept = 0;
+      if (offset[9:0] == ring_offset[copy])
+        kept++;
+      else if (offset[9:0] == offset_value[9:0])
+        ring_offset[copy] = offset_value[9:0];
+      else
+        fail($sformatf("u_corr%0d register 0x%02h is 0x%0h after %s, written 0x%0h over 0x%0h", p, offset_address,
+                       offset[9:0], what, offset_value[9:0], ring_offset[copy]));
+      if (address[7:0] == 8'(entry))
+        kept++;
+      else if (address[7:0] != 8'(entry + 1))
+        fail($sformatf("TWIDDLE_ADDR of u_corr%0d is %0d after %s, written at %0d", p, address[7:0], what, entry));
+      outcomes[address[7:0] == 8'(entry) ? 1 : 0]++;
+      if (status[15:8] != 8'(kept))
+        fail($sformatf("DROPPED of u_corr%0d is %0d after %s, with %0d of its two writes kept", p, status[15:8],
+                       what, kept));
+      if (status[1] || !status[2])
+        fail($sformatf("STATUS of u_corr%0d is 0x%08h after %s", p, status, what));
+      write(p, AddrTwiddleAddr, 32'(entry));
+      write(p, AddrTwiddleData, twiddle[entry]);
+      ring_twiddle_address[p] = 8'(entry + 1);
+    end
+    clear_flags();
+  endtask
+
+  // a ring reset clears pll_en at once, so it drops the lock at any time, where a change of pll_cfg drops it only on
+  // a ring edge, and no ring edge falls in the core cycle in which a twiddle write reaches the RAM. The write that
+  // the loss of lock meets is written whole or not at all, and the ring reset leaves software no record of which,
+  // so the entry is written again after relock.
+  task automatic twiddle_write_under_ring_reset(input int node, input int cycles, input int entry);
+    longint unsigned ticket;
+    longint unsigned last_edge;
+    longint unsigned first_edge;
+
+    write(node, AddrTwiddleAddr, 32'(entry));
+    ticket = ring.post(OpWrite, node, AddrTwiddleData, twiddle[entry], '1);
+    wait_last_byte(ticket, last_edge);
+    @(negedge core_clk);
+    first_edge = core_edge_after(ring_edge_time(last_edge + longint'(node_delay(node) + TwiddleSendEdges)));
+    wait (ring.served >= ticket);
+    wait_until(core_edge_time(first_edge + longint'(cycles)) + CorePeriod / 2.0 + 0.7);
+    ring_rst_n = 1'b0;
+    #(120);
+    ring_rst_n = 1'b1;
+    ring.idle(4);
+    expect_register(TargetTop, AddrPll, 32'h1ff, 32'h0);
+    expect_register(node, AddrTwiddleAddr, 32'hff, 32'h0);
+    enable_pll(PllConfig);
+    write(node, AddrTwiddleAddr, 32'(entry));
+    write(node, AddrTwiddleData, twiddle[entry]);
+  endtask
+
+  // the sweeps: ring cycles after a node took a core write's last byte, which cover its transfer to the core and
+  // the answer, and core cycles after a node sent a twiddle write, which cover its way to the RAM
+  localparam int DecideResetLast = 8;
+  localparam int TwiddleResetFirst = 0;
+  localparam int TwiddleResetLast = 6;
+  localparam int UnlockPasses = 4;
+  localparam int RingResetFirst = 1;
+  localparam int RingResetLast = 4;
+
+  task automatic test_reset_writes();
+    int outcomes [2] = '{0, 0};
+    int sweep = TwiddleResetLast - TwiddleResetFirst + 1;
+
+    load_case("case");
+    boot();
+    for (int i = 0; i < 5; i++)
+      ring_seed[i] = seed_words[i];
+    foreach (ring_offset[i])
+      ring_offset[i] = offsets[i];
+    foreach (ring_twiddle_address[node])
+      ring_twiddle_address[node] = 8'h0;
+
+    // core resets in mid ring cycle around each node's decision
+    for (int node = 0; node <= TargetTop; node++)
+      for (int cycles = 1; cycles <= DecideResetLast; cycles++)
+        core_write_under_reset(node, cycles, cycles % 2 == 0 ? 0.37 : 0.71);
+    expect_ring_copies("through core resets around core writes");
+
+    // core resets in mid core cycle around each node's twiddle write, each node on entries of its own
+    for (int node = 0; node <= TargetTop; node++)
+      for (int cycles = TwiddleResetFirst; cycles <= TwiddleResetLast; cycles++)
+        twiddle_write_under_reset(node, cycles, 40 + node * sweep + cycles - TwiddleResetFirst, outcomes);
+    $display("twiddle writes under core resets: %0d taken and %0d dropped, each written again", outcomes[0],
+             outcomes[1]);
+    expect_ring_copies("through core resets around twiddle writes");
+
+    // losses of lock behind core and twiddle writes
+    outcomes = '{0, 0};
+    for (int k = 0; k < UnlockPasses; k++)
+      writes_under_unlock(k, 40 + 5 * sweep + k, k % 2 == 0 ? PllConfig ^ 8'h01 : PllConfig, outcomes);
+    $display("twiddle writes to the partitions under losses of lock: %0d taken and %0d dropped", outcomes[0],
+             outcomes[1]);
+    expect_ring_copies("through losses of lock");
+
+    // losses of lock by ring resets in mid core cycle around each node's twiddle write
+    for (int node = 0; node <= TargetTop; node++)
+      for (int cycles = RingResetFirst; cycles <= RingResetLast; cycles++)
+        twiddle_write_under_ring_reset(node, cycles, 200 + node * 4 + cycles - RingResetFirst);
+    $display("ring resets around twiddle writes in every node, each entry written again after relock");
+
+    // every twiddle entry holds its word again, which an acquisition shows
+    configure();
+    search(1, "search after core resets and losses of lock around core and twiddle writes");
+  endtask
+
   // watchdog
   initial begin
     #(1);
@@ -1390,7 +1673,8 @@ module acq_tb;
     new_search();
     $display("test %s", test_name);
     if (!(test_name inside {"workload", "ring", "reset_core", "reset_ring", "reset_sample", "stall", "ring_gaps",
-                            "reset_busy", "sample_release"})) begin
+                            "reset_busy", "sample_release",
+                            "reset_writes"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1467,6 +1751,14 @@ module acq_tb;
     #(1);
     if (test_name == "reset_busy") begin
       test_reset_busy();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(1);
+    if (test_name == "reset_writes") begin
+      test_reset_writes();
       finish_run();
     end
   end
