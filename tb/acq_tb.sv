@@ -1175,28 +1175,26 @@ module acq_tb;
   endtask
 
   // a node samples STATUS for a read as byte 2 moves from its input to its output register, one ring edge
-  // after ring_data_i took the byte in the top's node and two more for each node before it. A core reset
-  // that falls 5 ns before that edge must show the crossing idle.
+  // after ring_data_i took the byte in the top's node and two more for each node before it. A node sees a core
+  // reset within three ring cycles of its assertion, so a core reset that falls three ring cycles and 5 ns before
+  // that edge must show the crossing idle.
   task automatic status_after_write(input int node, input bit reset_core, output logic [31:0] status);
     logic [7:0] register = node == TargetTop ? AddrSeed : AddrOffset0;
     logic [7:0] status_address = node == TargetTop ? AddrTopStatus : AddrPartStatus;
+    longint unsigned write_ticket;
     longint unsigned ticket;
+    longint unsigned last_edge;
     longint unsigned sample_edge;
 
-    void'(ring.post(OpWriteNow, node, register, 32'h0000_0155, '1));
+    write_ticket = ring.post(OpWriteNow, node, register, 32'h0000_0155, '1);
     ticket = ring.post(OpRead, node, status_address, 32'h0, '1);
     if (reset_core) begin
-      // the ring master tags byte k of request n as 16 n + k
-      do
-        @(negedge ring_clk);
-      while (ring.edge_of(ticket * 16 + 2) == 0);
-      sample_edge = ring.edge_of(ticket * 16 + 2) + 1 + 2 * (node == TargetTop ? 0 : node + 1);
-      while (ring.cycle < sample_edge)
-        @(negedge ring_clk);
-      #(ring_period / 2.0 - 5.0);
-      core_rst_n = 1'b0;
-      #(120);
-      core_rst_n = 1'b1;
+      // the read follows the write after one idle ring cycle
+      wait_last_byte(write_ticket, last_edge);
+      sample_edge = last_edge + 5 + 2 * (node == TargetTop ? 0 : node + 1);
+      pulse_core_reset(ring_edge_time(sample_edge) - 3.0 * ring_period - 5.0);
+      if (ring.edge_of(ticket * 16 + 2) + 1 + 2 * (node == TargetTop ? 0 : node + 1) != sample_edge)
+        fail($sformatf("the read of STATUS of %s did not follow the write", target_name(node)));
     end
     wait (ring.served >= ticket);
     status = ring.read_value;
@@ -1214,7 +1212,7 @@ module acq_tb;
       status_after_write(node, 1'b1, status);
       expect_equal($sformatf("BUSY of %s sampled after a core reset fell", target_name(node)), status[1], 1'b0);
     end
-    $display("core reset 5 ns before each node sampled STATUS behind a core write: BUSY clear in every node");
+    $display("core reset three ring cycles before each node sampled STATUS behind a core write: BUSY clear in all");
   endtask
 
   // timed events. The ring clock never stops, so its rising edge n comes at a known time. The core clock is
