@@ -110,30 +110,41 @@ module acq_tb;
       default: trk_ready <= 1'b1;
     endcase
 
-  // case files
+  // case files, with three slots of records or more
+  localparam int MaxCaseSlots = 24;
+  localparam int CaseLines = AllAlignments * MaxCaseSlots * 8;
+
   logic [31:0] twiddle [256];
   logic [31:0] seed_words [5];
   logic [9:0] offsets [8];
-  logic [63:0] expected [AllAlignments * 24];
-  logic [63:0] sums [AllAlignments * 24];
+  logic [63:0] expected [CaseLines];
+  logic [63:0] sums [CaseLines];
+  int case_slots = 3;
 
   task automatic load_case(input string argument);
+    int lines = 0;
+
     if (!$value$plusargs({argument, "=%s"}, case_dir))
       fail($sformatf("no case given with +%s=", argument));
     twiddle[255] = '1;
     seed_words[4] = '1;
-    expected[AllAlignments * 24 - 1] = '1;
-    sums[AllAlignments * 24 - 1] = '1;
+    foreach (expected[line]) begin
+      expected[line] = '1;
+      sums[line] = '1;
+    end
     $readmemh({case_dir, "/twiddle.hex"}, twiddle);
     $readmemh({case_dir, "/seed.hex"}, seed_words);
     $readmemh({case_dir, "/offsets.hex"}, offsets);
     $readmemh({case_dir, "/expected.hex"}, expected);
     $readmemh({case_dir, "/sums.hex"}, sums);
-    if (twiddle[255] == '1 || seed_words[4] == '1 || expected[AllAlignments * 24 - 1] == '1
-        || sums[AllAlignments * 24 - 1] == '1)
+    while (lines < CaseLines && expected[lines] != '1)
+      lines++;
+    case_slots = lines / (AllAlignments * 8);
+    if (twiddle[255] == '1 || seed_words[4] == '1 || case_slots < 3 || lines % (AllAlignments * 8) != 0
+        || sums[lines - 1] == '1)
       fail($sformatf("the case %s is missing or short", case_dir));
     rf_stim_pkg::sample_file = {case_dir, "/samples.hex"};
-    $display("case %s", case_dir);
+    $display("case %s, %0d slots", case_dir, case_slots);
   endtask
 
   // record checks
@@ -147,6 +158,9 @@ module acq_tb;
   longint unsigned round_first [64][2];
   longint unsigned round_last [64][2];
   longint unsigned search_start;
+
+  bit per_slot_alignment = 1'b0;
+  bit [AllAlignments-1:0] slot_alignments [64];
 
   // with same_bin at 0 or more, every partition and round is expected to give the record of that
   // position of the case, under its own partition and round fields
@@ -172,7 +186,7 @@ module acq_tb;
 
   // every field but the sum from expected.hex, and the sum field from the power sum of sums.hex
   function automatic logic [63:0] expected_record(int alignment, int slot, int round, int partition);
-    int line = alignment * 24 + slot * 8 + (same_bin < 0 ? round * 4 + partition : same_bin);
+    int line = (alignment * case_slots + slot) * 8 + (same_bin < 0 ? round * 4 + partition : same_bin);
     logic [63:0] word = {expected[line][63:12], sum_field(sums[line])};
     if (same_bin < 0)
       return word;
@@ -225,9 +239,19 @@ module acq_tb;
         round_last[slot][round] = at_cycle;
     end
 
-    if (slot > 2)
+    if (slot >= case_slots)
       return;
     check_count++;
+
+    // a sample reset may move the place of later slots, so each slot keeps the alignments that its own records allow
+    if (per_slot_alignment) begin
+      for (int a = 0; a < AllAlignments; a++)
+        if (expected_record(a, slot, round, partition) == record)
+          matching[a] = 1'b1;
+      slot_alignments[slot] &= matching;
+      return;
+    end
+
     for (int a = 0; a < AllAlignments; a++)
       if (candidates[a] && expected_record(a, slot, round, partition) == record)
         matching[a] = 1'b1;
@@ -248,6 +272,8 @@ module acq_tb;
 
   function automatic void new_search();
     candidates = '1;
+    foreach (slot_alignments[slot])
+      slot_alignments[slot] = '1;
     search_records = 0;
     last_partition = 3;
     last_round = 1;
@@ -1149,28 +1175,26 @@ module acq_tb;
   endtask
 
   // a node samples STATUS for a read as byte 2 moves from its input to its output register, one ring edge
-  // after ring_data_i took the byte in the top's node and two more for each node before it. A core reset
-  // that falls 5 ns before that edge must show the crossing idle.
+  // after ring_data_i took the byte in the top's node and two more for each node before it. A node sees a core
+  // reset within three ring cycles of its assertion, so a core reset that falls three ring cycles and 5 ns before
+  // that edge must show the crossing idle.
   task automatic status_after_write(input int node, input bit reset_core, output logic [31:0] status);
     logic [7:0] register = node == TargetTop ? AddrSeed : AddrOffset0;
     logic [7:0] status_address = node == TargetTop ? AddrTopStatus : AddrPartStatus;
+    longint unsigned write_ticket;
     longint unsigned ticket;
+    longint unsigned last_edge;
     longint unsigned sample_edge;
 
-    void'(ring.post(OpWriteNow, node, register, 32'h0000_0155, '1));
+    write_ticket = ring.post(OpWriteNow, node, register, 32'h0000_0155, '1);
     ticket = ring.post(OpRead, node, status_address, 32'h0, '1);
     if (reset_core) begin
-      // the ring master tags byte k of request n as 16 n + k
-      do
-        @(negedge ring_clk);
-      while (ring.edge_of(ticket * 16 + 2) == 0);
-      sample_edge = ring.edge_of(ticket * 16 + 2) + 1 + 2 * (node == TargetTop ? 0 : node + 1);
-      while (ring.cycle < sample_edge)
-        @(negedge ring_clk);
-      #(ring_period / 2.0 - 5.0);
-      core_rst_n = 1'b0;
-      #(120);
-      core_rst_n = 1'b1;
+      // the read follows the write after one idle ring cycle
+      wait_last_byte(write_ticket, last_edge);
+      sample_edge = last_edge + 5 + 2 * (node == TargetTop ? 0 : node + 1);
+      pulse_core_reset(ring_edge_time(sample_edge) - 3.0 * ring_period - 5.0);
+      if (ring.edge_of(ticket * 16 + 2) + 1 + 2 * (node == TargetTop ? 0 : node + 1) != sample_edge)
+        fail($sformatf("the read of STATUS of %s did not follow the write", target_name(node)));
     end
     wait (ring.served >= ticket);
     status = ring.read_value;
@@ -1188,13 +1212,452 @@ module acq_tb;
       status_after_write(node, 1'b1, status);
       expect_equal($sformatf("BUSY of %s sampled after a core reset fell", target_name(node)), status[1], 1'b0);
     end
-    $display("core reset 5 ns before each node sampled STATUS behind a core write: BUSY clear in every node");
+    $display("core reset three ring cycles before each node sampled STATUS behind a core write: BUSY clear in all");
+  endtask
+
+  // timed events. The ring clock never stops, so its rising edge n comes at a known time. The core clock is
+  // exactly periodic while the PLL stays locked, so later core edges follow from the latest one, whose number and
+  // time are read on a falling core edge to stay clear of the counter's update.
+  realtime core_rise_time [8];
+
+  always @(posedge core_clk)
+    core_rise_time[track.cycle % 8] = $realtime;
+
+  function automatic realtime ring_edge_time(input longint unsigned edge_number);
+    return ring_phase + ring_period / 2.0 + real'(edge_number) * ring_period;
+  endfunction
+
+  function automatic realtime core_edge_time(input longint unsigned edge_number);
+    longint unsigned latest = track.cycle - 1;
+    return core_rise_time[latest % 8] + (real'(edge_number) - real'(latest)) * CorePeriod;
+  endfunction
+
+  function automatic longint unsigned core_edge_after(input realtime after);
+    longint unsigned latest = track.cycle - 1;
+    return longint'(real'(latest) + $floor((after - core_rise_time[latest % 8]) / CorePeriod) + 1.0);
+  endfunction
+
+  task automatic wait_until(input realtime moment);
+    if (moment < $realtime)
+      fail($sformatf("a timed event at %0.3f ns was planned too late", moment));
+    else
+      #(moment - $realtime);
+  endtask
+
+  task automatic wait_after_core_edge(input longint unsigned edge_number, input real delay);
+    do
+      @(negedge core_clk);
+    while (track.cycle + 32 < edge_number);
+    wait_until(core_edge_time(edge_number) + delay);
+  endtask
+
+  // the ring edge at which the top's node took the last byte of a request
+  task automatic wait_last_byte(input longint unsigned ticket, output longint unsigned edge_number);
+    do
+      @(negedge ring_clk);
+    while (ring.edge_of(ticket * 16 + 5) == 0);
+    edge_number = ring.edge_of(ticket * 16 + 5);
+  endtask
+
+  // sends a start and returns the number of the rising core edge after which slot 0 begins. The start leaves the
+  // top's node on the third ring edge after the node took its last byte, and the core accepts it three core edges
+  // after the first core edge that follows. That is the RTL's latency, since the specification gives the crossing
+  // only as about six ring cycles.
+  localparam int StartRingEdges = 3;
+  localparam int StartCoreEdges = 3;
+
+  task automatic start_counted(input int dwells, output longint unsigned slot_edge);
+    longint unsigned ticket;
+    longint unsigned last_edge;
+
+    ticket = ring.post(OpWrite, TargetTop, AddrCommand, {16'h0, 8'(dwells), 8'h01}, '1);
+    wait_last_byte(ticket, last_edge);
+    @(negedge core_clk);
+    slot_edge = core_edge_after(ring_edge_time(last_edge + StartRingEdges)) + StartCoreEdges;
+    wait (ring.served >= ticket);
+    search_start = slot_edge;
+  endtask
+
+  // sample resets of the minimum length, released in the middle of each core cycle from ReleaseEarliest to
+  // ReleaseLatest cycles before a slot begins, one slot each. The first averaged sample of the new pairing reaches
+  // the core 12 to 15 core cycles after the release, and a slot is captured if it begins after that sample and
+  // skipped if it begins before it.
+  localparam int ReleaseLatest = 5;
+  localparam int ReleaseEarliest = 25;
+  localparam int FirstSampleEarliest = 12;
+  localparam int FirstSampleLatest = 15;
+
+  task automatic test_sample_release();
+    int lead [$];
+    int place [64];
+    longint unsigned slot_edge;
+    int swept;
+    int captured = 0;
+    int lowest = AllAlignments;
+    int highest = -1;
+
+    load_case("case");
+    boot();
+    per_slot_alignment = 1'b1;
+
+    // six core cycles are two sample cycles, so releases of one phase modulo six give one pairing, and each phase
+    // runs from the latest release to the earliest, so that the later slots of a phase give its place
+    lead.push_back(0);
+    for (int phase = 0; phase < 6; phase++)
+      for (int cycles = ReleaseLatest + phase; cycles <= ReleaseEarliest; cycles += 6)
+        lead.push_back(cycles);
+    swept = lead.size() - 1;
+    if (case_slots < swept + 1)
+      fail($sformatf("the case has %0d slots of records, the sweep needs %0d", case_slots, swept + 1));
+
+    // the sample file restarts a few ring cycles ahead of the start, which puts slot 0 well inside the alignments
+    // of the case
+    new_search();
+    rf_stim_pkg::restart++;
+    ring.idle(6);
+    start_counted(0, slot_edge);
+    for (int slot = 1; slot <= swept; slot++) begin
+      wait_after_core_edge(slot_edge + longint'(slot) * SlotCycles - longint'(lead[slot]),
+                           CorePeriod / 2.0 + 1.0 - 75.0);
+      sample_rst_n = 1'b0;
+      #(75);
+      sample_rst_n = 1'b1;
+    end
+
+    // the last swept slot has begun its rounds one slot later, and a stop then discards only the slot after it
+    wait_from_start(longint'(swept + 1) * SlotCycles + 2000);
+    write(TargetTop, AddrCommand, 32'h2);
+    wait_idle(200000.0);
+    wait_core(2000);
+
+    for (int slot = 0; slot <= swept; slot++) begin
+      place[slot] = -1;
+      if (dwell_pairs[slot] == 8'hff && $countones(slot_alignments[slot]) == 1) begin
+        place[slot] = first_alignment(slot_alignments[slot]);
+        lowest = place[slot] < lowest ? place[slot] : lowest;
+        highest = place[slot] > highest ? place[slot] : highest;
+        captured += slot > 0;
+      end else if (dwell_pairs[slot] == 8'hff) begin
+        fail($sformatf("the records of slot %0d match no one alignment", slot));
+      end else if (dwell_pairs[slot] != 0 || slot == 0) begin
+        fail($sformatf("slot %0d gave the records 0b%08b", slot, dwell_pairs[slot]));
+      end
+    end
+
+    // a capture one averaged sample late shows as a place two raw samples after the one of the later slots of
+    // its phase, and every place lies on one of the two neighbouring alignments of the two pairings
+    for (int slot = 1; slot <= swept; slot++) begin
+      if (place[slot] >= 0 && lead[slot] <= FirstSampleEarliest)
+        fail($sformatf("slot %0d is captured, but begins %0d core cycles after a release", slot, lead[slot]));
+      if (dwell_pairs[slot] == 0 && lead[slot] > FirstSampleLatest)
+        fail($sformatf("slot %0d is skipped, but begins %0d core cycles after a release", slot, lead[slot]));
+      for (int later = slot + 1; later <= swept && place[slot] >= 0; later++)
+        if ((lead[later] - lead[slot]) % 6 == 0 && place[later] >= 0) begin
+          if (place[later] != place[slot])
+            fail($sformatf("slot %0d, released %0d cycles ahead, lies at alignment %0d, slot %0d of its phase at %0d",
+                           slot, lead[slot], place[slot], later, place[later]));
+          break;
+        end
+      $display("sample reset released %0d core cycles before slot %0d: %s", lead[slot], slot,
+               place[slot] < 0 ? "skipped" : $sformatf("captured at alignment %0d", place[slot]));
+    end
+    if (highest - lowest > 1)
+      fail($sformatf("the captured slots lie on alignments %0d to %0d, more than the two of the two pairings",
+                     lowest, highest));
+    $display("sample resets before %0d slots: %0d captured on alignments %0d to %0d, %0d skipped", swept, captured,
+             lowest, highest, swept - captured);
+    per_slot_alignment = 1'b0;
+    search_records = 0;
+  endtask
+
+  // ring copies of the core registers, as the writes of test_reset_writes leave them
+  logic [31:0] ring_seed [5];
+  logic [9:0] ring_offset [8];
+  logic [7:0] ring_twiddle_address [5];
+  int core_write_count = 0;
+
+  // a partition's node takes a byte two ring edges after the node before it, and the first one two after the top's
+  function automatic int node_delay(input int node);
+    return node == TargetTop ? 0 : 2 + 2 * node;
+  endfunction
+
+  function automatic logic [7:0] status_address(input int node);
+    return node == TargetTop ? AddrTopStatus : AddrPartStatus;
+  endfunction
+
+  task automatic clear_flags();
+    write(TargetTop, AddrTopStatus, CoreReset | Refused | DroppedClear);
+    write(TargetAll, AddrPartStatus, CoreReset | DroppedClear);
+  endtask
+
+  task automatic expect_ring_copies(input string when);
+    for (int i = 0; i < 5; i++)
+      expect_register(TargetTop, AddrSeed + 8'(i), SeedMask[i], ring_seed[i]);
+    for (int i = 0; i < 8; i++)
+      expect_register(i % 4, i < 4 ? AddrOffset0 : AddrOffset1, 32'h3ff, 32'(ring_offset[i]));
+    for (int node = 0; node <= TargetTop; node++)
+      expect_register(node, AddrTwiddleAddr, 32'hff, 32'(ring_twiddle_address[node]));
+    $display("ring copies of the settings kept %s", when);
+  endtask
+
+  // a write is taken, with its ring copy changed and nothing counted, or dropped, with its ring copy kept and one
+  // drop counted; after a core reset or a loss of lock every node shows CORE_RESET and no transfer pending
+  task automatic expect_taken_or_dropped(input int node, input logic [7:0] address, input logic [31:0] value,
+                                         input string what);
+    int copy = node == TargetTop ? int'(address - AddrSeed) : node + (address == AddrOffset1 ? 4 : 0);
+    logic [31:0] mask = node == TargetTop ? SeedMask[copy] : 32'h3ff;
+    logic [31:0] kept = node == TargetTop ? ring_seed[copy] : 32'(ring_offset[copy]);
+    logic [31:0] seen;
+    logic [31:0] status;
+    bit taken;
+
+    read(node, address, seen);
+    read(node, status_address(node), status);
+    taken = (seen & mask) == (value & mask);
+    if (!(taken && status[15:8] == 0) && !((seen & mask) == (kept & mask) && status[15:8] == 1))
+      fail($sformatf("%s register 0x%02h is 0x%0h with DROPPED %0d after %s, written 0x%0h over 0x%0h",
+                     target_name(node), address, seen & mask, status[15:8], what, value & mask, kept & mask));
+    if (taken && node == TargetTop)
+      ring_seed[copy] = value;
+    else if (taken)
+      ring_offset[copy] = value[9:0];
+    if (status[1] || !status[2])
+      fail($sformatf("STATUS of %s is 0x%08h after %s", target_name(node), status, what));
+  endtask
+
+  // a twiddle write is taken, with its address advanced and nothing counted, or dropped, with its address kept and
+  // one drop counted. A node that took the write before it saw the reset may have lost it without a count, so the
+  // entry is written again in either case, as software must.
+  task automatic expect_twiddle_outcome(input int node, input int entry, input string what, inout int outcomes [2]);
+    logic [31:0] address;
+    logic [31:0] status;
+
+    read(node, AddrTwiddleAddr, address);
+    read(node, status_address(node), status);
+    if (address[7:0] == 8'(entry + 1) && status[15:8] == 0)
+      outcomes[0]++;
+    else if (address[7:0] == 8'(entry) && status[15:8] == 1)
+      outcomes[1]++;
+    else
+      fail($sformatf("TWIDDLE_ADDR of %s is %0d with DROPPED %0d after %s, written at %0d",
+                     target_name(node), address[7:0], status[15:8], what, entry));
+    if (status[1] || !status[2])
+      fail($sformatf("STATUS of %s is 0x%08h after %s", target_name(node), status, what));
+    write(node, AddrTwiddleAddr, 32'(entry));
+    write(node, AddrTwiddleData, twiddle[entry]);
+    ring_twiddle_address[node] = 8'(entry + 1);
+  endtask
+
+  // a value that differs from every ring copy of the register, so that a write that was taken shows
+  function automatic logic [31:0] fresh_value(input logic [7:0] address);
+    logic [31:0] value;
+    bit same;
+    do begin
+      value = $urandom();
+      same = 1'b0;
+      if (address >= AddrSeed)
+        same = ((value ^ ring_seed[address - AddrSeed]) & SeedMask[address - AddrSeed]) == 0;
+      for (int p = 0; p < 4 && address < AddrSeed; p++)
+        same |= value[9:0] == ring_offset[p + (address == AddrOffset1 ? 4 : 0)];
+    end while (same);
+    return value;
+  endfunction
+
+  task automatic pulse_core_reset(input realtime moment);
+    wait_until(moment);
+    core_rst_n = 1'b0;
+    #(120);
+    core_rst_n = 1'b1;
+  endtask
+
+  // a core write whose decision in a node meets a core reset that falls a number of ring cycles after the node took
+  // the packet's last byte, in the middle of a ring cycle
+  task automatic core_write_under_reset(input int node, input int cycles, input real part);
+    logic [7:0] address = node == TargetTop ? AddrSeed + 8'(core_write_count % 5)
+                                            : (core_write_count % 2 == 0 ? AddrOffset0 : AddrOffset1);
+    logic [31:0] value = fresh_value(address);
+    longint unsigned ticket;
+    longint unsigned last_edge;
+
+    core_write_count++;
+    ticket = ring.post(OpWrite, node, address, value, '1);
+    wait_last_byte(ticket, last_edge);
+    pulse_core_reset(ring_edge_time(last_edge + longint'(node_delay(node) + cycles)) + part * ring_period);
+    wait (ring.served >= ticket);
+    ring.idle(4);
+    expect_taken_or_dropped(node, address, value, $sformatf("a core reset %0.2f ring cycles after %s took a write",
+                                                            real'(cycles) + part, target_name(node)));
+    clear_flags();
+  endtask
+
+  // a twiddle write whose word reaches the RAM around a core reset in the middle of a core cycle, counted from the
+  // first core edge after the ring edge at which the node sends it to the core, which is the third after the node
+  // took the last byte
+  localparam int TwiddleSendEdges = 3;
+
+  task automatic twiddle_write_under_reset(input int node, input int cycles, input int entry,
+                                           inout int outcomes [2]);
+    longint unsigned ticket;
+    longint unsigned last_edge;
+    longint unsigned first_edge;
+
+    write(node, AddrTwiddleAddr, 32'(entry));
+    ticket = ring.post(OpWrite, node, AddrTwiddleData, twiddle[entry], '1);
+    wait_last_byte(ticket, last_edge);
+    @(negedge core_clk);
+    first_edge = core_edge_after(ring_edge_time(last_edge + longint'(node_delay(node) + TwiddleSendEdges)));
+    pulse_core_reset(core_edge_time(first_edge + longint'(cycles)) + CorePeriod / 2.0 + 0.7);
+    wait (ring.served >= ticket);
+    ring.idle(4);
+    expect_twiddle_outcome(node, entry, $sformatf("a core reset %0d core cycles into its twiddle write", cycles),
+                           outcomes);
+    clear_flags();
+  endtask
+
+  // a change of pll_cfg unlocks the PLL on the ring edge at which the top's node takes it. Core and twiddle writes
+  // to every node just ahead of it meet it in their decisions or their transfers, and idle ring cycles between them
+  // move it from one partition to the next. Each partition takes two writes, so its DROPPED counts those of the two
+  // that kept their ring copies.
+  task automatic writes_under_unlock(input int idle_cycles, input int entry, input logic [7:0] pll_config,
+                                     inout int outcomes [2]);
+    logic [7:0] seed_address = AddrSeed + 8'(core_write_count % 5);
+    logic [7:0] offset_address = core_write_count % 2 == 0 ? AddrOffset0 : AddrOffset1;
+    logic [31:0] seed_value = fresh_value(seed_address);
+    logic [31:0] offset_value = fresh_value(offset_address);
+    string what = $sformatf("a loss of lock %0d idle ring cycles behind the writes", idle_cycles + 1);
+    logic [31:0] offset;
+    logic [31:0] address;
+    logic [31:0] status;
+    int copy;
+    int kept;
+
+    core_write_count++;
+    write(TargetTop, seed_address, seed_value);
+    write(TargetAll, offset_address, offset_value);
+    write(TargetAll, AddrTwiddleAddr, 32'(entry));
+    write(TargetAll, AddrTwiddleData, twiddle[entry]);
+    ring.idle(idle_cycles);
+    write(TargetTop, AddrPll, {23'h0, 1'b1, pll_config});
+    wait_lock();
+    expect_taken_or_dropped(TargetTop, seed_address, seed_value, what);
+
+    for (int p = 0; p < 4; p++) begin
+      copy = p + (offset_address == AddrOffset1 ? 4 : 0);
+      read(p, offset_address, offset);
+      read(p, AddrTwiddleAddr, address);
+      read(p, AddrPartStatus, status);
+      kept = 0;
+      if (offset[9:0] == ring_offset[copy])
+        kept++;
+      else if (offset[9:0] == offset_value[9:0])
+        ring_offset[copy] = offset_value[9:0];
+      else
+        fail($sformatf("u_corr%0d register 0x%02h is 0x%0h after %s, written 0x%0h over 0x%0h", p, offset_address,
+                       offset[9:0], what, offset_value[9:0], ring_offset[copy]));
+      if (address[7:0] == 8'(entry))
+        kept++;
+      else if (address[7:0] != 8'(entry + 1))
+        fail($sformatf("TWIDDLE_ADDR of u_corr%0d is %0d after %s, written at %0d", p, address[7:0], what, entry));
+      outcomes[address[7:0] == 8'(entry) ? 1 : 0]++;
+      if (status[15:8] != 8'(kept))
+        fail($sformatf("DROPPED of u_corr%0d is %0d after %s, with %0d of its two writes kept", p, status[15:8],
+                       what, kept));
+      if (status[1] || !status[2])
+        fail($sformatf("STATUS of u_corr%0d is 0x%08h after %s", p, status, what));
+      write(p, AddrTwiddleAddr, 32'(entry));
+      write(p, AddrTwiddleData, twiddle[entry]);
+      ring_twiddle_address[p] = 8'(entry + 1);
+    end
+    clear_flags();
+  endtask
+
+  // a ring reset clears pll_en at once, so it drops the lock at any time, where a change of pll_cfg drops it only on
+  // a ring edge, and no ring edge falls in the core cycle in which a twiddle write reaches the RAM. The write that
+  // the loss of lock meets is written whole or not at all, and the ring reset leaves software no record of which,
+  // so the entry is written again after relock.
+  task automatic twiddle_write_under_ring_reset(input int node, input int cycles, input int entry);
+    longint unsigned ticket;
+    longint unsigned last_edge;
+    longint unsigned first_edge;
+
+    write(node, AddrTwiddleAddr, 32'(entry));
+    ticket = ring.post(OpWrite, node, AddrTwiddleData, twiddle[entry], '1);
+    wait_last_byte(ticket, last_edge);
+    @(negedge core_clk);
+    first_edge = core_edge_after(ring_edge_time(last_edge + longint'(node_delay(node) + TwiddleSendEdges)));
+    wait (ring.served >= ticket);
+    wait_until(core_edge_time(first_edge + longint'(cycles)) + CorePeriod / 2.0 + 0.7);
+    ring_rst_n = 1'b0;
+    #(120);
+    ring_rst_n = 1'b1;
+    ring.idle(4);
+    expect_register(TargetTop, AddrPll, 32'h1ff, 32'h0);
+    expect_register(node, AddrTwiddleAddr, 32'hff, 32'h0);
+    enable_pll(PllConfig);
+    write(node, AddrTwiddleAddr, 32'(entry));
+    write(node, AddrTwiddleData, twiddle[entry]);
+  endtask
+
+  // the sweeps: ring cycles after a node took a core write's last byte, which cover its transfer to the core and
+  // the answer, and core cycles after a node sent a twiddle write, which cover its way to the RAM
+  localparam int DecideResetLast = 8;
+  localparam int TwiddleResetFirst = 0;
+  localparam int TwiddleResetLast = 6;
+  localparam int UnlockPasses = 4;
+  localparam int RingResetFirst = 1;
+  localparam int RingResetLast = 4;
+
+  task automatic test_reset_writes();
+    int outcomes [2] = '{0, 0};
+    int sweep = TwiddleResetLast - TwiddleResetFirst + 1;
+
+    load_case("case");
+    boot();
+    for (int i = 0; i < 5; i++)
+      ring_seed[i] = seed_words[i];
+    foreach (ring_offset[i])
+      ring_offset[i] = offsets[i];
+    foreach (ring_twiddle_address[node])
+      ring_twiddle_address[node] = 8'h0;
+
+    // core resets in mid ring cycle around each node's decision
+    for (int node = 0; node <= TargetTop; node++)
+      for (int cycles = 1; cycles <= DecideResetLast; cycles++)
+        core_write_under_reset(node, cycles, cycles % 2 == 0 ? 0.37 : 0.71);
+    expect_ring_copies("through core resets around core writes");
+
+    // core resets in mid core cycle around each node's twiddle write, each node on entries of its own
+    for (int node = 0; node <= TargetTop; node++)
+      for (int cycles = TwiddleResetFirst; cycles <= TwiddleResetLast; cycles++)
+        twiddle_write_under_reset(node, cycles, 40 + node * sweep + cycles - TwiddleResetFirst, outcomes);
+    $display("twiddle writes under core resets: %0d taken and %0d dropped, each written again", outcomes[0],
+             outcomes[1]);
+    expect_ring_copies("through core resets around twiddle writes");
+
+    // losses of lock behind core and twiddle writes
+    outcomes = '{0, 0};
+    for (int k = 0; k < UnlockPasses; k++)
+      writes_under_unlock(k, 40 + 5 * sweep + k, k % 2 == 0 ? PllConfig ^ 8'h01 : PllConfig, outcomes);
+    $display("twiddle writes to the partitions under losses of lock: %0d taken and %0d dropped", outcomes[0],
+             outcomes[1]);
+    expect_ring_copies("through losses of lock");
+
+    // losses of lock by ring resets in mid core cycle around each node's twiddle write
+    for (int node = 0; node <= TargetTop; node++)
+      for (int cycles = RingResetFirst; cycles <= RingResetLast; cycles++)
+        twiddle_write_under_ring_reset(node, cycles, 200 + node * 4 + cycles - RingResetFirst);
+    $display("ring resets around twiddle writes in every node, each entry written again after relock");
+
+    // every twiddle entry holds its word again, which an acquisition shows
+    configure();
+    search(1, "search after core resets and losses of lock around core and twiddle writes");
   endtask
 
   // watchdog
   initial begin
-    #(4ms);
-    fail("watchdog: the run did not end within 4 ms");
+    #(1);
+    #(test_name == "sample_release" ? 4.5ms : 4ms);
+    fail($sformatf("watchdog: the run did not end within %0.1f ms", $realtime / 1.0e6));
     $finish;
   end
 
@@ -1208,7 +1671,8 @@ module acq_tb;
     new_search();
     $display("test %s", test_name);
     if (!(test_name inside {"workload", "ring", "reset_core", "reset_ring", "reset_sample", "stall", "ring_gaps",
-                            "reset_busy"})) begin
+                            "reset_busy", "sample_release",
+                            "reset_writes"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1285,6 +1749,22 @@ module acq_tb;
     #(1);
     if (test_name == "reset_busy") begin
       test_reset_busy();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(1);
+    if (test_name == "reset_writes") begin
+      test_reset_writes();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(1);
+    if (test_name == "sample_release") begin
+      test_sample_release();
       finish_run();
     end
   end
