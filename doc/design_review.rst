@@ -47,8 +47,14 @@ Findings of the first review
        reset that discards the capture in progress.
      - ``test=reset_core`` and ``test=reset_ring`` (each reset at its minimum
        length in each cycle of a ring-to-core transfer), ``test=ring``
-       (twiddle writes before lock and during a transform) and
-       ``test=reset_sample`` (a sample reset in each phase of a capture).
+       (twiddle writes before lock and during a transform),
+       ``test=reset_sample`` (a sample reset in each phase of a capture),
+       ``test=sample_release`` (a sample reset released in each core cycle
+       from 25 to 5 before a slot, each slot's records at the place of the
+       later slots) and ``test=reset_writes`` (core resets and losses of lock
+       against writes being decided and twiddle writes in flight, at every
+       node, with the simulation's edge checks on each node's send and drop
+       and on each twiddle RAM's controls).
    * - R4
      - After a core reset alone the core's copies of the settings returned to
        defaults while the ring still showed the old values.
