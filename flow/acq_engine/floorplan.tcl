@@ -50,18 +50,24 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# the partitions stand in one row along the north edge, and the core outside that row and its channels holds the
-# top's own area at the target utilization
+# the partitions stand in one row along the north edge, and the core outside that row and its channels held the
+# top's own area at the target utilization at RTL freeze. That core width is kept, since the die is fixed at freeze
+# and the specification's die limit leaves no site to spare; a later netlist only moves the utilization.
 set partition [[ord::get_db] findMaster $partition_master]
 set partition_width [expr {double([$partition getWidth]) / $dbu}]
 set partition_height [expr {double([$partition getHeight]) / $dbu}]
 set channel [expr {floor($channel_width / $site_width) * $site_width}]
 set row_span [expr {4 * $partition_width + 3 * $channel}]
 set core_area [expr {$own_area / ($top_utilization / 100.0) + $row_span * $partition_height}]
-set core_width [expr {ceil(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
+set sized_width [expr {ceil(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
+set core_width 3557.76
+puts [format "core width %.2f um, fixed at freeze; %.2f um for this netlist at the target utilization" $core_width \
+  $sized_width]
 
 # each end of the row keeps a gap for the supply straps that join the partitions' grid to the strip's
-set core_width [expr {max($core_width, ceil(($row_span + 2 * $row_end_gap) / $site_width) * $site_width)}]
+if {$core_width < ($row_span + 2 * $row_end_gap)} {
+  error "a core of $core_width um leaves no gap for the straps at the ends of the partition row"
+}
 set core_height [expr {ceil($core_width * $aspect_ratio / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
