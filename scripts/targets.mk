@@ -89,7 +89,7 @@ stage_corr := 2_1_floorplan 2_2_macros 2_3_pins 2_4_scan 2_5_pdn 3_1_global_plac
   5_1_global_route 5_2_detail_route 5_3_eco_slew 6_final
 stage_top := 2_1_floorplan 2_2_macros 2_3_pins 2_4_scan 2_5_pdn 3_1_global_place 3_2_resize 3_3_detail_place 4_1_cts \
   4_2_balance 4_3_shift_hold 5_1_global_route 5_2_detail_route 5_3_eco_func 5_4_eco_shift 5_5_eco_slew \
-  5_6_close_func_slow 5_7_close_func_fast 5_8_close_shift_slow 5_9_close_shift_fast 6_final
+  5_6_close_func_slow 5_7_close_func_fast 5_8_close_shift_slow 5_9_close_shift_fast 5_10_clock_pins 6_final
 stage_dbs := $(foreach stage,$(stage_corr),partition:$(CORR)/$(stage).odb) $(foreach stage,$(stage_top),top:$(TOP)/$(stage).odb)
 
 stage-cells:

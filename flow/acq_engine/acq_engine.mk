@@ -69,7 +69,9 @@ $(eval $(call top_stage,5_6_close_func_slow,close_func_slow,$(TOP)/5_5_eco_slew.
 $(eval $(call top_stage,5_7_close_func_fast,close_func_fast,$(TOP)/5_6_close_func_slow.odb $(top_close)))
 $(eval $(call top_stage,5_8_close_shift_slow,close_shift_slow,$(TOP)/5_7_close_func_fast.odb $(top_close)))
 $(eval $(call top_stage,5_9_close_shift_fast,close_shift_fast,$(TOP)/5_8_close_shift_slow.odb $(top_close)))
-$(eval $(call top_stage,6_final,final,$(TOP)/5_9_close_shift_fast.odb))
+$(eval $(call top_stage,5_10_clock_pins,clock_pins,$(TOP)/5_9_close_shift_fast.odb flow/acq_engine/reroute.tcl \
+  flow/acq_engine/write_corner_spef.tcl flow/acq_corr/extract.tcl))
+$(eval $(call top_stage,6_final,final,$(TOP)/5_10_clock_pins.odb))
 
 $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
 

@@ -1,7 +1,7 @@
 source flow/acq_engine/settings.tcl
 source flow/acq_engine/views.tcl
 
-read_db $build_dir/5_9_close_shift_fast.odb
+read_db $build_dir/5_10_clock_pins.odb
 
 # fill
 # plain fill cells only, since the decap cells break the Metal1 spacing rules beside routed wires
