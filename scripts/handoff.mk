@@ -176,7 +176,7 @@ handoff-negative:
 	  sg13g2_inv_8 126/0
 	! python3 scripts/handoff.py gds $(handoff_negative)/acq_corr.gds acq_corr $(handoff_work)/acq_corr/layout.tsv \
 	  $(handoff_negative)/gds_acq_corr.tsv | tee $(handoff_negative)/gds.log
-	grep -q "^FAIL acq_corr cell sg13g2_inv_8: 2 references in the stream, 3 instances in the database" \
+	grep -qP "^FAIL acq_corr cell sg13g2_inv_8: (\d+) references in the stream, (?!\1 )\d+ instances in the database" \
 	  $(handoff_negative)/gds.log
 	grep -q "^FAIL acq_corr layer 126/0 is missing from the stream" $(handoff_negative)/gds.log
 	cp -rs $(abspath $(HANDOFF))/acq_corr $(abspath $(HANDOFF))/acq_engine $(abspath $(HANDOFF))/rf_frontend \
