@@ -11,41 +11,33 @@ TopMetal2. Ports, registers and the behaviour behind them are specified in the
 interface specification, and the floorplan and clocking in the implementation
 plan.
 
-The figures come from the release 1.3 run (``make signoff`` from an empty
-build folder on a clean clone of ``d69e2fe``, then ``make handoff`` on the
-same folder, as recorded in ``runs/release_1_3.rst``), which passed sign-off
-at both levels on the layouts that release 1.3 changed in metal only. Tables
-that name the release 1.2 run hold figures that the change does not move
-(pins, the scan chains' lengths); release 1.2's layouts are the base of
-release 1.3, byte for byte. Each table or figure names the check or session
-that made it. Coordinates are pin centres in um from the die's lower left
-corner, read from the final database of each level's sign-off run.
+The figures come from the release 1.4 run (``make signoff`` from an empty
+build folder on a clean clone of ``167bc63``, then ``make handoff`` on the
+same folder, as recorded in ``runs/release_1_4.rst``), which passed sign-off
+at both levels. Each table or figure names the check or session that made it.
+Coordinates are pin centres in um from the die's lower left corner, read from
+the final database of each level's sign-off run.
 
-Release 1.3
+Release 1.4
 -----------
 
-What changes for the integrator against release 1.2:
+What changes for the integrator against release 1.3:
 
-* Function. The record's sum field is the power sum shifted right by
-  ``2W - 8`` (20) instead of ``2W - 5`` (23), still limited to 4,095, and bits
-  7:4 of every ``ID`` register hold a revision code, 1 in release 1.3 and 0
-  before: the top reads 0x41435110 and a partition 0x41435210 +
-  ``part_id_i`` (interface specification, sections Records and Revision
-  code). Software reads the code before it interprets a sum.
-* Layout. Both levels keep release 1.2's cells in release 1.2's places; only
-  metal and via shapes changed, Metal1 to Metal4 and Via1 to Via4, with one
-  Metal5 stretch and two Via4 cuts on one net of the partition (so four in the
-  top's stream); no layer below Metal1 and nothing from TopVia1 up changed
-  (``make masks``, release 1.3 run). The partition's stream changed in metal
-  only, and since its four copies are one hard macro, each copy changed alike.
-* Views. The partition's LEF is unchanged, pin for pin (``make
-  corr-lef-pins``), and its ports, pin shapes and size with it; its Liberty
-  views at the three corners were written again from the changed layout and
-  differ from release 1.2's by a few picoseconds. The top's views were
-  written again as well; their ports are unchanged.
-* Spares. The change uses 9 of the partition's 578 spare cells and 2 of the
-  top's 969; the hand-off's spare lists mark each spare free or used (section
-  Spare cells).
+* Function. Three reset cases behave as the interface specification now
+  states (section Resets). A slot that begins after a sample reset but before
+  the first averaged sample of the new pairing has reached the core (12 to 15
+  core cycles after the release) is skipped, where release 1.3 captured it
+  one averaged sample late. A ring node sees a core reset or a loss of lock
+  within three ring cycles, so ``BUSY`` clears then rather than at once, and a
+  core write that the node takes before then is lost and not counted. A
+  twiddle write that meets a reset is written whole or not at all. The sum
+  field and the revision code are release 1.3's (code 1).
+* Layout. Both levels are laid out again from synthesis, so every layer of
+  both streams changes. Outlines, pins, keep-outs and supply pins are
+  release 1.3's.
+* Views. Every view is new. The partition's scan chains hold 380 flops each
+  and the top's partition chains 1,521 (section Scan).
+* Spares. The groups are placed afresh at both levels and none is used.
 
 Pins and keep-outs
 ------------------
@@ -227,7 +219,7 @@ The static drop limit of 3% per rail is shared as 1.0% in the partition and
 2.0% at the top, and the analog rails are held to the top's share. The top
 takes 89% of the measured VDD drop and 90% of the VSS drop.
 
-.. list-table:: Static IR drop (``make drop-split``, release 1.3 run)
+.. list-table:: Static IR drop (``make drop-split``, release 1.4 run)
    :header-rows: 1
 
    * - Rail
@@ -236,19 +228,19 @@ takes 89% of the measured VDD drop and 90% of the VSS drop.
      - Both levels
      - Shares
    * - VDD
-     - 0.035%
-     - 0.289%
-     - 0.324%
+     - 0.039%
+     - 0.299%
+     - 0.338%
      - 1.0% and 2.0%
    * - VSS
      - 0.037%
-     - 0.321%
-     - 0.358%
+     - 0.311%
+     - 0.349%
      - 1.0% and 2.0%
    * - VDDA, at 15 mA
      -
-     - 0.127%
-     - 0.127%
+     - 0.128%
+     - 0.128%
      - 2.0%
    * - VSSA, at 15 mA
      -
@@ -258,12 +250,12 @@ takes 89% of the measured VDD drop and 90% of the VSS drop.
 
 The analog straps carry 1.50 mA per um of width at 15 mA against TopMetal2's
 DC limit of 16 mA/um, with no via between any feed and the macro
-(``make vdda-density``, release 1.3 run).
+(``make vdda-density``, release 1.4 run).
 
 Clocks
 ------
 
-.. list-table:: Clocks (sign-off, ``make clock-insertion`` and ``make handoff``, release 1.3 run)
+.. list-table:: Clocks (sign-off, ``make clock-insertion`` and ``make handoff``, release 1.4 run)
    :header-rows: 1
    :widths: 13 27 10 22 28
 
@@ -282,32 +274,32 @@ Clocks
        mux beside it
      - 8.145 ns
      - every flop and SRAM of both levels, and ``core_clk_o``
-     - insertion at most 3.678 ns (slow) and 1.548 ns (fast), skew 0.526 and
-       0.224 ns, against 5.1 and 0.8 ns; mean arrival at the top's registers
-       3.243 ns (slow) and 1.356 ns (fast)
+     - insertion at most 3.618 ns (slow) and 1.516 ns (fast), skew 0.553 and
+       0.234 ns, against 5.1 and 0.8 ns; mean arrival at the top's registers
+       3.301 ns (slow) and 1.381 ns (fast)
    * - ``sample_clk``
      - ``u_rf/sample_clk``, through its own test clock mux
      - 24.437 ns
      - the sample capture beside the macro
-     - mean arrival at its registers 0.474 ns (slow) and 0.197 ns (fast) after the
+     - mean arrival at its registers 0.479 ns (slow) and 0.198 ns (fast) after the
        macro's pin
    * - ``ring_clk``
      - port ``ring_clk_i``
      - 40 ns
      - the top's ring node and the four partitions, and in shift every
        register
-     - mean arrival at the top's registers 3.754 ns (slow) and 1.593 ns (fast)
-       in ``func``; in ``shift``, where it reaches every register, 3.729 ns and
-       1.560 ns
+     - mean arrival at the top's registers 3.753 ns (slow) and 1.588 ns (fast)
+       in ``func``; in ``shift``, where it reaches every register, 3.768 ns and
+       1.579 ns
 
-The insertion delay and skew are taken over all 6,972 core clock pins of both
+The insertion delay and skew are taken over all 6,986 core clock pins of both
 levels, flat, from the macro's pin. The latest pin is
-``u_corr2/u_bank1.rd_data_o[5]$_DFF_P_/CLK`` (3.678 ns at the slow corner), and
-the earliest is ``u_sig_spec0.u_ram/A_CLK`` (3.152 ns). Inside each partition
-the registers spread over 0.189 ns, and the partition's SRAMs are clocked
-about 0.22 ns ahead of its registers on average. The top's registers spread
-over 0.209 ns, and the four partition clock pins lie within 0.012 ns of each
-other at the first cell inside.
+``u_fft_bank1.rd_data_o[10]$_DFF_P_/CLK`` (3.618 ns at the slow corner), and
+the earliest is ``u_corr3/u_bank1.u_ram/A_CLK`` (3.066 ns). Inside each
+partition the registers spread over 0.136 ns, and the partition's SRAMs are
+clocked about 0.21 ns ahead of its registers on average. The top's registers
+spread over 0.252 ns, and the four partition clock pins lie within 0.039 ns of
+each other at the first cell inside.
 
 The mean arrivals come from ``clock_arrivals.tsv`` of ``make handoff``: the
 mean over the clock pins of the top's own flops and latches that the clock
@@ -343,7 +335,7 @@ setup or hold check at a bound plus that bound, so the edge carries its clock
 uncertainty (0.05 ns for hold, 0.25 ns for setup), and each sets the late edge
 against the early data or the reverse.
 
-.. list-table:: Tracking link against the rising edge of ``core_clk_o`` at the pins (``make handoff``, release 1.3 run, ``func``; the same figures as release 1.2's)
+.. list-table:: Tracking link against the rising edge of ``core_clk_o`` at the pins (``make handoff``, release 1.4 run, ``func``)
    :header-rows: 1
 
    * - Figure
@@ -352,45 +344,45 @@ against the early data or the reverse.
      - Fast
    * - ``core_clk_o`` after ``u_rf/core_clk``, early and late
      -
-     - 1.776 to 1.963 ns
-     - 0.753 to 0.833 ns
+     - 1.916 to 2.118 ns
+     - 0.812 to 0.898 ns
    * - clock pins of the link registers, early and late
      -
-     - 3.024 to 3.427 ns
-     - 1.269 to 1.448 ns
+     - 3.124 to 3.518 ns
+     - 1.311 to 1.479 ns
    * - ``trk_valid_o`` and ``trk_data_o`` change after the edge
      - at least 0.5 ns
-     - 1.684 ns
-     - 0.698 ns
+     - 1.641 ns
+     - 0.646 ns
    * - outputs stable before the next edge
      - at least 4.0 ns
-     - 4.962 ns
-     - 6.707 ns
+     - 5.531 ns
+     - 6.956 ns
    * - latest arrival of ``trk_ready_i`` after the edge that the top accepts
      - at least 4.0 ns
-     - 6.616 ns
-     - 7.401 ns
+     - 6.620 ns
+     - 7.370 ns
    * - ``trk_ready_i`` hold margin with no delay outside
      - at least 0 ns
-     - +0.562 ns
-     - +0.190 ns
+     - +0.553 ns
+     - +0.223 ns
 
 A receiver that samples the link on the rising edge of ``core_clk_o``
-therefore sees the outputs change no earlier than 0.698 ns after it, less the
+therefore sees the outputs change no earlier than 0.646 ns after it, less the
 skew that its own wiring adds between clock and data. A load above 0.020 pF
 slows the clock and the data buffers alike. In ``shift``, ``core_clk_o``
-carries ``ring_clk`` and the window is the same after the edge (0.698 ns at
+carries ``ring_clk`` and the window is the same after the edge (0.646 ns at
 the fast corner), with 40 ns between edges.
 
 The top's shift-mode Liberty gives ``core_clk_o`` a combinational arc from
 ``ring_clk_i`` with the forwarded clock's delay, which ``write_timing_model``
 leaves out. A Liberty cell cannot share a clock path between two arcs, and an
 input timed against two clocks takes the larger of its two on-chip variation
-corrections, so on the views the link's timing reads up to 0.38 ns worse on
-hold and 0.36 ns worse on setup than on the netlist, both at ``trk_ready_i``
-against ``core_clk_o`` (``port_timing.tsv``, ``shift``, release 1.3 run): its
-hold there reads 0.182, 0.090 and 0.032 ns at the slow, typical and fast
-corners against the netlist's 0.562, 0.326 and 0.190 ns. In ``func`` the core
+corrections, so on the views the link's timing reads up to 0.39 ns worse on
+hold and 0.38 ns worse on setup than on the netlist, both at ``trk_ready_i``
+against ``core_clk_o`` (``port_timing.tsv``, ``shift``, release 1.4 run): its
+hold there reads 0.160, 0.098 and 0.059 ns at the slow, typical and fast
+corners against the netlist's 0.553, 0.344 and 0.223 ns. In ``func`` the core
 clock starts inside the block at the front-end macro, and the models carry no
 clock path to ``core_clk_o``. The hand-off compares the worst path of each
 port, check and clock, so a model without the arc from ``ring_clk_i`` fails
@@ -461,7 +453,7 @@ low captures. Both controls are static in each mode and 0 in functional
 operation. A chain that crosses from one clock tree to another does so through
 a lockup latch, which adds no shift cycle.
 
-.. list-table:: Scan chains (release 1.2 run)
+.. list-table:: Scan chains (release 1.4 run)
    :header-rows: 1
    :widths: 10 20 14 56
 
@@ -471,17 +463,17 @@ a lockup latch, which adds no shift cycle.
      - Contents
    * - 0 to 3
      - ``scan_in_i[3:0]``, ``scan_out_o[3:0]``
-     - 483, 484, 483, 483
+     - 484, 484, 483, 484
      - the top's own flops, with 2, 1, 0 and 0 lockup latches
    * - 4 to 7
      - ``scan_in_i[7:4]``, ``scan_out_o[7:4]``
-     - 1,518 each
+     - 1,521 each
      - chain ``4 + p`` passes the four chains of ``u_corr<p>`` in series
-       (379, 380, 379 and 379 flops) with lockup latches between them, and
+       (380 flops each) with lockup latches between them, and
        ends on one top flop beside the partition, which drives the port
 
-A full load takes 1,518 shift cycles, 60.72 us. The scan shift simulation of
-the routed netlists (``make corr-scan-sim top-scan-sim``, release 1.3 run) shifted a
+A full load takes 1,521 shift cycles, 60.84 us. The scan shift simulation of
+the routed netlists (``make corr-scan-sim top-scan-sim``, release 1.4 run) shifted a
 256-bit pattern through every chain and out after exactly its length.
 Leaving scan mode requires all three resets, PLL lock and a reload of the
 twiddle RAMs.
@@ -498,7 +490,7 @@ eight each. No spare output drives a net, and no spare is on a scan chain or a
 clock tree. The grid and its keep-outs are described in the implementation
 plan, section Spare cells.
 
-.. list-table:: Spare cells (``make spares``, release 1.3 run; the groups are release 1.2's)
+.. list-table:: Spare cells (``make spares``, release 1.4 run)
    :header-rows: 1
    :widths: 16 12 12 14 22 24
 
@@ -509,33 +501,21 @@ plan, section Spare cells.
      - Share of the other standard cells' area
      - Farthest logic cell from a group
    * - ``acq_corr``
-     - 34
-     - 578
-     - 8,883 um2
-     - 3.32% of 267,417 um2
-     - 88.8 um
+     - 32
+     - 544
+     - 8,361 um2
+     - 3.11% of 269,261 um2
+     - 99.3 um
    * - ``acq_engine``
      - 57
      - 969
      - 14,893 um2
-     - 4.66% of 319,309 um2
-     - 198.5 um (``wire14064``, one cell over 100 um)
+     - 4.63% of 321,711 um2
+     - 92.5 um
 
-The groups take 1.27% of the partition's core outside its SRAMs and 1.30% of
-the top's core outside the partition row and the macros. One repeater at the
-top, ``wire14064``, stands at the south end of the 40 um strip east of the
-front-end macro, 198.5 um from the nearest group. Global routing's repair put
-it there after the groups were placed, where no logic had stood, so a change
-at that net needs a longer wire.
-
-Release 1.3's change uses 9 of the partition's spares in groups 13 and 10
-(``spare_13_nor2_0``, ``spare_13_nor2_1``, ``spare_13_nand2_0``,
-``spare_13_nand2_1``, ``spare_13_inv_0``, ``spare_13_inv_1``,
-``spare_10_nand2_0``, ``spare_10_nor2_0``, ``spare_10_nor2_1``) and 2 of the
-top's in group 13 (``spare_13_inv_0``, ``spare_13_aoi21_0``). 433 spares of the
-partition and 739 of the top are left, ties aside. The patch files
-``flow/acq_corr/eco_revision1.tsv`` and ``flow/acq_engine/eco_revision1.tsv``
-give each used spare's pins and nets.
+The groups take 1.20% of the partition's core outside its SRAMs and 1.30% of
+the top's core outside the partition row and the macros. No spare is used;
+416 spares of the partition and 741 of the top are free, ties aside.
 
 ``make handoff`` lists every spare in ``acq_corr/acq_corr_spares.tsv`` and
 ``acq_engine/acq_engine_spares.tsv``: instance, master, lower left corner in
@@ -567,17 +547,17 @@ registers, not from the clock pin. The tracking link is bounded against
        in ``func``
      - ``ring_clk``
      - 18.0 and 0.0 ns
-     - 3.754 ns (slow), 1.593 ns (fast) after ``ring_clk_i``
+     - 3.753 ns (slow), 1.588 ns (fast) after ``ring_clk_i``
    * - ``scan_in_i``, ``scan_out_o`` in ``shift``
      - ``ring_clk``
      - 18.0 and 0.0 ns
-     - 3.729 ns (slow), 1.560 ns (fast) after ``ring_clk_i``
-       (``clock_arrivals.tsv``, release 1.3 run)
+     - 3.768 ns (slow), 1.579 ns (fast) after ``ring_clk_i``
+       (``clock_arrivals.tsv``, release 1.4 run)
    * - ``trk_valid_o``, ``trk_data_o``, ``trk_ready_i``, and the scan ports
        in ``func``
      - ``core_clk``
      - 4.0 and 0.0 ns
-     - 3.243 ns (slow), 1.356 ns (fast) after ``u_rf/core_clk``
+     - 3.301 ns (slow), 1.381 ns (fast) after ``u_rf/core_clk``
    * - ``core_rst_ni``, ``sample_rst_ni``, ``ring_rst_ni``
      - none
      - release within 8.0 ns
@@ -586,13 +566,13 @@ registers, not from the clock pin. The tracking link is bounded against
 In ``shift`` the ring ports and the tracking link keep the budgets above but
 count from the shift-mode mean of ``ring_clk``, as the scan ports do.
 
-In the release 1.3 run, as in release 1.2's, the worst setup slack in sign-off is +0.142 ns (func,
+In the release 1.4 run the worst setup slack in sign-off is +0.139 ns (func,
 slow, ``u_corr3/scan_out_o[3]`` to
 ``u_bcast.g_branch[3].branch_index_q[1]$_DFF_P_/SCD``) and the worst hold slack
-+0.080 ns (shift, fast, ``u_node.u_cdc.ack_q$_DFFE_PN0P_/Q`` to
-``u_node.u_cdc.u_ack_sync.stage1_q$_DFF_PN0_/D``). At the ports, the worst
-output setup slack is +0.587 ns, at ``scan_out_o[7]`` in ``func``, where a
-functional register drives a port that no tester reads.
++0.065 ns (func, fast, ``u_sig_port.wr_data1_o[8]$_DFFE_PP_/Q`` to
+``u_sig_spec1.u_ram/A_DIN[8]``). At the ports, the worst output setup slack is
++0.560 ns, at ``scan_out_o[7]`` in ``func``, where a functional register
+drives a port that no tester reads.
 
 The partition's ports are budgeted at 4.0 ns on each side of the boundary
 (18 ns for the ring, and for scan in ``shift``), both sides registered. Its
@@ -614,32 +594,32 @@ ports, counts the capture clock's latency at both levels, so that the views'
 reset checks, which keep the partition's latency inside, are compared with
 flat timing on the same terms.
 
-.. list-table:: Partition interfaces on the views and flat (``make boundary-compare``, release 1.3 run)
+.. list-table:: Partition interfaces on the views and flat (``make boundary-compare``, release 1.4 run)
    :header-rows: 1
 
    * - Interface
      - Setup, func, slow: views, flat
      - Hold, func, fast: views, flat
    * - broadcast
-     - +5.099, +5.113 ns
-     - +0.224, +0.246 ns
+     - +5.078, +5.079 ns
+     - +0.210, +0.205 ns
    * - record
-     - +1.664, +1.691 ns
-     - +0.238, +0.252 ns
+     - +1.627, +1.628 ns
+     - +0.244, +0.238 ns
    * - ring
-     - +33.026, +33.043 ns
-     - +0.128, +0.170 ns
+     - +33.540, +33.553 ns
+     - +0.119, +0.177 ns
    * - scan
-     - +0.142, +0.157 ns
-     - +0.359, +0.350 ns
+     - +0.139, +0.141 ns
+     - +0.185, +0.181 ns
    * - reset
-     - +2.329, +3.090 ns (shift, slow: +4.515, +4.589 ns)
+     - +2.203, +2.846 ns (shift, slow: +4.384, +4.477 ns)
      - no path
 
 The views' input checks also carry the partition's on-chip variation, which
 ``write_timing_model`` leaves out, and a pin slew of 0.40 ns at the slow
 corner on their setup side, so they are the more pessimistic on hold by up to
-42 ps.
+58 ps.
 
 Timing on estimated views
 -------------------------
@@ -656,12 +636,12 @@ sample arcs are timing groups of an output pin, but it reads them, and the
 capture paths carry the 2.0 ns.
 
 In the link sessions of ``make handoff`` (``link_window.tsv``), the sample
-capture registers keep +22.151 ns of setup at the slow corner and +0.815 ns
+capture registers keep +22.157 ns of setup at the slow corner and +0.811 ns
 of hold at the fast corner against the stated delays, so the real macro may
 present its samples up to about 0.8 ns earlier than 1.0 ns and about 22 ns
 later than 2.0 ns.
 A slower edge at the real clock pins adds to the insertion delay, which has
-1.423 ns left below its limit, and it shifts every sink of the tree alike.
+1.482 ns left below its limit, and it shifts every sink of the tree alike.
 The ``pll_lock`` path is bounded to 8.0 ns as a crossing.
 
 All three SRAM macros (``RM_IHPSG13_2P_512x32_c2_bm_bist``,
@@ -672,22 +652,24 @@ against the standard cells' -40 C, and it is read at the fast corner as it
 is.
 
 At the top, the partitions are timed on their abstract Liberty views. On every
-interface the views agree with flat timing within 27 ps on setup, or are the more
-pessimistic, and are at most 9 ps faster on hold (``make boundary-compare``,
-release 1.3 run).
+interface the views agree with flat timing within 13 ps on setup, or are the more
+pessimistic, and are at most 6 ps faster on hold (``make boundary-compare``,
+release 1.4 run).
 
 Open items
 ----------
 
 * The tracking link's window at ``core_clk_o`` is checked by sign-off at
   every corner, against the bounds of the interface specification. The
-  outputs change 0.698 ns after ``core_clk_o`` at the fast corner and 1.684 ns
+  outputs change 0.646 ns after ``core_clk_o`` at the fast corner and 1.641 ns
   at the slow corner, against the 0.5 ns that the tracking channels need. The
   bounds themselves must still be agreed with the tracking channels.
-* The core clock skew over both levels is 0.526 ns against 0.8 ns, 274 ps of
-  margin (release 1.3 run, as in release 1.2). The tree has no single trunk to the middle of the
-  strip, as the implementation plan describes under RTL freeze.
+* The core clock skew over both levels is 0.553 ns against 0.8 ns, 247 ps of
+  margin (release 1.4 run). The top's registers spread over 0.252 ns against
+  the aim of 0.25 ns, and the partition clock pins over 39 ps against 30 ps.
+  The tree has no single trunk to the middle of the strip, as the
+  implementation plan describes under RTL freeze.
 * The top's timing models in the hand-off hold only the ring, reset and
   shift-mode port timing, since the core clock starts inside the level at the
-  front-end macro; 897 of 3,792 port rows, compared per port, check and
+  front-end macro; 900 of 3,792 port rows, compared per port, check and
   clock, are listed as not representable.

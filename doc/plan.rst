@@ -498,7 +498,7 @@ utilization``, which reads ``2_2_macros.odb`` of each level), utilization is
 first sign-off runs read 58.7% and 58.4% by the same count. The outline that these
 targets give, 2:1 with the long side east to west, is:
 
-.. list-table:: Outline at freeze
+.. list-table:: Outline
    :header-rows: 1
 
    * - Level
@@ -512,7 +512,9 @@ targets give, 2:1 with the long side east to west, is:
      - 3,557.8 x 1,780.4
 
 The top's die is 2.9 um narrower than the 3,570.2 um computed above, since the
-floorplan rounds the core to the rows' site grid. The top's die aspect ratio is
+floorplan rounded the core of the netlist at RTL freeze to the rows' site
+grid. The floorplan keeps that core width for later netlists, since the die is
+fixed at freeze and the specification's die limit leaves no site to spare. The top's die aspect ratio is
 2.0:1.
 
 The core clock has no single buffered trunk from the mux to the middle of the
@@ -635,11 +637,19 @@ still over 0.72 ns, or over 0.5 ns at an SRAM pin, whose Liberty limit is
 0.595 ns. Placement's and routing's repair judge a wire by their own
 estimate, which reads many slow edges well under the extraction.
 
+Clock edges are held to 0.4 ns at every pin of the trees, and sign-off also
+holds register clock pins to 150 ps at the typical corner. After the top's
+closing stages, a last stage times the typical corner on the extracted wires
+and gives every net that brings a register clock pin over 140 ps the next
+stronger buffer as its driver. The partition's tree meets the 150 ps with
+room and has no such stage.
+
 Hold is repaired at both corners at which it can bind. The stages before
 routing load the slow and fast corners together, and the top's ECO rounds and
 closing stages, which work one corner a session on sign-off's extraction,
 repair setup and then hold in the slow session and hold in the fast one. No
-stage repairs at the typical corner, whose delays lie between the other two.
+stage repairs timing at the typical corner, whose delays lie between the other
+two.
 
 Spare cells
 -----------

@@ -414,19 +414,58 @@ them. Area is the die.
      - not run
      - as above
      - ``release_1_3.rst``
+   * - both levels, first release 1.4 run, from an empty build folder
+     - ``c3c419f``
+     - partition signed off but for the bench (``test=reset_busy``), top stopped in its ECO rounds once the new tests found a fault of the RTL
+     - +0.791 (partition, flow report)
+     - 0
+     - +0.071 (partition, flow report)
+     - 0
+     - 0 router violations
+     - as above
+     - ``release_1_4.rst``
+   * - ``acq_corr`` release 1.4 run, from an empty build folder
+     - ``167bc63``
+     - GDS, ``signoff run`` with every check, then ``--record`` and ``--release``: SIGNOFF PASS
+     - +0.785 (sign-off, extracted)
+     - 0
+     - +0.070 (func, fast)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 861.6 x 1239.8
+     - ``release_1_4.rst``
+   * - ``acq_engine`` first release 1.4 top, from an empty build folder
+     - ``167bc63``
+     - GDS, ``signoff run``: every check but ``goals`` (die 6,379,942 um2 against 6,378,300), ``levels`` and ``record`` passed
+     - +0.280 (sign-off, extracted)
+     - 0
+     - +0.073
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 3568.3 x 1787.9
+     - ``release_1_4.rst``
+   * - ``acq_engine`` release 1.4 run, rebuilt from its floorplan in the same folder
+     - ``7b52fe7``
+     - top rebuilt from its floorplan (core of RTL freeze), then ``5_10_clock_pins`` and ``6_final`` again at ``60adddb``; GDS, ``signoff run --record`` and ``--release``: SIGNOFF PASS
+     - +0.139 (sign-off, extracted)
+     - 0
+     - +0.065 (func, fast)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 3567.4 x 1787.9
+     - ``release_1_4.rst``
 
 The worst setup path of the partition at 14 bits is a read of a 2P bank into
 its output register (6.9 ns of clock-to-output), and of the top a register-to-register
 path of the core clock. Both meet the target for this stage, a worst slack no
 worse than -0.41 ns.
 
-The routed layouts of both levels (``acq_corr_routed.png``,
-``acq_engine_routed.png``) are the release 1.3 run's, changed in metal only,
-made by ``make corr-image`` and ``make top-image``; the placed ones
-(``acq_corr_placed.png``, ``acq_engine_placed.png``) are its base, release
-1.2's placement. ``acq_corr_spares.png`` and ``acq_engine_spares.png`` show the
-same layouts' cells with the spare cells highlighted (``make spare-images``),
-and ``acq_corr_eco.png`` and ``acq_engine_eco.png`` the neighbourhood of
-release 1.3's change, with the used spares and the patched nets in the first
-colour and the nets that the router moved beside them in the second (``make
-eco-images``).
+The routed and placed layouts of both levels (``acq_corr_routed.png``,
+``acq_engine_routed.png``, ``acq_corr_placed.png``, ``acq_engine_placed.png``)
+are the release 1.4 run's, made by ``make corr-image`` and ``make top-image``,
+and ``acq_corr_spares.png`` and ``acq_engine_spares.png`` show the same
+layouts' cells with the spare cells highlighted (``make spare-images``).
+``acq_corr_eco.png`` and ``acq_engine_eco.png`` show release 1.3's change in
+metal only, with the used spares and the patched nets in the first colour and
+the nets that the router moved beside them in the second (``make eco-images``
+at ``34ab561``).
