@@ -440,7 +440,8 @@ its section on the ring.
    * - ``sample_rst_ni``
      - 75 ns (3 sample cycles)
      - Discards the capture in progress, so that slot produces no records.
-       Captures resume at the first slot that begins after the release.
+       Captures resume as the interface specification, section Resets, row
+       ``sample_rst_ni``, states.
 
 Scan
 ----

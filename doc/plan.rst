@@ -730,6 +730,10 @@ both levels. The release record gives the figures.
 Release 1.3 change in metal only
 --------------------------------
 
+This section describes release 1.3's flow as it runs at commit ``34ab561``.
+From release 1.4 ``make signoff`` builds neither the base nor the stage
+``7_eco``, and neither ``config.mk`` sets ``ACQ_REVISION``.
+
 Release 1.3 changes the record's sum field to the power sum shifted right by
 ``2W - 8`` and sets the revision code in bits 7:4 of every ``ID`` register to
 1 (interface specification, sections Records and Revision code). The change is
