@@ -8,7 +8,7 @@ OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 CORR := build/acq_corr
 corr_rtl = rtl/acq_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/fft/*.sv rtl/corr/*.sv))
 corr_sdc := flow/constraints/acq_corr.sdc
-corr_common := flow/acq_corr/settings.tcl flow/common/views.tcl
+corr_common := flow/acq_corr/settings.tcl flow/common/views.tcl flow/common/block_diodes.tcl
 
 corr_views := $(CORR)/abstract/acq_corr.lef $(foreach corner,slow typ fast,$(CORR)/abstract/acq_corr_$(corner).lib)
 

@@ -18,6 +18,7 @@ partition_checks() {
   step signoff-acq_corr signoff run signoff/acq_corr.toml -j 4
   step scan-acq_corr make corr-scan-sim corr-scan-sim-negative
   step ports-acq_corr make corr-ports corr-ports-negative
+  step antenna-strict-acq_corr make antenna-strict-corr antenna-strict-negative
 }
 in_background $logs/signoff_partition_checks.log partition_checks
 
@@ -30,7 +31,7 @@ layout_checks() {
   step scan-acq_engine make top-scan-sim top-scan-sim-negative
   step utilization make utilization utilization-negative
   step channels make channels channels-negative
-  step antenna-strict make antenna-strict antenna-strict-negative
+  step antenna-strict-acq_engine make antenna-strict-top
   step reset-x bash scripts/reset_x.sh
   step reset-x-negative bash scripts/reset_x_negative.sh
   step latency make latency latency-negative

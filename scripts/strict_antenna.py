@@ -32,10 +32,9 @@ metal_ratios = ["m1_ratio", "m2_ratio", "m3_ratio", "m4_ratio", "m5_ratio", "tm1
 vias = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
 via_ratios = ["v1_ratio", "v2_ratio", "v3_ratio", "v4_ratio", "tv1_ratio", "tv2_ratio"]
 
-# "an antenna ratio up to 220, against the limit of 200, may stand" (signoff help closing, ihp-sg13g2), applied to
-# the cumulative metal ratio, which is the one that the strict copy changes
+# the technology LEF's limit on the cumulative metal ratio without a diode (the deck's Ant.b); every net that the
+# strict copy reports fails, since it reports none under the limit
 metal_limit = 200.0
-metal_allowance = 220.0
 
 
 def make_case(path):
@@ -52,7 +51,7 @@ def make_case(path):
 
     # each row is an inverter whose input (pin A, 0.24 um2 of gate) takes a Metal1 wire west
     # no diode, 300 um: ratio about 410, fails
-    # no diode, 150 um: ratio about 206, within the allowance
+    # no diode, 150 um: ratio about 206, just over the limit, fails
     # diode on the wire's Metal1: clean
     # diode joined only through Metal2: fails here, while the kit's own deck passes it
     # the last row sits in a block placed twice, so the report holds it under a cell of its own
@@ -261,28 +260,20 @@ for category in categories:
     entries = per_category.get(category, [])
     if not entries:
         continue
-    allowed = 0
     for entry in entries:
-        if category.startswith("Ant.b_") and entry["ratio"] is not None:
-            if entry["ratio"] < metal_limit - 1e-6:
-                verdict(False, f"{category}: ratio {entry['ratio']:.2f} in {entry['cell']} is under the deck's limit,"
-                               " so the report is not understood")
-            entry["allowed"] = entry["ratio"] <= metal_allowance
-        else:
-            entry["allowed"] = False
-        allowed += entry["allowed"]
+        if category.startswith("Ant.b_") and entry["ratio"] is not None and entry["ratio"] < metal_limit - 1e-6:
+            verdict(False, f"{category}: ratio {entry['ratio']:.2f} in {entry['cell']} is under the deck's limit,"
+                           " so the report is not understood")
         record = nets.setdefault(entry["net"], {"cell": entry["cell"], "box": entry["box"], "categories": [],
-                                                "worst": None, "allowed": True})
+                                                "worst": None})
         if category not in record["categories"]:
             record["categories"].append(category)
-        record["allowed"] = record["allowed"] and entry["allowed"]
         if entry["ratio"] is not None and (record["worst"] is None or entry["ratio"] > record["worst"][0]):
             record["worst"] = (entry["ratio"], category)
     ratios = [entry["ratio"] for entry in entries if entry["ratio"] is not None]
     worst = f"worst ratio {max(ratios):.2f}" if ratios else "no ratio"
     distinct = len({entry["net"] for entry in entries})
-    within = f", {allowed} shapes within {metal_allowance:.0f}" if category.startswith("Ant.b_") else ""
-    print(f"{category}: {len(entries)} gate shapes on {distinct} nets, {worst}{within}")
+    print(f"{category}: {len(entries)} gate shapes on {distinct} nets, {worst}")
 print(f"{len(categories)} sections in {report}, {len(per_category)} with violations")
 
 
@@ -303,7 +294,7 @@ def spans(names):
     return " ".join(text)
 
 
-# nets over the allowance, worst first
+# nets over the limit, worst first
 for record in sorted(nets.values(), key=lambda record: -(record["worst"] or (0.0, ""))[0]):
     center = record["box"].center()
     where = [transform * center for transform in placements(record["cell"])]
@@ -315,8 +306,5 @@ for record in sorted(nets.values(), key=lambda record: -(record["worst"] or (0.0
         at = f"({center.x:.2f}, {center.y:.2f}), placed at {at}"
     worst = f"ratio {record['worst'][0]:.2f} on {record['worst'][1]}" if record["worst"] else "no ratio"
     text = f"net in {record['cell']} at {at}: {worst}, over on {spans(record['categories'])}"
-    if record["allowed"]:
-        print(f"ALLOW {text}")
-    else:
-        verdict(False, text)
+    verdict(False, text)
 finish()

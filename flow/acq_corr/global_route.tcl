@@ -1,6 +1,7 @@
 source flow/acq_corr/settings.tcl
 source flow/common/views.tcl
 source flow/acq_corr/ports.tcl
+source flow/common/block_diodes.tcl
 
 read_db $build_dir/4_1_cts.odb
 set ::clock_tree_built 1
@@ -9,36 +10,8 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
-# diodes at the SRAM inputs
-# the SRAMs' LEFs give their inputs no gate area, so antenna repair cannot see the gates behind them, and the strict
-# antenna deck, which counts no driver that only a higher metal joins, found nets at SRAM address and BIST inputs
-# over a ratio of 220 (runs/acq_engine_signoff.rst). A diode stands beside each SRAM signal input other than a clock,
-# placed over the pin, so that legalization moves it to the nearest free sites outside the SRAM.
-set block [ord::get_db_block]
-set diode_master [[ord::get_db] findMaster $antenna_diode]
-set diodes 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $sram_macros} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"
-        || [string match *_CLK [[$iterm getMTerm] getName]]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      error "no location for [$inst getName]/[[$iterm getMTerm] getName]"
-    }
-    set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes]
-    [$diode findITerm A] connect $net
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    incr diodes
-  }
-}
-puts "$diodes diodes beside the SRAMs' inputs"
+# diodes at the SRAMs' inputs and at the gates that the SRAMs drive (flow/common/block_diodes.tcl)
+hardened_block_diodes
 global_connect
 detailed_placement
 check_placement -verbose
@@ -61,6 +34,8 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 global_route -start_incremental
 puts "port buffers added: [isolate_ports $port_buffer]"
+# the repairs may have put new gates behind an SRAM
+hardened_block_diodes
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
 

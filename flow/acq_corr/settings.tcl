@@ -3,6 +3,8 @@ set design acq_corr
 set sram_macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set bank_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set twiddle_master RM_IHPSG13_1P_256x32_c2_bm_bist
+# hardened blocks whose pins take diodes (flow/common/block_diodes.tcl)
+set ::block_diode_sets [list [list $sram_macros sram_diode {}]]
 set build_dir build/acq_corr
 set sdc_file flow/constraints/acq_corr.sdc
 set ::env(SDC_MODE) flow

@@ -2,7 +2,7 @@ TOP ?= build/acq_engine
 export TOP_BUILD := $(TOP)
 top_rtl = rtl/acq_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/fft/*.sv rtl/top/*.sv)) views/rf_frontend/rf_frontend.sv
 top_sdc := flow/constraints/acq_engine.sdc
-top_common := flow/acq_engine/settings.tcl flow/acq_engine/views.tcl flow/common/views.tcl
+top_common := flow/acq_engine/settings.tcl flow/acq_engine/views.tcl flow/common/views.tcl flow/common/block_diodes.tcl
 top_views := views/rf_frontend/rf_frontend.lef $(foreach corner,slow typ fast,views/rf_frontend/rf_frontend_$(corner).lib) \
   $(corr_views)
 

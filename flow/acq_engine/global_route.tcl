@@ -1,5 +1,6 @@
 source flow/acq_engine/settings.tcl
 source flow/acq_engine/views.tcl
+source flow/common/block_diodes.tcl
 
 read_db $build_dir/4_3_shift_hold.odb
 
@@ -11,69 +12,11 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set antenna_diode sg13g2_antennanp
-set diode_master [[ord::get_db] findMaster $antenna_diode]
 
-# diodes at the partitions
-# the partitions' abstracts carry no antenna areas, so the router cannot see the gates behind their inputs or judge
-# the wires that their outputs drive, and a diode stands beside each partition input and each gate that a partition
-# drives
-set diodes 0
-
-proc add_diode {net iterm {prefix partition_diode}} {
-  upvar block block diode_master diode_master diodes diodes
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    lassign [[$iterm getInst] getLocation] x y
-  }
-  set diode [odb::dbInst_create $block $diode_master ${prefix}_$diodes]
-  [$diode findITerm A] connect $net
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  incr diodes
-}
-
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $partition_master} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      add_diode $net $iterm
-      continue
-    }
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-        add_diode $net $load
-      }
-    }
-  }
-}
-puts "$diodes diodes beside the partitions' pins and the gates that they drive"
-
-# diodes at the SRAM inputs
-# the SRAMs' LEFs give their inputs no gate area either, and the strict antenna deck found a net into u_fft_bank1 at a
-# ratio of 225 (runs/acq_engine_signoff.rst), so each SRAM signal input other than a clock gets a diode as well
-set partition_diodes $diodes
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $sram_macros} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$iterm isInputSignal] && [$net getSigType] eq "SIGNAL"
-        && ![string match *_CLK [[$iterm getMTerm] getName]]} {
-      add_diode $net $iterm sram_diode
-    }
-  }
-}
-puts "[expr {$diodes - $partition_diodes}] diodes beside the SRAMs' inputs"
+# diodes at the hardened blocks (flow/common/block_diodes.tcl): the partitions, the SRAMs and the front-end macro,
+# at their inputs and at the gates that they drive
+hardened_block_diodes
 
 # the diodes sit over their pins, so legalization moves them to the nearest free sites
 global_connect
@@ -98,6 +41,8 @@ repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 global_route -start_incremental
+# the repairs may have put new gates behind a block
+hardened_block_diodes
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
 

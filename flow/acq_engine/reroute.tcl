@@ -1,7 +1,11 @@
+source flow/common/block_diodes.tcl
+
 # cells added or resized since the masters were recorded, legalized alone, and their nets routed again
 # every other cell stays where it is and every other wire is kept
+# gates that the changes put behind a hardened block get their diodes first (flow/common/block_diodes.tcl)
 proc reroute_changed {masters report_prefix} {
   set block [ord::get_db_block]
+  hardened_block_diodes
   set changed {}
   set nets {}
   foreach inst [$block getInsts] {

@@ -2,6 +2,11 @@ set design acq_engine
 set sram_macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set partition_master acq_corr
 set rf_master rf_frontend
+# hardened blocks whose pins take diodes (flow/common/block_diodes.tcl); the front-end macro's RF inputs take none,
+# since a diode there would load the receive path, and the macro's LEF gives their gate area, so check_antennas judges
+# those nets
+set ::block_diode_sets [list [list [list $partition_master] partition_diode {}] [list $sram_macros sram_diode {}] \
+  [list [list $rf_master] macro_diode {rf_in_*}]]
 # a trial run can take a build folder of its own
 if {[info exists ::env(TOP_BUILD)]} {
   set build_dir $::env(TOP_BUILD)
