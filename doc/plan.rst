@@ -651,6 +651,21 @@ repair setup and then hold in the slow session and hold in the fast one. No
 stage repairs timing at the typical corner, whose delays lie between the other
 two.
 
+Antennas follow the technology LEF's limit of 200 on the cumulative metal
+ratio without a diode. The views of a hardened block give no gate area at its
+inputs and no driver area at its outputs, so the router's own antenna check
+cannot judge a net that crosses the block's edge, and a block's drivers join a
+net only at the pin's layer. Every input of a hardened block, clocks and tied
+pins included, and every standard cell input that a block drives therefore has
+a diode of its own beside it: the SRAMs in the partition, and the partitions,
+the SRAMs and the front-end macro at the top. The macro's RF inputs take none,
+since a diode there would load the receive path, and its LEF gives their gate
+area. The diodes go in at global routing and again in every later stage that
+routes changed cells, for gates that a repair put behind a block. The strict
+copy of the kit's antenna deck, which counts a diode or driver only from the
+metal that joins it, reads each level's stream with the SRAMs' and the
+partitions' layouts inside (``make antenna-strict``).
+
 Spare cells
 -----------
 

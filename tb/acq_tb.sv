@@ -1370,6 +1370,87 @@ module acq_tb;
     search_records = 0;
   endtask
 
+  // sample resets around the last averaged sample of a capture, one slot each, at the core cycles from
+  // LastResetEarliest to LastResetLatest of the slot. A sample reset of minimum length in cycle PhaseReset of the
+  // slot before, after its capture, fixes the pairing, so that every trial slot has the same place p and the sweep
+  // passes once through every core cycle around the arrival of its averaged sample 1,023 in cycle 6,138 + p - 1.
+  // The interface specification (Resets) discards a capture in progress at a sample reset, and that slot produces
+  // no records. A capture whose last averaged sample reached the core before the reset is complete, so each slot
+  // must give either no records or the records of the phase's one alignment, no records up to some cycle and
+  // records after it.
+  localparam int LastResetEarliest = 6128;
+  localparam int LastResetLatest = 6148;
+  localparam int PhaseReset = 12000;
+
+  task automatic test_capture_reset();
+    longint unsigned slot_edge;
+    int swept = LastResetLatest - LastResetEarliest + 1;
+    int place [64];
+    int common = -1;
+    int first_captured = -1;
+    int last_skipped = -1;
+    int wrong = 0;
+
+    load_case("case");
+    boot();
+    per_slot_alignment = 1'b1;
+    if (case_slots < swept + 1)
+      fail($sformatf("the case has %0d slots of records, the sweep needs %0d", case_slots, swept + 1));
+
+    new_search();
+    rf_stim_pkg::restart++;
+    ring.idle(6);
+    start_counted(0, slot_edge);
+    for (int slot = 1; slot <= swept; slot++) begin
+      wait_after_core_edge(slot_edge + longint'(slot - 1) * SlotCycles + PhaseReset, CorePeriod / 2.0);
+      sample_rst_n = 1'b0;
+      #(75);
+      sample_rst_n = 1'b1;
+      wait_after_core_edge(slot_edge + longint'(slot) * SlotCycles + longint'(LastResetEarliest + slot - 1),
+                           CorePeriod / 2.0);
+      sample_rst_n = 1'b0;
+      #(75);
+      sample_rst_n = 1'b1;
+    end
+
+    // the last swept slot has begun its rounds one slot later, and a stop then discards only the slot after it
+    wait_from_start(longint'(swept + 1) * SlotCycles + 2000);
+    write(TargetTop, AddrCommand, 32'h2);
+    wait_idle(200000.0);
+    wait_core(2000);
+
+    for (int slot = 1; slot <= swept; slot++) begin
+      int cycle = LastResetEarliest + slot - 1;
+      place[slot] = -1;
+      if (dwell_pairs[slot] == 8'hff && $countones(slot_alignments[slot]) == 1) begin
+        place[slot] = first_alignment(slot_alignments[slot]);
+        if (common < 0)
+          common = place[slot];
+        if (place[slot] != common)
+          fail($sformatf("slot %0d, reset in cycle %0d, lies at alignment %0d, the first captured slot at %0d", slot,
+                         cycle, place[slot], common));
+        if (first_captured < 0)
+          first_captured = cycle;
+        $display("sample reset in cycle %0d of slot %0d: captured at alignment %0d", cycle, slot, place[slot]);
+      end else if (dwell_pairs[slot] == 0) begin
+        last_skipped = cycle;
+        $display("sample reset in cycle %0d of slot %0d: no records", cycle, slot);
+      end else begin
+        wrong++;
+        fail($sformatf("sample reset in cycle %0d of slot %0d: records 0b%08b that match no one alignment", cycle,
+                       slot, dwell_pairs[slot]));
+      end
+    end
+    if (first_captured < 0 || last_skipped < 0 || last_skipped > first_captured)
+      fail($sformatf("no records up to cycle %0d and captured from cycle %0d: the sweep does not straddle the end",
+                     last_skipped, first_captured));
+    $display("sample resets in cycles %0d to %0d: no records up to cycle %0d, captured from cycle %0d",
+             LastResetEarliest, LastResetLatest, last_skipped, first_captured);
+    $display("%0d slots with records that match no alignment", wrong);
+    per_slot_alignment = 1'b0;
+    search_records = 0;
+  endtask
+
   // ring copies of the core registers, as the writes of test_reset_writes leave them
   logic [31:0] ring_seed [5];
   logic [9:0] ring_offset [8];
@@ -1656,7 +1737,7 @@ module acq_tb;
   // watchdog
   initial begin
     #(1);
-    #(test_name == "sample_release" ? 4.5ms : 4ms);
+    #(test_name inside {"sample_release", "capture_reset"} ? 4.5ms : 4ms);
     fail($sformatf("watchdog: the run did not end within %0.1f ms", $realtime / 1.0e6));
     $finish;
   end
@@ -1671,7 +1752,7 @@ module acq_tb;
     new_search();
     $display("test %s", test_name);
     if (!(test_name inside {"workload", "ring", "reset_core", "reset_ring", "reset_sample", "stall", "ring_gaps",
-                            "reset_busy", "sample_release",
+                            "reset_busy", "sample_release", "capture_reset",
                             "reset_writes"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
@@ -1765,6 +1846,14 @@ module acq_tb;
     #(1);
     if (test_name == "sample_release") begin
       test_sample_release();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(1);
+    if (test_name == "capture_reset") begin
+      test_capture_reset();
       finish_run();
     end
   end
