@@ -76,7 +76,7 @@ $(eval $(call corr_stage,3_1_global_place,global_place,$(CORR)/2_5_pdn.odb scrip
 $(eval $(call corr_stage,3_2_resize,resize,$(CORR)/3_1_global_place.odb))
 $(eval $(call corr_stage,3_3_detail_place,detail_place,$(CORR)/3_2_resize.odb flow/common/spare_list.tcl))
 $(eval $(call corr_stage,4_1_cts,cts,$(CORR)/3_3_detail_place.odb flow/acq_corr/ports.tcl flow/common/spare_list.tcl))
-$(eval $(call corr_stage,5_1_global_route,global_route,$(CORR)/4_1_cts.odb flow/acq_corr/ports.tcl))
+$(eval $(call corr_stage,5_1_global_route,global_route,$(CORR)/4_1_cts.odb flow/acq_corr/ports.tcl flow/common/block_ties.tcl))
 $(eval $(call corr_stage,5_2_detail_route,detail_route,$(CORR)/5_1_global_route.odb))
 $(eval $(call corr_stage,5_3_eco_slew,eco_slew,$(CORR)/5_2_detail_route.odb flow/acq_corr/write_spef.tcl \
   flow/acq_corr/extract.tcl flow/acq_engine/reroute.tcl flow/common/slow_edges.tcl))

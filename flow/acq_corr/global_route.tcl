@@ -2,6 +2,7 @@ source flow/acq_corr/settings.tcl
 source flow/common/views.tcl
 source flow/acq_corr/ports.tcl
 source flow/common/block_diodes.tcl
+source flow/common/block_ties.tcl
 
 read_db $build_dir/4_1_cts.odb
 set ::clock_tree_built 1
@@ -12,6 +13,8 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # diodes at the SRAMs' inputs and at the gates that the SRAMs drive (flow/common/block_diodes.tcl)
 hardened_block_diodes
+# and the tie cells of their tied inputs beside the pins (flow/common/block_ties.tcl)
+hardened_block_ties
 global_connect
 detailed_placement
 check_placement -verbose

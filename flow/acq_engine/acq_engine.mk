@@ -56,7 +56,7 @@ $(eval $(call top_stage,3_3_detail_place,detail_place,$(TOP)/3_2_resize.odb flow
 $(eval $(call top_stage,4_1_cts,cts,$(TOP)/3_3_detail_place.odb))
 $(eval $(call top_stage,4_2_balance,balance,$(TOP)/4_1_cts.odb flow/acq_engine/clock_tree.tcl flow/common/spare_list.tcl))
 $(eval $(call top_stage,4_3_shift_hold,shift_hold,$(TOP)/4_2_balance.odb))
-$(eval $(call top_stage,5_1_global_route,global_route,$(TOP)/4_3_shift_hold.odb))
+$(eval $(call top_stage,5_1_global_route,global_route,$(TOP)/4_3_shift_hold.odb flow/common/block_ties.tcl))
 $(eval $(call top_stage,5_2_detail_route,detail_route,$(TOP)/5_1_global_route.odb))
 top_close := flow/acq_engine/close.tcl flow/acq_engine/reroute.tcl flow/acq_engine/write_corner_spef.tcl \
   flow/acq_corr/extract.tcl

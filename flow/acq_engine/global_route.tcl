@@ -1,6 +1,7 @@
 source flow/acq_engine/settings.tcl
 source flow/acq_engine/views.tcl
 source flow/common/block_diodes.tcl
+source flow/common/block_ties.tcl
 
 read_db $build_dir/4_3_shift_hold.odb
 
@@ -17,6 +18,8 @@ set antenna_diode sg13g2_antennanp
 # diodes at the hardened blocks (flow/common/block_diodes.tcl): the partitions, the SRAMs and the front-end macro,
 # at their inputs and at the gates that they drive
 hardened_block_diodes
+# and the tie cells of their tied inputs beside the pins (flow/common/block_ties.tcl)
+hardened_block_ties
 
 # the diodes sit over their pins, so legalization moves them to the nearest free sites
 global_connect
