@@ -64,7 +64,7 @@ $(eval $(call top_stage,5_3_eco_func,eco_func,$(TOP)/5_2_detail_route.odb flow/a
 $(eval $(call top_stage,5_4_eco_shift,eco_shift,$(TOP)/5_3_eco_func.odb flow/acq_engine/eco.tcl $(top_close)))
 $(eval $(call top_stage,5_5_eco_slew,eco_slew,$(TOP)/5_4_eco_shift.odb flow/acq_engine/write_spef.tcl \
   flow/acq_corr/extract.tcl flow/acq_engine/clock_tree.tcl flow/acq_engine/reroute.tcl flow/common/slow_edges.tcl \
-  flow/acq_engine/write_corner_spef.tcl))
+  flow/acq_engine/write_corner_spef.tcl flow/acq_engine/block_loads.tcl))
 $(eval $(call top_stage,5_6_close_func_slow,close_func_slow,$(TOP)/5_5_eco_slew.odb $(top_close)))
 $(eval $(call top_stage,5_7_close_func_fast,close_func_fast,$(TOP)/5_6_close_func_slow.odb $(top_close)))
 $(eval $(call top_stage,5_8_close_shift_slow,close_shift_slow,$(TOP)/5_7_close_func_fast.odb $(top_close)))

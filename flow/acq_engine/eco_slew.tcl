@@ -2,6 +2,7 @@ source flow/acq_engine/settings.tcl
 source flow/acq_engine/views.tcl
 source flow/acq_engine/reroute.tcl
 source flow/common/slow_edges.tcl
+source flow/acq_engine/block_loads.tcl
 
 read_db $build_dir/5_4_eco_shift.odb
 source $platform_dir/setRC.tcl
@@ -201,6 +202,7 @@ read_spef $spef
 set masters [instance_masters]
 global_route -start_incremental -congestion_report_file $build_dir/reports/5_5_eco_slew_second_congestion.rpt
 repair_slow_edges $slow_edge_target $slow_edge_macro_target $slow_edge_buffer
+repair_block_loads $slow_edge_buffer
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 reroute_changed $masters $build_dir/reports/5_5_eco_slew_second
 
