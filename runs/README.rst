@@ -454,6 +454,46 @@ them. Area is the die.
      - 0 router violations, DRC and LVS pass
      - 3567.4 x 1787.9
      - ``release_1_4.rst``
+   * - ``acq_corr`` first release 1.5 run, diodes at every block pin, from an empty build folder
+     - ``98317da``
+     - GDS, ``signoff run`` (29 checks pass), strict antenna deck fails one net at 201.84
+     - +0.784 (sign-off, extracted)
+     - 0
+     - not recorded here
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 861.6 x 1239.8
+     - ``release_1_5.rst``
+   * - ``acq_engine`` first release 1.5 run, same folder
+     - ``98317da``
+     - GDS, ``signoff run``: fails ``electrical`` (one SRAM output at 67.96 fF against 64) and ``record``
+     - not recorded here
+     - 0
+     - not recorded here
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 3567.4 x 1787.9
+     - ``release_1_5.rst``
+   * - ``acq_corr`` release 1.5 run, tie cells beside the block pins, from an empty build folder
+     - ``0bcd967``
+     - GDS, ``signoff run`` (fails ``record`` alone), then ``--record`` and ``--release``: SIGNOFF PASS; strict antenna deck clean
+     - +0.784 (sign-off, extracted)
+     - 0
+     - +0.038 (func, fast)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 861.6 x 1239.8
+     - ``release_1_5.rst``
+   * - ``acq_engine`` release 1.5 run, same folder
+     - ``0bcd967``, at ``6a28e54`` from the slew stage on
+     - GDS, ``signoff run`` (fails ``record`` and ``levels``), then ``--record`` and ``--release``: SIGNOFF PASS; strict antenna deck clean
+     - +0.065 (sign-off, extracted)
+     - 0
+     - +0.051 (func, fast)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 3567.4 x 1787.9
+     - ``release_1_5.rst``
 
 The worst setup path of the partition at 14 bits is a read of a 2P bank into
 its output register (6.9 ns of clock-to-output), and of the top a register-to-register
@@ -462,7 +502,7 @@ worse than -0.41 ns.
 
 The routed and placed layouts of both levels (``acq_corr_routed.png``,
 ``acq_engine_routed.png``, ``acq_corr_placed.png``, ``acq_engine_placed.png``)
-are the release 1.4 run's, made by ``make corr-image`` and ``make top-image``,
+are the release 1.5 run's, made by ``make corr-image`` and ``make top-image``,
 and ``acq_corr_spares.png`` and ``acq_engine_spares.png`` show the same
 layouts' cells with the spare cells highlighted (``make spare-images``).
 ``acq_corr_eco.png`` and ``acq_engine_eco.png`` show release 1.3's change in

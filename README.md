@@ -23,18 +23,16 @@ release 1.3's sum field and release 1.4's reset mends have.
 
 ## Targets and results
 
-Every figure comes from the release 1.4 run (`runs/release_1_4.rst`). `make
-signoff` on a clean clone of `167bc63` with an empty build folder built both
-levels at 8 threads; its partition stands, and so does every partition check
-of it. Its top failed sign-off's die limit by two sites, so the top was
-rebuilt from its floorplan in the same folder with the clone at `7b52fe7`,
-which keeps the core of RTL freeze. That top missed sign-off's clock pin
-slew at the typical corner at one flop, so `60adddb` adds a stage after the
-closing rounds that strengthens the driver of such a net, and the top's last
-stages were made again with the clone there. The top's sign-off, with
-`--record`, and every check of `make signoff` that reads the top ran on that
-layout, the partition's sign-off ran with `--record` as well, `make handoff`
-ran on the same folder, and `signoff run --release` at both levels from the
+Every figure comes from the release 1.5 run (`runs/release_1_5.rst`). `make
+signoff` on a clean clone of `0bcd967` with an empty build folder built both
+levels at 8 threads; the clone was moved to `6a28e54` before the top's slew
+stage began, which changes only that stage's script. It ran every sign-off
+and own check, `22 passed, 4 failed`: the two sign-off runs failed only
+`record` (and the top `levels`, which reads the partition's run), since the
+layouts are new, and two own checks fail as listed under Open (`make
+bench-capture-reset` and the top's spare reach). Both levels' sign-off then
+ran again with `--record` on the same layouts and passed, `make handoff` ran
+on the same folder, and `signoff run --release` at both levels from the
 project root. Sign-off times every mode
 and corner with extracted parasitics. The partitions' timing at the top rests
 on their abstract Liberty, and the flat run checks it with the partitions'
@@ -47,35 +45,51 @@ own netlist and parasitics.
 | Top spectrum read to partition input register | at most 4 cycles | 4 | 0 | `make latency` |
 | Butterfly bank read to bank write | at most 6 cycles | 6 | 0 | same |
 | Partition sign-off | SIGNOFF PASS | PASS, 28 checks; `--release` PASS, 30 checks (lock included) | | `signoff run` |
-| Partition setup and hold, both modes, three corners | no negative slack | +0.785 ns (func, slow), +0.070 ns (func, fast) | | same |
+| Partition setup and hold, both modes, three corners | no negative slack | +0.784 ns (func, slow), +0.038 ns (func, fast) | | same |
 | Top sign-off | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 31 checks (lock included) | | same |
-| Top setup and hold, both modes, three corners | no negative slack | +0.139 ns (func, slow), +0.065 ns (func, fast) | | same |
-| Clock tree transitions, every pin of both levels' trees, `func` and `shift` alike | at most 0.4 ns (the constraints' `-clock_path` limit) | partition 0.351, 0.210 and 0.131 ns; top 0.274, 0.182 and 0.131 ns (slow, typical, fast) | 0.049 ns (partition, slow) | `make slews` |
-| Data transitions at the slow corner | 0.8 ns (`doc/plan.rst`, Design rules), and each pin's Liberty limit | partition 0.637 ns, top 0.677 ns | | sign-off `electrical`; figures from `make slews` |
-| Tracking link against `core_clk_o`, both modes | outputs valid 4.0 ns before the edge and held 0.5 ns after it; `trk_ready_i` valid 4.0 ns after the edge (`doc/interface.rst`) | outputs change 0.646 ns after the edge at the fast corner and are stable 5.531 ns before the next at the slow corner; `trk_ready_i` hold +0.223 ns (fast), setup +2.620 ns (slow) | 0.146 ns (hold), 1.531 ns (setup) | sign-off; figures from `make handoff` (`link_window.tsv`) |
-| Flat timing, both levels, both modes, slow and fast | no negative slack | func +0.141 and +0.065 ns, shift +4.477 and +0.083 ns (setup at slow, hold at fast) | | `make flat-timing` |
-| Partition interfaces, top on the views against flat | views no faster than flat by more than 30 ps | pass; at each interface's worst path the views are within 13 ps of flat on setup or more pessimistic (0.643 ns on the func reset bound, 0.093 ns on the shift one), and at most 6 ps faster on hold, up to 58 ps more pessimistic | | `make boundary-compare` |
-| Core clock insertion delay, every flop and SRAM pin of both levels | at most 5.1 ns | 3.618 ns (slow) | 1.482 ns | `make clock-insertion` |
-| Core clock skew over the same pins | at most 0.8 ns (design aim 0.65 ns) | 0.553 ns (slow), 0.234 ns (fast) | 0.247 ns (0.097 ns under the aim) | same |
-| Register spread at the slow corner | design aim 0.25 ns in each level | partition 0.136 ns, top 0.252 ns (aim missed by 2 ps) | | same |
-| Partition clock pins, spread at the slow corner | design aim 30 ps | 39 ps at the first cell inside, flat (aim missed by 9 ps) | | `make clock-insertion` |
-| Spare cell groups | every standard cell within 100 um of a group; about 2% of the cell area; none removed, moved or resized after legalization | partition 32 groups, 544 cells, 8,361 um2 (3.11%), farthest cell 99.3 um; top 57 groups, 969 cells, 14,893 um2 (4.63%), farthest cell 92.5 um; every spare in place, tied and open, none used | | `make spares` |
+| Top setup and hold, both modes, three corners | no negative slack | +0.065 ns (func, slow), +0.051 ns (func and shift, fast) | | same |
+| Clock tree transitions, every pin of both levels' trees, `func` and `shift` alike | at most 0.4 ns (the constraints' `-clock_path` limit) | partition 0.333, 0.202 and 0.125 ns; top 0.292, 0.222 and 0.181 ns (slow, typical, fast) | 0.067 ns (partition, slow) | `make slews` |
+| Data transitions at the slow corner | 0.8 ns (`doc/plan.rst`, Design rules), and each pin's Liberty limit | partition 0.633 ns, top 0.649 ns | | sign-off `electrical`; figures from `make slews` |
+| Tracking link against `core_clk_o`, both modes | outputs valid 4.0 ns before the edge and held 0.5 ns after it; `trk_ready_i` valid 4.0 ns after the edge (`doc/interface.rst`) | outputs change 0.587 ns after the edge at the fast corner and are stable 5.627 ns before the next at the slow corner; `trk_ready_i` hold +0.258 ns (fast), setup +2.555 ns (slow) | 0.087 ns (hold), 1.627 ns (setup) | sign-off; figures from `make handoff` (`link_window.tsv`) |
+| Flat timing, both levels, both modes, slow and fast | no negative slack | func +0.082 and +0.038 ns, shift +4.495 and +0.051 ns (setup at slow, hold at fast) | | `make flat-timing` |
+| Partition interfaces, top on the views against flat | views no faster than flat by more than 30 ps | pass; at each interface's worst path the views are 13 to 19 ps more pessimistic than flat on setup (0.516 ns on the func reset bound, 0.079 ns on the shift one), and at most 8 ps faster on hold, up to 52 ps more pessimistic | | `make boundary-compare` |
+| Core clock insertion delay, every flop and SRAM pin of both levels | at most 5.1 ns | 3.801 ns (slow) | 1.299 ns | `make clock-insertion` |
+| Core clock skew over the same pins | at most 0.8 ns (design aim 0.65 ns) | 0.632 ns (slow), 0.240 ns (fast) | 0.168 ns (0.018 ns under the aim) | same |
+| Register spread at the slow corner | design aim 0.25 ns in each level | partition 0.140 ns, top 0.459 ns (aim missed by 209 ps) | | same |
+| Partition clock pins, spread at the slow corner | design aim 30 ps | 27 ps at the first cell inside, flat | | `make clock-insertion` |
+| Spare cell groups | every standard cell within 100 um of a group; about 2% of the cell area; none removed, moved or resized after legalization | partition 32 groups, 544 cells, 8,361 um2 (3.10%), farthest cell 99.3 um; top 57 groups, 969 cells, 14,893 um2 (4.64%), 2 cells beyond 100 um, farthest `wire14024` at 194.7 um (missed); every spare in place, tied and open, none used | | `make spares` |
 | Utilization with the macros placed, partition | 54% | 54.0% (60.3% routed, sign-off's count, spares included) | | `make utilization` |
-| Utilization with the macros placed, top (own cells, SRAMs, macro outside the partition row) | 52% | 52.7% (60.0% routed) | | same |
+| Utilization with the macros placed, top (own cells, SRAMs, macro outside the partition row) | 52% | 52.7% (60.1% routed) | | same |
 | Outline | 2:1, long side east to west; die at most 1,068,300 and 6,378,300 um2 | top die 3,567.4 x 1,787.9 um, partition 861.6 x 1,239.8 um | | sign-off `goals` |
 | Channels between partitions | at most 30 um, no cells or signals | 19.68 um, none | | `make channels` |
-| Static IR drop, partition and top shares | 1.0% and 2.0%, 3% in all, VDDA included | VSS 0.037% and 0.311% (VDD 0.039% and 0.299%), VDDA 0.128% at 15 mA | | `make drop-split` |
+| Static IR drop, partition and top shares | 1.0% and 2.0%, 3% in all, VDDA included | VSS 0.037% and 0.315% (VDD 0.041% and 0.292%), VDDA 0.127% at 15 mA | | `make drop-split` |
 | VDDA and VSSA current density at 15 mA | technology LEF's DC limits | 1.50 mA/um on 10 um TopMetal2 straps, limit 16 mA/um | | `make vdda-density` |
 | Scan shift through every chain | pattern out after exactly the chain's length | 4 partition chains of 380 and 8 top chains (483 to 484, and 1,521 through each partition) | | `make corr-scan-sim top-scan-sim` |
 | No unknown control output after reset, Icarus | none | none | | `scripts/reset_x.sh` |
-| Antennas with the strict deck, top GDS | ratio at most 220 | none over; worst 219.08 on one partition net, in each of its four copies | | `make antenna-strict` |
-| Cells in all levels | about 71,000 | 73,114 synthesized, buffers and ties aside; 108,533 placed, spares included (21,159 in each partition, 23,897 at the top) | | sign-off figures `all_levels_cells`, `placed_cells` |
-| Power on the workload | | 122.2 mW at the top (clock 7.1 mW, leakage 6.6 uW), 23.8 mW in each partition (clock 4.8 mW, leakage 4.4 uW) | | sign-off `power` |
+| Antennas with the strict deck, each level's stream with the SRAMs' and partitions' layouts | cumulative metal ratio at most 200, the technology LEF's limit | no net over 200 in the partition's stream nor in the top's | | `make antenna-strict` |
+| Cells in all levels | about 71,000 | 73,114 synthesized, buffers and ties aside; 109,143 placed, spares and diodes included (21,252 in each partition, 24,135 at the top) | | sign-off figures `all_levels_cells`, `placed_cells` |
+| Power on the workload | | 122.0 mW at the top (clock 7.1 mW, leakage 6.5 uW), 23.7 mW in each partition (clock 4.8 mW, leakage 4.4 uW) | | sign-off `power` |
 
 `DATA_WIDTH` is 14 bits, the width whose synthesis came nearest the size
 estimates (`runs/sizing.rst`, and `doc/plan.rst`, section Size).
 
 ## Releases
+
+Release 1.5 lays both levels out again, on release 1.4's RTL, for antennas
+at the edges of the hardened blocks. Every input of a hardened block (the
+SRAMs in the partition; the partitions, the SRAMs and the front-end macro at
+the top, but the macro's RF inputs), clocks and tied pins included, and every
+standard cell input that a block drives, has a diode of its own beside it,
+put in at global routing and again in every later stage that routes changed
+cells; the tie cell of each tied block input stands beside the pin with its
+diode; and the top's slew stage buffers a block output over its capacitance
+limit on the extracted wires. `make antenna-strict` reads both levels'
+streams and fails every net over the technology LEF's 200; release 1.4's
+skipped the tied SRAM clocks and read only the top against 220. The release
+also adds `test=capture_reset`, which shows a fault of the RTL that no
+change here mends (Open). Its flow is commit `6a28e54`, with its records
+and documents in the commits that follow. `runs/release_1_5.rst` has the
+faults, the runs and the table of 1.4 against 1.5.
 
 Release 1.4 mends three faults of the reset logic and makes the clock
 transition check able to fail, and lays both levels out again from
@@ -180,12 +194,15 @@ Closed:
   release 1.3's RTL and pass on 1.4's; the RTL's edge checks (simulation only,
   inside assertions) fail when a ring node's send or drop, or a twiddle RAM's
   enable, write enable or address, changes outside a clock edge's time step.
-- Release 1.4 laid out from synthesis at both levels, SIGNOFF PASS at both
+- Release 1.5 laid out from synthesis at both levels, SIGNOFF PASS at both
   (`--release` as in the table), with flat timing in both modes, the
   boundary comparison and the hand-off.
-- Every own check of `make signoff` passing, each with its negative run
-  failing, `make slews` among them; every standard cell of both levels lies
-  within 100 um of a spare group.
+- Antennas: a diode beside every input of each hardened block and every gate
+  that one drives, at both levels, and no net over the technology LEF's 200
+  in either level's stream with the SRAMs' and partitions' layouts (`make
+  antenna-strict`, which fails on its planted case).
+- Every own check of `make signoff` passing but two (Open), each with its
+  negative run failing, `make slews` among them.
 - Clock tree transitions at most 0.4 ns at every pin of both levels' trees, in
   both modes and at the three corners (`make slews`); data transitions held
   to 0.8 ns.
@@ -200,16 +217,40 @@ Closed:
   (`doc/integration.rst`).
 - Coverage and mutants in CI (99.5% of lines at the partition, 99.0% at the top). `signoff/pending` is empty.
 
-Open. Every limit of the specification is met:
-- The release run is three runs on one build folder: `make signoff` from an
-  empty folder at `167bc63` for the partition, the top rebuilt from its
-  floorplan at `7b52fe7` after the first top missed the die limit, and its
-  last stages at `60adddb` after that top missed the clock pin slew. No run
-  from an empty folder was made on `60adddb`; its partition stages are those
-  of `167bc63`, and its top stages up to the closing rounds those of
-  `7b52fe7`, whose inputs it does not change.
+Open. One behaviour of the interface specification is not met; every locked
+limit is met:
+- A sample reset that asserts in the one core cycle after a capture's last
+  averaged sample has crossed, and before the core end takes it, gives that
+  slot records from a wrong last sample, where the interface specification
+  (Resets) discards a capture in progress and the slot gives no records. The
+  sample link's held word is cleared while its toggle is on its way, and the
+  core end takes the reset value one edge before its own copy of the reset
+  arrives. `make bench-capture-reset` (`test=capture_reset`) fails on the
+  RTL: a reset in cycle 6,143 of slot 16 gives records that match no
+  alignment. It runs outside sign-off's bench list, since sign-off's mutant
+  check needs every listed run to pass, and `make signoff` counts it as a
+  failed step. A copy of the RTL whose held word has no reset passed it; the
+  RTL is not changed in this release. The mutant that found it, the held
+  word's reset at 1, shows at the ports only in that window
+  (`tests/mutants/README.rst`).
+- The top's spare groups miss the 100 um reach at two cells: `wire14024`, a
+  repeater of the global route's repair in the bottom row east of the
+  front-end macro, stands 194.7 um from a group (release 1.3 had the same
+  miss there). A group on every free stretch of rows would cover it; not
+  built.
+- The release run's clone moved from `0bcd967` to `6a28e54` before the top's
+  slew stage began; no run from an empty folder was made on `6a28e54`
+  itself, whose other stages' inputs equal `0bcd967`'s.
+- The flow keeps no margin between `check_antennas`, which counts an SRAM's
+  own wire apart by its LEF, and the strict deck: `repair_antennas` at
+  `-ratio_margin 50`, in a session that read the routed partition of the
+  first run, found no violation on a net that `check_antennas` read at
+  191.82 and the strict deck at 201.84. After detailed routing it repairs
+  only what `check_antennas` finds over 200 (4 diodes at the top and 1 in
+  the partition on this run). The strict deck on both streams is the check;
+  it passes on this layout.
 - The partition has no stage that holds register clock pins to 150 ps at the
-  typical corner; its tree meets it with room (73 ps, sign-off
+  typical corner; its tree meets it with room (66 ps, sign-off
   `clock_slew_ps`).
 - The partition's floorplan still sizes its core from its netlist; its
   outline came out as release 1.3's (1,068,246 um2 against 1,068,300), but the
@@ -223,20 +264,19 @@ Open. Every limit of the specification is met:
 - The front-end macro's `core_clk` and `sample_clk` have no transition in its
   views, so `make slews` lists them as ideal edges, and the slews at the test
   clock muxes' inputs behind them rest on that ideal edge and the wire.
-- The testbench's ten runs take about 94 s at the top and 62 s in the
-  partition, against the 40 s that sign-off's bench note asks for;
-  `test=sample_release` alone takes about 29 s.
-- CI (`.ci/run`) on a clean clone of `7b52fe7` with an empty HOME passed
-  (13 passed) in 42.5 minutes at 3 jobs beside the release's runs, against
-  the aim of 20 minutes; the ten bench runs at the top lengthen its bench,
-  coverage and mutant steps. The commits after it change the top's stage
-  after the closing rounds, which CI does not run, records and documents.
-- Two design aims of the clock trees are missed on this layout: the top's
-  registers spread over 0.252 ns at the slow corner against 0.25 ns, and the
-  four partition clock pins over 39 ps at the first cell inside against
-  30 ps (12 ps in release 1.3). Their causes on this layout were not
-  analysed. The skew over both levels, 0.553 ns, stays under the 0.65 ns aim
-  and the 0.8 ns limit.
+- The testbench's ten runs take about 81 s at the top (sign-off
+  `rtl_simulation_s`, release run), against the 40 s that sign-off's bench
+  note asks for; the partition's take 37 s.
+- CI (`.ci/run`) on a clean clone of `2a0ff0d` with an empty HOME passed
+  (13 passed) in 36.5 minutes at 3 jobs beside the release run, against the
+  aim of 20 minutes; the ten bench runs at the top lengthen its bench,
+  coverage and mutant steps. The commits after it change the flow after
+  global placement, which CI does not run, records and documents.
+- A design aim of the clock trees is missed on this layout: the top's
+  registers spread over 0.459 ns at the slow corner (3.342 to 3.801 ns)
+  against 0.25 ns (0.252 ns in release 1.4). The cause was not analysed. The
+  skew over both levels, 0.632 ns, stays under the 0.65 ns aim and the 0.8 ns
+  limit, and the partition clock pins lie within 27 ps (aim 30 ps).
 - The tracking link's output hold at the fast corner is the thinnest of its
   figures, set by the discrete level of the tree that feeds `core_clk_o`;
   the 0.5 ns requirement must be agreed with the tracking channels.
@@ -262,7 +302,7 @@ Open. Every limit of the specification is met:
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks: model self-checks, the four-state reset simulation and its planted fault, the latency check and its planted stage, `signoff run --only lock,design,bench,coverage,mutants` for both levels, the testbench's workload on the RTL at revision 0 and its negative run, the flow checks of both levels through global placement (constraints, clocks, supplies) with a negative run at the top, `signoff run --early` on both levels (the top on the placed partition's abstract), and the floorplan checks with their negative tests |
-| `make signoff` | both levels to GDS, `signoff run` on each, then every own check below; the partition's part took 30 minutes at 8 threads in the release 1.4 run, the top's layout 52 minutes for the first top of the run |
+| `make signoff` | both levels to GDS, `signoff run` on each, then every own check below; the partition's layout took 14 minutes at 8 threads in the release 1.5 run, the top's 49 minutes, and the whole run 113 minutes |
 | `make handoff` | after `make signoff`: the hand-off views of both levels and the front-end macro, each read back, the tracking link's window at `core_clk_o`, and a manifest |
 | `make corr-gds`, `make top-gds` | a level to GDS (`make TOP=build/other top-gds` for a trial top) |
 | `make flat-timing`, `make clock-insertion` | flat timing and the core clock over both levels, from the sign-off runs' netlists and parasitics |
@@ -276,7 +316,8 @@ Open. Every limit of the specification is met:
 | `make spares`, `make spare-images` | the spare cells of both levels on their final databases; both levels drawn with the spares highlighted |
 | `make slews`, `make stage-timing` | every clock tree pin of both levels against the clock transition limit, both modes at three corners on sign-off's parasitics, with the worst data pin beside it (`build/targets/slews.tsv`); setup and hold before and after the closing stages |
 | `make rebuild-compare REBUILD=<other build>` | the final DEF and stream of both levels against another build of the same commit |
-| `make corr-scan-sim top-scan-sim`, `make antenna-strict` | scan shift at both levels, the strict antenna deck on the top's GDS |
+| `make corr-scan-sim top-scan-sim`, `make antenna-strict` | scan shift at both levels, the strict antenna deck on each level's stream |
+| `make bench-capture-reset` | `test=capture_reset` on the RTL, a sample reset around the last averaged sample of a capture; fails on this RTL (Status) |
 | each check with `-negative` | the same check on a bad input, which must fail |
 | `make corr-image`, `make top-image` | placed and routed layout pictures |
 | `python3 model/run_checks.py` | the model's self-checks |
