@@ -652,16 +652,21 @@ stage repairs timing at the typical corner, whose delays lie between the other
 two.
 
 Antennas follow the technology LEF's limit of 200 on the cumulative metal
-ratio without a diode. The views of a hardened block give no gate area at its
-inputs and no driver area at its outputs, so the router's own antenna check
-cannot judge a net that crosses the block's edge, and a block's drivers join a
-net only at the pin's layer. Every input of a hardened block, clocks and tied
+ratio without a diode. A partition's abstract gives no antenna areas, so the
+router's own antenna check cannot judge a net that crosses its edge. An SRAM's
+LEF gives each pin's gate or diffusion area and its own wire as a partial
+area, which the check left out of the ratio of the one net measured (191.82
+against the strict deck's 201.84), and a block's drivers join a net only at
+the pin's layer. Every input of a hardened block, clocks and tied
 pins included, and every standard cell input that a block drives therefore has
 a diode of its own beside it: the SRAMs in the partition, and the partitions,
 the SRAMs and the front-end macro at the top. The macro's RF inputs take none,
 since a diode there would load the receive path, and its LEF gives their gate
 area. The diodes go in at global routing and again in every later stage that
-routes changed cells, for gates that a repair put behind a block. The strict
+routes changed cells, for gates that a repair put behind a block. The tie
+cell of each tied block input is put beside its pin with the diode, so that
+the tied net stays short: a diode protects the gates behind a pin only from
+the layer on which the route joins it. The strict
 copy of the kit's antenna deck, which counts a diode or driver only from the
 metal that joins it, reads each level's stream with the SRAMs' and the
 partitions' layouts inside (``make antenna-strict``).

@@ -13,7 +13,8 @@ only from the metal that joins it, read the partition's stream of release 1.4
 at a ratio of 220 on Metal4 against the technology LEF's 200, on the net of
 ``u_bank0.u_ram/A_BIST_CLK``. The flow put a diode beside every SRAM input
 but skipped every pin named ``*_CLK``, which took the tied BIST clocks with
-the real ones; ``check_antennas`` cannot see the SRAMs' own metal and gates.
+the real ones; ``check_antennas`` reads an SRAM's own wire only from its
+LEF's partial area.
 ``make antenna-strict`` read only the top's stream and let ratios up to 220
 stand, so it passed release 1.4 with 219.08 on a partition net.
 

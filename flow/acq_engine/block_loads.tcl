@@ -1,7 +1,6 @@
 # hardened blocks' outputs over their capacitance limit on the extracted wires
-# On a trial of release 1.5 a buffer that the first repair put on an SRAM's output net stood 250 um from the pin,
-# and the wire loaded u_ref_spec1.u_ram/A_DOUT[17] with 68 fF against its Liberty limit of 64 fF at sign-off.
-# repair_design judges such a wire by its own estimate. Here every output of a hardened block that the timer, on the
+# repair_design judges a wire by its own estimate, and a buffer that it puts far from an SRAM's output pin can leave
+# the pin over its Liberty limit on the extracted wires. Every output of a hardened block that the timer, on the
 # extracted wires, finds over its limit gets a buffer beside the pin for all of its loads.
 proc repair_block_loads {buffer_master} {
   set block [ord::get_db_block]

@@ -1,8 +1,8 @@
 # diodes at the hardened blocks
-# The views of a hardened block (an SRAM's LEF, a partition's abstract) give no gate area at its inputs and no driver
-# area at its outputs, so check_antennas cannot judge a net that crosses the block's edge. On the stream, with the
-# metal and gates inside the blocks, an SRAM's own wire adds to the ratio of its inputs, and a block's drivers join a
-# net only at the pin's layer, so a gate that a block drives sees the lower metal of its route without a driver. An
+# A partition's abstract gives no antenna areas, so check_antennas cannot judge a net that crosses its edge. An SRAM's
+# LEF gives its own wire only as a partial area, which check_antennas leaves out of a net's ratio, while the strict
+# deck, reading the SRAM's layout, adds it. A block's drivers join a net only at the pin's layer, so
+# a gate that a block drives sees the lower metal of its route without a driver. An
 # sg13g2_antennanp therefore stands beside each input of each block, clocks and tied inputs included, and beside each
 # standard cell input that a block's output drives. A new route moves such faults from net to net, so none is left to
 # repair_antennas.

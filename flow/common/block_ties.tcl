@@ -1,11 +1,9 @@
 # tie cells at the hardened blocks
-# A block's tied inputs took tie cells wherever placement left them, up to 230 um from the pin in the partition. A
-# diode beside the pin protects the gates behind it only from the layer on which it joins the net, and on one such
-# net the route ran 190 um of Metal2 along the SRAM's edge before the diode and the tie joined it on Metal3; the
-# strict antenna deck read it at 201.84 (the SRAM's own Metal2 included). Each tie cell that drives only a block's
-# input, and diodes, is therefore put over the pin, as its diode is, so that legalization sets both beside it and the
-# net stays short. The blocks are those of ::block_diode_sets (flow/common/block_diodes.tcl). Returns the number of
-# tie cells moved.
+# A diode beside a block's pin protects the gates behind it only from the layer on which the route joins it, and a
+# tie cell that placement left far from the pin makes the tied net long, on whatever layers the router takes. Each
+# tie cell that drives only a block's input, and diodes, is therefore put over the pin, as its diode is, so that
+# legalization sets both beside it and the net stays short. The blocks are those of ::block_diode_sets
+# (flow/common/block_diodes.tcl). Returns the number of tie cells moved.
 proc hardened_block_ties {} {
   set block [ord::get_db_block]
   set moved 0

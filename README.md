@@ -88,7 +88,8 @@ streams and fails every net over the technology LEF's 200; release 1.4's
 skipped the tied SRAM clocks and read only the top against 220. The release
 also adds `test=capture_reset`, which shows a fault of the RTL that no
 change here mends (Open). Its flow is commit `6a28e54`, with its records
-and documents in the commits that follow. `runs/release_1_5.rst` has the
+and documents in the commits that follow; of those, only the commit after
+`fd0152d` touches flow files, in their comments alone. `runs/release_1_5.rst` has the
 faults, the runs and the table of 1.4 against 1.5.
 
 Release 1.4 mends three faults of the reset logic and makes the clock
