@@ -139,7 +139,9 @@ planted fault, and ``signoff run --release`` from the project root passed at
 both levels (30 checks at the partition, 31 at the top, the lock included).
 
 CI (``.ci/run``) on a clean clone of ``2a0ff0d`` with an empty HOME passed
-(13 passed) in 36.5 minutes at 3 jobs beside the first run.
+(13 passed) in 36.5 minutes at 3 jobs beside the first run, and on
+``fd0152d``, the release's records, in 18.4 minutes at 4 jobs with nothing
+else running.
 
 Sign-off and the project's checks
 ---------------------------------

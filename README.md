@@ -217,6 +217,10 @@ Closed:
   (`clock_arrivals.tsv`), the spare lists, and integration notes
   (`doc/integration.rst`).
 - Coverage and mutants in CI (99.5% of lines at the partition, 99.0% at the top). `signoff/pending` is empty.
+- CI (`.ci/run`) on a clean clone of `fd0152d` with an empty HOME passed
+  (13 passed) in 18.4 minutes at 4 jobs, under the aim of 20 minutes, with
+  nothing else running (36.5 minutes at 3 jobs on `2a0ff0d` beside the
+  release run). The commit after it changes comments and documents only.
 
 Open. One behaviour of the interface specification is not met; every locked
 limit is met:
@@ -268,11 +272,6 @@ limit is met:
 - The testbench's ten runs take about 81 s at the top (sign-off
   `rtl_simulation_s`, release run), against the 40 s that sign-off's bench
   note asks for; the partition's take 37 s.
-- CI (`.ci/run`) on a clean clone of `2a0ff0d` with an empty HOME passed
-  (13 passed) in 36.5 minutes at 3 jobs beside the release run, against the
-  aim of 20 minutes; the ten bench runs at the top lengthen its bench,
-  coverage and mutant steps. The commits after it change the flow after
-  global placement, which CI does not run, records and documents.
 - A design aim of the clock trees is missed on this layout: the top's
   registers spread over 0.459 ns at the slow corner (3.342 to 3.801 ns)
   against 0.25 ns (0.252 ns in release 1.4). The cause was not analysed. The
