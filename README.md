@@ -220,7 +220,7 @@ Closed:
 - CI (`.ci/run`) on a clean clone of `fd0152d` with an empty HOME passed
   (13 passed) in 18.4 minutes at 4 jobs, under the aim of 20 minutes, with
   nothing else running (36.5 minutes at 3 jobs on `2a0ff0d` beside the
-  release run). The commit after it changes comments and documents only.
+  release run). The commits after it change comments and documents only.
 
 Open. One behaviour of the interface specification is not met; every locked
 limit is met:
