@@ -58,7 +58,8 @@
       "+test=ring_gaps",
       "+test=reset_busy",
       "+test=reset_writes +case=tests/cases/acq_strong",
-      "+test=sample_release +case=tests/cases/acq_long"
+      "+test=sample_release +case=tests/cases/acq_long",
+      "+test=capture_reset +case=tests/cases/acq_long"
     ]
   },
   "spec": "doc/interface.rst",

@@ -18,17 +18,25 @@ top's slew stage, then ``make handoff`` on the same folder, as recorded in
 Coordinates are pin centres in um from the die's lower left corner, read from
 the final database of each level's sign-off run.
 
+Release 1.6
+-----------
+
+What changes for the integrator against release 1.5:
+
+* Function. A sample reset near the end of a capture either discards the
+  capture or leaves it whole, at the cycle that the interface specification
+  gives (section Resets). In release 1.5 and earlier, a reset that asserted
+  in the one core cycle after the capture's last averaged sample had crossed
+  gave that slot records of a last sample of 0, which the front-end macro had
+  not delivered. The sum field and the revision code are release 1.3's
+  (code 1).
+
 Release 1.5
 -----------
 
 What changes for the integrator against release 1.4:
 
-* Function. None; the RTL is release 1.4's. A fault found in this release
-  stands: a sample reset that asserts in the one core cycle after a
-  capture's last averaged sample has crossed lets that slot give records from
-  a wrong last sample, where the interface specification discards the
-  capture (README, Status). Asserting ``sample_rst_ni`` only while no search
-  runs avoids it.
+* Function. None; the RTL is release 1.4's.
 * Layout. Both levels are laid out again from synthesis, with an antenna
   diode beside every input of each hardened block and every gate that one
   drives, and each tied input's tie cell beside its pin. Every layer of both
@@ -461,10 +469,10 @@ its section on the ring.
        A loss of lock does the same.
    * - ``sample_rst_ni``
      - 75 ns (3 sample cycles)
-     - Discards the capture in progress, so that slot produces no records,
-       but for the fault of this release (section Release 1.5). Captures
-       resume as the interface specification, section Resets, row
-       ``sample_rst_ni``, states.
+     - Discards the capture in progress, so that slot produces no records.
+       Which resets near the end of a capture discard it, and when captures
+       resume, the interface specification states in section Resets, row
+       ``sample_rst_ni``.
 
 Scan
 ----

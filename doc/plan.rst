@@ -407,7 +407,10 @@ registers that drive a twiddle RAM have no reset, so that no reset moves its
 pins between edges, and a twiddle write is decided on one edge and loaded on
 the next. The core end registers its valid pulse, as the ring end registers
 its done pulse, so that a toggle left behind by the other domain's reset is
-cleared one edge before it could take effect. The sample link counts as up
+cleared one edge before it could take effect. The held words of the ring and
+sample crossings have no reset, so a word whose toggle is still on its way
+keeps its value until the receiving end has taken it or its own copy of the
+reset has arrived. The sample link counts as up
 from the first averaged sample after a sample reset, so a capture never starts
 ahead of the new pairing.
 

@@ -35,7 +35,6 @@ layout_checks() {
   step reset-x bash scripts/reset_x.sh
   step reset-x-negative bash scripts/reset_x_negative.sh
   step latency make latency latency-negative
-  step capture-reset make bench-capture-reset
   step mutant-proofs make mutant-proofs mutant-proofs-negative
   step stage-cells make stage-cells stage-cells-negative
   step spares make spares

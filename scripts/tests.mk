@@ -1,5 +1,5 @@
 .PHONY: latency latency-negative mutant-proofs mutant-proofs-negative bench-revision bench-revision-negative bench-gate \
-  bench-gate-negative bench-capture-reset
+  bench-gate-negative
 
 LATENCY_OUT ?= build/latency
 
@@ -28,12 +28,6 @@ bench-revision:
 # the rtl at its default revision, 1, run with +revision=0, which must fail on the revision code
 bench-revision-negative:
 	bash scripts/bench_revision_negative.sh
-
-# sample resets around the last averaged sample of a capture, one slot each (test=capture_reset), on the rtl with the
-# flags of sign-off's bench check; kept out of sign-off's bench list, since the rtl fails it (README, Status)
-bench-capture-reset:
-	BENCH_OUT=build/bench_capture_reset BENCH_RUN="+test=capture_reset +case=tests/cases/acq_long" \
-	  bash scripts/bench_revision.sh default
 
 GATE_NETLISTS ?= build
 GATE_REVISION ?= 1

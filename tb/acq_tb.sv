@@ -1373,14 +1373,15 @@ module acq_tb;
   // sample resets around the last averaged sample of a capture, one slot each, at the core cycles from
   // LastResetEarliest to LastResetLatest of the slot. A sample reset of minimum length in cycle PhaseReset of the
   // slot before, after its capture, fixes the pairing, so that every trial slot has the same place p and the sweep
-  // passes once through every core cycle around the arrival of its averaged sample 1,023 in cycle 6,138 + p - 1.
-  // The interface specification (Resets) discards a capture in progress at a sample reset, and that slot produces
-  // no records. A capture whose last averaged sample reached the core before the reset is complete, so each slot
-  // must give either no records or the records of the phase's one alignment, no records up to some cycle and
-  // records after it.
+  // passes once through every core cycle around the arrival of its averaged sample 1,023 in cycle 6,139 + p - 1.
+  // Each slot must give either no records or the records of the phase's one alignment, no records for a reset in
+  // or before cycle LastDiscarding + p - 1 and the whole capture after it. The place p is read from the first
+  // record of a captured slot, which is presented in cycle FirstRecord + p - 1.
   localparam int LastResetEarliest = 6128;
   localparam int LastResetLatest = 6148;
   localparam int PhaseReset = 12000;
+  localparam int LastDiscarding = 6137;
+  localparam int FirstRecord = 23752;
 
   task automatic test_capture_reset();
     longint unsigned slot_edge;
@@ -1390,6 +1391,8 @@ module acq_tb;
     int first_captured = -1;
     int last_skipped = -1;
     int wrong = 0;
+    longint first_record;
+    int sample_place = 0;
 
     load_case("case");
     boot();
@@ -1431,6 +1434,14 @@ module acq_tb;
                          cycle, place[slot], common));
         if (first_captured < 0)
           first_captured = cycle;
+
+        // a record transfers on the edge that ends the cycle in which it is presented
+        first_record = longint'(round_first[slot][0]) - longint'(slot_edge + longint'(slot) * SlotCycles) - 1;
+        if (sample_place == 0)
+          sample_place = int'(first_record) - FirstRecord + 1;
+        if (first_record != FirstRecord + sample_place - 1)
+          fail($sformatf("slot %0d presents its first record in cycle %0d, the first captured slot in %0d", slot,
+                         first_record, FirstRecord + sample_place - 1));
         $display("sample reset in cycle %0d of slot %0d: captured at alignment %0d", cycle, slot, place[slot]);
       end else if (dwell_pairs[slot] == 0) begin
         last_skipped = cycle;
@@ -1446,6 +1457,15 @@ module acq_tb;
                      last_skipped, first_captured));
     $display("sample resets in cycles %0d to %0d: no records up to cycle %0d, captured from cycle %0d",
              LastResetEarliest, LastResetLatest, last_skipped, first_captured);
+
+    // the end of the capture against the place p that the first records give
+    if (sample_place < 1 || sample_place > 6)
+      fail($sformatf("the first record gives the place p = %0d, outside 1 to 6", sample_place));
+    if (last_skipped != LastDiscarding + sample_place - 1 || first_captured != last_skipped + 1)
+      fail($sformatf("at p = %0d a reset in cycle %0d or earlier must discard the capture and a later one keep it",
+                     sample_place, LastDiscarding + sample_place - 1));
+    $display("place p = %0d: the last reset that discards the capture is in cycle %0d + p - 1", sample_place,
+             last_skipped - sample_place + 1);
     $display("%0d slots with records that match no alignment", wrong);
     per_slot_alignment = 1'b0;
     search_records = 0;

@@ -48,12 +48,17 @@ module sample_capture (
   assign sum_q = {first_q_q[3], first_q_q} + {pin_q_q[3], pin_q_q};
 
   // held word and request toggle
+  // the held word has no reset, so a sample reset never changes a word whose toggle is still on its way to the core end
+  always_ff @(posedge sample_clk_i) begin
+    if (second_q) begin
+      word_q <= {sum_i, sum_q};
+    end
+  end
+
   always_ff @(posedge sample_clk_i or negedge sample_link_rst_ni) begin
     if (!sample_link_rst_ni) begin
-      word_q   <= 10'd0;
       toggle_q <= 1'b0;
     end else if (second_q) begin
-      word_q   <= {sum_i, sum_q};
       toggle_q <= !toggle_q;
     end
   end
