@@ -51,10 +51,13 @@ Findings of the first review
        ``test=reset_sample`` (a sample reset in each phase of a capture),
        ``test=sample_release`` (a sample reset released in each core cycle
        from 25 to 5 before a slot, each slot's records at the place of the
-       later slots) and ``test=reset_writes`` (core resets and losses of lock
-       against writes being decided and twiddle writes in flight, at every
-       node, with the simulation's edge checks on each node's send and drop
-       and on each twiddle RAM's controls).
+       later slots), ``test=capture_reset`` (a sample reset in each core
+       cycle around the crossing of a capture's last averaged sample, each
+       slot giving no records or the whole capture at the cycle that the
+       interface specification gives) and ``test=reset_writes`` (core resets
+       and losses of lock against writes being decided and twiddle writes in
+       flight, at every node, with the simulation's edge checks on each
+       node's send and drop and on each twiddle RAM's controls).
    * - R4
      - After a core reset alone the core's copies of the settings returned to
        defaults while the ring still showed the old values.
