@@ -11,10 +11,10 @@ TopMetal2. Ports, registers and the behaviour behind them are specified in the
 interface specification, and the floorplan and clocking in the implementation
 plan.
 
-The figures come from the release 1.5 run (``make signoff`` from an empty
-build folder on a clean clone of ``0bcd967``, moved to ``6a28e54`` before the
-top's slew stage, then ``make handoff`` on the same folder, as recorded in
-``runs/release_1_5.rst``), which passed sign-off at both levels. Each table or figure names the check or session that made it.
+The figures come from the release 1.6 run (``make signoff`` from an empty
+build folder on a clean clone of ``f4c3bd3``, then ``make handoff`` on the
+same folder, as recorded in ``runs/release_1_6.rst``), which passed sign-off
+at both levels. Each table or figure names the check or session that made it.
 Coordinates are pin centres in um from the die's lower left corner, read from
 the final database of each level's sign-off run.
 
@@ -30,6 +30,14 @@ What changes for the integrator against release 1.5:
   gave that slot records of a last sample of 0, which the front-end macro had
   not delivered. The sum field and the revision code are release 1.3's
   (code 1).
+* Layout. Both levels are laid out again from synthesis with release 1.5's
+  flow. The partition's RTL is unchanged, and its layout is release 1.5's
+  (DEF and netlist identical); the top's layout is new. Outlines, pins,
+  keep-outs and supply pins are release 1.5's.
+* Views. The top's views are new, the partition's carry release 1.5's
+  timing; scan chains are as in release 1.5.
+* Spares. The groups are those of release 1.5, none used; two cells at the
+  top lie beyond the 100 um reach (section Spare cells).
 
 Release 1.5
 -----------
@@ -247,9 +255,9 @@ TopMetal1 pins lie under the top's TopMetal2 straps.
 
 The static drop limit of 3% per rail is shared as 1.0% in the partition and
 2.0% at the top, and the analog rails are held to the top's share. The top
-takes 89% of the measured VDD drop and 90% of the VSS drop.
+takes 88% of the measured VDD drop and 89% of the VSS drop.
 
-.. list-table:: Static IR drop (``make drop-split``, release 1.5 run)
+.. list-table:: Static IR drop (``make drop-split``, release 1.6 run)
    :header-rows: 1
 
    * - Rail
@@ -264,8 +272,8 @@ takes 89% of the measured VDD drop and 90% of the VSS drop.
      - 1.0% and 2.0%
    * - VSS
      - 0.037%
-     - 0.315%
-     - 0.352%
+     - 0.317%
+     - 0.354%
      - 1.0% and 2.0%
    * - VDDA, at 15 mA
      -
@@ -274,18 +282,18 @@ takes 89% of the measured VDD drop and 90% of the VSS drop.
      - 2.0%
    * - VSSA, at 15 mA
      -
-     - 0.135%
-     - 0.135%
+     - 0.134%
+     - 0.134%
      - 2.0%
 
 The analog straps carry 1.50 mA per um of width at 15 mA against TopMetal2's
 DC limit of 16 mA/um, with no via between any feed and the macro
-(``make vdda-density``, release 1.5 run).
+(``make vdda-density``, release 1.6 run).
 
 Clocks
 ------
 
-.. list-table:: Clocks (sign-off, ``make clock-insertion`` and ``make handoff``, release 1.5 run)
+.. list-table:: Clocks (sign-off, ``make clock-insertion`` and ``make handoff``, release 1.6 run)
    :header-rows: 1
    :widths: 13 27 10 22 28
 
@@ -304,31 +312,31 @@ Clocks
        mux beside it
      - 8.145 ns
      - every flop and SRAM of both levels, and ``core_clk_o``
-     - insertion at most 3.801 ns (slow) and 1.583 ns (fast), skew 0.632 and
-       0.240 ns, against 5.1 and 0.8 ns; mean arrival at the top's registers
-       3.330 ns (slow) and 1.397 ns (fast)
+     - insertion at most 3.624 ns (slow) and 1.507 ns (fast), skew 0.495 and
+       0.174 ns, against 5.1 and 0.8 ns; mean arrival at the top's registers
+       3.296 ns (slow) and 1.376 ns (fast)
    * - ``sample_clk``
      - ``u_rf/sample_clk``, through its own test clock mux
      - 24.437 ns
      - the sample capture beside the macro
-     - mean arrival at its registers 0.470 ns (slow) and 0.195 ns (fast) after the
+     - mean arrival at its registers 0.470 ns (slow) and 0.196 ns (fast) after the
        macro's pin
    * - ``ring_clk``
      - port ``ring_clk_i``
      - 40 ns
      - the top's ring node and the four partitions, and in shift every
        register
-     - mean arrival at the top's registers 3.747 ns (slow) and 1.584 ns (fast)
-       in ``func``; in ``shift``, where it reaches every register, 3.793 ns and
-       1.591 ns
+     - mean arrival at the top's registers 3.803 ns (slow) and 1.609 ns (fast)
+       in ``func``; in ``shift``, where it reaches every register, 3.814 ns and
+       1.590 ns
 
 The insertion delay and skew are taken over all 6,986 core clock pins of both
 levels, flat, from the macro's pin. The latest pin is
-``u_fft.u_butterfly.wi_q[1]$_DFF_P_/CLK`` (3.801 ns at the slow corner), and
-the earliest is ``u_corr3/u_bank1.u_ram/A_CLK`` (3.169 ns). Inside each
+``u_sig_spec0.rd_data_o[22]$_DFF_P_/CLK`` (3.624 ns at the slow corner), and
+the earliest is ``u_corr2/u_bank1.u_ram/A_CLK`` (3.130 ns). Inside each
 partition the registers spread over 0.140 ns, and the partition's SRAMs are
 clocked about 0.21 ns ahead of its registers on average. The top's registers
-spread over 0.459 ns, and the four partition clock pins lie within 0.027 ns of
+spread over 0.271 ns, and the four partition clock pins lie within 0.028 ns of
 each other at the first cell inside.
 
 The mean arrivals come from ``clock_arrivals.tsv`` of ``make handoff``: the
@@ -365,7 +373,7 @@ setup or hold check at a bound plus that bound, so the edge carries its clock
 uncertainty (0.05 ns for hold, 0.25 ns for setup), and each sets the late edge
 against the early data or the reverse.
 
-.. list-table:: Tracking link against the rising edge of ``core_clk_o`` at the pins (``make handoff``, release 1.5 run, ``func``)
+.. list-table:: Tracking link against the rising edge of ``core_clk_o`` at the pins (``make handoff``, release 1.6 run, ``func``)
    :header-rows: 1
 
    * - Figure
@@ -374,34 +382,34 @@ against the early data or the reverse.
      - Fast
    * - ``core_clk_o`` after ``u_rf/core_clk``, early and late
      -
-     - 2.016 to 2.229 ns
-     - 0.869 to 0.961 ns
+     - 1.911 to 2.112 ns
+     - 0.806 to 0.891 ns
    * - clock pins of the link registers, early and late
      -
-     - 3.131 to 3.569 ns
-     - 1.316 to 1.505 ns
+     - 3.104 to 3.521 ns
+     - 1.298 to 1.479 ns
    * - ``trk_valid_o`` and ``trk_data_o`` change after the edge
      - at least 0.5 ns
-     - 1.537 ns
-     - 0.587 ns
+     - 1.620 ns
+     - 0.636 ns
    * - outputs stable before the next edge
      - at least 4.0 ns
-     - 5.627 ns
-     - 6.991 ns
+     - 5.559 ns
+     - 6.954 ns
    * - latest arrival of ``trk_ready_i`` after the edge that the top accepts
      - at least 4.0 ns
-     - 6.555 ns
-     - 7.331 ns
+     - 6.568 ns
+     - 7.354 ns
    * - ``trk_ready_i`` hold margin with no delay outside
      - at least 0 ns
      - +0.614 ns
-     - +0.258 ns
+     - +0.241 ns
 
 A receiver that samples the link on the rising edge of ``core_clk_o``
-therefore sees the outputs change no earlier than 0.587 ns after it, less the
+therefore sees the outputs change no earlier than 0.636 ns after it, less the
 skew that its own wiring adds between clock and data. A load above 0.020 pF
 slows the clock and the data buffers alike. In ``shift``, ``core_clk_o``
-carries ``ring_clk`` and the window is the same after the edge (0.587 ns at
+carries ``ring_clk`` and the window is the same after the edge (0.636 ns at
 the fast corner), with 40 ns between edges.
 
 The top's shift-mode Liberty gives ``core_clk_o`` a combinational arc from
@@ -410,9 +418,9 @@ leaves out. A Liberty cell cannot share a clock path between two arcs, and an
 input timed against two clocks takes the larger of its two on-chip variation
 corrections, so on the views the link's timing reads up to 0.40 ns worse on
 hold and 0.38 ns worse on setup than on the netlist, both at ``trk_ready_i``
-against ``core_clk_o`` (``port_timing.tsv``, ``shift``, release 1.5 run): its
-hold there reads 0.215, 0.137 and 0.092 ns at the slow, typical and fast
-corners against the netlist's 0.614, 0.386 and 0.258 ns. In ``func`` the core
+against ``core_clk_o`` (``port_timing.tsv``, ``shift``, release 1.6 run): its
+hold there reads 0.216, 0.129 and 0.077 ns at the slow, typical and fast
+corners against the netlist's 0.614, 0.377 and 0.241 ns. In ``func`` the core
 clock starts inside the block at the front-end macro, and the models carry no
 clock path to ``core_clk_o``. The hand-off compares the worst path of each
 port, check and clock, so a model without the arc from ``ring_clk_i`` fails
@@ -485,7 +493,7 @@ low captures. Both controls are static in each mode and 0 in functional
 operation. A chain that crosses from one clock tree to another does so through
 a lockup latch, which adds no shift cycle.
 
-.. list-table:: Scan chains (release 1.5 run)
+.. list-table:: Scan chains (release 1.6 run)
    :header-rows: 1
    :widths: 10 20 14 56
 
@@ -505,7 +513,7 @@ a lockup latch, which adds no shift cycle.
        ends on one top flop beside the partition, which drives the port
 
 A full load takes 1,521 shift cycles, 60.84 us. The scan shift simulation of
-the routed netlists (``make corr-scan-sim top-scan-sim``, release 1.5 run) shifted a
+the routed netlists (``make corr-scan-sim top-scan-sim``, release 1.6 run) shifted a
 256-bit pattern through every chain and out after exactly its length.
 Leaving scan mode requires all three resets, PLL lock and a reload of the
 twiddle RAMs.
@@ -522,7 +530,7 @@ eight each. No spare output drives a net, and no spare is on a scan chain or a
 clock tree. The grid and its keep-outs are described in the implementation
 plan, section Spare cells.
 
-.. list-table:: Spare cells (``make spares``, release 1.5 run)
+.. list-table:: Spare cells (``make spares``, release 1.6 run)
    :header-rows: 1
    :widths: 16 12 12 14 22 24
 
@@ -542,9 +550,9 @@ plan, section Spare cells.
      - 57
      - 969
      - 14,893 um2
-     - 4.64% of 320,996 um2
-     - 194.7 um (``wire14024``, in the bottom row east of the front-end
-       macro; one more cell lies beyond 100 um)
+     - 4.63% of 321,454 um2
+     - 122.9 um (``wire14566``, a repeater of the global route's repair;
+       one more cell lies beyond 100 um)
 
 The groups take 1.20% of the partition's core outside its SRAMs and 1.30% of
 the top's core outside the partition row and the macros. No spare is used;
@@ -580,17 +588,17 @@ registers, not from the clock pin. The tracking link is bounded against
        in ``func``
      - ``ring_clk``
      - 18.0 and 0.0 ns
-     - 3.747 ns (slow), 1.584 ns (fast) after ``ring_clk_i``
+     - 3.803 ns (slow), 1.609 ns (fast) after ``ring_clk_i``
    * - ``scan_in_i``, ``scan_out_o`` in ``shift``
      - ``ring_clk``
      - 18.0 and 0.0 ns
-     - 3.793 ns (slow), 1.591 ns (fast) after ``ring_clk_i``
-       (``clock_arrivals.tsv``, release 1.5 run)
+     - 3.814 ns (slow), 1.590 ns (fast) after ``ring_clk_i``
+       (``clock_arrivals.tsv``, release 1.6 run)
    * - ``trk_valid_o``, ``trk_data_o``, ``trk_ready_i``, and the scan ports
        in ``func``
      - ``core_clk``
      - 4.0 and 0.0 ns
-     - 3.330 ns (slow), 1.397 ns (fast) after ``u_rf/core_clk``
+     - 3.296 ns (slow), 1.376 ns (fast) after ``u_rf/core_clk``
    * - ``core_rst_ni``, ``sample_rst_ni``, ``ring_rst_ni``
      - none
      - release within 8.0 ns
@@ -599,12 +607,12 @@ registers, not from the clock pin. The tracking link is bounded against
 In ``shift`` the ring ports and the tracking link keep the budgets above but
 count from the shift-mode mean of ``ring_clk``, as the scan ports do.
 
-In the release 1.5 run the worst setup slack in sign-off is +0.065 ns (func,
+In the release 1.6 run the worst setup slack in sign-off is +0.111 ns (func,
 slow, ``u_corr3/scan_out_o[3]`` to
 ``u_bcast.g_branch[3].branch_index_q[1]$_DFF_P_/SCD``) and the worst hold slack
-+0.051 ns (func, fast, ``u_fft.u_butterfly.a_q[0][9]$_DFF_P_/Q`` to
-``u_fft.u_butterfly.a_q[0][37]$_DFF_P_/D``). At the ports, the worst output
-setup slack is +0.623 ns, at ``scan_out_o[7]`` in ``func``, where a functional
++0.069 ns (func and shift, fast, ``u_node.twiddle_addr_q[2]$_DFFE_PN0P_/Q`` to
+``u_node.u_cdc.word_o[44]$_DFFE_PP_/SCD``). At the ports, the worst output
+setup slack is +0.179 ns, at ``scan_out_o[3]`` in ``func``, where a functional
 register drives a port that no tester reads.
 
 The partition's ports are budgeted at 4.0 ns on each side of the boundary
@@ -627,32 +635,32 @@ ports, counts the capture clock's latency at both levels, so that the views'
 reset checks, which keep the partition's latency inside, are compared with
 flat timing on the same terms.
 
-.. list-table:: Partition interfaces on the views and flat (``make boundary-compare``, release 1.5 run)
+.. list-table:: Partition interfaces on the views and flat (``make boundary-compare``, release 1.6 run)
    :header-rows: 1
 
    * - Interface
      - Setup, func, slow: views, flat
      - Hold, func, fast: views, flat
    * - broadcast
-     - +5.198, +5.211 ns
-     - +0.194, +0.186 ns
+     - +5.096, +5.111 ns
+     - +0.259, +0.250 ns
    * - record
-     - +1.461, +1.474 ns
-     - +0.210, +0.202 ns
+     - +1.510, +1.524 ns
+     - +0.187, +0.179 ns
    * - ring
-     - +33.433, +33.452 ns
-     - +0.054, +0.106 ns
+     - +33.459, +33.476 ns
+     - +0.154, +0.217 ns
    * - scan
-     - +0.065, +0.082 ns
-     - +0.187, +0.180 ns
+     - +0.111, +0.128 ns
+     - +0.262, +0.254 ns
    * - reset
-     - +2.300, +2.816 ns (shift, slow: +4.416, +4.495 ns)
+     - +2.208, +2.743 ns (shift, slow: +4.592, +4.664 ns)
      - no path
 
 The views' input checks also carry the partition's on-chip variation, which
 ``write_timing_model`` leaves out, and a pin slew of 0.40 ns at the slow
 corner on their setup side, so they are the more pessimistic on hold by up to
-52 ps.
+63 ps.
 
 Timing on estimated views
 -------------------------
@@ -669,12 +677,12 @@ sample arcs are timing groups of an output pin, but it reads them, and the
 capture paths carry the 2.0 ns.
 
 In the link sessions of ``make handoff`` (``link_window.tsv``), the sample
-capture registers keep +22.152 ns of setup at the slow corner and +0.816 ns
+capture registers keep +22.149 ns of setup at the slow corner and +0.814 ns
 of hold at the fast corner against the stated delays, so the real macro may
 present its samples up to about 0.8 ns earlier than 1.0 ns and about 22 ns
 later than 2.0 ns.
 A slower edge at the real clock pins adds to the insertion delay, which has
-1.299 ns left below its limit, and it shifts every sink of the tree alike.
+1.476 ns left below its limit, and it shifts every sink of the tree alike.
 The ``pll_lock`` path is bounded to 8.0 ns as a crossing.
 
 All three SRAM macros (``RM_IHPSG13_2P_512x32_c2_bm_bist``,
@@ -685,8 +693,8 @@ against the standard cells' -40 C, and it is read at the fast corner as it
 is.
 
 At the top, the partitions are timed on their abstract Liberty views. On every
-interface the views are 13 to 19 ps more pessimistic than flat timing on setup,
-and at most 8 ps faster on hold (``make boundary-compare``, release 1.5
+interface the views are 13 to 17 ps more pessimistic than flat timing on setup,
+and at most 9 ps faster on hold (``make boundary-compare``, release 1.6
 run).
 
 Open items
@@ -694,12 +702,12 @@ Open items
 
 * The tracking link's window at ``core_clk_o`` is checked by sign-off at
   every corner, against the bounds of the interface specification. The
-  outputs change 0.587 ns after ``core_clk_o`` at the fast corner and 1.537 ns
+  outputs change 0.636 ns after ``core_clk_o`` at the fast corner and 1.620 ns
   at the slow corner, against the 0.5 ns that the tracking channels need. The
   bounds themselves must still be agreed with the tracking channels.
-* The core clock skew over both levels is 0.632 ns against 0.8 ns, 168 ps of
-  margin (release 1.5 run). The top's registers spread over 0.459 ns against
-  the aim of 0.25 ns; the partition clock pins lie within 27 ps (aim 30 ps).
+* The core clock skew over both levels is 0.495 ns against 0.8 ns, 305 ps of
+  margin (release 1.6 run). The top's registers spread over 0.271 ns against
+  the aim of 0.25 ns; the partition clock pins lie within 28 ps (aim 30 ps).
   The tree has no single trunk to the middle of the strip, as the
   implementation plan describes under RTL freeze.
 * The top's timing models in the hand-off hold only the ring, reset and

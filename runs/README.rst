@@ -494,6 +494,26 @@ them. Area is the die.
      - 0 router violations, DRC and LVS pass
      - 3567.4 x 1787.9
      - ``release_1_5.rst``
+   * - ``acq_corr`` release 1.6 run, from an empty build folder
+     - ``f4c3bd3``
+     - GDS, ``signoff run``: SIGNOFF PASS (layout equal to release 1.5's), then ``--release``; strict antenna deck clean
+     - +0.784 (sign-off, extracted)
+     - 0
+     - +0.038 (func, fast)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 861.6 x 1239.8
+     - ``release_1_6.rst``
+   * - ``acq_engine`` release 1.6 run, same folder
+     - ``f4c3bd3``
+     - GDS, ``signoff run`` (fails ``record``), then ``--record`` and ``--release``: SIGNOFF PASS; strict antenna deck clean
+     - +0.111 (sign-off, extracted)
+     - 0
+     - +0.069 (func, fast)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 3567.4 x 1787.9
+     - ``release_1_6.rst``
 
 The worst setup path of the partition at 14 bits is a read of a 2P bank into
 its output register (6.9 ns of clock-to-output), and of the top a register-to-register
@@ -502,7 +522,7 @@ worse than -0.41 ns.
 
 The routed and placed layouts of both levels (``acq_corr_routed.png``,
 ``acq_engine_routed.png``, ``acq_corr_placed.png``, ``acq_engine_placed.png``)
-are the release 1.5 run's, made by ``make corr-image`` and ``make top-image``,
+are the release 1.6 run's, made by ``make corr-image`` and ``make top-image``,
 and ``acq_corr_spares.png`` and ``acq_engine_spares.png`` show the same
 layouts' cells with the spare cells highlighted (``make spare-images``).
 ``acq_corr_eco.png`` and ``acq_engine_eco.png`` show release 1.3's change in

@@ -19,24 +19,23 @@ in `runs/`.
 
 The RTL is frozen at commit `3aa4fa6`. A later change to `rtl/` needs a reason
 from a report, a review or a failing test, given in its commit message, as
-release 1.3's sum field and release 1.4's reset mends have.
+release 1.3's sum field, release 1.4's reset mends and release 1.6's sample
+capture mend have.
 
 ## Targets and results
 
-Every figure comes from the release 1.5 run (`runs/release_1_5.rst`). `make
-signoff` on a clean clone of `0bcd967` with an empty build folder built both
-levels at 8 threads; the clone was moved to `6a28e54` before the top's slew
-stage began, which changes only that stage's script. It ran every sign-off
-and own check, `22 passed, 4 failed`: the two sign-off runs failed only
-`record` (and the top `levels`, which reads the partition's run), since the
-layouts are new, and two own checks fail as listed under Open (`make
-bench-capture-reset` and the top's spare reach). Both levels' sign-off then
-ran again with `--record` on the same layouts and passed, `make handoff` ran
-on the same folder, and `signoff run --release` at both levels from the
-project root. Sign-off times every mode
-and corner with extracted parasitics. The partitions' timing at the top rests
-on their abstract Liberty, and the flat run checks it with the partitions'
-own netlist and parasitics.
+Every figure comes from the release 1.6 run (`runs/release_1_6.rst`). `make
+signoff` on a clean clone of `f4c3bd3` with an empty build folder built both
+levels at 8 threads and ran every sign-off and own check in 77 minutes, `23
+passed, 2 failed`: the top's sign-off failed only `record`, since its layout
+is new, and `make spares` fails at the top as listed under Open. The
+partition's layout is release 1.5's (DEF and netlist byte for byte, the
+stream but for its dates), and its sign-off passed with `record`. The top's sign-off then ran again with
+`--record` on the same layout and passed, `make handoff` ran on the same
+folder, and `signoff run --release` at both levels from the project root.
+Sign-off times every mode and corner with extracted parasitics. The
+partitions' timing at the top rests on their abstract Liberty, and the flat
+run checks it with the partitions' own netlist and parasitics.
 
 | Target | Limit | Measured | Margin | Run |
 |---|---|---|---|---|
@@ -44,36 +43,48 @@ own netlist and parasitics.
 | Round latency, first word to fourth record | about 7,260 cycles | 7,263 | | same |
 | Top spectrum read to partition input register | at most 4 cycles | 4 | 0 | `make latency` |
 | Butterfly bank read to bank write | at most 6 cycles | 6 | 0 | same |
-| Partition sign-off | SIGNOFF PASS | PASS, 28 checks; `--release` PASS, 30 checks (lock included) | | `signoff run` |
+| Partition sign-off | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 30 checks (lock included) | | `signoff run` |
 | Partition setup and hold, both modes, three corners | no negative slack | +0.784 ns (func, slow), +0.038 ns (func, fast) | | same |
 | Top sign-off | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 31 checks (lock included) | | same |
-| Top setup and hold, both modes, three corners | no negative slack | +0.065 ns (func, slow), +0.051 ns (func and shift, fast) | | same |
-| Clock tree transitions, every pin of both levels' trees, `func` and `shift` alike | at most 0.4 ns (the constraints' `-clock_path` limit) | partition 0.333, 0.202 and 0.125 ns; top 0.292, 0.222 and 0.181 ns (slow, typical, fast) | 0.067 ns (partition, slow) | `make slews` |
-| Data transitions at the slow corner | 0.8 ns (`doc/plan.rst`, Design rules), and each pin's Liberty limit | partition 0.633 ns, top 0.649 ns | | sign-off `electrical`; figures from `make slews` |
-| Tracking link against `core_clk_o`, both modes | outputs valid 4.0 ns before the edge and held 0.5 ns after it; `trk_ready_i` valid 4.0 ns after the edge (`doc/interface.rst`) | outputs change 0.587 ns after the edge at the fast corner and are stable 5.627 ns before the next at the slow corner; `trk_ready_i` hold +0.258 ns (fast), setup +2.555 ns (slow) | 0.087 ns (hold), 1.627 ns (setup) | sign-off; figures from `make handoff` (`link_window.tsv`) |
-| Flat timing, both levels, both modes, slow and fast | no negative slack | func +0.082 and +0.038 ns, shift +4.495 and +0.051 ns (setup at slow, hold at fast) | | `make flat-timing` |
-| Partition interfaces, top on the views against flat | views no faster than flat by more than 30 ps | pass; at each interface's worst path the views are 13 to 19 ps more pessimistic than flat on setup (0.516 ns on the func reset bound, 0.079 ns on the shift one), and at most 8 ps faster on hold, up to 52 ps more pessimistic | | `make boundary-compare` |
-| Core clock insertion delay, every flop and SRAM pin of both levels | at most 5.1 ns | 3.801 ns (slow) | 1.299 ns | `make clock-insertion` |
-| Core clock skew over the same pins | at most 0.8 ns (design aim 0.65 ns) | 0.632 ns (slow), 0.240 ns (fast) | 0.168 ns (0.018 ns under the aim) | same |
-| Register spread at the slow corner | design aim 0.25 ns in each level | partition 0.140 ns, top 0.459 ns (aim missed by 209 ps) | | same |
-| Partition clock pins, spread at the slow corner | design aim 30 ps | 27 ps at the first cell inside, flat | | `make clock-insertion` |
-| Spare cell groups | every standard cell within 100 um of a group; about 2% of the cell area; none removed, moved or resized after legalization | partition 32 groups, 544 cells, 8,361 um2 (3.10%), farthest cell 99.3 um; top 57 groups, 969 cells, 14,893 um2 (4.64%), 2 cells beyond 100 um, farthest `wire14024` at 194.7 um (missed); every spare in place, tied and open, none used | | `make spares` |
+| Top setup and hold, both modes, three corners | no negative slack | +0.111 ns (func, slow), +0.069 ns (func and shift, fast) | | same |
+| Clock tree transitions, every pin of both levels' trees, `func` and `shift` alike | at most 0.4 ns (the constraints' `-clock_path` limit) | partition 0.333, 0.202 and 0.125 ns; top 0.319, 0.246 and 0.202 ns (slow, typical, fast) | 0.067 ns (partition, slow) | `make slews` |
+| Data transitions at the slow corner | 0.8 ns (`doc/plan.rst`, Design rules), and each pin's Liberty limit | partition 0.633 ns, top 0.639 ns | | sign-off `electrical`; figures from `make slews` |
+| Tracking link against `core_clk_o`, both modes | outputs valid 4.0 ns before the edge and held 0.5 ns after it; `trk_ready_i` valid 4.0 ns after the edge (`doc/interface.rst`) | outputs change 0.636 ns after the edge at the fast corner and are stable 5.559 ns before the next at the slow corner; `trk_ready_i` hold +0.241 ns (fast), setup +2.568 ns (slow) | 0.136 ns (hold), 1.559 ns (setup) | sign-off; figures from `make handoff` (`link_window.tsv`) |
+| Flat timing, both levels, both modes, slow and fast | no negative slack | func +0.128 and +0.038 ns, shift +4.664 and +0.069 ns (setup at slow, hold at fast) | | `make flat-timing` |
+| Partition interfaces, top on the views against flat | views no faster than flat by more than 30 ps | pass; at each interface's worst path the views are 13 to 17 ps more pessimistic than flat on setup (0.535 ns on the func reset bound, 0.072 ns on the shift one), and at most 9 ps faster on hold, up to 63 ps more pessimistic | | `make boundary-compare` |
+| Core clock insertion delay, every flop and SRAM pin of both levels | at most 5.1 ns | 3.624 ns (slow) | 1.476 ns | `make clock-insertion` |
+| Core clock skew over the same pins | at most 0.8 ns (design aim 0.65 ns) | 0.495 ns (slow), 0.174 ns (fast) | 0.305 ns (0.155 ns under the aim) | same |
+| Register spread at the slow corner | design aim 0.25 ns in each level | partition 0.140 ns, top 0.271 ns (aim missed by 21 ps) | | same |
+| Partition clock pins, spread at the slow corner | design aim 30 ps | 28 ps at the first cell inside, flat | | `make clock-insertion` |
+| Spare cell groups | every standard cell within 100 um of a group; about 2% of the cell area; none removed, moved or resized after legalization | partition 32 groups, 544 cells, 8,361 um2 (3.10%), farthest cell 99.3 um; top 57 groups, 969 cells, 14,893 um2 (4.64%), 2 cells beyond 100 um, farthest `wire14566` at 122.9 um (missed); every spare in place, tied and open, none used | | `make spares` |
 | Utilization with the macros placed, partition | 54% | 54.0% (60.3% routed, sign-off's count, spares included) | | `make utilization` |
-| Utilization with the macros placed, top (own cells, SRAMs, macro outside the partition row) | 52% | 52.7% (60.1% routed) | | same |
+| Utilization with the macros placed, top (own cells, SRAMs, macro outside the partition row) | 52% | 52.8% (60.1% routed) | | same |
 | Outline | 2:1, long side east to west; die at most 1,068,300 and 6,378,300 um2 | top die 3,567.4 x 1,787.9 um, partition 861.6 x 1,239.8 um | | sign-off `goals` |
 | Channels between partitions | at most 30 um, no cells or signals | 19.68 um, none | | `make channels` |
-| Static IR drop, partition and top shares | 1.0% and 2.0%, 3% in all, VDDA included | VSS 0.037% and 0.315% (VDD 0.041% and 0.292%), VDDA 0.127% at 15 mA | | `make drop-split` |
+| Static IR drop, partition and top shares | 1.0% and 2.0%, 3% in all, VDDA included | VSS 0.037% and 0.317% (VDD 0.041% and 0.292%), VDDA 0.127% at 15 mA | | `make drop-split` |
 | VDDA and VSSA current density at 15 mA | technology LEF's DC limits | 1.50 mA/um on 10 um TopMetal2 straps, limit 16 mA/um | | `make vdda-density` |
 | Scan shift through every chain | pattern out after exactly the chain's length | 4 partition chains of 380 and 8 top chains (483 to 484, and 1,521 through each partition) | | `make corr-scan-sim top-scan-sim` |
 | No unknown control output after reset, Icarus | none | none | | `scripts/reset_x.sh` |
 | Antennas with the strict deck, each level's stream with the SRAMs' and partitions' layouts | cumulative metal ratio at most 200, the technology LEF's limit | no net over 200 in the partition's stream nor in the top's | | `make antenna-strict` |
-| Cells in all levels | about 71,000 | 73,114 synthesized, buffers and ties aside; 109,143 placed, spares and diodes included (21,252 in each partition, 24,135 at the top) | | sign-off figures `all_levels_cells`, `placed_cells` |
-| Power on the workload | | 122.0 mW at the top (clock 7.1 mW, leakage 6.5 uW), 23.7 mW in each partition (clock 4.8 mW, leakage 4.4 uW) | | sign-off `power` |
+| Cells in all levels | about 71,000 | 73,114 synthesized, buffers and ties aside; 109,170 placed, spares and diodes included (21,252 in each partition, 24,162 at the top) | | sign-off figures `all_levels_cells`, `placed_cells` |
+| Power on the workload | | 122.0 mW at the top (clock 7.2 mW, leakage 6.5 uW), 23.7 mW in each partition (clock 4.8 mW, leakage 4.4 uW) | | sign-off `power` |
 
 `DATA_WIDTH` is 14 bits, the width whose synthesis came nearest the size
 estimates (`runs/sizing.rst`, and `doc/plan.rst`, section Size).
 
 ## Releases
+
+Release 1.6 mends the sample capture: its held word has no reset, so a
+sample reset near the end of a capture either discards the capture or
+leaves it whole, at the cycle that the interface specification gives
+(Resets), where release 1.5 could give that slot records of a sample that
+the front-end macro never delivered. `test=capture_reset` checks that cycle
+and is the eleventh run of the top's bench list, so CI and sign-off's
+mutant check run it. Both levels were laid out again from synthesis with
+release 1.5's flow; the partition's RTL and layout are release 1.5's. Its
+flow and RTL are commit `f4c3bd3`, with its records and documents in the
+commits that follow. `runs/release_1_6.rst` has the fault, the run and the
+table of 1.5 against 1.6.
 
 Release 1.5 lays both levels out again, on release 1.4's RTL, for antennas
 at the edges of the hardened blocks. Every input of a hardened block (the
@@ -86,8 +97,8 @@ diode; and the top's slew stage buffers a block output over its capacitance
 limit on the extracted wires. `make antenna-strict` reads both levels'
 streams and fails every net over the technology LEF's 200; release 1.4's
 skipped the tied SRAM clocks and read only the top against 220. The release
-also adds `test=capture_reset`, which shows a fault of the RTL that no
-change here mends (Open). Its flow is commit `6a28e54`, with its records
+also adds `test=capture_reset`, which showed a fault of the RTL that
+release 1.6 mends. Its flow is commit `6a28e54`, with its records
 and documents in the commits that follow; of those, only the commit after
 `fd0152d` touches flow files, in their comments alone. `runs/release_1_5.rst` has the
 faults, the runs and the table of 1.4 against 1.5.
@@ -187,7 +198,8 @@ Closed:
   self-checks; release 1.3's sum field at `2W - 8` and the revision code
   (`python3 model/sum_scale.py`).
 - RTL of both levels, full size, frozen at `3aa4fa6` but for release 1.3's
-  sum field and release 1.4's reset mends; the front-end macro's stub, model,
+  sum field, release 1.4's reset mends and release 1.6's sample capture
+  mend; the front-end macro's stub, model,
   LEF and Liberty.
 - Self-checking top-level testbench with eleven runs at the top, passing from
   random starts and on the netlists of both levels (sign-off `gatesim`); CI
@@ -197,15 +209,16 @@ Closed:
   release 1.3's RTL and pass on 1.4's; the RTL's edge checks (simulation only,
   inside assertions) fail when a ring node's send or drop, or a twiddle RAM's
   enable, write enable or address, changes outside a clock edge's time step.
-- Release 1.5 laid out from synthesis at both levels, SIGNOFF PASS at both
+- Release 1.6 laid out from synthesis at both levels, SIGNOFF PASS at both
   (`--release` as in the table), with flat timing in both modes, the
   boundary comparison and the hand-off.
 - Antennas: a diode beside every input of each hardened block and every gate
   that one drives, at both levels, and no net over the technology LEF's 200
   in either level's stream with the SRAMs' and partitions' layouts (`make
   antenna-strict`, which fails on its planted case).
-- Every own check of `make signoff` passing but two (Open), each with its
-  negative run failing, `make slews` among them.
+- Every own check of `make signoff` passing but the top's spare reach
+  (Open, and `signoff/pending`), each with its negative run failing, `make
+  slews` among them.
 - Clock tree transitions at most 0.4 ns at every pin of both levels' trees, in
   both modes and at the three corners (`make slews`); data transitions held
   to 0.8 ns.
@@ -218,26 +231,18 @@ Closed:
   (`link_window.tsv`), the mean clock arrivals in both modes
   (`clock_arrivals.tsv`), the spare lists, and integration notes
   (`doc/integration.rst`).
-- Coverage and mutants in CI (99.5% of lines at the partition, 99.0% at the top). `signoff/pending` is empty.
+- Coverage and mutants in CI (99.5% of lines at the partition, 99.0% at the top).
 - CI (`.ci/run`) on a clean clone of `fd0152d` with an empty HOME passed
   (13 passed) in 18.4 minutes at 4 jobs, under the aim of 20 minutes, with
   nothing else running (36.5 minutes at 3 jobs on `2a0ff0d` beside the
-  release run). The commits after it up to `0f5a8fb` change comments and
-  documents only.
+  release run).
 
-Open. Every locked limit is met on release 1.5's layouts:
-- The RTL at this commit mends the sample capture's held word, which a
-  sample reset cleared while its toggle was on its way (release 1.6,
-  `rtl/top/sample_capture.sv`). Its layout is not yet built: the figures
-  above and the sign-off results are release 1.5's, on RTL with that fault.
-- The top's spare groups miss the 100 um reach at two cells: `wire14024`, a
-  repeater of the global route's repair in the bottom row east of the
-  front-end macro, stands 194.7 um from a group (release 1.3 had the same
-  miss there). A group on every free stretch of rows would cover it; not
-  built.
-- The release run's clone moved from `0bcd967` to `6a28e54` before the top's
-  slew stage began; no run from an empty folder was made on `6a28e54`
-  itself, whose other stages' inputs equal `0bcd967`'s.
+Open. Every locked limit is met:
+- The top's spare groups miss the 100 um reach at two of 18,638 logic cells:
+  the farthest, `wire14566`, a repeater of the global route's repair,
+  stands 122.9 um from a group (`make spares`; `signoff/pending`). Release
+  1.5 missed it at two cells as well (194.7 um), release 1.4 met it. A group
+  on every free stretch of rows would cover such cells; not built.
 - The flow keeps no margin between `check_antennas`, which counts an SRAM's
   own wire apart by its LEF, and the strict deck: `repair_antennas` at
   `-ratio_margin 50`, in a session that read the routed partition of the
@@ -261,14 +266,15 @@ Open. Every locked limit is met on release 1.5's layouts:
 - The front-end macro's `core_clk` and `sample_clk` have no transition in its
   views, so `make slews` lists them as ideal edges, and the slews at the test
   clock muxes' inputs behind them rest on that ideal edge and the wire.
-- The testbench's ten runs take about 81 s at the top (sign-off
+- The testbench's eleven runs take about 70 s at the top (sign-off
   `rtl_simulation_s`, release run), against the 40 s that sign-off's bench
-  note asks for; the partition's take 37 s.
+  note asks for; the partition's ten take 33 s.
 - A design aim of the clock trees is missed on this layout: the top's
-  registers spread over 0.459 ns at the slow corner (3.342 to 3.801 ns)
-  against 0.25 ns (0.252 ns in release 1.4). The cause was not analysed. The
-  skew over both levels, 0.632 ns, stays under the 0.65 ns aim and the 0.8 ns
-  limit, and the partition clock pins lie within 27 ps (aim 30 ps).
+  registers spread over 0.271 ns at the slow corner (3.353 to 3.624 ns)
+  against 0.25 ns (0.459 ns in release 1.5, 0.252 ns in release 1.4). The
+  cause was not analysed. The skew over both levels, 0.495 ns, stays under
+  the 0.65 ns aim and the 0.8 ns limit, and the partition clock pins lie
+  within 28 ps (aim 30 ps).
 - The tracking link's output hold at the fast corner is the thinnest of its
   figures, set by the discrete level of the tree that feeds `core_clk_o`;
   the 0.5 ns requirement must be agreed with the tracking channels.
@@ -294,7 +300,7 @@ Open. Every locked limit is met on release 1.5's layouts:
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks: model self-checks, the four-state reset simulation and its planted fault, the latency check and its planted stage, `signoff run --only lock,design,bench,coverage,mutants` for both levels, the testbench's workload on the RTL at revision 0 and its negative run, the flow checks of both levels through global placement (constraints, clocks, supplies) with a negative run at the top, `signoff run --early` on both levels (the top on the placed partition's abstract), and the floorplan checks with their negative tests |
-| `make signoff` | both levels to GDS, `signoff run` on each, then every own check below; the partition's layout took 14 minutes at 8 threads in the release 1.5 run, the top's 49 minutes, and the whole run 113 minutes |
+| `make signoff` | both levels to GDS, `signoff run` on each, then every own check below; the partition's layout took 10 minutes at 8 threads in the release 1.6 run, the top's 35 minutes, and the whole run 77 minutes |
 | `make handoff` | after `make signoff`: the hand-off views of both levels and the front-end macro, each read back, the tracking link's window at `core_clk_o`, and a manifest |
 | `make corr-gds`, `make top-gds` | a level to GDS (`make TOP=build/other top-gds` for a trial top) |
 | `make flat-timing`, `make clock-insertion` | flat timing and the core clock over both levels, from the sign-off runs' netlists and parasitics |
