@@ -96,7 +96,9 @@ both levels (30 checks at the partition, 31 at the top, the lock
 included).
 
 CI (``.ci/run``) on a clean clone of ``f4c3bd3`` with an empty HOME passed
-(13 passed) in 20.4 minutes at 4 jobs beside the release run.
+(13 passed) in 20.4 minutes at 4 jobs beside the release run, and on
+``8cb7109``, the release's records, in 19.9 minutes at 4 jobs with nothing
+else running.
 
 Sign-off and the project's checks
 ---------------------------------

@@ -199,14 +199,14 @@ Closed:
   (`python3 model/sum_scale.py`).
 - RTL of both levels, full size, frozen at `3aa4fa6` but for release 1.3's
   sum field, release 1.4's reset mends and release 1.6's sample capture
-  mend; the front-end macro's stub, model,
-  LEF and Liberty.
+  mend; the front-end macro's stub, model, LEF and Liberty.
 - Self-checking top-level testbench with eleven runs at the top, passing from
   random starts and on the netlists of both levels (sign-off `gatesim`); CI
   runs the RTL at both revision codes. `test=capture_reset` puts a sample
   reset in each core cycle around the end of a capture and checks the cycle
-  that the interface specification gives (Resets). `test=sample_release` and `test=reset_writes` fail on
-  release 1.3's RTL and pass on 1.4's; the RTL's edge checks (simulation only,
+  that the interface specification gives (Resets). `test=sample_release`
+  and `test=reset_writes` fail on release 1.3's RTL and pass on 1.4's; the
+  RTL's edge checks (simulation only,
   inside assertions) fail when a ring node's send or drop, or a twiddle RAM's
   enable, write enable or address, changes outside a clock edge's time step.
 - Release 1.6 laid out from synthesis at both levels, SIGNOFF PASS at both
@@ -232,10 +232,10 @@ Closed:
   (`clock_arrivals.tsv`), the spare lists, and integration notes
   (`doc/integration.rst`).
 - Coverage and mutants in CI (99.5% of lines at the partition, 99.0% at the top).
-- CI (`.ci/run`) on a clean clone of `fd0152d` with an empty HOME passed
-  (13 passed) in 18.4 minutes at 4 jobs, under the aim of 20 minutes, with
-  nothing else running (36.5 minutes at 3 jobs on `2a0ff0d` beside the
-  release run).
+- CI (`.ci/run`) on a clean clone of `8cb7109`, the release's records, with
+  an empty HOME passed (13 passed) in 19.9 minutes at 4 jobs with nothing
+  else running, under the aim of 20 minutes (20.4 minutes on `f4c3bd3`
+  beside the release run). The commits after it change the README and run records only.
 
 Open. Every locked limit is met:
 - The top's spare groups miss the 100 um reach at two of 18,638 logic cells:
